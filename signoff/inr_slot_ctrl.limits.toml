@@ -1,0 +1,23 @@
+kind = "block"
+kit = "asap7"
+cells = 36000                      # twice the slot controller's estimate of 18,000
+
+[limits]
+ir_drop_pct = 2.0                  # the partition's share of the 3% per rail
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+# CLOCKS
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 1.111                  # 900 MHz
+uncertainty_ns = [0.008, 0.033]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0                   # scan shift
+uncertainty_ns = [0.008, 0.033]
