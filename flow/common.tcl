@@ -1,0 +1,70 @@
+set level $::env(LEVEL)
+set build build/$level
+set platform $::env(FLOW_HOME)/platforms/asap7
+file mkdir $build
+
+set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
+
+# PLATFORM VIEWS
+set tech_lef $platform/lef/asap7_tech_1x_201209.lef
+set cell_lefs [list \
+  $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+  $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+  $platform/lef/fakeram_256x128.lef]
+
+proc corner_libraries {corner} {
+  set dir $::platform/lib/NLDM
+  set tag [dict get {ss SS ff FF} $corner]
+  set files {}
+  foreach vt {RVT LVT SLVT} {
+    foreach {group release} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
+      lappend files $dir/asap7sc7p5t_${group}_${vt}_${tag}_nldm_${release}.lib.gz
+    }
+    lappend files $dir/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
+  }
+  # The SRAM has a typical view only, read at both corners
+  lappend files $dir/fakeram_256x128.lib
+  return $files
+}
+
+# Hardened partitions add their own views through block_views in the config
+proc read_libraries {{corners {ss ff}}} {
+  if {[llength $corners] > 1} {
+    define_corners {*}$corners
+  }
+  foreach corner $corners {
+    set files [corner_libraries $corner]
+    foreach block $::block_cells {
+      lappend files build/$block/$block.$corner.lib
+    }
+    foreach file $files {
+      if {[llength $corners] > 1} {
+        read_liberty -corner $corner $file
+      } else {
+        read_liberty $file
+      }
+    }
+  }
+}
+
+proc read_physical {} {
+  read_lef $::tech_lef
+  foreach lef $::cell_lefs {
+    read_lef $lef
+  }
+  foreach block $::block_cells {
+    read_lef build/$block/$block.lef
+  }
+}
+
+proc read_constraints {{mode func}} {
+  read_sdc constraints/$::level.$mode.sdc
+  source $::platform/setRC.tcl
+}
+
+# CELL CHOICE
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*}
+set site asap7sc7p5t
+set tap_cell TAPCELL_ASAP7_75t_R
+set block_cells {}

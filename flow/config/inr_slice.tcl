@@ -1,0 +1,66 @@
+source flow/config/outline.tcl
+
+# FLOORPLAN
+set die_box [list 0 0 $slice_width $partition_height]
+set core_box [list $partition_margin_x $partition_margin_y \
+  [expr {$partition_margin_x + $slice_core_width}] [expr {$partition_margin_y + $core_height}]]
+set utilization_target $slice_utilization
+set signal_layers M1-M6
+
+# MACROS
+# Bank 0 is the lower tier and bank 1 the upper one. Lanes 0 to 3 sit in the
+# west column, mirrored so that their pins face the datapath, and lanes 4 to 7
+# in the east column. The stack leaves a band for the input queue at the south
+# and a narrower one for the result FIFO at the north.
+set macro_halo 2.0
+set south_band 12.15
+set macro_width 16.72
+set macro_height 84.0
+set west_x [lindex $core_box 0]
+set east_x [expr {[lindex $core_box 0] + floor(($slice_core_width - $macro_width) / $site_width) * $site_width}]
+set tier0_y [expr {[lindex $core_box 1] + $south_band}]
+set tier1_y [expr {$tier0_y + ceil($macro_height / $row_height) * $row_height}]
+set macro_places [list \
+  [list fakeram_256x128 {*bank0*lo*u_macro} $west_x $tier0_y MY] \
+  [list fakeram_256x128 {*bank0*hi*u_macro} $east_x $tier0_y R0] \
+  [list fakeram_256x128 {*bank1*lo*u_macro} $west_x $tier1_y MY] \
+  [list fakeram_256x128 {*bank1*hi*u_macro} $east_x $tier1_y R0]]
+
+# PINS
+# Ingress and commands enter from the top's south strip and results leave
+# into its north strip. Each data half faces its own macro column. clk,
+# rst_n and scan_en enter at the middle of the south edge, where their trees
+# start closest to every sink. The scan chains also run along the south
+# strip, in at the west end and out at the east end.
+set hor_pin_layer M4
+set ver_pin_layer M5
+set middle [expr {$slice_width / 2}]
+set pin_groups [list \
+  [list bottom 1.0 5.0 {scan_in}] \
+  [list bottom 6.0 [expr {$middle - 8.0}] {in_data[0:63]}] \
+  [list bottom [expr {$middle - 7.5}] [expr {$middle + 7.5}] \
+    {in_valid cmd_beat_* cmd_drain_* clk rst_n scan_en in_credit drain_credit}] \
+  [list bottom [expr {$middle + 8.0}] [expr {$slice_width - 6.0}] {in_data[64:127]}] \
+  [list bottom [expr {$slice_width - 5.0}] [expr {$slice_width - 1.0}] {scan_out}] \
+  [list top 6.0 [expr {$middle - 3.0}] {res_data[0:63]}] \
+  [list top [expr {$middle - 2.5}] [expr {$middle + 2.5}] {res_valid res_pop}] \
+  [list top [expr {$middle + 3.0}] [expr {$slice_width - 6.0}] {res_data[64:127]}]]
+
+# POWER GRID
+# M5 and M6 straps carry the supply out of the partition and are its pins.
+set grid_pin_layers {M5 M6}
+set grid_sram_masters fakeram_256x128
+set rail_pitch 0.54
+set m5_width 0.12
+set m5_spacing 0.072
+set m5_pitch 5.4
+set m5_offset 1.0
+set m6_width 0.288
+set m6_spacing 0.096
+set m6_pitch 5.4
+set m6_offset 1.0
+set sram_m5_pitch 2.16
+
+# PLACEMENT
+set place_density 0.60
+set max_fanout 32

@@ -1,0 +1,36 @@
+# Usage: DEF=build/inr_slice/4_place.def IMAGE=runs/inr_slice_placed.png \
+#   QT_QPA_PLATFORM=offscreen openroad -exit scripts/layout_image.tcl
+set platform $::env(FLOW_HOME)/platforms/asap7
+set def $::env(DEF)
+set image $::env(IMAGE)
+
+# VIEWS
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+read_lef $platform/lef/fakeram_256x128.lef
+set handle [open $def]
+set text [read $handle 4096]
+close $handle
+regexp {DESIGN\s+(\S+)\s*;} $text -> design
+if {$design eq "bodrum_inr"} {
+  foreach block {inr_slice inr_slot_ctrl} {
+    read_lef [file dirname $def]/../$block/$block.lef
+  }
+}
+read_def $def
+
+# PICTURE
+# Rails and the lower layers hide the cells, so only the straps and pins are
+# drawn over them.
+set options {}
+foreach layer {M1 M2 M3 M4 V1 V2 V3 V4 V5 V6} {
+  lappend options [list Layers/$layer false]
+}
+lappend options {Misc/Instances/Blockages true}
+set arguments {}
+foreach option $options {
+  lappend arguments -display_option $option
+}
+save_image -width 900 {*}$arguments $image
