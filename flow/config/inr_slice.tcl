@@ -30,8 +30,9 @@ set macro_places [list \
 # Ingress and commands enter from the top's south strip and results leave
 # into its north strip. Each data half faces its own macro column. clk,
 # rst_n and scan_en enter at the middle of the south edge, where their trees
-# start closest to every sink. The scan chains also run along the south
-# strip, in at the west end and out at the east end.
+# start closest to every sink. The chains are stitched in strips from south
+# to north, so they enter at the south-west corner and leave at the
+# north-west corner, the side of the top's scan ports.
 set hor_pin_layer M4
 set ver_pin_layer M5
 set middle [expr {$slice_width / 2}]
@@ -41,7 +42,7 @@ set pin_groups [list \
   [list bottom [expr {$middle - 7.5}] [expr {$middle + 7.5}] \
     {in_valid cmd_beat_* cmd_drain_* clk rst_n scan_en in_credit drain_credit}] \
   [list bottom [expr {$middle + 8.0}] [expr {$slice_width - 6.0}] {in_data[64:127]}] \
-  [list bottom [expr {$slice_width - 5.0}] [expr {$slice_width - 1.0}] {scan_out}] \
+  [list top 1.0 5.0 {scan_out}] \
   [list top 6.0 [expr {$middle - 3.0}] {res_data[0:63]}] \
   [list top [expr {$middle - 2.5}] [expr {$middle + 2.5}] {res_valid res_pop}] \
   [list top [expr {$middle + 3.0}] [expr {$slice_width - 6.0}] {res_data[64:127]}]]
