@@ -1,0 +1,15 @@
+// Two-flop synchronizer for a single-bit signal entering the clk domain.
+module inr_sync (
+  input  logic clk,
+  input  logic d,
+  output logic q
+);
+
+  logic meta;
+
+  always_ff @(posedge clk) begin
+    meta <= d;
+    q <= meta;
+  end
+
+endmodule
