@@ -7,7 +7,7 @@ set_clock_uncertainty -setup 33 [get_clocks {clk pclk}]
 set_clock_uncertainty -hold 8 [get_clocks {clk pclk}]
 
 # MODE
-# test_mode is 0 in functional operation; it only holds the synchronized resets inactive for scan.
+# test_mode is 0 in functional operation. It only holds the synchronized resets inactive for scan.
 set_case_analysis 0 [get_ports test_mode]
 
 # DERATES
@@ -68,23 +68,27 @@ set_input_delay {*}$apb -max 4000 [get_ports scan_in[39]]
 set_input_delay {*}$apb -min 0 [get_ports scan_in[39]]
 set_output_delay {*}$apb -max 4000 [get_ports scan_out[39]]
 set_output_delay {*}$apb -min 0 [get_ports scan_out[39]]
-# scan_en also reaches the pclk flops of chain 39.
-set_input_delay {*}$apb -max 4000 -add_delay [get_ports scan_en]
-set_input_delay {*}$apb -min 0 -add_delay [get_ports scan_en]
 
 # RESETS
-# Both resets are asserted asynchronously and only reach their own domain's reset synchronizer.
-# One period of the synchronizer's clock bounds the release, and hold has no meaning for an asynchronous input.
+# The input delays only name each reset's domain.
+set_input_delay {*}$core 0 [get_ports rst_n]
+set_input_delay {*}$apb 0 [get_ports presetn]
+# rst_n is asserted asynchronously and only reaches the core's reset synchronizer. One clk period bounds its release.
 set_max_delay 1111 -ignore_clock_latency -from [get_ports rst_n]
+# Hold has no meaning for an asynchronous input.
 set_false_path -hold -from [get_ports rst_n]
+# presetn only reaches the APB reset synchronizer. One pclk period bounds its release.
 set_max_delay 10000 -ignore_clock_latency -from [get_ports presetn]
+# Hold has no meaning for an asynchronous input.
 set_false_path -hold -from [get_ports presetn]
 
 # CLOCK CROSSINGS
-# APB requests and acknowledges cross through two-flop synchronizers while the words they qualify are held.
+# APB requests and acknowledges cross through two-flop synchronizers while the words that they qualify are held.
 # One clk period, the shorter of the two, keeps the skew between a word and its request well under a synchronizer's latency.
 set_max_delay 1111 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+# The same bound from the APB side into the core.
 set_max_delay 1111 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 # Hold is meaningless between unrelated clocks.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
+# The same from pclk into clk.
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]

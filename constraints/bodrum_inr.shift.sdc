@@ -7,8 +7,9 @@ set_clock_uncertainty -setup 33 [get_clocks {clk pclk}]
 set_clock_uncertainty -hold 8 [get_clocks {clk pclk}]
 
 # MODE
-# Scan shift: the synchronized resets are held inactive, every scan flop takes SI and every clock gate is open.
+# Scan shift holds the synchronized resets inactive.
 set_case_analysis 1 [get_ports test_mode]
+# Every scan flop takes SI and every clock gate is open through its SE pin.
 set_case_analysis 1 [get_ports scan_en]
 
 # DERATES
@@ -53,17 +54,25 @@ set_output_delay {*}$apb -max 5000 [get_ports {apb_prdata* apb_pready apb_pslver
 set_output_delay {*}$apb -min 0 [get_ports {apb_prdata* apb_pready apb_pslverr}]
 
 # RESETS
-# Both resets are asserted asynchronously and only reach their own domain's reset synchronizer.
-# One shift period bounds the release, and hold has no meaning for an asynchronous input.
+# The input delays only name each reset's domain.
+set_input_delay {*}$core 0 [get_ports rst_n]
+set_input_delay {*}$apb 0 [get_ports presetn]
+# rst_n is asserted asynchronously and only reaches the core's reset synchronizer. One shift period bounds its release.
 set_max_delay 10000 -ignore_clock_latency -from [get_ports rst_n]
+# Hold has no meaning for an asynchronous input.
 set_false_path -hold -from [get_ports rst_n]
+# presetn only reaches the APB reset synchronizer. One shift period bounds its release.
 set_max_delay 10000 -ignore_clock_latency -from [get_ports presetn]
+# Hold has no meaning for an asynchronous input.
 set_false_path -hold -from [get_ports presetn]
 
 # CLOCK CROSSINGS
-# The two shift clocks come from separate ports with no defined phase, so the functional crossings keep a bound of one shift period.
+# The two shift clocks come from separate ports with no defined phase, so the functional crossings keep a bound
+# of one shift period.
 set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+# The same bound from pclk into clk.
 set_max_delay 10000 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 # Hold is meaningless between unrelated clocks.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
+# The same from pclk into clk.
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
