@@ -46,6 +46,15 @@ module inr_slot_ctrl (
   // Scan chains are stitched in layout.
   assign scan_out = '0;
 
+  // RESET REGISTER
+  // The partition reset is registered like every other input, so that its fan-out tree starts
+  // at a flop and not at the port budget. Control state leaves reset one cycle after the port.
+  logic reset_n;
+
+  always_ff @(posedge clk) begin
+    reset_n <= rst_n;
+  end
+
   // INPUT REGISTERS
   logic        in_desc_valid;
   logic        in_desc_last;
@@ -63,7 +72,7 @@ module inr_slot_ctrl (
   logic        in_drain_credit;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       in_desc_valid <= 1'b0;
       in_open_valid <= 1'b0;
       in_free_valid <= 1'b0;
@@ -101,7 +110,7 @@ module inr_slot_ctrl (
 
   inr_slot_open u_open (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (reset_n),
     .request_valid   (in_open_valid),
     .request_tag     (in_open_tag),
     .request_mask    (in_open_mask),
@@ -141,7 +150,7 @@ module inr_slot_ctrl (
 
   inr_slot_match u_match (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (reset_n),
     .desc_valid      (in_desc_valid),
     .desc_last       (in_desc_last),
     .desc_tag        (in_desc_tag),
@@ -176,7 +185,7 @@ module inr_slot_ctrl (
   // TIMER
   inr_slot_timer u_timer (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (reset_n),
     .scan_en      (scan_en),
     .tick_div     (in_tick_div),
     .load         (load),
@@ -199,7 +208,7 @@ module inr_slot_ctrl (
 
   inr_slot_table u_table (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (reset_n),
     .scan_en         (scan_en),
     .load            (load),
     .load_tag        (pending_tag),
@@ -243,7 +252,7 @@ module inr_slot_ctrl (
   // DRAIN
   inr_drain_seq u_drain (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (reset_n),
     .close_valid     (close_valid),
     .close_slot      (close_slot),
     .read_slot       (read_slot),
