@@ -14,8 +14,9 @@ source flow/scan_stitch.tcl
 global_placement -incremental -timing_driven -density $place_density
 
 # REPAIR
-# The fanout bound gives scan_en and the reset their own buffer trees.
-set_max_fanout $max_fanout [current_design]
+# The fanout bound on the test and reset ports gives them buffer trees. On
+# the whole design it would also split datapath nets with slow buffers.
+set_max_fanout $max_fanout [get_ports $fanout_ports]
 estimate_parasitics -placement
 repair_design
 
@@ -33,6 +34,39 @@ report_wns
 report_tns
 report_checks -corner ss -path_delay max -group_path_count 5 -format full_clock_expanded
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# Buffer trees of the test and reset ports, walked from the port
+foreach port $fanout_ports {
+  set nets [list [[[ord::get_db_block] findBTerm $port] getNet]]
+  set buffers 0
+  set sinks 0
+  set widest 0
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      incr loads
+      set inst [$iterm getInst]
+      if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+        incr buffers
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend nets [$output getNet]
+          }
+        }
+      } else {
+        incr sinks
+      }
+    }
+    set widest [expr {max($widest, $loads)}]
+  }
+  puts "place: $port tree of $buffers buffers and inverters to $sinks pins, widest net $widest loads"
+  if {$widest > $max_fanout} {
+    error "place: a net of the $port tree has $widest loads, over $max_fanout"
+  }
+}
 
 write_db $build/4_place.odb
 write_def $build/4_place.def

@@ -1,5 +1,6 @@
 # Usage: DEF=build/inr_slice/4_place.def IMAGE=runs/inr_slice_placed.png \
 #   QT_QPA_PLATFORM=offscreen openroad -exit scripts/layout_image.tcl
+# then pngquant, which keeps the picture to about 150 kB.
 set platform $::env(FLOW_HOME)/platforms/asap7
 set def $::env(DEF)
 set image $::env(IMAGE)
@@ -29,8 +30,9 @@ foreach layer {M1 M2 M3 M4 V1 V2 V3 V4 V5 V6} {
   lappend options [list Layers/$layer false]
 }
 lappend options {Misc/Instances/Blockages true}
+lappend options {Misc/Instances/Pins false}
 set arguments {}
 foreach option $options {
   lappend arguments -display_option $option
 }
-save_image -width 900 {*}$arguments $image
+save_image -width 600 {*}$arguments $image

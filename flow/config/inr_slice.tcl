@@ -21,10 +21,10 @@ set east_x [expr {[lindex $core_box 0] + floor(($slice_core_width - $macro_width
 set tier0_y [expr {[lindex $core_box 1] + $south_band}]
 set tier1_y [expr {$tier0_y + ceil($macro_height / $row_height) * $row_height}]
 set macro_places [list \
-  [list fakeram_256x128 {*bank0*lo*u_macro} $west_x $tier0_y MY] \
-  [list fakeram_256x128 {*bank0*hi*u_macro} $east_x $tier0_y R0] \
-  [list fakeram_256x128 {*bank1*lo*u_macro} $west_x $tier1_y MY] \
-  [list fakeram_256x128 {*bank1*hi*u_macro} $east_x $tier1_y R0]]
+  [list fakeram_256x128 {*u_bank0_low*u_macro} $west_x $tier0_y MY] \
+  [list fakeram_256x128 {*u_bank0_high*u_macro} $east_x $tier0_y R0] \
+  [list fakeram_256x128 {*u_bank1_low*u_macro} $west_x $tier1_y MY] \
+  [list fakeram_256x128 {*u_bank1_high*u_macro} $east_x $tier1_y R0]]
 
 # PINS
 # Ingress and commands enter from the top's south strip and results leave
@@ -65,3 +65,4 @@ set sram_m5_pitch 2.16
 # PLACEMENT
 set place_density 0.60
 set max_fanout 32
+set fanout_ports {scan_en rst_n}

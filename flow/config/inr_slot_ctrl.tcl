@@ -48,3 +48,4 @@ set m6_offset 1.0
 # PLACEMENT
 set place_density 0.70
 set max_fanout 32
+set fanout_ports {scan_en rst_n}

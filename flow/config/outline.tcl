@@ -1,8 +1,13 @@
 # SYNTHESIS FIGURES
-# Standard cell area in um2 with scan flops, taps and the placement repair,
-# which is what the utilization targets are measured against.
-set slice_cell_area 3622.0
-set ctrl_cell_area 2320.0
+# Standard cell area in um2 as the utilization targets count it. The first
+# synthesis of the partitions gave 4725.6 um2 and 6298 flops for the slice,
+# 1930.8 um2 and 2994 flops for the controller. Each scan flop adds
+# 0.0729 um2, taps and end caps about 64 um2 a partition, and the placement
+# repair some 3%.
+set scan_flop_growth 0.0729
+set repair_growth 1.03
+set slice_cell_area [expr {(4725.6 + 6298 * $scan_flop_growth + 64.0) * $repair_growth}]
+set ctrl_cell_area [expr {(1930.8 + 2994 * $scan_flop_growth + 64.0) * $repair_growth}]
 set sram_area [expr {16.72 * 84.0}]
 
 # TARGETS
