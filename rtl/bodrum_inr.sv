@@ -103,6 +103,7 @@ module bodrum_inr (
     .clk           (clk),
     .rst_n         (core_rst_n),
     .port_rst_n    (port_rst_n),
+    .scan_en       (scan_en),
     .req_data      (req_data),
     .req_valid     (req_valid),
     .req_ready     (req_ready),
@@ -312,11 +313,11 @@ module bodrum_inr (
 
   // LOCKSTEP CHECK
   // Only slice 0 returns credits and result valid, so the other three must match it every cycle.
-  assert property (@(posedge clk) disable iff (!core_rst_n)
+  assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1)
     slice_in_credit == {SLICES{slice_in_credit[0]}});
-  assert property (@(posedge clk) disable iff (!core_rst_n)
+  assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1)
     slice_drain_credit == {SLICES{slice_drain_credit[0]}});
-  assert property (@(posedge clk) disable iff (!core_rst_n)
+  assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1)
     slice_res_valid == {SLICES{slice_res_valid[0]}});
 
   // EGRESS
@@ -330,6 +331,7 @@ module bodrum_inr (
     .clk             (clk),
     .rst_n           (core_rst_n),
     .port_rst_n      (port_rst_n),
+    .scan_en         (scan_en),
     .res_valid       (slice_res_valid[0]),
     .res_data        (res_data),
     .res_pop         (res_pop),
@@ -350,6 +352,7 @@ module bodrum_inr (
     .clk             (clk),
     .rst_n           (core_rst_n),
     .port_rst_n      (port_rst_n),
+    .scan_en         (scan_en),
     .rec_valid       (rec_valid),
     .rec_data        (rec_data),
     .egress_tag      (egress_tag),

@@ -23,29 +23,33 @@ module inr_apb_regs (
   localparam logic [31:0] ID_VALUE = 32'h4252_0001;
   localparam logic [15:0] TICK_DIV_RESET = 16'd899;
 
-  localparam logic [9:0] ADDRESS_ID = 10'h000;
-  localparam logic [9:0] ADDRESS_TICK_DIV = 10'h001;
-  localparam logic [9:0] ADDRESS_MIN_K = 10'h002;
-  localparam logic [9:0] ADDRESS_STATUS = 10'h003;
-  localparam logic [9:0] ADDRESS_DROP_COUNT = 10'h004;
-  localparam logic [9:0] ADDRESS_FRAME_COUNT = 10'h005;
+  // Register index, byte address bits 11:2
+  localparam int ID = 0;
+  localparam int TICK_DIV = 1;
+  localparam int STATUS = 3;
+  localparam int DROP_COUNT = 4;
+  localparam int FRAME_COUNT = 5;
+  localparam int REGISTERS = 6;
 
-  logic        request_sync;
-  logic        busy;
-  logic        execute;
-  logic        write_q;
-  logic [9:0]  word_q;                  // byte address bits 11:2
-  logic [15:0] wdata_q;
-  logic        write_strobe;
-  logic [31:0] read_value;
-  logic        unmapped;
+  logic                 request_sync;
+  logic                 busy;
+  logic                 decoded;
+  logic                 execute;
+  logic                 write_q;
+  logic [9:0]           word_q;         // byte address bits 11:2
+  logic [15:0]          wdata_q;
+  logic [REGISTERS-1:0] select;
+  logic [REGISTERS-1:0] write_select;
+  logic [31:0]          read_value;
 
   logic        drop_q;
   logic        frame_q;
   logic [4:0]  slots_q;
   logic        framing_error;
   logic [31:0] drop_count;
+  logic        drop_full;
   logic [31:0] frame_count;
+  logic        frame_full;
 
   // REQUEST SYNCHRONIZER
   inr_sync u_request_sync (
@@ -55,20 +59,24 @@ module inr_apb_regs (
   );
 
   // HANDSHAKE
-  // The access is captured in the cycle after the synchronized request is seen, executed in
-  // the next, and acknowledged with its read data held until the request falls.
-  assign execute = busy & ~access_ack;
+  // The access is captured in the cycle after the synchronized request is seen, decoded in the
+  // next, then executed and acknowledged with its read data held until the request falls.
+  assign execute = decoded & ~access_ack;
 
   always_ff @(posedge clk) begin
     if (!port_rst_n) begin
       busy <= 1'b0;
+      decoded <= 1'b0;
       access_ack <= 1'b0;
     end else if (!busy) begin
       busy <= request_sync;
-    end else if (execute) begin
+    end else if (!decoded) begin
+      decoded <= 1'b1;
+    end else if (!access_ack) begin
       access_ack <= 1'b1;
     end else if (!request_sync) begin
       busy <= 1'b0;
+      decoded <= 1'b0;
       access_ack <= 1'b0;
     end
   end
@@ -81,36 +89,51 @@ module inr_apb_regs (
     end
   end
 
+  // DECODE
+  always_ff @(posedge clk) begin
+    if (busy && !decoded) begin
+      for (int i = 0; i < REGISTERS; i++) begin
+        select[i] <= word_q == 10'(i);
+      end
+    end
+  end
+
+  assign write_select = {REGISTERS{execute & write_q}} & select;
+
   // READ
+  // MIN_K (index 2) is mapped and reads 0.
   always_comb begin
     read_value = '0;
-    unmapped = 1'b0;
-    case (word_q)
-      ADDRESS_ID:          read_value = ID_VALUE;
-      ADDRESS_TICK_DIV:    read_value = {16'd0, cfg_tick_div};
-      ADDRESS_MIN_K:       read_value = '0;
-      ADDRESS_STATUS:      read_value = {19'd0, slots_q, 7'd0, framing_error};
-      ADDRESS_DROP_COUNT:  read_value = drop_count;
-      ADDRESS_FRAME_COUNT: read_value = frame_count;
-      default:             unmapped = 1'b1;
-    endcase
+    if (select[ID]) begin
+      read_value = ID_VALUE;
+    end
+    if (select[TICK_DIV]) begin
+      read_value = {16'd0, cfg_tick_div};
+    end
+    if (select[STATUS]) begin
+      read_value = {19'd0, slots_q, 7'd0, framing_error};
+    end
+    if (select[DROP_COUNT]) begin
+      read_value = drop_count;
+    end
+    if (select[FRAME_COUNT]) begin
+      read_value = frame_count;
+    end
   end
 
   always_ff @(posedge clk) begin
     if (execute) begin
-      access_rdata <= unmapped ? 32'd0 : read_value;
-      access_error <= unmapped;
+      access_rdata <= read_value;
+      access_error <= ~|select;
     end
   end
 
   // WRITE
-  assign write_strobe = execute & write_q;
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cfg_tick_div <= TICK_DIV_RESET;
-    end else if (write_strobe && word_q == ADDRESS_TICK_DIV) begin
-      cfg_tick_div <= wdata_q[15:0];
+    end else if (write_select[TICK_DIV]) begin
+      cfg_tick_div <= wdata_q;
     end
   end
 
@@ -133,29 +156,37 @@ module inr_apb_regs (
       framing_error <= 1'b0;
     end else if (frame_q) begin
       framing_error <= 1'b1;
-    end else if (write_strobe && word_q == ADDRESS_STATUS && wdata_q[0]) begin
+    end else if (write_select[STATUS] && wdata_q[0]) begin
       framing_error <= 1'b0;
     end
   end
 
   // COUNTERS
+  // Saturation is flagged a cycle ahead, from the count one below the top, so the increment
+  // enable comes straight from a register.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       drop_count <= '0;
-    end else if (write_strobe && word_q == ADDRESS_DROP_COUNT) begin
+      drop_full <= 1'b0;
+    end else if (write_select[DROP_COUNT]) begin
       drop_count <= '0;
-    end else if (drop_q && drop_count != '1) begin
+      drop_full <= 1'b0;
+    end else if (drop_q && !drop_full) begin
       drop_count <= drop_count + 32'd1;
+      drop_full <= drop_count == 32'hFFFF_FFFE;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       frame_count <= '0;
-    end else if (write_strobe && word_q == ADDRESS_FRAME_COUNT) begin
+      frame_full <= 1'b0;
+    end else if (write_select[FRAME_COUNT]) begin
       frame_count <= '0;
-    end else if (frame_q && frame_count != '1) begin
+      frame_full <= 1'b0;
+    end else if (frame_q && !frame_full) begin
       frame_count <= frame_count + 32'd1;
+      frame_full <= frame_count == 32'hFFFF_FFFE;
     end
   end
 

@@ -3,6 +3,7 @@ module inr_egress (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         port_rst_n,
+  input  logic         scan_en,
 
   // Result FIFO heads
   input  logic         res_valid,          // slice 0
@@ -40,6 +41,8 @@ module inr_egress (
   logic [1:0]   row_beat;
   logic         row_last;
 
+  logic         row_clk;
+  logic         output_clk;
   logic         output_load;
   logic         beat_take;
   logic [25:0]  egress_user;
@@ -94,15 +97,22 @@ module inr_egress (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (res_pop) begin
-      row_data <= res_data;
-      row_tag <= egress_tag;
-      row_slot <= egress_slot;
-      row_cell <= row_count[4:2];
-      row_beat <= row_count[1:0];
-      row_last <= row_count_last;
-    end
+  // The row and the egress port register are clock gated, which keeps m_axis_tready off the
+  // enables of 283 flops; it reaches only the gate and the control bits.
+  inr_clock_gate u_row_gate (
+    .clk         (clk),
+    .enable      (res_pop),
+    .test_enable (scan_en),
+    .gated_clk   (row_clk)
+  );
+
+  always_ff @(posedge row_clk) begin
+    row_data <= res_data;
+    row_tag <= egress_tag;
+    row_slot <= egress_slot;
+    row_cell <= row_count[4:2];
+    row_beat <= row_count[1:0];
+    row_last <= row_count_last;
   end
 
   // EGRESS PORT REGISTER
@@ -116,12 +126,17 @@ module inr_egress (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (beat_take) begin
-      m_axis_tdata <= row_half ? row_data[511:256] : row_data[255:0];
-      egress_user_q <= egress_user;
-      m_axis_tlast <= row_half & row_last;
-    end
+  inr_clock_gate u_output_gate (
+    .clk         (clk),
+    .enable      (beat_take),
+    .test_enable (scan_en),
+    .gated_clk   (output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
+    m_axis_tdata <= row_half ? row_data[511:256] : row_data[255:0];
+    egress_user_q <= egress_user;
+    m_axis_tlast <= row_half & row_last;
   end
 
   assign m_axis_tuser = {6'd0, egress_user_q};

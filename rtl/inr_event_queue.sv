@@ -3,6 +3,7 @@ module inr_event_queue (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        port_rst_n,
+  input  logic        scan_en,
 
   // Records from the slot controller
   input  logic        rec_valid,
@@ -49,6 +50,7 @@ module inr_event_queue (
   logic        event_waiting;
   logic        event_load;
   logic        event_transfer;
+  logic        event_clk;
 
   // RECORD REGISTER
   always_ff @(posedge clk) begin
@@ -122,10 +124,16 @@ module inr_event_queue (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (event_load) begin
-      event_record <= record[event_pointer[3:0]];
-    end
+  // Clock gated, so evt_ready reaches the gate and not the enables of 42 flops.
+  inr_clock_gate u_event_gate (
+    .clk         (clk),
+    .enable      (event_load),
+    .test_enable (scan_en),
+    .gated_clk   (event_clk)
+  );
+
+  always_ff @(posedge event_clk) begin
+    event_record <= record[event_pointer[3:0]];
   end
 
   assign evt_data = {20'd0, event_record.slot, event_record.complete_peers, 2'b00,

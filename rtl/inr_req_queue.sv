@@ -3,6 +3,7 @@ module inr_req_queue (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        port_rst_n,
+  input  logic        scan_en,
 
   // Slot requests
   input  logic [63:0] req_data,
@@ -21,7 +22,7 @@ module inr_req_queue (
   input  logic        free_valid
 );
 
-  localparam int ENTRIES = 4;
+  localparam int STORED = 3;
   localparam logic [4:0] SLOTS = 5'd16;
 
   typedef struct packed {
@@ -31,78 +32,116 @@ module inr_req_queue (
     logic [15:0] tag;
   } request_t;
 
-  request_t             entry [ENTRIES];
-  logic [ENTRIES-1:0]   entry_valid;
-  logic [ENTRIES-1:0]   shifted_valid;
-  logic [ENTRIES-1:0]   push_select;
-  logic [ENTRIES-1:0]   entry_valid_next;
-  request_t             incoming;
-  logic                 push;
-  logic                 pop;
-  logic [4:0]           reserved;
-  logic [4:0]           reserved_next;
+  request_t   incoming;
+  logic       incoming_valid;
+  request_t   stored [STORED];
+  logic [1:0] stored_count;
+  logic [1:0] write_pointer;
+  logic [1:0] read_pointer;
+  request_t   head;
+  request_t   head_next;
+  logic       head_clk;
+  logic       accept;
+  logic       head_load;
+  logic [2:0] held;
+  logic [2:0] held_next;
+  logic [4:0] reserved;
+  logic [4:0] reserved_next;
 
-  assign incoming.tag = req_data[15:0];
-  assign incoming.mask = req_data[23:16];
-  assign incoming.cells_m1 = req_data[26:24];
-  assign incoming.deadline = req_data[47:32];
-
-  assign push = req_valid & req_ready;
-  assign pop = entry_valid[0] & open_ready;
-
-  // QUEUE
-  // Entry 0 is the head and drives the controller's open port directly. A pop shifts every
-  // entry down by one, and a push lands in the lowest free entry after the shift.
-  assign shifted_valid = pop ? {1'b0, entry_valid[ENTRIES-1:1]} : entry_valid;
-
-  always_comb begin
-    push_select = '0;
-    for (int i = 0; i < ENTRIES; i++) begin
-      if (i == 0) begin
-        push_select[i] = push & ~shifted_valid[i];
-      end else begin
-        push_select[i] = push & ~shifted_valid[i] & shifted_valid[i-1];
-      end
-    end
-  end
-
-  assign entry_valid_next = shifted_valid | push_select;
+  // PORT REGISTER
+  assign accept = req_valid & req_ready;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      entry_valid <= '0;
+      incoming_valid <= 1'b0;
     end else begin
-      entry_valid <= entry_valid_next;
+      incoming_valid <= accept;
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int i = 0; i < ENTRIES - 1; i++) begin
-      if (push_select[i]) begin
-        entry[i] <= incoming;
-      end else if (pop) begin
-        entry[i] <= entry[i+1];
-      end
-    end
-    if (push_select[ENTRIES-1]) begin
-      entry[ENTRIES-1] <= incoming;
+    incoming.tag <= req_data[15:0];
+    incoming.mask <= req_data[23:16];
+    incoming.cells_m1 <= req_data[26:24];
+    incoming.deadline <= req_data[47:32];
+  end
+
+  // STORAGE
+  // Entries are written at the write pointer and read at the read pointer, so open_ready
+  // steers only the head register and the pointers.
+  assign head_load = (stored_count != 2'd0) & (~open_valid | open_ready);
+
+  always_ff @(posedge clk) begin
+    if (incoming_valid) begin
+      stored[write_pointer] <= incoming;
     end
   end
 
-  assign open_valid = entry_valid[0];
-  assign open_tag = entry[0].tag;
-  assign open_mask = entry[0].mask;
-  assign open_cells_m1 = entry[0].cells_m1;
-  assign open_deadline = entry[0].deadline;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_pointer <= '0;
+      read_pointer <= '0;
+      stored_count <= '0;
+    end else begin
+      if (incoming_valid) begin
+        write_pointer <= write_pointer == 2'(STORED - 1) ? 2'd0 : write_pointer + 2'd1;
+      end
+      if (head_load) begin
+        read_pointer <= read_pointer == 2'(STORED - 1) ? 2'd0 : read_pointer + 2'd1;
+      end
+      stored_count <= stored_count + 2'(incoming_valid) - 2'(head_load);
+    end
+  end
+
+  // HEAD
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      open_valid <= 1'b0;
+    end else if (~open_valid | open_ready) begin
+      open_valid <= stored_count != 2'd0;
+    end
+  end
+
+  // The head register is clock gated so that open_ready, which arrives late from the
+  // controller's pin, drives the gate and not the enables of 43 flops.
+  always_comb begin
+    case (read_pointer)
+      2'd0: head_next = stored[0];
+      2'd1: head_next = stored[1];
+      default: head_next = stored[2];
+    endcase
+  end
+
+  inr_clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (head_load),
+    .test_enable (scan_en),
+    .gated_clk   (head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    head <= head_next;
+  end
+
+  assign open_tag = head.tag;
+  assign open_mask = head.mask;
+  assign open_cells_m1 = head.cells_m1;
+  assign open_deadline = head.deadline;
+
+  // QUEUE ROOM
+  // The four requests may sit in the port register, the three stored entries and the head,
+  // but never more than four at once.
+  assign held_next = 3'(incoming_valid) + 3'(stored_count) + 3'(open_valid) + 3'(accept) -
+                     3'(open_valid & open_ready);
 
   // RESERVED SLOTS
   // Every accepted request holds a slot from its transfer until the slot is freed, whether it
   // is queued, pending in the controller or open.
   always_comb begin
     reserved_next = reserved;
-    if (push && !free_valid) begin
+    if (accept && !free_valid) begin
       reserved_next = reserved + 5'd1;
-    end else if (free_valid && !push) begin
+    end else if (free_valid && !accept) begin
       reserved_next = reserved - 5'd1;
     end
   end
@@ -120,7 +159,7 @@ module inr_req_queue (
     if (!port_rst_n) begin
       req_ready <= 1'b0;
     end else begin
-      req_ready <= ~entry_valid_next[ENTRIES-1] & (reserved_next < SLOTS);
+      req_ready <= (held_next < 3'd4) & (reserved_next < SLOTS);
     end
   end
 
