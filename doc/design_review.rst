@@ -4,7 +4,9 @@ Bodrum-INR design review
 The plan was reviewed before design work began, by readers who worked
 concrete cases through it. Each finding below was shown with a failing case,
 and the plan was changed. The second group (SR) comes from a later review of
-the changed design. Section names refer to the specification.
+the changed design. Section names refer to the specification. "Not yet
+covered" means that no committed testbench run, model or run record covers
+the case yet.
 
 .. list-table::
    :header-rows: 1
@@ -90,16 +92,17 @@ the changed design. Section names refer to the specification.
        526 um against a 525 um die, with no room for the west strip or
        margins.
      - medium
-     - The slice height is solved from W = 2.5 H, giving slices of about
-       111 x 190 um and 10 um channels.
-     - not yet covered
+     - The partition height is solved from W = 2.5 H (specification,
+       section Floorplan), with 10 um channels.
+     - the floorplan check, scripts/check_floorplan.tcl (not yet run on a
+       placed design)
    * - DR-11
      - The kit's SRAM model ORs each write into the old word, so a row left
        at 1.0 and overwritten with 2.0 reads back as infinity in the
        project's simulations.
      - medium
      - The project simulates the macro with its own model, which overwrites.
-     - not yet covered
+     - the model tb/fakeram_256x128.sv; no bench case yet
    * - SR-1
      - In the minimum-contributors revision, a slot with k below the minimum
        replaced every cell's k by n, so a cell that nobody sent drained the

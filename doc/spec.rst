@@ -184,17 +184,18 @@ An init beat takes +0.0 as its operand and does not enable the SRAM for a
 read, but it is arbitrated as a read and is refused when its bank's write
 falls due. If it were allowed to issue in its bank's write cycle, the stream
 behind it would shift by one cycle onto the wrong parity and every following
-beat would be refused once. The cost is one read slot per row in which the
-SRAM stays idle.
+beat would be refused once. The SRAM cycle that the init beat leaves idle
+goes to a drain.
 
 Bank arbiter
 ~~~~~~~~~~~~
 
 Each cycle the arbiter looks at both banks. A due write always has its bank.
 The head beat (enabled, command present, no stall) gets its bank if no write
-of that bank is due. The head drain then gets a bank that has neither a beat
-read nor a due write, under the conditions below. The drain never delays a
-beat in the base design.
+of that bank is due. The head drain then gets its bank if that bank has no
+write due and no SRAM read by a beat, under the conditions below. An init
+beat reads nothing, so a drain can use the SRAM in an init beat's cycle. The
+drain never delays a beat in the base design.
 
 Drain queue
 ~~~~~~~~~~~
@@ -202,7 +203,7 @@ Drain queue
 Drain fields enter the slice's 32-entry drain queue in the cycle they arrive,
 and take no input queue entry. The head drain issues when all of these hold:
 
-- its bank has no beat read and no write due in this cycle,
+- its bank has no SRAM read by a beat and no write due in this cycle,
 - the result FIFO has room, counting drains already in flight,
 - the entry was written in an earlier cycle,
 - no valid, enabled beat command in the input queue has its row,
@@ -226,9 +227,10 @@ a newly accepted beat would share its entry. The queue would then need about
 Drain path and result FIFO
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A drain reads its row at S1 like a beat. The drain path multiplies the eight
-FP32 sums by the FP32 constant n/k of the row, rounds each product once to
-BF16 and writes the 128-bit result into the result FIFO. The FIFO has eight
+A drain reads its row at S1 like a beat, into a drain register of its own
+together with the row's FP32 constant n/k. The next stage multiplies the
+eight sums by the constant, and the third rounds each product once to BF16
+and pushes the 128-bit result into the result FIFO. The FIFO has eight
 entries, and ``res_valid`` and ``res_data`` are its registered head. A drain
 with k = 0 writes +0.0 in every lane without looking at the SRAM data.
 
@@ -316,7 +318,9 @@ Drain sequencing
 For the oldest closed slot the controller sends ``rec_valid`` and
 ``rec_data`` once, then 4C drain fields, rows in order, one per cycle while
 it holds drain credits. It starts with 32 credits and gets one back per
-``drain_credit`` pulse from slice 0. A drain field carries n, the slot's k,
+``drain_credit`` pulse from slice 0, which the top registers once on the way.
+When several slots close in the same cycle the lowest slot number goes
+first. A drain field carries n, the slot's k,
 and the cell's k if the row's init bit is set (0 otherwise). The slot stays
 in use until ``free_valid`` names it.
 
@@ -332,7 +336,8 @@ The ingress port register captures ``s_axis_tdata``, ``s_axis_tuser`` and
 controller's ``desc_*`` directly.
 
 The credit count starts at 16, falls by one for every accepted beat and rises
-by one on slice 0's ``in_credit``. ``s_axis_tready`` is a register that is 1
+by one on slice 0's ``in_credit``, which the top registers once because it
+arrives from a partition pin at half the period. ``s_axis_tready`` is a register that is 1
 when the count after this cycle's updates is above 0, so the port never
 accepts a beat that an input queue cannot hold.
 
@@ -362,15 +367,24 @@ strip pops the four together into one 512-bit row register (slice i's 128 bits
 are lanes 8i to 8i+7). It sends lanes 0 to 15 and then lanes 16 to 31 as two
 egress beats through the egress port register. After a ``res_pop`` pulse the
 top waits three cycles before it samples ``res_valid`` again, because the pop
-takes that long to reach the slices' registered FIFO heads.
+passes the slice's input register and the FIFO's registered head. With the
+register that drives ``res_pop`` this allows one pop every four cycles.
 
-The event queue holds 16 records and is pushed on ``rec_valid``. Two pointers
-run over it. The egress pointer names the slot being drained, and its record
-supplies ``m_axis_tuser`` (tag, slot, and the cell, beat and half from a row
-counter) and ``m_axis_tlast`` on the second beat of the slot's last row. The
-event pointer sends its record on ``evt_data`` once that slot's last egress
-beat has been transferred. After the event transfer the top sends
-``free_valid`` and ``free_slot`` to the controller.
+The event queue holds 16 records. ``rec_valid`` and ``rec_data`` are
+registered once in the north strip and then written at the write pointer.
+Three more pointers follow it:
+
+- the egress pointer names the slot being drained, whose record supplies the
+  tag, slot and cell count for ``m_axis_tuser`` and ``m_axis_tlast``, and moves
+  when the slot's last row enters the row register,
+- the sent pointer moves when the slot's last egress beat has been
+  transferred,
+- the event pointer loads a record into the event port register while it is
+  behind the sent pointer.
+
+The cell, beat and half of ``m_axis_tuser`` come from a row counter. The cycle
+after an event transfer the top sends ``free_valid`` and ``free_slot`` to the
+controller.
 
 APB bridge
 ~~~~~~~~~~
@@ -389,15 +403,16 @@ request and acknowledge bits need synchronizers.
 Sizes and budgets
 -----------------
 
-The registers counted here are those of the plan. The counts are to be
-repeated on the RTL as it lands.
+The counts below are taken from the RTL: the top as added in commit 2a59fba,
+the slot controller as added in commit d7619ba, and the slice as it stood in
+the working tree when this section was written (see Open points).
 
 Ingress credit loop and input queue
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A credit is taken at the edge where a beat is accepted and can be taken again
-at the first edge after its entry's ``in_credit`` has reached
-``s_axis_tready``. With D credits and a loop of L cycles, the port sustains
+A credit is taken at the edge where a beat is accepted, and can be taken
+again at the first edge after its entry's ``in_credit`` has reached
+``s_axis_tready``. With D credits and a loop of L cycles the port sustains
 min(1, D / L) beats per cycle.
 
 .. list-table::
@@ -412,124 +427,140 @@ min(1, D / L) beats per cycle.
      - the beat is accepted and its credit taken
    * - 1
      - controller input register
-     - ``desc_*``
+     - the slice's data input register captures the quarter at the same edge
    * - 2
-     - controller match stage
-     - tag compare against 16 slots
+     - controller decide register
+     - the lookup of all 16 slots is behind it
    * - 3
-     - controller decision stage
-     - drop, row, init
-   * - 4
      - controller output register
-     - command word
-   * - 5
+     - drop, row and init decided
+   * - 4
      - top command register
      - south strip
-   * - 6
+   * - 5
      - slice input register
-     - command joins its data in the queue
+     -
+   * - 6
+     - input queue entry and head register
+     - the beat issues at S0 in this cycle and its entry leaves
    * - 7
-     - S0 issue
-     - the entry leaves the queue
+     - slice ``in_credit`` register
+     -
    * - 8
-     - slice ``in_credit`` output register
+     - top credit register
      -
    * - 9
-     - top credit count and ``s_axis_tready`` register
-     - updated together
+     - credit count and ``s_axis_tready``
+     - updated at the same edge
    * - 10
      - next acceptance on this credit
      -
 
-L is about 10 cycles, so D = 16 leaves six spare entries. Those spare entries
-let the queue absorb refusals and short stalls without lowering
-``s_axis_tready``. The 8-entry queue of the first plan gave 8 / 11 = 0.73 beats
-per cycle with a loop that waited for beat 3.
+L is 10 cycles, so 16 credits give one beat per cycle and leave six spare
+entries. The spare entries absorb refusals, stalls and odd gaps without
+lowering ``s_axis_tready``. The 8-entry queue of the first plan gave
+8 / 11 = 0.73 beats per cycle with a loop that waited for beat 3.
 
 Drain queue and drain credit
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A slot has at most 4C = 32 rows, so the 32-entry drain queue holds one whole
-slot. The controller sends a drain field only with a credit, so the queue
-never overflows whatever egress does. The credit loop (drain issue, slice
-output register, top, controller input register, credit counter) is about
-four cycles. Drains issue at most once per three cycles in steady state
-(limited by the pop loop below), so 32 credits never hold back the drain
-stream, and a whole slot's drain commands leave the controller in 32 cycles
-when the queue is empty.
+slot, and the controller sends a drain field only with a credit. The queue
+therefore never overflows, whatever egress does. The drain credit loop runs
+from the drain issue through the slice's ``drain_credit`` register, the top's
+register, the controller's input register and its credit count, out through
+the controller's output register, the top's command register and the slice's
+input register into the drain queue, and the entry is eligible one cycle
+later: about nine cycles. In steady state drains issue at most once every
+four cycles (the pop rate below), so three credits would keep pace, and 32
+never hold the drain stream back.
 
 Result FIFO
 ~~~~~~~~~~~
 
-The top pops at most once every three cycles, and one pop gives two egress
-beats, so egress carries at most one row every three cycles. A drain takes
-about five cycles from issue to the FIFO (S0, S1 and the multiply and round
-stages), and the space freed by a pop reaches the drain arbiter one cycle
-after ``res_pop``. To keep drains flowing at the pop rate the FIFO needs about
-(1 + 5 + 3) / 3 + 1 = 4 entries. We use eight, so that the four drains that one
-two-cycle ingress gap can issue (see Throughput) land without waiting for
-egress, and so that 16 egress beats are buffered when ``m_axis_tready`` falls.
+The top pops at most once every four cycles, and a pop gives two egress beats,
+so egress carries at most one row every four cycles. A drain that issues in
+cycle c is pushed in cycle c + 3 and is the FIFO head in cycle c + 4. The top
+sees it and raises ``res_pop`` in cycle c + 5, the slice takes the pop in
+cycle c + 6, and the freed entry can be counted by a drain in cycle c + 7. To
+keep a steady stream at one row every four cycles the FIFO needs
+ceil(7 / 4) = 2 entries. We keep eight, so that the burst of drains in the
+four init cycles of a new slot's first cell (see Throughput) can issue
+without waiting for egress, and so that 16 egress beats are buffered when
+``m_axis_tready`` falls.
 
 Request queue and the open promise
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A request accepted into a full queue has three requests ahead of it and one in
-the controller's pending register. With one opening at least every four cycles
-and no tag conflict, it opens after at most 5 x 4 = 20 cycles, plus about four
-cycles from the port to the queue head and into the pending register. This
-stays under the 32 cycles promised in the interface note, section Normal
-operation. Four entries also let the scheduler open four slots back to back
-after a burst of completions. A request waiting on a tag conflict is outside
-the promise.
+The controller takes a request from the queue head at most once every four
+cycles. After a transfer at edge e, the pending register is loaded at e + 1,
+the registered tag check is valid at e + 2, the chosen slot is loaded at
+e + 4, and ``open_ready`` is 1 again from e + 3, so the next transfer is at
+e + 4 at the earliest. A request accepted into a full queue has three
+requests ahead of it and one pending in the controller, so its own transfer
+comes no later than about 16 cycles after its acceptance and its slot is
+loaded about four cycles after that. The worst case, about 20 cycles plus the request port register, stays
+under the 32 cycles promised in the interface note, section Normal operation,
+which leaves about ten cycles for the descriptor of the first cell to reach
+the controller's lookup. A request waiting on a tag conflict is outside the
+promise.
+
+Four entries let the scheduler open four slots back to back after a burst of
+completions, while ``req_ready`` stays a plain register.
 
 Event queue
 ~~~~~~~~~~~
 
-A record is pushed when a slot starts draining and popped when its event
-leaves, and the slot is not freed before that. At most 16 slots are in use,
-so 16 records are the most the queue can hold, and it needs no flow control
-of its own.
+A record is written when a slot starts draining and leaves when its event has
+been sent, and the slot is not freed before that. At most 16 slots are in
+use, so 16 records are the most the queue can hold, and it needs no flow
+control of its own.
 
 Throughput
 ~~~~~~~~~~
 
-With eight peers each row receives eight beats, which use the two banks as
-follows.
+With eight peers each row receives eight beats and one drain.
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 25 25
+   :widths: 52 16 16 16
 
    * - operation
-     - read slots
-     - write slots
-   * - one init beat (SRAM idle, slot held for parity)
+     - issue cycles
+     - SRAM reads
+     - SRAM writes
+   * - one init beat
      - 1
+     - 0
      - 1
-   * - seven beats with read-modify-write
+   * - seven read-modify-write beats
      - 7
      - 7
-   * - one drain read
+     - 7
+   * - one drain, in the init beat's idle cycle
+     - 0
      - 1
      - 0
    * - total
-     - 9
+     - 8
+     - 8
      - 8
 
-Eight beats at full rate give exactly 16 bank cycles, eight read and eight
-write. The SRAM does 16 operations per row (seven reads, eight writes and one
-drain), but the init beat holds its read slot to keep the parity, so the drain
-needs a 17th bank cycle that only an ingress gap can give. A two-cycle gap
-leaves both banks idle once in the gap and once more five cycles later, when
-no write falls due, so it gives four drain cycles. One gap of two cycles per
-four rows (32 beats) is enough.
+Eight beats at full rate give 16 bank cycles, and the row needs exactly 16
+SRAM operations. The drain fits only because the init beat keeps its read
+slot but leaves the SRAM idle. The four init beats of a slot's first cell run
+on banks 0, 1, 0, 1, like the rows of a slot being drained, so one cell of
+inits can carry up to four drains (three when the head drain is on the other
+bank). Drains that miss these cycles wait for an ingress gap. A two-cycle gap
+leaves both banks idle in the gap and again five cycles later, when no write
+falls due, so it gives four drain cycles.
 
 Against the 0.85 floor, for a slot of eight peers and eight cells (256 beats,
 32 rows):
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 20 30
+   :widths: 44 18 38
 
    * - cause
      - cycles per slot
@@ -539,16 +570,17 @@ Against the 0.85 floor, for a slot of eight peers and eight cells (256 beats,
      -
    * - credit loop
      - 0
-     - L of about 10 is below 16 credits
+     - L = 10 is below 16 credits
    * - row recurrence
      - 0
      - cells are four beats, copies recur at four and forward
-   * - drain bank cycles
-     - 16 at most
-     - eight two-cycle gaps for 32 drains
+   * - drains
+     - 0 to 16
+     - 0 when init cycles carry them, 16 if every drain waits for a
+       two-cycle gap
    * - odd gaps after source bubbles
      - 1 per lone bubble
-     - absorbed while the queue has spare entries
+     - hidden while the queue has spare entries
    * - egress back-pressure
      - 0 while slots are free
      - closed slots wait, ingress goes on
@@ -556,16 +588,16 @@ Against the 0.85 floor, for a slot of eight peers and eight cells (256 beats,
      - 301
      - 256 / 0.85
 
-Drains need at most 16 of the 45 cycles of loss that the floor allows per
-slot, which gives 256 / 272 = 0.94 beats per cycle. The remaining 29 cycles are
-left for odd gaps from the source, and for slots that wait for a free slot when
-egress has been held back so long that all 16 are closed. The DR-2 plan, in
-which drains took issue cycles and cost two each, gave 256 / 320 = 0.80.
+In the worst case drains take 16 of the 45 cycles of loss that the floor
+allows per slot, 256 / 272 = 0.94 beats per cycle. The remaining 29 cycles
+cover odd gaps from the source, and slots that wait for a free slot when
+egress has been held back until all 16 are closed. The first plan, in which
+drains took issue cycles and cost two each, gave 256 / 320 = 0.80.
 
 With fewer peers the margin shrinks, because each row still needs one drain
-cycle and two egress beats. With two peers the pop loop limits ingress to two
-beats per three cycles, and with one peer the 256-bit egress limits it to half
-a beat per cycle. Only eight-peer traffic has a throughput target.
+cycle and two egress beats. The pop rate limits n peers to n / 4 beats per
+cycle (0.5 with two peers, 0.75 with three). Only eight-peer traffic has a
+throughput target.
 
 Number rules
 ------------
@@ -573,81 +605,110 @@ Number rules
 The interface note, section Number format, gives the rules. The
 implementation facts are these:
 
-- Widening and the denormal flush happen on the operand at S1, before the
-  adder.
-- The adder uses S2 for exponent compare, swap and alignment (with guard and
-  sticky bits), S3 for the add, and S4 for normalization, rounding to FP32,
-  flush and overflow. One rounding per addition.
-- The drain path holds the FP32 constants n/k for 1 <= k <= n <= 8 (36 pairs,
-  22 distinct values, such as 0x3FAAAAAB for 4/3 and 8/6, and 0x3F924925 for
-  8/7). n/n is exactly 1.0.
-- The drain multiplies the 24-bit significands exactly and rounds once, to
-  BF16, then flushes or saturates to infinity. There is no intermediate FP32
-  product.
-- k = 0 selects +0.0 directly.
+- S2 widens the BF16 operand, flushes denormal inputs, orders the two
+  operands by magnitude and aligns the smaller with guard, round and sticky
+  bits. S3 adds or subtracts, larger magnitude first. S4 normalizes, rounds
+  to FP32 to nearest even, flushes results below 2^-126 and saturates to
+  infinity. Every addition is rounded once.
+- The scale factor is a table of n/k rounded to FP32 for 1 <= k <= n <= 8 (36
+  pairs, 22 values, such as 0x3FAAAAAB for 4/3 and 8/6, and 0x3F924925 for
+  8/7). n/n is exactly 1.0. Other pairs never reach a slice, and k = 0 selects
+  +0.0.
+- The drain multiplies the 24-bit significands exactly and rounds the product
+  once to BF16. There is no FP32 product in between. The sticky bit comes
+  from the trailing zeros of the two significands.
+- The factor is at least 1.0 and a stored sum is never denormal, so no product
+  is flushed.
 
 Resets
 ------
 
 ``rst_n`` passes ``inr_reset_sync`` (asynchronous assertion, release through
-two flip-flops) and then a synchronous reset pipeline. All five partitions
-take the same pipeline stage, so they enter and leave reset in the same cycle.
-``test_mode`` forces every synchronized reset inactive. ``presetn`` has its
-own ``inr_reset_sync`` in the ``pclk`` domain. The reset synchronizers are the
-only flops without scan and the only ones with an asynchronous reset,
-because ASAP7's scan flops have no reset pin. Only control state (valid bits,
-pointers, counters, state machines) is reset. Wide data registers are not.
+two flip-flops) and then a synchronous pipeline of three stages. Stages 1 and
+2 carry the reset from the west strip to the die centre, and stage 3, beside
+the slot controller, resets all five partitions and the top's own control
+state. The slices enter and leave reset in that cycle. The slot controller
+registers the reset once more at its input, so its control state follows one
+cycle later. ``test_mode`` forces
+every synchronized reset inactive. ``presetn`` has its own ``inr_reset_sync``
+in the ``pclk`` domain. The reset synchronizers are the only flops without
+scan and the only ones with an asynchronous reset, because ASAP7's scan flops
+have no reset pin. Only control state (valid bits, pointers, counters, state
+machines) is reset. Wide data registers are not.
 
 Port handshake registers
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``s_axis_tready``, ``req_ready``, ``m_axis_tvalid``, ``evt_valid`` and the
-core side of the APB handshake are reset by the OR of the first and the last
-pipeline stages. The first stage makes them low before any partition enters
-reset. The last stage keeps them low until every partition has left it. With
-the last stage alone, a beat or request could be accepted in the cycle in
-which the partitions have entered reset and the port register has not yet
-followed, and it would be lost in part of the slices.
+core side of the APB handshake are reset while stage 1 or stage 3 is
+asserted. They fall at the edge after stage 1 falls, one cycle before the
+partitions enter reset, and they are released with stage 3, in the cycle in
+which the slices leave reset, so they can rise one edge later. The first
+transfer then reaches the slot controller's input registers after the
+controller has left reset as well. With
+stage 3 alone, a beat or request could be accepted in the cycle in which the
+partitions enter reset and before the port register follows, and it would
+then be seen by some of the logic behind the port and not by the rest.
+
+A beat accepted before ``s_axis_tready`` falls reaches at most the
+partitions' input registers before the partitions enter reset, so it is
+discarded everywhere alike.
 
 Core reset alone
 ~~~~~~~~~~~~~~~~
 
 A core reset discards every slot, queued request, partial sum, result and
-event, and returns the registers to their reset values. The partial sums in
-the SRAM are not cleared, and do not need to be, because every row is
-written first by an init beat.
+event, and returns the registers to their reset values. ``m_axis_tvalid`` and
+``evt_valid`` fall even in the middle of a slot or before a transfer. The SRAM
+is not cleared and does not need to be, because every row of a slot is first
+written by an init beat.
 
 The ``pclk`` side runs on. An access that has raised its request waits,
 because the core's acknowledge is held low. When the core leaves reset it sees
 the request still high, performs the access on the reset values and
-acknowledges it. If the core had already acknowledged before the reset and
-the ``pclk`` side had not yet seen it, the acknowledge falls, the access is
-performed a second time after the reset and then acknowledged. A second write
-of the same value is harmless for every register.
+acknowledges it. If the core had already acknowledged the access before the
+reset, the ``pclk`` side can still take that acknowledge from its
+synchronizer. It then completes the access with the data read before the
+reset, up to four ``pclk`` edges after the reset began, and lowers the
+request. The minimum length below makes sure that the core sees the request
+low before it leaves reset, so it does not repeat the access.
 
 APB reset alone
 ~~~~~~~~~~~~~~~
 
-While ``presetn`` is low, ``apb_pready`` is 0, the request is reset low and
-the core runs on. An access that the core has already taken completes in the
-core and its acknowledge falls when the core sees the request low. Because the
-``pclk`` side starts a new access only when it sees the acknowledge low, a
-stale acknowledge can never complete a new access.
+While ``presetn`` is low, ``apb_pready`` is 0, the request falls at the first
+``pclk`` edge and the core runs on. An access that the core has already taken
+completes in the core (a write lands), and the core's acknowledge falls once
+it sees the request low. The slave leaves reset waiting for the acknowledge to
+be low, so a stale acknowledge can never complete a new access.
 
 Minimum lengths
 ~~~~~~~~~~~~~~~
 
-The interface note gives 8 cycles of ``clk`` for ``rst_n`` and 4 cycles of
-``pclk`` for ``presetn``. Since assertion is asynchronous, the synchronizer
-output is low for the reset length plus two cycles. The reset pipeline shifts
-that pulse to every stage without shortening it, so every flop with a
-synchronous reset sees at least one edge in reset even for a one-cycle pulse.
-The OR of the first and last stages is continuous as long as the pulse is at
-least as long as the pipeline between them. The 8-cycle figure covers a
-pipeline of up to six stages between first and last. For ``presetn``, four
-cycles cover the two-flop release and leave the request low for at least one
-``pclk`` edge before any access can start. These figures are to be checked
-against the top RTL's pipeline depth.
+Every flop in the core sees its reset for any length of ``rst_n``, because the
+synchronizer's output falls at once and stays low for two edges after
+``rst_n`` rises, and the pipeline shifts that pulse to every stage without
+shortening it. The length that matters is that of the APB crossing.
+
+After a reset of N cycles the core's handshake leaves reset N + 5 cycles
+after ``rst_n`` fell (two for the synchronizer, three stages). It captures a
+request at the next edge and rewrites the read data held for the ``pclk``
+side two edges later. The ``pclk`` side may take a stale acknowledge, and
+sample that read data, up to four ``pclk`` edges (40 ns) after the reset
+began, and it lowers the request at the same edge. The core's request
+synchronizer shows the fall up to three ``clk`` edges later. The core must
+therefore not capture before 40 ns + 3 x 1.111 ns = 43.3 ns, so
+(N + 6) x 1.111 ns > 43.3 ns, which gives N >= 34. The same bound keeps the
+read data stable while the ``pclk`` side samples it (that alone needs
+N >= 29). We require ``rst_n`` low for at least 36 cycles of ``clk``
+(40 ns).
+
+For ``presetn`` the request falls at the first ``pclk`` edge in reset. Even an
+access that the core had just begun is then acknowledged and released within
+about six ``clk`` cycles, before the second ``pclk`` edge. The slave acts
+first at the third edge after ``presetn`` rises, and by then its
+synchronizer reads the acknowledge low. Two cycles of ``pclk`` would suffice,
+and the interface note's four cycles leave margin.
 
 Clocking and modes
 ------------------
@@ -737,26 +798,32 @@ first global placement. The top has 40 chains.
    * - each slice
      - 8
      - 8i to 8i+7
-     - about 810
+     - 788 (6,298 flops)
    * - slot controller
      - 4
      - 32 to 35
-     - about 750
+     - 749 (2,994 flops)
    * - top level
      - 4
      - 36 to 39
      - about 750
 
-The flop counts are estimates from the planned storage (a slice holds about
-6,500 flops, mostly the input queue, the pipeline registers and the result
-FIFO). The scan ports exist in the RTL with ``scan_out`` tied to 0.
+The partition counts are from the first synthesis. The top's count is an
+estimate from its storage (ingress register, request and event queues, row
+register and egress register). The scan ports exist in the RTL with ``scan_out`` tied to 0.
 
 Clock gates
 ~~~~~~~~~~~
 
-``inr_clock_gate`` (an ICG cell whose SE pin is ``scan_en``) gates the adder
-stages S2 to S4 on their valid bits, the drain path on its valid bits, and the
-slot tables on their write enables.
+``inr_clock_gate`` (an ICG cell whose SE pin is ``scan_en``) gates the
+registers that load only on a valid bit or a write enable:
+
+- in a slice, the read register, the adder stages S2 to S4, the write
+  register and the two drain path stages,
+- in the slot controller, the request fields, bitmaps and deadline counts of
+  each slot,
+- in the top, the request queue, the row register, the egress port register
+  and the event queue.
 
 Floorplan
 ---------
@@ -765,16 +832,26 @@ Outline
 ~~~~~~~
 
 The die is a 2.5:1 rectangle. Its width is the row of partitions and its
-height is a slice plus the two strips::
+height is a partition plus the two strips. Each partition core is its area
+over the common core height h, so W = 2.5 H gives one quadratic in h::
 
-   W = west + 4 x (A_slice / h) + A_ctrl / h + 4 x channel + 2 x margin
-   H = h + north + south + 2 x margin
-   W = 2.5 x H
+   W = F_w + (4 x A_slice + A_ctrl) / h
+   H = F_h + h
+   A_slice = (slice cells + 4 x SRAM) / 0.44
+   A_ctrl = controller cells / 0.58
 
-With the plan's estimates (slice outline A_slice = 21,000 um2 at 44%,
-controller A_ctrl = 4,000 um2 at 58%, 10 um channels, a 15 um west strip,
-8 um north and south strips and 2 um core margins) this gives
-2.5 h^2 - 9 h - 88,000 = 0, so h = 189.4 um. We round to 190 um.
+F_w = 65.48 um is the fixed width: the 15 um west strip, four 10 um channels,
+a 4 um east margin, 1.08 um top margins on both sides and a 0.432 um
+partition margin on both sides of each of the five partitions. F_h = 20.32 um
+is the fixed height: the 8 um north and south strips, the top margins and a
+1.08 um partition margin at top and bottom. An SRAM is 16.72 x 84 um
+(1,404.5 um2). The height is rounded up to two rows (0.54 um), and
+partition edges to a 0.432 x 0.192 um grid common to the site and the M4 to
+M6 tracks.
+
+With the plan's estimates (slice cells 3,622 um2, controller cells
+2,320 um2, so A_slice = 21,000 um2 and A_ctrl = 4,000 um2) the quadratic is
+2.5 h^2 - 14.68 h - 88,000 = 0, which gives h = 190.6 um.
 
 .. list-table::
    :header-rows: 1
@@ -784,16 +861,41 @@ controller A_ctrl = 4,000 um2 at 58%, 10 um channels, a 15 um west strip,
      - width (um)
      - height (um)
    * - slice
-     - 111
-     - 190
+     - 111.456
+     - 192.78
    * - slot controller
-     - 21
-     - 190
+     - 22.032
+     - 192.78
    * - die
-     - 524
-     - 210
+     - 531.225
+     - 212.49
 
-To be repeated with the cell areas of the first synthesis.
+The first synthesis gave 4,725.6 um2 and 6,298 flops for the slice, and
+1,930.8 um2 and 2,994 flops for the controller. We add 0.0729 um2 per flop for
+the scan flop, about 64 um2 of taps and end caps per partition, and 3% for
+placement repair, which gives slice cells of 5,406 um2 and controller cells of
+2,279 um2. Then A_slice = 25,055 um2, A_ctrl = 3,930 um2, the quadratic is
+2.5 h^2 - 14.68 h - 104,149 = 0, and h = 207.1 um, rounded to 207.36 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - item (first synthesis)
+     - width (um)
+     - height (um)
+   * - slice
+     - 121.824
+     - 209.52
+   * - slot controller
+     - 19.872
+     - 209.52
+   * - die
+     - 571.05
+     - 228.42
+
+The slices grew by about a fifth over the plan, mostly in the input queue and
+pipeline flops, and the die with them.
 
 Partitions
 ~~~~~~~~~~
@@ -808,7 +910,7 @@ register.
 In a slice the lanes 0 to 3 macros (bank 0 above bank 1) stack on the west
 edge and the lanes 4 to 7 macros on the east edge, with their pins facing the
 datapath between them. The macro's pins are on its west edge, so the west pair
-is mirrored. Two 84 um macros take 168 um of the 190 um height, which leaves
+is mirrored. Two 84 um macros take 168 um of the 207 um core height, which leaves
 bands for the input queue at the south and the result FIFO at the north.
 
 Pins
@@ -888,7 +990,20 @@ not zero, so that a cell nobody sent still drains as +0.0.
 Open points
 -----------
 
-- The credit loop, drain latency and reset pipeline depth above are the
-  plan's. They are to be recounted on the RTL.
-- The floorplan figures rest on the plan's area estimates until the first
-  synthesis.
+- The slice's stages were counted on its RTL before it was committed. The
+  credit loop (10 cycles), the drain latency (three cycles to the FIFO) and
+  the use of init cycles by drains are to be checked against the committed
+  slice.
+- The minimum ``rst_n`` length derived under Resets (36 cycles of ``clk``)
+  is longer than the 8 cycles in the interface note, section Resets, and a
+  core reset within four ``pclk`` edges of an acknowledge lets that access
+  complete during the reset with the values read before it. The interface
+  note is to be brought in line.
+- The floorplan uses the first synthesis, whose run record has not been
+  written yet. The top's flop count per chain is an estimate.
+- The slot controller registers its reset input once, so its control state
+  enters and leaves reset one cycle after the slices. The first transfer
+  after reset reaches its input registers two edges after the port
+  handshake registers rise, so nothing is lost, but the partitions no longer
+  share one reset depth as planned.
+- Timing figures that rest on the SRAM's typical-only view are estimates.
