@@ -70,7 +70,7 @@ module inr_slot_match (
   end
 
   // LOOKUP STAGE
-  // Every slot answers for the beat's tag and row here; the decide stage picks one slot.
+  // Every slot answers for the beat's tag and row here, and the decide stage picks one.
   assign lookup_tag = desc_tag;
   assign lookup_cell = start ? desc_cell : held_cell;
   assign lookup_peer = desc_peer;
@@ -190,6 +190,8 @@ module inr_slot_match (
   end
 
   // CELL IN PROGRESS
+  // hold keeps a slot from closing while one of its cells is in progress, and for one cycle after
+  // its ending beat, until the slot's completion register has seen the cell's bitmap write.
   assign next_cell_active = beat_live ? (beat_accept & ~cell_end) : cell_active;
   assign next_cell_slot = (beat_live & decide_start) ? decide_hit : cell_slot;
 

@@ -68,7 +68,7 @@ module inr_slot_open (
 
   // TAG CHECK
   // The check is registered, and checked marks that it was made on the pending request.
-  // Slots only leave use while a request is pending, so an older result can only be cautious.
+  // Only the pending request can put a slot into use, so a result a cycle old is at worst cautious.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       checked <= 1'b0;

@@ -104,7 +104,7 @@ module inr_slot_table (
   assign conflict = |conflicts;
 
   // CLOSE ARBITRATION
-  // The lowest requesting slot closes first; this order is the drain order.
+  // The lowest requesting slot closes first, and the close order is the drain order.
   assign close = close_request & (~close_request + 16'd1);
   assign close_valid = |close_request;
 
