@@ -372,8 +372,10 @@ Resets
 ------
 
 ``rst_n`` and ``presetn`` are independent. The minimum length of ``rst_n`` is
-8 cycles of ``clk`` and of ``presetn`` 4 cycles of ``pclk``; the
-specification derives both.
+40 cycles of ``clk`` and of ``presetn`` 4 cycles of ``pclk``. The
+specification derives both. The length of ``rst_n`` is set by the APB
+handshake, whose acknowledge must have crossed back to ``pclk`` before the
+core leaves reset.
 
 - While the core is in reset, ``s_axis_tready`` and ``req_ready`` are 0,
   ``m_axis_tvalid`` and ``evt_valid`` are 0, and an APB access waits with
@@ -382,6 +384,8 @@ specification derives both.
   partition has left it.
 - A core reset discards every slot, queued request, partial sum, result and
   event. The APB registers in the ``clk`` domain return to their reset values.
+- An APB access whose acknowledge the core raised before its reset began
+  may still complete during the reset, with the read data taken before it.
 - While ``presetn`` is low, ``apb_pready`` is 0 and the core runs on. An
   access that the core had already received when ``presetn`` fell is
   completed in the core (a write lands) but is not acknowledged.
