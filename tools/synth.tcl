@@ -27,8 +27,9 @@ read_lef $platform/lef/fakeram_256x128.lef
 # Scan flops are put in by layout, never by synthesis.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* SDF*}
 
-# SLVT is kept under the specification's share by pricing its leakage; the counts below check it.
-set_layout_estimate -figures {leak_price 0.30}
+# The leakage price is gatesyn's Vt balance. It keeps SLVT to the late paths, and the counts below hold the share
+# to the specification's limit.
+set_layout_estimate -figures {leak_price 0.04}
 
 # SOURCES
 set boxes [dict get {inr_slice {} inr_slot_ctrl {} bodrum_inr {inr_slice inr_slot_ctrl}} $level]
