@@ -12,6 +12,24 @@ initialize_floorplan -die_area $die_box -core_area $core_box -site $site
 source $platform/openRoad/make_tracks.tcl
 set_routing_layers -signal $signal_layers
 
+# NIC TRACKS
+# The NIC's tracks are blocked over the die height. Each blockage is one grid
+# step narrower on either side than a wire, because the power grid drops a
+# strap that stands exactly at the least spacing from a blockage, and every
+# free track has a reserved one beside it.
+if {[info exists nic_track_pitch]} {
+  set tech [ord::get_db_tech]
+  set grid_step [expr {1.0 / [$tech getDbUnitsPerMicron]}]
+  set half_width [expr {[[$tech findLayer M7] getWidth] / 2.0 / [$tech getDbUnitsPerMicron] - $grid_step}]
+  set die_top [lindex $die_box 3]
+  set tracks [expr {int(floor(([lindex $die_box 2] - $nic_track_offset) / $nic_track_pitch)) + 1}]
+  for {set index 0} {$index < $tracks} {incr index} {
+    set x [expr {$nic_track_offset + $index * $nic_track_pitch}]
+    create_obstruction -layer M7 -region [list [expr {$x - $half_width}] 0 [expr {$x + $half_width}] $die_top]
+  }
+  puts "floorplan: $tracks M7 tracks kept for the NIC"
+}
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set cell_area 0.0
@@ -26,9 +44,9 @@ foreach inst [$block getInsts] {
   }
 }
 set core_area [expr {[[$block getCoreArea] dx] * [[$block getCoreArea] dy] / double($dbu * $dbu)}]
-puts [format "floorplan: die %.3f x %.3f um, core %.1f um2, cells %.1f um2, macros %.1f um2, utilization %.1f%% (target %.0f%%)" \
+puts [format "floorplan: die %.3f x %.3f um, core %.1f um2, cells %.1f um2, macros %.1f um2, utilization %.1f%%" \
   [expr {[lindex $die_box 2] - [lindex $die_box 0]}] [expr {[lindex $die_box 3] - [lindex $die_box 1]}] \
-  $core_area $cell_area $macro_area [expr {100.0 * ($cell_area + $macro_area) / $core_area}] [expr {100.0 * $utilization_target}]]
+  $core_area $cell_area $macro_area [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
 
 # MACROS
 # Each entry names exactly one instance by its master and hierarchical path.

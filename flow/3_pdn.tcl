@@ -19,6 +19,11 @@ add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing $m6_spacing -pitch
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
+if {[info exists m7_width]} {
+  add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch -offset $m7_offset \
+    -starts_with POWER
+  add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $m7_cut_pitch
+}
 
 # MACRO GRIDS
 # The SRAM supply pins run along M4 across the whole macro. Denser M5 straps
@@ -30,6 +35,14 @@ foreach master $grid_sram_masters {
     -pitch $sram_m5_pitch -offset [expr {$sram_m5_pitch / 2}]
   add_pdn_connect -grid sram_$master -layers {M4 M5}
   add_pdn_connect -grid sram_$master -layers {M5 M6}
+}
+
+# Hardened partitions bring their own grid up to M6 straps, which the top's
+# M7 straps cross.
+foreach master $block_cells {
+  define_pdn_grid -name block_$master -voltage_domains CORE -macro -cells $master \
+    -halo [lrepeat 4 $macro_halo]
+  add_pdn_connect -grid block_$master -layers {M6 M7} -cut_pitch $m7_cut_pitch
 }
 
 pdngen

@@ -270,8 +270,9 @@ foreach bterm [$block getBTerms] {
 verdict [expr {[dict size $above] == 0}] layers "shapes above $top_layer: [dict keys $above]"
 
 # M7 RESERVATION
-# Every third M7 track over the die is the NIC's: it must be blocked, and no
-# shape of the design may come within spacing of it.
+# Every third M7 track over the die is the NIC's. It must be blocked to within
+# one grid step of a wire's width, and no shape of the design may come within
+# spacing of a wire on it.
 if {$level eq "bodrum_inr"} {
   set m7 [$tech findLayer M7]
   set pitch [expr {$nic_track_pitch * $dbu}]
@@ -288,7 +289,7 @@ if {$level eq "bodrum_inr"} {
     if {[[$box getTechLayer] getName] ne "M7"} continue
     if {[$box yMin] > [$die yMin] || [$box yMax] < [$die yMax]} continue
     foreach x $reserved {
-      if {[$box xMin] <= $x - $half_width && [$box xMax] >= $x + $half_width} {
+      if {[$box xMin] <= $x - $half_width + 1 && [$box xMax] >= $x + $half_width - 1} {
         incr blocked
       }
     }

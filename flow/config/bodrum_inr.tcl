@@ -1,0 +1,77 @@
+source flow/config/outline.tcl
+
+# FLOORPLAN
+set die_box [list 0 0 $die_width $die_height]
+set core_box [list $top_margin $top_margin \
+  [expr {$top_margin + floor(($die_width - 2 * $top_margin) / $site_width) * $site_width}] \
+  [expr {$top_margin + floor(($die_height - 2 * $top_margin) / $row_height) * $row_height}]]
+set signal_layers M1-M7
+set block_cells {inr_slice inr_slot_ctrl}
+
+# PARTITIONS
+# The slot controller sits in the middle of the row, so that the command
+# word fans out two slices each way.
+set macro_halo 1.0
+set macro_places {}
+foreach name $partition_order x $partition_x {
+  set master [expr {$name eq "u_slot_ctrl" ? "inr_slot_ctrl" : "inr_slice"}]
+  lappend macro_places [list $master $name $x $row_y R0]
+}
+proc partition_x {name} {
+  return [lindex $::partition_x [lsearch $::partition_order $name]]
+}
+
+# NIC TRACKS
+# Every third M7 track over the die belongs to the NIC's transmit bus. The
+# first M7 track lies 0.016 um from the origin at a pitch of 0.064 um, and
+# the NIC takes the third of each three.
+set nic_track_pitch 0.192
+set nic_track_offset 0.144
+
+# PINS
+# Ingress comes in on the south edge with each data quarter under its slice
+# and the descriptor and handshake under the controller. Egress and events
+# leave on the north edge over the middle of the row. Requests, APB, resets
+# and test ports come in on the west edge beside the west strip.
+set hor_pin_layer M4
+set ver_pin_layer M5
+set pin_groups {}
+foreach index {0 1 2 3} {
+  set x [partition_x u_slice$index]
+  lappend pin_groups [list bottom [expr {$x + 2.0}] [expr {$x + $slice_width - 2.0}] \
+    [list "s_axis_tdata\[[expr {128 * $index}]:[expr {128 * $index + 127}]\]"]]
+}
+set x [partition_x u_slot_ctrl]
+lappend pin_groups [list bottom [expr {$x + 0.5}] [expr {$x + $ctrl_width - 0.5}] {s_axis_tuser s_axis_tlast s_axis_tvalid s_axis_tready clk}]
+lappend pin_groups [list top [partition_x u_slice1] [expr {[partition_x u_slice2] + $slice_width}] {m_axis_* evt_*}]
+lappend pin_groups [list left [expr {$row_y + 2.0}] [expr {$row_y + 60.0}] {req_*}]
+lappend pin_groups [list left [expr {$row_y + 62.0}] [expr {$row_y + 130.0}] {apb_* pclk presetn rst_n}]
+lappend pin_groups [list left [expr {$row_y + 132.0}] [expr {$die_height - $top_margin - 4.0}] {test_mode scan_en scan_in scan_out}]
+
+# POWER GRID
+# The top's M7 straps are single wires of the least width on two free tracks
+# next to each other, VDD on the first and VSS on the second. They join the
+# partitions' M6 straps and the strips' own grid.
+set grid_pin_layers {M7}
+set grid_sram_masters {}
+set rail_pitch 0.54
+set m5_width 0.12
+set m5_spacing 0.072
+set m5_pitch 5.4
+set m5_offset 1.0
+set m6_width 0.288
+set m6_spacing 0.096
+set m6_pitch 5.4
+set m6_offset 1.0
+set m7_width 0.032
+set m7_spacing 0.032
+set m7_pitch [expr {12 * $nic_track_pitch}]
+set m7_first [expr {0.016 + $nic_track_pitch * ceil(([lindex $core_box 0] + 1.0 - 0.016) / $nic_track_pitch)}]
+set m7_offset [expr {$m7_first - [lindex $core_box 0]}]
+# Vias between M6 and M7 need a wider cut pitch than the grid's default.
+set m7_cut_pitch 0.078
+
+# PLACEMENT
+set place_density 0.60
+set max_fanout 32
+set fanout_ports {scan_en test_mode rst_n presetn}
