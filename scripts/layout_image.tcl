@@ -35,4 +35,6 @@ set arguments {}
 foreach option $options {
   lappend arguments -display_option $option
 }
-save_image -width 600 {*}$arguments $image
+set die [[ord::get_db_block] getDieArea]
+set longest [expr {max([$die dx], [$die dy]) / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+save_image -resolution [expr {$longest / 1000.0}] {*}$arguments $image

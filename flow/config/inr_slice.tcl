@@ -8,7 +8,7 @@ set utilization_target $slice_utilization
 set signal_layers M1-M6
 
 # MACROS
-# Bank 0 is the lower tier and bank 1 the upper one. Lanes 0 to 3 sit in the
+# Bank 1 is the lower tier and bank 0 the upper one. Lanes 0 to 3 sit in the
 # west column, mirrored so that their pins face the datapath, and lanes 4 to 7
 # in the east column. The stack leaves a band for the input queue at the south
 # and a narrower one for the result FIFO at the north.
@@ -21,10 +21,10 @@ set east_x [expr {[lindex $core_box 0] + floor(($slice_core_width - $macro_width
 set tier0_y [expr {[lindex $core_box 1] + $south_band}]
 set tier1_y [expr {$tier0_y + ceil($macro_height / $row_height) * $row_height}]
 set macro_places [list \
-  [list fakeram_256x128 {*u_bank0_low*u_macro} $west_x $tier0_y MY] \
-  [list fakeram_256x128 {*u_bank0_high*u_macro} $east_x $tier0_y R0] \
-  [list fakeram_256x128 {*u_bank1_low*u_macro} $west_x $tier1_y MY] \
-  [list fakeram_256x128 {*u_bank1_high*u_macro} $east_x $tier1_y R0]]
+  [list fakeram_256x128 {*u_bank1_low*u_macro} $west_x $tier0_y MY] \
+  [list fakeram_256x128 {*u_bank1_high*u_macro} $east_x $tier0_y R0] \
+  [list fakeram_256x128 {*u_bank0_low*u_macro} $west_x $tier1_y MY] \
+  [list fakeram_256x128 {*u_bank0_high*u_macro} $east_x $tier1_y R0]]
 
 # PINS
 # Ingress and commands enter from the top's south strip and results leave

@@ -14,22 +14,21 @@ set macro_halo 2.0
 # PINS
 # Descriptors come up from the ingress registers under the controller, and
 # the command word goes down into the top's south strip, which fans it out
-# two slices each way. Records, frees and status meet the event queue and
-# registers in the north strip. Requests also arrive from the north: the
-# request queue sits in the west strip, and the north strip carries them
-# across the slices, away from the ingress and command wiring in the south
-# strip. The configuration register comes the same way from the APB block.
+# two slices each way. Requests and the tick divider also enter from the
+# south: they come from the west strip, and the south strip carries little
+# across the row besides the command word, while the north strip gathers
+# the 512 result bits towards the egress pins. Records, frees and status
+# meet the event queue and registers in the north strip.
 set hor_pin_layer M4
 set ver_pin_layer M5
-set middle [expr {$ctrl_width / 2}]
 set pin_groups [list \
-  [list bottom 0.5 2.0 {scan_in}] \
-  [list bottom 2.2 [expr {$middle - 1.4}] {desc_*}] \
-  [list bottom [expr {$middle - 1.2}] [expr {$middle + 1.2}] {clk rst_n scan_en}] \
-  [list bottom [expr {$middle + 1.4}] [expr {$ctrl_width - 0.5}] {cmd_beat_* cmd_drain_* drain_credit}] \
-  [list top 0.5 2.0 {scan_out}] \
-  [list top 2.2 [expr {$middle - 0.1}] {open_* cfg_tick_div}] \
-  [list top [expr {$middle + 0.1}] [expr {$ctrl_width - 0.5}] {free_* rec_* stat_*}]]
+  [list bottom 0.3 1.5 {scan_in}] \
+  [list bottom 1.6 9.0 {open_* cfg_tick_div}] \
+  [list bottom 9.1 9.6 {clk rst_n scan_en}] \
+  [list bottom 9.7 12.9 {desc_*}] \
+  [list bottom 13.0 [expr {$ctrl_width - 0.3}] {cmd_beat_* cmd_drain_* drain_credit}] \
+  [list top 0.3 1.5 {scan_out}] \
+  [list top 1.6 [expr {$ctrl_width - 0.3}] {free_* rec_* stat_*}]]
 
 # POWER GRID
 # M5 and M6 straps carry the supply out of the partition and are its pins.
