@@ -1,0 +1,194 @@
+// FP32 sum plus a BF16 lane over stages S2 (align), S3 (add) and S4 (round).
+module inr_fp32_add (
+  input  logic        align_clk,
+  input  logic        add_clk,
+  input  logic [31:0] sum,
+  input  logic [15:0] addend,
+  output logic [31:0] result
+);
+
+  // S2 UNPACK
+  logic        sum_sign;
+  logic [7:0]  sum_exponent;
+  logic        sum_zero;
+  logic        sum_nan;
+  logic        sum_inf;
+  logic [23:0] sum_mantissa;
+  logic        addend_sign;
+  logic [7:0]  addend_exponent;
+  logic        addend_zero;
+  logic        addend_nan;
+  logic        addend_inf;
+  logic [23:0] addend_mantissa;
+
+  assign sum_sign = sum[31];
+  assign sum_exponent = sum[30:23];
+  assign sum_zero = sum_exponent == 8'd0;
+  assign sum_nan = sum_exponent == 8'hff && sum[22:0] != 23'd0;
+  assign sum_inf = sum_exponent == 8'hff && sum[22:0] == 23'd0;
+  assign sum_mantissa = sum_zero ? 24'd0 : {1'b1, sum[22:0]};
+
+  assign addend_sign = addend[15];
+  assign addend_exponent = addend[14:7];
+  assign addend_zero = addend_exponent == 8'd0;
+  assign addend_nan = addend_exponent == 8'hff && addend[6:0] != 7'd0;
+  assign addend_inf = addend_exponent == 8'hff && addend[6:0] == 7'd0;
+  assign addend_mantissa = addend_zero ? 24'd0 : {1'b1, addend[6:0], 16'd0};
+
+  // S2 ORDER BY MAGNITUDE
+  logic        sum_larger;
+  logic [7:0]  sum_minus_addend;
+  logic [7:0]  addend_minus_sum;
+  logic        big_sign;
+  logic [7:0]  big_exponent;
+  logic [23:0] big_mantissa;
+  logic [23:0] small_mantissa;
+  logic [7:0]  shift;
+
+  assign sum_larger = {sum_exponent, sum_mantissa} >= {addend_exponent, addend_mantissa};
+  assign sum_minus_addend = sum_exponent - addend_exponent;
+  assign addend_minus_sum = addend_exponent - sum_exponent;
+  assign big_sign = sum_larger ? sum_sign : addend_sign;
+  assign big_exponent = sum_larger ? sum_exponent : addend_exponent;
+  assign big_mantissa = sum_larger ? sum_mantissa : addend_mantissa;
+  assign small_mantissa = sum_larger ? addend_mantissa : sum_mantissa;
+  assign shift = sum_larger ? sum_minus_addend : addend_minus_sum;
+
+  // S2 ALIGN
+  // Guard, round and sticky bits below the mantissa. The sticky bit is the OR
+  // of everything shifted past it, which keeps subtraction correctly rounded.
+  // Beyond 26 places the small operand can no longer change the rounded
+  // result, so it is dropped.
+  logic [53:0] shifted;
+  logic [26:0] aligned;
+
+  assign shifted = {small_mantissa, 30'd0} >> shift[4:0];
+  assign aligned = (shift > 8'd26) ? 27'd0
+                                   : {shifted[53:28], shifted[27] | (|shifted[26:0])};
+
+  // S2 SPECIAL CASES
+  logic subtract;
+  logic nan;
+  logic inf;
+  logic inf_sign;
+
+  assign subtract = sum_sign ^ addend_sign;
+  assign nan = sum_nan | addend_nan | (sum_inf & addend_inf & subtract);
+  assign inf = sum_inf | addend_inf;
+  assign inf_sign = sum_inf ? sum_sign : addend_sign;
+
+  // S2 REGISTERS
+  logic        align_sign;
+  logic [7:0]  align_exponent;
+  logic [23:0] align_big;
+  logic [26:0] align_small;
+  logic        align_subtract;
+  logic        align_nan;
+  logic        align_inf;
+  logic        align_inf_sign;
+
+  always_ff @(posedge align_clk) begin
+    align_sign <= big_sign;
+    align_exponent <= big_exponent;
+    align_big <= big_mantissa;
+    align_small <= aligned;
+    align_subtract <= subtract;
+    align_nan <= nan;
+    align_inf <= inf;
+    align_inf_sign <= inf_sign;
+  end
+
+  // S3 ADD
+  // The larger magnitude comes first, so a difference is never negative.
+  logic [27:0] total;
+  logic [4:0]  leading_zeros;
+
+  assign total = align_subtract ? {1'b0, align_big, 3'd0} - {1'b0, align_small}
+                                : {1'b0, align_big, 3'd0} + {1'b0, align_small};
+
+  always_comb begin
+    leading_zeros = 5'd27;
+    for (int i = 0; i <= 26; i++) begin
+      if (total[i]) begin
+        leading_zeros = 5'(26 - i);
+      end
+    end
+  end
+
+  // S3 REGISTERS
+  logic        add_sign;
+  logic [7:0]  add_exponent;
+  logic [27:0] add_total;
+  logic [4:0]  add_leading_zeros;
+  logic        add_subtract;
+  logic        add_nan;
+  logic        add_inf;
+  logic        add_inf_sign;
+
+  always_ff @(posedge add_clk) begin
+    add_sign <= align_sign;
+    add_exponent <= align_exponent;
+    add_total <= total;
+    add_leading_zeros <= leading_zeros;
+    add_subtract <= align_subtract;
+    add_nan <= align_nan;
+    add_inf <= align_inf;
+    add_inf_sign <= align_inf_sign;
+  end
+
+  // S4 NORMALIZE
+  logic [25:0] normalized;
+  logic [22:0] fraction;
+  logic        guard;
+  logic        sticky;
+  logic [9:0]  exponent;
+
+  assign normalized = 26'(add_total[26:0] << add_leading_zeros);
+
+  always_comb begin
+    if (add_total[27]) begin
+      fraction = add_total[26:4];
+      guard = add_total[3];
+      sticky = |add_total[2:0];
+      exponent = {2'b00, add_exponent} + 10'd1;
+    end else begin
+      fraction = normalized[25:3];
+      guard = normalized[2];
+      sticky = |normalized[1:0];
+      exponent = {2'b00, add_exponent} - {5'd0, add_leading_zeros};
+    end
+  end
+
+  // S4 ROUND TO NEAREST EVEN
+  // A carry out of the fraction leaves it zero and raises the exponent.
+  logic        round_up;
+  logic        carry;
+  logic [22:0] rounded;
+  logic [9:0]  final_exponent;
+  logic        zero_total;
+
+  assign round_up = guard & (sticky | fraction[0]);
+  assign {carry, rounded} = {1'b0, fraction} + {23'd0, round_up};
+  assign final_exponent = exponent + {9'd0, carry};
+  assign zero_total = add_total == 28'd0;
+
+  // S4 PACK
+  // A zero total from a subtraction is +0.0, and from an addition only two
+  // zeros of one sign meet. Results below 2^-126 flush to zero of their sign.
+  always_comb begin
+    if (add_nan) begin
+      result = 32'h7fc0_0000;
+    end else if (add_inf) begin
+      result = {add_inf_sign, 8'hff, 23'd0};
+    end else if (zero_total) begin
+      result = {add_sign & ~add_subtract, 31'd0};
+    end else if (final_exponent[9] || final_exponent == 10'd0) begin
+      result = {add_sign, 31'd0};
+    end else if (final_exponent >= 10'd255) begin
+      result = {add_sign, 8'hff, 23'd0};
+    end else begin
+      result = {add_sign, final_exponent[7:0], rounded};
+    end
+  end
+
+endmodule
