@@ -18,15 +18,15 @@ sdc = ["constraints/bodrum_inr.shift.sdc"]
 # PARTITIONS
 [[macro]]
 name = "inr_slice"
-lef = "build/inr_slice/abstract/inr_slice.lef"
+lef = "build/inr_slice/inr_slice.lef"
 gds = "build/inr_slice/7_final.gds"
-lib = { slow = "build/inr_slice/abstract/inr_slice_ss.lib", fast = "build/inr_slice/abstract/inr_slice_ff.lib" }
+lib = { slow = "build/inr_slice/inr_slice.ss.lib", fast = "build/inr_slice/inr_slice.ff.lib" }
 
 [[macro]]
 name = "inr_slot_ctrl"
-lef = "build/inr_slot_ctrl/abstract/inr_slot_ctrl.lef"
+lef = "build/inr_slot_ctrl/inr_slot_ctrl.lef"
 gds = "build/inr_slot_ctrl/7_final.gds"
-lib = { slow = "build/inr_slot_ctrl/abstract/inr_slot_ctrl_ss.lib", fast = "build/inr_slot_ctrl/abstract/inr_slot_ctrl_ff.lib" }
+lib = { slow = "build/inr_slot_ctrl/inr_slot_ctrl.ss.lib", fast = "build/inr_slot_ctrl/inr_slot_ctrl.ff.lib" }
 
 # MEMORIES
 [[macro]]
@@ -46,3 +46,50 @@ scheme = "reset"
 from = ["rst_n", "presetn"]
 modes = ["func"]
 reason = "each reset is asserted asynchronously and released through a two-flop synchronizer of its own domain"
+
+# PORT BUDGETS
+# The return handshakes take the budget of their interface.
+[[timing.port]]
+name = "s_axis_tready"
+modes = ["func"]
+output_ns = [0.0, 0.500]
+
+[[timing.port]]
+name = "req_ready"
+modes = ["func"]
+output_ns = [0.0, 0.555]
+
+[[timing.port]]
+name = "m_axis_tready"
+modes = ["func"]
+input_ns = [0.0, 0.610]
+
+[[timing.port]]
+name = "evt_ready"
+modes = ["func"]
+input_ns = [0.0, 0.555]
+
+# The scan ports are quiet in the functional mode; the top's own chain on pclk (bit 39) is timed against pclk.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.250]
+output_ns = [0.0, 0.250]
+
+[[timing.port]]
+name = "test_mode"
+modes = ["func"]
+input_ns = [0.0, 0.250]
+
+# The resets are asynchronous inputs, bounded by a maximum delay into their synchronizers.
+[[timing.port]]
+name = "*rst*n"
+modes = ["func"]
+input_ns = [0.0, 0.0]
+
+# Scan shift runs at 10 ns, and the chains' ends take 4 ns each way.
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]

@@ -26,3 +26,22 @@ reason = "the scan flops are swapped in after the floorplan and stitched by loca
 [[macro]]
 name = "fakeram_256x128"
 model = ["tb/fakeram_256x128.sv"]
+
+# PORT BUDGETS
+# Partition pins are registered on both sides, so each side has half the period, wire included.
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.555]
+output_ns = [0.0, 0.555]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 2.0
+
+# Scan shift runs at 10 ns, and the chains' ends take 4 ns each way.
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 2.0
