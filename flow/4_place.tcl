@@ -6,6 +6,32 @@ read_db $build/3_pdn.odb
 read_constraints
 set_dont_use $dont_use_cells
 
+# REGIONS
+# Registers that the plan puts at a given place are held to a small box
+# there, which other cells may share.
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+foreach entry $cell_regions {
+  lassign $entry name pattern box
+  set region [odb::dbRegion_create [ord::get_db_block] $name]
+  $region setRegionType INCLUSIVE
+  lassign $box x0 y0 x1 y1
+  odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+    [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+  set group [odb::dbGroup_create $region $name]
+  set members 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    # Names from escaped identifiers keep their backslashes in the database.
+    if {[string match $pattern [string map {\\ {}} [$inst getName]]]} {
+      $group addInst $inst
+      incr members
+    }
+  }
+  if {$members == 0} {
+    error "place: region $name holds no instance of $pattern"
+  }
+  puts "place: region $name holds $members instances"
+}
+
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $place_density
 
@@ -19,6 +45,9 @@ global_placement -incremental -timing_driven -density $place_density
 set_max_fanout $max_fanout [get_ports $fanout_ports]
 estimate_parasitics -placement
 repair_design
+# Across the top the repair above leaves long wires on small slew buffers,
+# so the setup repair follows it before legalization.
+repair_timing -setup
 
 # LEGALIZATION
 detailed_placement
@@ -50,7 +79,7 @@ foreach port $fanout_ports {
       if {![$iterm isInputSignal]} continue
       incr loads
       set inst [$iterm getInst]
-      if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+      if {[regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} {
         incr buffers
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {

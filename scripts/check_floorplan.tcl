@@ -337,7 +337,7 @@ proc driver_through_buffers {net} {
       return ""
     }
     set inst [$output getInst]
-    if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+    if {![regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} {
       return $inst
     }
     set net [[$inst findITerm A] getNet]

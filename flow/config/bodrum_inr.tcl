@@ -72,6 +72,17 @@ set m7_offset [expr {$m7_first - [lindex $core_box 0]}]
 set m7_cut_pitch 0.078
 
 # PLACEMENT
+# The reset pipeline runs along the south strip. Its second stage sits at the
+# channel between slices 0 and 1, and its last stage, which resets all five
+# partitions, under the slot controller.
+set middle_stage_x [expr {[partition_x u_slice1] - $channel / 2}]
+set last_stage_x [expr {[partition_x u_slot_ctrl] + $ctrl_width / 2}]
+set south_box [list [lindex $core_box 1] [expr {$row_y - 0.5}]]
+set cell_regions [list \
+  [list reset_stage_2 {u_reset_pipe.stage_rst_n\[1\]*} \
+    [list [expr {$middle_stage_x - 10}] [lindex $south_box 0] [expr {$middle_stage_x + 10}] [lindex $south_box 1]]] \
+  [list reset_stage_3 {u_reset_pipe.stage_rst_n\[2\]*} \
+    [list [expr {$last_stage_x - 10}] [lindex $south_box 0] [expr {$last_stage_x + 10}] [lindex $south_box 1]]]]
 set place_density 0.60
 set max_fanout 32
 set fanout_ports {scan_en test_mode rst_n presetn}

@@ -45,6 +45,7 @@ set m6_pitch 5.4
 set m6_offset 1.0
 
 # PLACEMENT
+set cell_regions {}
 set place_density 0.70
 set max_fanout 32
 set fanout_ports {scan_en rst_n}
