@@ -99,7 +99,8 @@ module inr_fp32_add (
   end
 
   // S3 ADD
-  // The larger magnitude comes first, so a difference is never negative.
+  // The larger magnitude comes first, so a difference is never negative. The
+  // count covers the carry bit too, so S4 normalizes with one left shift.
   logic [27:0] total;
   logic [4:0]  leading_zeros;
 
@@ -107,10 +108,10 @@ module inr_fp32_add (
                                 : {1'b0, align_big, 3'd0} + {1'b0, align_small};
 
   always_comb begin
-    leading_zeros = 5'd27;
-    for (int i = 0; i <= 26; i++) begin
+    leading_zeros = 5'd28;
+    for (int i = 0; i <= 27; i++) begin
       if (total[i]) begin
-        leading_zeros = 5'(26 - i);
+        leading_zeros = 5'(27 - i);
       end
     end
   end
@@ -137,44 +138,70 @@ module inr_fp32_add (
   end
 
   // S4 NORMALIZE
-  logic [25:0] normalized;
+  logic [26:0] normalized;
   logic [22:0] fraction;
   logic        guard;
   logic        sticky;
-  logic [9:0]  exponent;
 
-  assign normalized = 26'(add_total[26:0] << add_leading_zeros);
+  assign normalized = 27'(add_total << add_leading_zeros);
+  assign fraction = normalized[26:4];
+  assign guard = normalized[3];
+  assign sticky = |normalized[2:0];
 
-  always_comb begin
-    if (add_total[27]) begin
-      fraction = add_total[26:4];
-      guard = add_total[3];
-      sticky = |add_total[2:0];
-      exponent = {2'b00, add_exponent} + 10'd1;
-    end else begin
-      fraction = normalized[25:3];
-      guard = normalized[2];
-      sticky = |normalized[1:0];
-      exponent = {2'b00, add_exponent} - {5'd0, add_leading_zeros};
-    end
-  end
+  // S4 EXPONENT
+  // Both exponents that rounding can give, with their range checks, are ready
+  // before the round decision and only selected by its carry.
+  logic [9:0] exponent;
+  logic [7:0] exponent_up;
+  logic       flush;
+  logic       flush_up;
+  logic       overflow;
+  logic       overflow_up;
+
+  assign exponent = {2'b00, add_exponent} + 10'd1 - {5'd0, add_leading_zeros};
+  assign exponent_up = add_exponent + 8'd2 - {3'd0, add_leading_zeros};
+  assign flush = exponent[9] || exponent == 10'd0;
+  assign flush_up = exponent[9];
+  assign overflow = !exponent[9] && exponent >= 10'd255;
+  assign overflow_up = !exponent[9] && exponent >= 10'd254;
 
   // S4 ROUND TO NEAREST EVEN
-  // A carry out of the fraction leaves it zero and raises the exponent.
+  // Prefix ANDs of the fraction are built as a log-depth tree so the
+  // increment does not ripple. A carry out leaves the fraction zero.
+  logic [22:0] ones_below;
+  logic [22:0] prefix [6];
   logic        round_up;
   logic        carry;
   logic [22:0] rounded;
-  logic [9:0]  final_exponent;
-  logic        zero_total;
 
+  always_comb begin
+    prefix[0] = fraction;
+    for (int level = 0; level < 5; level++) begin
+      prefix[level + 1] = prefix[level];
+      for (int i = 1 << level; i < 23; i++) begin
+        prefix[level + 1][i] = prefix[level][i] & prefix[level][i - (1 << level)];
+      end
+    end
+  end
+
+  assign ones_below = {prefix[5][21:0], 1'b1};
   assign round_up = guard & (sticky | fraction[0]);
-  assign {carry, rounded} = {1'b0, fraction} + {23'd0, round_up};
-  assign final_exponent = exponent + {9'd0, carry};
-  assign zero_total = add_total == 28'd0;
+  assign carry = round_up & prefix[5][22];
+  assign rounded = fraction ^ ({23{round_up}} & ones_below);
 
   // S4 PACK
   // A zero total from a subtraction is +0.0, and from an addition only two
   // zeros of one sign meet. Results below 2^-126 flush to zero of their sign.
+  logic       zero_total;
+  logic       final_flush;
+  logic       final_overflow;
+  logic [7:0] final_exponent;
+
+  assign zero_total = add_total == 28'd0;
+  assign final_flush = carry ? flush_up : flush;
+  assign final_overflow = carry ? overflow_up : overflow;
+  assign final_exponent = carry ? exponent_up : exponent[7:0];
+
   always_comb begin
     if (add_nan) begin
       result = 32'h7fc0_0000;
@@ -182,12 +209,12 @@ module inr_fp32_add (
       result = {add_inf_sign, 8'hff, 23'd0};
     end else if (zero_total) begin
       result = {add_sign & ~add_subtract, 31'd0};
-    end else if (final_exponent[9] || final_exponent == 10'd0) begin
+    end else if (final_flush) begin
       result = {add_sign, 31'd0};
-    end else if (final_exponent >= 10'd255) begin
+    end else if (final_overflow) begin
       result = {add_sign, 8'hff, 23'd0};
     end else begin
-      result = {add_sign, final_exponent[7:0], rounded};
+      result = {add_sign, final_exponent, rounded};
     end
   end
 
