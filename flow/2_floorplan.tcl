@@ -30,6 +30,7 @@ if {[info exists nic_track_pitch]} {
   puts "floorplan: $tracks M7 tracks kept for the NIC"
 }
 
+# NETLIST AREA
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set cell_area 0.0
