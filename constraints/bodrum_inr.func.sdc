@@ -57,7 +57,11 @@ set_output_delay {*}$apb -min 0 [get_ports {apb_prdata* apb_pready apb_pslverr}]
 # SCAN
 # These carry nothing in functional operation. scan_en stays free so that the shift paths get hold repair,
 # and 250 ps leaves a partition the half period that it budgets at its own scan pins.
-set core_scan_inputs [get_ports {scan_en scan_in[*]}]
+# scan_en crosses the whole row to slice 3, whose view asks for about 330 ps of setup at its pin, so the
+# tester drives it with 50 ps.
+set_input_delay {*}$core -max 50 [get_ports scan_en]
+set_input_delay {*}$core -min 0 [get_ports scan_en]
+set core_scan_inputs [get_ports {scan_in[*]}]
 set core_scan_outputs [get_ports scan_out[*]]
 set_input_delay {*}$core -max 250 [delete_from_list $core_scan_inputs [get_ports scan_in[39]]]
 set_input_delay {*}$core -min 0 [delete_from_list $core_scan_inputs [get_ports scan_in[39]]]

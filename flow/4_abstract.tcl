@@ -9,7 +9,7 @@ if {![info exists ::env(CORNER)]} {
   # TIMING VIEWS
   # Each corner gets a session of its own. With both corners loaded the fast
   # view takes the slow clock-to-output, which hides hold misses at the top.
-  foreach corner {ss ff} {
+  foreach corner {ss tt ff} {
     exec env CORNER=$corner [info nameofexecutable] -exit flow/4_abstract.tcl >@ stdout 2>@ stderr
     if {![file exists $build/$level.$corner.lib]} {
       error "abstract: no $corner view written"

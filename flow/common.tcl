@@ -15,7 +15,7 @@ set cell_lefs [list \
 
 proc corner_libraries {corner} {
   set dir $::platform/lib/NLDM
-  set tag [dict get {ss SS ff FF} $corner]
+  set tag [dict get {ss SS tt TT ff FF} $corner]
   set files {}
   foreach vt {RVT LVT SLVT} {
     foreach {group release} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {

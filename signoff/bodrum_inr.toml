@@ -20,13 +20,13 @@ sdc = ["constraints/bodrum_inr.shift.sdc"]
 name = "inr_slice"
 lef = "build/inr_slice/inr_slice.lef"
 gds = "build/inr_slice/7_final.gds"
-lib = { slow = "build/inr_slice/inr_slice.ss.lib", fast = "build/inr_slice/inr_slice.ff.lib" }
+lib = { slow = "build/inr_slice/inr_slice.ss.lib", typical = "build/inr_slice/inr_slice.tt.lib", fast = "build/inr_slice/inr_slice.ff.lib" }
 
 [[macro]]
 name = "inr_slot_ctrl"
 lef = "build/inr_slot_ctrl/inr_slot_ctrl.lef"
 gds = "build/inr_slot_ctrl/7_final.gds"
-lib = { slow = "build/inr_slot_ctrl/inr_slot_ctrl.ss.lib", fast = "build/inr_slot_ctrl/inr_slot_ctrl.ff.lib" }
+lib = { slow = "build/inr_slot_ctrl/inr_slot_ctrl.ss.lib", typical = "build/inr_slot_ctrl/inr_slot_ctrl.tt.lib", fast = "build/inr_slot_ctrl/inr_slot_ctrl.ff.lib" }
 
 # MEMORIES
 [[macro]]
@@ -70,6 +70,11 @@ modes = ["func"]
 input_ns = [0.0, 0.555]
 
 # The scan ports are quiet in the functional mode; the top's own chain on pclk (bit 39) is timed against pclk.
+[[timing.port]]
+name = "scan_en"
+modes = ["func"]
+input_ns = [0.0, 0.050]
+
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
