@@ -42,29 +42,38 @@ module inr_fp32_add (
   logic        big_sign;
   logic [7:0]  big_exponent;
   logic [23:0] big_mantissa;
-  logic [23:0] small_mantissa;
-  logic [7:0]  shift;
 
-  assign sum_larger = {sum_exponent, sum_mantissa} >= {addend_exponent, addend_mantissa};
+  // The addend's low 16 mantissa bits are zero, so only the top seven
+  // fraction bits of the sum take part. Where both exponents are 0 the order
+  // can go either way, which leaves the zero result unchanged.
+  assign sum_larger = {sum_exponent, sum[22:16]} >= {addend_exponent, addend[6:0]};
   assign sum_minus_addend = sum_exponent - addend_exponent;
   assign addend_minus_sum = addend_exponent - sum_exponent;
   assign big_sign = sum_larger ? sum_sign : addend_sign;
   assign big_exponent = sum_larger ? sum_exponent : addend_exponent;
   assign big_mantissa = sum_larger ? sum_mantissa : addend_mantissa;
-  assign small_mantissa = sum_larger ? addend_mantissa : sum_mantissa;
-  assign shift = sum_larger ? sum_minus_addend : addend_minus_sum;
 
   // S2 ALIGN
   // Guard, round and sticky bits below the mantissa. The sticky bit is the OR
   // of everything shifted past it, which keeps subtraction correctly rounded.
   // Beyond 26 places the small operand can no longer change the rounded
   // result, so it is dropped.
-  logic [53:0] shifted;
+  // Each operand is aligned by its own difference and the smaller one is
+  // picked last, so the magnitude compare does not steer the shifter. Only
+  // the picked difference is non-negative.
+  logic [26:0] addend_aligned;
+  logic [26:0] sum_aligned;
   logic [26:0] aligned;
 
-  assign shifted = {small_mantissa, 30'd0} >> shift[4:0];
-  assign aligned = (shift > 8'd26) ? 27'd0
-                                   : {shifted[53:28], shifted[27] | (|shifted[26:0])};
+  function automatic logic [26:0] align(logic [23:0] mantissa, logic [7:0] shift);
+    logic [53:0] shifted;
+    shifted = {mantissa, 30'd0} >> shift[4:0];
+    return (shift > 8'd26) ? 27'd0 : {shifted[53:28], shifted[27] | (|shifted[26:0])};
+  endfunction
+
+  assign addend_aligned = align(addend_mantissa, sum_minus_addend);
+  assign sum_aligned = align(sum_mantissa, addend_minus_sum);
+  assign aligned = sum_larger ? addend_aligned : sum_aligned;
 
   // S2 SPECIAL CASES
   logic subtract;
@@ -121,6 +130,8 @@ module inr_fp32_add (
   logic [7:0]  add_exponent;
   logic [27:0] add_total;
   logic [4:0]  add_leading_zeros;
+  logic [4:0]  add_shift_high;      // copy for bits 26:14 of the shifter
+  logic [4:0]  add_shift_low;       // copy for bits 13:0
   logic        add_subtract;
   logic        add_nan;
   logic        add_inf;
@@ -131,6 +142,8 @@ module inr_fp32_add (
     add_exponent <= align_exponent;
     add_total <= total;
     add_leading_zeros <= leading_zeros;
+    add_shift_high <= leading_zeros;
+    add_shift_low <= leading_zeros;
     add_subtract <= align_subtract;
     add_nan <= align_nan;
     add_inf <= align_inf;
@@ -138,12 +151,20 @@ module inr_fp32_add (
   end
 
   // S4 NORMALIZE
+  // The count is registered three times so that no copy drives more than
+  // about 15 loads.
+  // verilator lint_off UNUSEDSIGNAL
+  logic [26:0] shifted_high;
+  logic [26:0] shifted_low;
+  // verilator lint_on UNUSEDSIGNAL
   logic [26:0] normalized;
   logic [22:0] fraction;
   logic        guard;
   logic        sticky;
 
-  assign normalized = 27'(add_total << add_leading_zeros);
+  assign shifted_high = 27'(add_total << add_shift_high);
+  assign shifted_low = 27'(add_total << add_shift_low);
+  assign normalized = {shifted_high[26:14], shifted_low[13:0]};
   assign fraction = normalized[26:4];
   assign guard = normalized[3];
   assign sticky = |normalized[2:0];

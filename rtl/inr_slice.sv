@@ -30,6 +30,20 @@ module inr_slice (
   // Chains are stitched in layout.
   assign scan_out = 8'd0;
 
+  // RESET REGISTERS
+  // The partition reset is registered like the other inputs, in one copy per
+  // group of state, so that its fan-out starts at a flop and not at the port
+  // budget. The slice leaves reset one cycle after its port.
+  logic reset_n;          // pipeline, credits and bank arbiter
+  logic queue_reset_n;    // input queue
+  logic drain_reset_n;    // drain queue and result FIFO
+
+  always_ff @(posedge clk) begin
+    reset_n <= rst_n;
+    queue_reset_n <= rst_n;
+    drain_reset_n <= rst_n;
+  end
+
   // INPUT REGISTERS
   logic         data_valid;
   logic [127:0] data;
@@ -44,7 +58,7 @@ module inr_slice (
   logic         pop_request;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       data_valid <= 1'b0;
       beat_valid <= 1'b0;
       drain_valid <= 1'b0;
@@ -81,7 +95,7 @@ module inr_slice (
 
   inr_slice_input_queue u_input_queue (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (queue_reset_n),
     .data_push      (data_valid),
     .data_in        (data),
     .command_push   (beat_valid),
@@ -109,7 +123,7 @@ module inr_slice (
 
   inr_drain_queue u_drain_queue (
     .clk        (clk),
-    .rst_n      (rst_n),
+    .rst_n      (drain_reset_n),
     .push       (drain_valid),
     .push_row   (drain_row),
     .push_n     (drain_n),
@@ -172,7 +186,7 @@ module inr_slice (
 
   inr_bank_arbiter u_bank_arbiter (
     .clk           (clk),
-    .rst_n         (rst_n),
+    .rst_n         (reset_n),
     .head_valid    (head_valid),
     .head_enable   (head_enable),
     .head_init     (head_init),
@@ -196,7 +210,7 @@ module inr_slice (
 
   // PIPELINE CONTROL
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       s1_valid <= 1'b0;
       s2_valid <= 1'b0;
       s3_valid <= 1'b0;
@@ -234,42 +248,36 @@ module inr_slice (
   inr_clock_gate u_read_gate (
     .clk         (clk),
     .enable      (s1_valid),
-    .test_enable (scan_en),
     .gated_clk   (read_clk)
   );
 
   inr_clock_gate u_align_gate (
     .clk         (clk),
     .enable      (s2_valid),
-    .test_enable (scan_en),
     .gated_clk   (align_clk)
   );
 
   inr_clock_gate u_add_gate (
     .clk         (clk),
     .enable      (s3_valid),
-    .test_enable (scan_en),
     .gated_clk   (add_clk)
   );
 
   inr_clock_gate u_write_gate (
     .clk         (clk),
     .enable      (s4_valid),
-    .test_enable (scan_en),
     .gated_clk   (write_clk)
   );
 
   inr_clock_gate u_drain_read_gate (
     .clk         (clk),
     .enable      (d1_valid),
-    .test_enable (scan_en),
     .gated_clk   (drain_read_clk)
   );
 
   inr_clock_gate u_product_gate (
     .clk         (clk),
     .enable      (d2_valid),
-    .test_enable (scan_en),
     .gated_clk   (product_clk)
   );
 
@@ -364,7 +372,7 @@ module inr_slice (
   logic [3:0] d1_k;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       d1_valid <= 1'b0;
       d2_valid <= 1'b0;
       d3_valid <= 1'b0;
@@ -422,7 +430,7 @@ module inr_slice (
   // RESULT FIFO
   inr_result_fifo u_result_fifo (
     .clk        (clk),
-    .rst_n      (rst_n),
+    .rst_n      (drain_reset_n),
     .push       (d3_valid),
     .push_data  (scaled_row),
     .pop        (pop_request),
@@ -434,7 +442,7 @@ module inr_slice (
 
   // CREDITS
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       in_credit <= 1'b0;
       drain_credit <= 1'b0;
     end else begin
