@@ -248,36 +248,42 @@ module inr_slice (
   inr_clock_gate u_read_gate (
     .clk         (clk),
     .enable      (s1_valid),
+    .test_enable (scan_en),
     .gated_clk   (read_clk)
   );
 
   inr_clock_gate u_align_gate (
     .clk         (clk),
     .enable      (s2_valid),
+    .test_enable (scan_en),
     .gated_clk   (align_clk)
   );
 
   inr_clock_gate u_add_gate (
     .clk         (clk),
     .enable      (s3_valid),
+    .test_enable (scan_en),
     .gated_clk   (add_clk)
   );
 
   inr_clock_gate u_write_gate (
     .clk         (clk),
     .enable      (s4_valid),
+    .test_enable (scan_en),
     .gated_clk   (write_clk)
   );
 
   inr_clock_gate u_drain_read_gate (
     .clk         (clk),
     .enable      (d1_valid),
+    .test_enable (scan_en),
     .gated_clk   (drain_read_clk)
   );
 
   inr_clock_gate u_product_gate (
     .clk         (clk),
     .enable      (d2_valid),
+    .test_enable (scan_en),
     .gated_clk   (product_clk)
   );
 
