@@ -2,6 +2,7 @@
 module inr_drain_queue (
   input  logic       clk,
   input  logic       rst_n,
+  input  logic       test_enable,
   input  logic       push,
   input  logic [8:0] push_row,
   input  logic [3:0] push_n,
@@ -44,10 +45,24 @@ module inr_drain_queue (
   end
 
   // STORAGE
-  always_ff @(posedge clk) begin
-    if (push) begin
-      entries[write_pointer] <= {push_row, push_n, push_k};
+  // Every entry has a clock gate of its own, in place of a hold multiplexer
+  // on each of its bits.
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    logic        entry_clk;
+    logic [16:0] entry;
+
+    inr_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (push && write_pointer == 5'(i)),
+      .test_enable (test_enable),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry <= {push_row, push_n, push_k};
     end
+
+    assign entries[i] = entry;
   end
 
   // HEAD

@@ -2,6 +2,7 @@
 module inr_result_fifo (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         test_enable,
   input  logic         push,
   input  logic [127:0] push_data,
   input  logic         pop,
@@ -40,10 +41,24 @@ module inr_result_fifo (
   end
 
   // STORAGE
-  always_ff @(posedge clk) begin
-    if (push) begin
-      entries[write_pointer] <= push_data;
+  // Every entry has a clock gate of its own, in place of a hold multiplexer
+  // on each of its 128 bits.
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    logic         entry_clk;
+    logic [127:0] entry;
+
+    inr_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (push && write_pointer == 3'(i)),
+      .test_enable (test_enable),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry <= push_data;
     end
+
+    assign entries[i] = entry;
   end
 
   // HEAD

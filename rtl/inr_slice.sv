@@ -96,6 +96,7 @@ module inr_slice (
   inr_slice_input_queue u_input_queue (
     .clk            (clk),
     .rst_n          (queue_reset_n),
+    .test_enable    (scan_en),
     .data_push      (data_valid),
     .data_in        (data),
     .command_push   (beat_valid),
@@ -124,6 +125,7 @@ module inr_slice (
   inr_drain_queue u_drain_queue (
     .clk        (clk),
     .rst_n      (drain_reset_n),
+    .test_enable (scan_en),
     .push       (drain_valid),
     .push_row   (drain_row),
     .push_n     (drain_n),
@@ -437,6 +439,7 @@ module inr_slice (
   inr_result_fifo u_result_fifo (
     .clk        (clk),
     .rst_n      (drain_reset_n),
+    .test_enable (scan_en),
     .push       (d3_valid),
     .push_data  (scaled_row),
     .pop        (pop_request),

@@ -2,6 +2,7 @@
 module inr_slice_input_queue (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         test_enable,
 
   // data and command pushes
   input  logic         data_push,
@@ -81,10 +82,27 @@ module inr_slice_input_queue (
   end
 
   // STORAGE
-  always_ff @(posedge clk) begin
-    if (data_push) begin
-      data_entries[data_write_pointer] <= data_in;
+  // Every data entry has a clock gate of its own, in place of a hold
+  // multiplexer on each of its 128 bits.
+  for (genvar i = 0; i < DEPTH; i++) begin : g_data_entry
+    logic         entry_clk;
+    logic [127:0] entry;
+
+    inr_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (data_push && data_write_pointer == 4'(i)),
+      .test_enable (test_enable),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry <= data_in;
     end
+
+    assign data_entries[i] = entry;
+  end
+
+  always_ff @(posedge clk) begin
     if (command_push) begin
       command_entries[command_write_pointer] <= {command_row, command_enable, command_init};
     end
