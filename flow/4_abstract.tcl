@@ -1,9 +1,14 @@
 source flow/common.tcl
 source flow/config/$level.tcl
 
+# The placed database by default; ABSTRACT_SOURCE=7_final takes the routed
+# one, with its clock tree and extracted wires.
+set source [expr {[info exists ::env(ABSTRACT_SOURCE)] ? $::env(ABSTRACT_SOURCE) : "4_place"}]
+set routed [expr {$source ne "4_place"}]
+
 if {![info exists ::env(CORNER)]} {
   # LEF ABSTRACT
-  read_db $build/4_place.odb
+  read_db $build/$source.odb
   write_abstract_lef -bloat_occupied_layers $build/$level.lef
 
   # TIMING VIEWS
@@ -20,7 +25,12 @@ if {![info exists ::env(CORNER)]} {
 
 set corner $::env(CORNER)
 read_libraries $corner
-read_db $build/4_place.odb
+read_db $build/$source.odb
+# The port budgets measure the clock tree, so the routed wires come first.
+if {$routed} {
+  set ::clock_tree_built 1
+  read_spef $build/$source.spef
+}
 
 # The views are written without the input driving cells, which would
 # otherwise be counted into every arc from the clock port.
@@ -37,5 +47,9 @@ close $handle
 read_sdc $build/$level.abstract.sdc
 source $platform/setRC.tcl
 
-estimate_parasitics -placement
+if {$routed} {
+  set_propagated_clock [all_clocks]
+} else {
+  estimate_parasitics -placement
+}
 write_timing_model -library_name ${level}_$corner -cell_name $level $build/$level.$corner.lib

@@ -49,3 +49,30 @@ set cell_regions {}
 set place_density 0.70
 set max_fanout 32
 set fanout_ports {scan_en rst_n}
+
+# CLOCK TREE
+# The platform prices clock wires at 51 ohm/um, well above M5, where the
+# tree's trunks run.
+set clock_wire_layer M5
+set cts_buffers {BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set cts_root_buffer BUFx12f_ASAP7_75t_R
+set cts_max_skew 30
+set cts_detached_masters {}
+set setup_margin 10
+set hold_margin 10
+
+# ROUTING
+# The platform's 0.25 left about 300 gcell edges over the derated capacity.
+# With 0.15 the global route ends clean and detailed routing still closes.
+set clock_route_bottom M4
+set route_adjustment 0.15
+set route_layer_adjustments {}
+
+# FINISH
+# Each threshold voltage has fillers of its own, which the placer matches to
+# the cells beside each gap.
+set fill_cells {}
+foreach vt {R L SL} {
+  lappend fill_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+set gds_black_boxes {fakeram_256x128}

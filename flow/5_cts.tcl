@@ -1,0 +1,133 @@
+source flow/common.tcl
+source flow/config/$level.tcl
+source flow/report_stage.tcl
+
+read_libraries
+read_db $build/4_place.odb
+read_constraints
+set_dont_use $dont_use_cells
+set_wire_rc -clock -layer $clock_wire_layer
+
+# SRAM CLOCK PINS
+# The tree builder would put the SRAMs on a macro tree of their own, clocked
+# well ahead of the registers beside them. Their clock pins leave the clock
+# net now and join the register tree once it is built.
+set block [ord::get_db_block]
+set detached {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $cts_detached_masters} {
+    set pin [$inst findITerm clk]
+    lappend detached $pin
+    $pin disconnect
+  }
+}
+puts "cts: [llength $detached] macro clock pins taken off the clock net"
+
+# TREE
+clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -max_skew $cts_max_skew
+
+# CLOCKS WITHOUT A TREE
+# A clock of a few registers can be left on its port net. It gets one buffer
+# so that its edge at the registers is driven by a cell of the tree.
+foreach clock [get_clocks *] {
+  foreach port [get_property $clock sources] {
+    set net [[$block findBTerm [get_full_name $port]] getNet]
+    set buffered 0
+    foreach iterm [$net getITerms] {
+      if {[regexp {^(BUF|INV|CKINV)} [[[$iterm getInst] getMaster] getName]]} {
+        set buffered 1
+      }
+    }
+    if {!$buffered} {
+      insert_buffer -net [$net getName] -buffer_cell $cts_root_buffer \
+        -buffer_name clkroot_[get_name $clock] -net_name clkroot_[get_name $clock]
+      puts "cts: [get_name $clock] had no tree, one root buffer added"
+    }
+  }
+}
+
+# A net of the register tree counts if buffers and inverters alone lead up
+# to the port, so that no gate stands between it and the SRAM.
+proc ungated {net} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    if {[llength [$net getBTerms]]} {
+      return 1
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set inst [$driver getInst]
+    if {![regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} {
+      return 0
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return 0
+}
+
+# Each SRAM clock pin joins the ungated leaf net of the nearest register.
+set leaves {}
+foreach inst [$block getInsts] {
+  if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} continue
+  set net [[$inst findITerm CLK] getNet]
+  if {$net eq "NULL"} continue
+  set name [$net getName]
+  if {![dict exists $leaves $name]} {
+    dict set leaves $name [list [ungated $net] {}]
+  }
+  if {[lindex [dict get $leaves $name] 0]} {
+    lassign [$inst getLocation] x y
+    dict set leaves $name [list 1 [concat [lindex [dict get $leaves $name] 1] [list $x $y]]]
+  }
+}
+foreach pin $detached {
+  lassign [$pin getAvgXY] found px py
+  set best ""
+  set nearest inf
+  dict for {name entry} $leaves {
+    foreach {x y} [lindex $entry 1] {
+      set distance [expr {abs($x - $px) + abs($y - $py)}]
+      if {$distance < $nearest} {
+        set nearest $distance
+        set best $name
+      }
+    }
+  }
+  if {$best eq ""} {
+    error "cts: no ungated register net for [[$pin getInst] getName]"
+  }
+  $pin connect [$block findNet $best]
+  puts [format "cts: %s/clk on %s, nearest register %.1f um away" [[$pin getInst] getName] $best \
+    [expr {$nearest / double([$block getDbUnitsPerMicron])}]]
+}
+
+# PORT BUDGETS
+# The port budgets count from the registers' mean clock arrival, which the
+# constraints measure once the tree stands.
+set ::clock_tree_built 1
+estimate_parasitics -placement
+read_constraints
+set_wire_rc -clock -layer $clock_wire_layer
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_stage "cts before repair"
+
+# REPAIR
+# Setup is repaired at SS and hold at FF, both sessions' corners loaded. The
+# hold margin covers the step from the block alone to flat timing.
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+
+# LEGALIZATION
+detailed_placement
+check_placement -verbose
+
+# REPORTS
+estimate_parasitics -placement
+report_design_area
+report_stage cts
+report_checks -corner ss -path_delay max -group_path_count 3 -format full_clock_expanded
+report_checks -corner ff -path_delay min -group_path_count 3 -format full_clock_expanded
+
+write_db $build/5_cts.odb
