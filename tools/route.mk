@@ -1,0 +1,55 @@
+# CLOCK TREE, ROUTING AND FINISHING
+# The same content stamps as tools.mk: each stage reruns when the sha256 of its inputs changes. This file is
+# read before tools.mk, so everything that tools.mk defines is referred to with $$ and expanded in the recipes.
+route_inputs = flow/common.tcl flow/config/$(1).tcl flow/report_stage.tcl constraints/$(1).func.sdc
+
+# $(1) is the level, $(2) the hardened partitions that it instantiates.
+define route_rules
+build/$(1)/5_cts.sha256: build/$(1)/4_place.odb content-stamp
+	$$(call write_stamp,$$< flow/5_cts.tcl $$(call route_inputs,$(1)),$$(LAYPNR) -version)
+
+build/$(1)/5_cts.odb: build/$(1)/5_cts.sha256
+	env LEVEL=$(1) THREADS=$$(THREADS) taskset -c 0-$$$$(($$(THREADS) - 1)) $$(LAYPNR) -exit flow/5_cts.tcl \
+	  > build/$(1)/5_cts.log 2>&1 || { tail -n 40 build/$(1)/5_cts.log; exit 1; }
+	@grep '^cts: s\|^cts: f' build/$(1)/5_cts.log
+
+build/$(1)/6_route.sha256: build/$(1)/5_cts.odb content-stamp
+	$$(call write_stamp,$$< flow/6_route.tcl $$(call route_inputs,$(1)),$$(LAYPNR) -version)
+
+build/$(1)/6_route.odb: build/$(1)/6_route.sha256
+	env LEVEL=$(1) THREADS=$$(THREADS) taskset -c 0-$$$$(($$(THREADS) - 1)) $$(LAYPNR) -exit flow/6_route.tcl \
+	  > build/$(1)/6_route.log 2>&1 || { tail -n 40 build/$(1)/6_route.log; exit 1; }
+	@grep '^route' build/$(1)/6_route.log
+
+build/$(1)/7_finish.sha256: build/$(1)/6_route.odb $(foreach block,$(2),build/$(block)/7_final.gds) content-stamp
+	$$(call write_stamp,$$< flow/7_finish.tcl scripts/merge_gds.py $$(call route_inputs,$(1)) \
+	  $(foreach block,$(2),build/$(block)/7_final.gds build/$(block)/$(block).lef),$$(LAYPNR) -version)
+
+build/$(1)/7_final.odb: build/$(1)/7_finish.sha256
+	env LEVEL=$(1) THREADS=$$(THREADS) taskset -c 0-$$$$(($$(THREADS) - 1)) $$(LAYPNR) -exit flow/7_finish.tcl \
+	  > build/$(1)/7_finish.log 2>&1 || { tail -n 40 build/$(1)/7_finish.log; exit 1; }
+	@grep '^merge\|^final' build/$(1)/7_finish.log
+
+build/$(1)/7_final.def build/$(1)/7_final.gds build/$(1)/7_final.v build/$(1)/7_final.spef: build/$(1)/7_final.odb
+	test -f $$@ && touch $$@
+
+# Abstracts from the routed partition. The placed path's stamp is brought up to date first, so that its own
+# rule finds the views newer than its stamp and leaves them.
+build/$(1)/4_abstract_routed.sha256: build/$(1)/7_final.odb build/$(1)/7_final.spef build/$(1)/4_abstract.sha256 content-stamp
+	$$(call write_stamp,$$< build/$(1)/7_final.spef flow/4_abstract.tcl $$(call route_inputs,$(1)),$$(LAYPNR) -version)
+
+build/$(1)/4_abstract_routed.log: build/$(1)/4_abstract_routed.sha256
+	env LEVEL=$(1) THREADS=$$(THREADS) ABSTRACT_SOURCE=7_final $$(LAYPNR) -exit flow/4_abstract.tcl > $$@.tmp 2>&1 \
+	  || { tail -n 40 $$@.tmp; exit 1; }
+	mv $$@.tmp $$@
+
+.PHONY: cts-$(1) route-$(1) finish-$(1) abstract-routed-$(1)
+cts-$(1): build/$(1)/5_cts.odb
+route-$(1): build/$(1)/6_route.odb
+finish-$(1): build/$(1)/7_final.odb build/$(1)/7_final.def build/$(1)/7_final.gds build/$(1)/7_final.v
+abstract-routed-$(1): build/$(1)/4_abstract_routed.log
+endef
+
+$(eval $(call route_rules,inr_slice,))
+$(eval $(call route_rules,inr_slot_ctrl,))
+$(eval $(call route_rules,bodrum_inr,inr_slice inr_slot_ctrl))
