@@ -28,8 +28,9 @@ read_lef $platform/lef/fakeram_256x128.lef
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* SDF*}
 
 # The leakage price is gatesyn's Vt balance. It keeps SLVT to the late paths, and the counts below hold the share
-# to the specification's limit.
-set_layout_estimate -figures {leak_price 0.04}
+# to the specification's limit. An aim of 0.9 keeps a tenth of the period for the buffers of high-fanout nets,
+# which synthesis leaves to layout: at the full aim the slice's placed paths came out 50 to 100 ps short.
+set_layout_estimate -figures {leak_price 0.04 aim 0.9}
 
 # SOURCES
 set boxes [dict get {inr_slice {} inr_slot_ctrl {} bodrum_inr {inr_slice inr_slot_ctrl}} $level]
