@@ -74,6 +74,8 @@
   "spec": "doc/spec.rst",
   "model": "model/bodrum_inr_model.sv",
   "macros": [
+    "inr_slice",
+    "inr_slot_ctrl",
     "fakeram_256x128"
   ],
   "platform": "asap7",
