@@ -13,181 +13,186 @@ package bodrum_inr_model_pkg;
     int          exp;
   } rounded_t;
 
-  // Round a magnitude (value = mag * 2^scale) to the given number of
-  // significant bits, to nearest even, with an unbounded exponent.
-  function automatic rounded_t round_magnitude(logic [63:0] mag, int scale, int bits);
-    rounded_t    result;
-    int          msb;
-    int          shift;
-    logic [63:0] quotient;
-    logic [63:0] remainder;
-    logic [63:0] half;
+  // Static methods, so that simulators call them rather than copy them into
+  // every caller.
+  class inr_number;
 
-    result.zero = (mag == 64'd0);
-    result.mant = '0;
-    result.exp = 0;
-    if (result.zero)
-      return result;
+    // Round a magnitude (value = mag * 2^scale) to the given number of
+    // significant bits, to nearest even, with an unbounded exponent.
+    static function rounded_t round_magnitude(logic [63:0] mag, int scale, int bits);
+      rounded_t    result;
+      int          msb;
+      int          shift;
+      logic [63:0] quotient;
+      logic [63:0] remainder;
+      logic [63:0] half;
 
-    msb = 63;
-    while (!mag[msb])
-      msb--;
+      result.zero = (mag == 64'd0);
+      result.mant = '0;
+      result.exp = 0;
+      if (result.zero)
+        return result;
 
-    if (msb + 1 <= bits) begin
-      quotient = mag << (bits - 1 - msb);
+      msb = 63;
+      while (!mag[msb])
+        msb--;
+
+      if (msb + 1 <= bits) begin
+        quotient = mag << (bits - 1 - msb);
+        result.mant = quotient[23:0];
+        result.exp = scale - (bits - 1 - msb);
+        return result;
+      end
+
+      shift = msb + 1 - bits;
+      quotient = mag >> shift;
+      remainder = mag & ((64'd1 << shift) - 64'd1);
+      half = 64'd1 << (shift - 1);
+      if (remainder > half || (remainder == half && quotient[0]))
+        quotient = quotient + 64'd1;
+      if (quotient[bits]) begin
+        quotient = quotient >> 1;
+        shift++;
+      end
       result.mant = quotient[23:0];
-      result.exp = scale - (bits - 1 - msb);
+      result.exp = scale + shift;
       return result;
-    end
+    endfunction
 
-    shift = msb + 1 - bits;
-    quotient = mag >> shift;
-    remainder = mag & ((64'd1 << shift) - 64'd1);
-    half = 64'd1 << (shift - 1);
-    if (remainder > half || (remainder == half && quotient[0]))
-      quotient = quotient + 64'd1;
-    if (quotient[bits]) begin
-      quotient = quotient >> 1;
-      shift++;
-    end
-    result.mant = quotient[23:0];
-    result.exp = scale + shift;
-    return result;
-  endfunction
+    // Flush below 2^-126 and saturate to infinity above the largest normal.
+    static function logic [31:0] pack_fp32(bit sign, rounded_t value);
+      int biased;
+      if (value.zero)
+        return {sign, 31'd0};
+      biased = value.exp + 23 + 127;
+      if (biased < 1)
+        return {sign, 31'd0};
+      if (biased > 254)
+        return {sign, 8'hFF, 23'd0};
+      return {sign, biased[7:0], value.mant[22:0]};
+    endfunction
 
-  // Flush below 2^-126 and saturate to infinity above the largest normal.
-  function automatic logic [31:0] pack_fp32(bit sign, rounded_t value);
-    int biased;
-    if (value.zero)
-      return {sign, 31'd0};
-    biased = value.exp + 23 + 127;
-    if (biased < 1)
-      return {sign, 31'd0};
-    if (biased > 254)
-      return {sign, 8'hFF, 23'd0};
-    return {sign, biased[7:0], value.mant[22:0]};
-  endfunction
+    static function logic [15:0] pack_bf16(bit sign, rounded_t value);
+      int biased;
+      if (value.zero)
+        return {sign, 15'd0};
+      biased = value.exp + 7 + 127;
+      if (biased < 1)
+        return {sign, 15'd0};
+      if (biased > 254)
+        return {sign, 8'hFF, 7'd0};
+      return {sign, biased[7:0], value.mant[6:0]};
+    endfunction
 
-  function automatic logic [15:0] pack_bf16(bit sign, rounded_t value);
-    int biased;
-    if (value.zero)
-      return {sign, 15'd0};
-    biased = value.exp + 7 + 127;
-    if (biased < 1)
-      return {sign, 15'd0};
-    if (biased > 254)
-      return {sign, 8'hFF, 7'd0};
-    return {sign, biased[7:0], value.mant[6:0]};
-  endfunction
+    static function logic [31:0] bf16_to_fp32(logic [15:0] value);
+      return {value, 16'h0000};
+    endfunction
 
-  function automatic logic [31:0] bf16_to_fp32(logic [15:0] value);
-    return {value, 16'h0000};
-  endfunction
+    // FP32 addition as the engine does it: denormal inputs count as zero of
+    // their sign, one rounding to nearest even, flush and overflow after it.
+    static function logic [31:0] fp32_add(logic [31:0] a, logic [31:0] b);
+      bit          sign_a;
+      bit          sign_b;
+      logic [7:0]  exp_a;
+      logic [7:0]  exp_b;
+      logic [22:0] frac_a;
+      logic [22:0] frac_b;
+      logic [63:0] larger;
+      logic [63:0] smaller;
+      logic [63:0] magnitude;
+      int          distance;
+      bit          swap;
+      rounded_t    rounded;
 
-  // FP32 addition as the engine does it: denormal inputs count as zero of
-  // their sign, one rounding to nearest even, flush and overflow after it.
-  function automatic logic [31:0] fp32_add(logic [31:0] a, logic [31:0] b);
-    bit          sign_a;
-    bit          sign_b;
-    logic [7:0]  exp_a;
-    logic [7:0]  exp_b;
-    logic [22:0] frac_a;
-    logic [22:0] frac_b;
-    logic [63:0] larger;
-    logic [63:0] smaller;
-    logic [63:0] magnitude;
-    int          distance;
-    bit          swap;
-    rounded_t    rounded;
+      sign_a = a[31];
+      exp_a = a[30:23];
+      frac_a = a[22:0];
+      sign_b = b[31];
+      exp_b = b[30:23];
+      frac_b = b[22:0];
 
-    sign_a = a[31];
-    exp_a = a[30:23];
-    frac_a = a[22:0];
-    sign_b = b[31];
-    exp_b = b[30:23];
-    frac_b = b[22:0];
+      // special operands
+      if ((exp_a == 8'hFF && frac_a != 0) || (exp_b == 8'hFF && frac_b != 0))
+        return FP32_NAN;
+      if (exp_a == 8'hFF && exp_b == 8'hFF)
+        return (sign_a == sign_b) ? {sign_a, 8'hFF, 23'd0} : FP32_NAN;
+      if (exp_a == 8'hFF)
+        return {sign_a, 8'hFF, 23'd0};
+      if (exp_b == 8'hFF)
+        return {sign_b, 8'hFF, 23'd0};
+      if (exp_a == 8'h00 && exp_b == 8'h00)
+        return {sign_a & sign_b, 31'd0};
+      if (exp_a == 8'h00)
+        return b;
+      if (exp_b == 8'h00)
+        return a;
 
-    // special operands
-    if ((exp_a == 8'hFF && frac_a != 0) || (exp_b == 8'hFF && frac_b != 0))
-      return FP32_NAN;
-    if (exp_a == 8'hFF && exp_b == 8'hFF)
-      return (sign_a == sign_b) ? {sign_a, 8'hFF, 23'd0} : FP32_NAN;
-    if (exp_a == 8'hFF)
-      return {sign_a, 8'hFF, 23'd0};
-    if (exp_b == 8'hFF)
-      return {sign_b, 8'hFF, 23'd0};
-    if (exp_a == 8'h00 && exp_b == 8'h00)
-      return {sign_a & sign_b, 31'd0};
-    if (exp_a == 8'h00)
-      return b;
-    if (exp_b == 8'h00)
-      return a;
+      // larger magnitude first
+      swap = ({exp_a, frac_a} < {exp_b, frac_b});
+      if (swap) begin
+        {sign_a, exp_a, frac_a, sign_b, exp_b, frac_b} = {sign_b, exp_b, frac_b, sign_a, exp_a, frac_a};
+      end
+      distance = int'(exp_a) - int'(exp_b);
 
-    // larger magnitude first
-    swap = ({exp_a, frac_a} < {exp_b, frac_b});
-    if (swap) begin
-      {sign_a, exp_a, frac_a, sign_b, exp_b, frac_b} = {sign_b, exp_b, frac_b, sign_a, exp_a, frac_a};
-    end
-    distance = int'(exp_a) - int'(exp_b);
+      // Beyond 30 bits of distance the smaller operand only matters as a sticky
+      // bit, and it sits far below every rounding position.
+      larger = {10'd0, 1'b1, frac_a, 30'd0};
+      if (distance > 30)
+        smaller = 64'd1;
+      else
+        smaller = {10'd0, 1'b1, frac_b, 30'd0} >> distance;
 
-    // Beyond 30 bits of distance the smaller operand only matters as a sticky
-    // bit, and it sits far below every rounding position.
-    larger = {10'd0, 1'b1, frac_a, 30'd0};
-    if (distance > 30)
-      smaller = 64'd1;
-    else
-      smaller = {10'd0, 1'b1, frac_b, 30'd0} >> distance;
+      if (sign_a == sign_b)
+        magnitude = larger + smaller;
+      else
+        magnitude = larger - smaller;
+      if (magnitude == 64'd0)
+        return 32'h0000_0000;
 
-    if (sign_a == sign_b)
-      magnitude = larger + smaller;
-    else
-      magnitude = larger - smaller;
-    if (magnitude == 64'd0)
-      return 32'h0000_0000;
+      rounded = round_magnitude(magnitude, int'(exp_a) - 150 - 30, 24);
+      return pack_fp32(sign_a, rounded);
+    endfunction
 
-    rounded = round_magnitude(magnitude, int'(exp_a) - 150 - 30, 24);
-    return pack_fp32(sign_a, rounded);
-  endfunction
+    // n/k rounded to FP32 to nearest even
+    static function logic [31:0] fp32_ratio(int n, int k);
+      logic [63:0] numerator;
+      logic [63:0] quotient;
+      logic [63:0] magnitude;
+      rounded_t    rounded;
+      numerator = 64'(n) << 40;
+      quotient = numerator / 64'(k);
+      magnitude = {quotient[62:0], (numerator % 64'(k)) != 64'd0};
+      rounded = round_magnitude(magnitude, -41, 24);
+      return pack_fp32(1'b0, rounded);
+    endfunction
 
-  // n/k rounded to FP32 to nearest even
-  function automatic logic [31:0] fp32_ratio(int n, int k);
-    logic [63:0] numerator;
-    logic [63:0] quotient;
-    logic [63:0] magnitude;
-    rounded_t    rounded;
-    numerator = 64'(n) << 40;
-    quotient = numerator / 64'(k);
-    magnitude = {quotient[62:0], (numerator % 64'(k)) != 64'd0};
-    rounded = round_magnitude(magnitude, -41, 24);
-    return pack_fp32(1'b0, rounded);
-  endfunction
+    // One result lane: sum times FP32(n/k), rounded once to BF16.
+    static function logic [15:0] drain_lane(logic [31:0] sum, int n, int k);
+      logic [31:0] scale;
+      logic [63:0] product;
+      rounded_t    rounded;
+      if (k == 0)
+        return 16'h0000;
+      if (sum[30:23] == 8'hFF && sum[22:0] != 0)
+        return BF16_NAN;
+      if (sum[30:23] == 8'hFF)
+        return {sum[31], 8'hFF, 7'd0};
+      if (sum[30:23] == 8'h00)
+        return {sum[31], 15'd0};
+      scale = fp32_ratio(n, k);
+      product = 64'({1'b1, sum[22:0]}) * 64'({1'b1, scale[22:0]});
+      rounded = round_magnitude(product, int'(sum[30:23]) - 150 + int'(scale[30:23]) - 150, 8);
+      return pack_bf16(sum[31], rounded);
+    endfunction
 
-  // One result lane: sum times FP32(n/k), rounded once to BF16.
-  function automatic logic [15:0] drain_lane(logic [31:0] sum, int n, int k);
-    logic [31:0] scale;
-    logic [63:0] product;
-    rounded_t    rounded;
-    if (k == 0)
-      return 16'h0000;
-    if (sum[30:23] == 8'hFF && sum[22:0] != 0)
-      return BF16_NAN;
-    if (sum[30:23] == 8'hFF)
-      return {sum[31], 8'hFF, 7'd0};
-    if (sum[30:23] == 8'h00)
-      return {sum[31], 15'd0};
-    scale = fp32_ratio(n, k);
-    product = 64'({1'b1, sum[22:0]}) * 64'({1'b1, scale[22:0]});
-    rounded = round_magnitude(product, int'(sum[30:23]) - 150 + int'(scale[30:23]) - 150, 8);
-    return pack_bf16(sum[31], rounded);
-  endfunction
-
-  function automatic int popcount8(logic [7:0] value);
-    int count;
-    count = 0;
-    for (int i = 0; i < 8; i++)
-      count += value[i];
-    return count;
-  endfunction
+    static function int popcount8(logic [7:0] value);
+      int count;
+      count = 0;
+      for (int i = 0; i < 8; i++)
+        count += value[i];
+      return count;
+    endfunction
+  endclass
 
   // SLOT BOOKKEEPING
 
@@ -265,7 +270,7 @@ package bodrum_inr_model_pkg;
     endfunction
 
     function int n();
-      return popcount8(mask);
+      return inr_number::popcount8(mask);
     endfunction
 
     function logic [7:0] complete_peers();
@@ -356,7 +361,7 @@ package bodrum_inr_model_pkg;
     endfunction
 
     function int cell_k(int cell_number);
-      return popcount8(bitmap[cell_number]);
+      return inr_number::popcount8(bitmap[cell_number]);
     endfunction
 
     function logic [255:0] egress_data(int row, int half);
@@ -364,7 +369,7 @@ package bodrum_inr_model_pkg;
       int           k;
       k = written[row] ? cell_k(row / 4) : 0;
       for (int lane = 0; lane < 16; lane++)
-        data[16*lane +: 16] = drain_lane(sums[row][16*half + lane], n(), k);
+        data[16*lane +: 16] = inr_number::drain_lane(sums[row][16*half + lane], n(), k);
       return data;
     endfunction
 
@@ -386,7 +391,7 @@ package bodrum_inr_model_pkg;
       word = '0;
       word[15:0] = tag;
       word[19:16] = 4'(n());
-      word[23:20] = 4'(popcount8(peers));
+      word[23:20] = 4'(inr_number::popcount8(peers));
       word[27:24] = 4'(cells);
       word[28] = !complete;
       word[29] = framing;
@@ -534,9 +539,9 @@ package bodrum_inr_model_pkg;
         row = cell_index * 4 + beat_index;
         for (int lane = 0; lane < 32; lane++) begin
           if (cell_slot.written[row])
-            cell_slot.sums[row][lane] = fp32_add(cell_slot.sums[row][lane], bf16_to_fp32(data[16*lane +: 16]));
+            cell_slot.sums[row][lane] = inr_number::fp32_add(cell_slot.sums[row][lane], inr_number::bf16_to_fp32(data[16*lane +: 16]));
           else
-            cell_slot.sums[row][lane] = fp32_add(32'h0000_0000, bf16_to_fp32(data[16*lane +: 16]));
+            cell_slot.sums[row][lane] = inr_number::fp32_add(32'h0000_0000, inr_number::bf16_to_fp32(data[16*lane +: 16]));
         end
         cell_slot.written[row] = 1;
       end

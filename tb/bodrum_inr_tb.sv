@@ -1,0 +1,1508 @@
+`timescale 1ns/1ps
+
+module bodrum_inr_tb;
+  import bodrum_inr_model_pkg::*;
+  import bodrum_inr_tb_pkg::*;
+
+  // CLOCKS AND RESETS
+
+  real          clk_period;
+  logic         clk;
+  logic         pclk;
+  logic         rst_n;
+  logic         presetn;
+  longint       cycle;
+
+  // PORTS
+
+  logic [511:0] s_axis_tdata;
+  logic [63:0]  s_axis_tuser;
+  logic         s_axis_tlast;
+  logic         s_axis_tvalid;
+  logic         s_axis_tready;
+  logic [63:0]  req_data;
+  logic         req_valid;
+  logic         req_ready;
+  logic [255:0] m_axis_tdata;
+  logic [31:0]  m_axis_tuser;
+  logic         m_axis_tlast;
+  logic         m_axis_tvalid;
+  logic         m_axis_tready;
+  logic [63:0]  evt_data;
+  logic         evt_valid;
+  logic         evt_ready;
+  logic         apb_psel;
+  logic         apb_penable;
+  logic         apb_pwrite;
+  logic [11:0]  apb_paddr;
+  logic [31:0]  apb_pwdata;
+  logic [31:0]  apb_prdata;
+  logic         apb_pready;
+  logic         apb_pslverr;
+  logic         test_mode;
+  logic         scan_en;
+  logic [39:0]  scan_in;
+  logic [39:0]  scan_out;
+
+  bodrum_inr dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .pclk          (pclk),
+    .presetn       (presetn),
+    .s_axis_tdata  (s_axis_tdata),
+    .s_axis_tuser  (s_axis_tuser),
+    .s_axis_tlast  (s_axis_tlast),
+    .s_axis_tvalid (s_axis_tvalid),
+    .s_axis_tready (s_axis_tready),
+    .req_data      (req_data),
+    .req_valid     (req_valid),
+    .req_ready     (req_ready),
+    .m_axis_tdata  (m_axis_tdata),
+    .m_axis_tuser  (m_axis_tuser),
+    .m_axis_tlast  (m_axis_tlast),
+    .m_axis_tvalid (m_axis_tvalid),
+    .m_axis_tready (m_axis_tready),
+    .evt_data      (evt_data),
+    .evt_valid     (evt_valid),
+    .evt_ready     (evt_ready),
+    .apb_psel      (apb_psel),
+    .apb_penable   (apb_penable),
+    .apb_pwrite    (apb_pwrite),
+    .apb_paddr     (apb_paddr),
+    .apb_pwdata    (apb_pwdata),
+    .apb_prdata    (apb_prdata),
+    .apb_pready    (apb_pready),
+    .apb_pslverr   (apb_pslverr),
+    .test_mode     (test_mode),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  // REGISTER MAP
+
+  localparam logic [11:0] ADDR_ID          = 12'h000;
+  localparam logic [11:0] ADDR_TICK_DIV    = 12'h004;
+  localparam logic [11:0] ADDR_MIN_K       = 12'h008;
+  localparam logic [11:0] ADDR_STATUS      = 12'h00C;
+  localparam logic [11:0] ADDR_DROP_COUNT  = 12'h010;
+  localparam logic [11:0] ADDR_FRAME_COUNT = 12'h014;
+
+  localparam logic [31:0] ID_VALUE = 32'h4252_0001;
+  localparam int          NEVER_DEADLINE = 16'hFFFF;
+
+  // BENCH STATE
+
+  typedef enum int {
+    READY_ALWAYS,
+    READY_NEVER,
+    READY_RANDOM,
+    READY_PULSE
+  } ready_mode_t;
+
+  string        test_name;
+  bit           trace;
+  inr_model     model;
+  inr_stimulus  source;
+  int           errors;
+  int           stimulus_reported;
+
+  beat_t        ingress_offer;
+  int           ingress_wait;
+  request_t     request_offer;
+  int           request_wait;
+
+  ready_mode_t  egress_mode;
+  int           egress_percent;
+  int           egress_pulse_gap;
+  int           egress_pulse_count;
+  ready_mode_t  event_mode;
+  int           event_percent;
+
+  bit           core_in_reset;
+  int           reset_edges;
+  int           apb_reset_edges;
+  bit           checks_on;
+  bit           apb_checks_on;
+
+  inr_slot      drain_slot;
+  int           drain_beat;
+  inr_slot      drained_queue[$];
+
+  longint       accepted_requests;
+  longint       events_seen;
+  longint       egress_beats;
+  longint       total_requests;
+  longint       total_events;
+  longint       ingress_beats;
+
+  bit           measure_on;
+  longint       source_starved;
+  longint       measure_beats;
+  longint       measure_first;
+  longint       measure_last;
+
+  logic [255:0] last_m_data;
+  logic [31:0]  last_m_user;
+  logic         last_m_last;
+  logic         last_m_valid;
+  logic         last_m_ready;
+  logic [63:0]  last_evt_data;
+  logic         last_evt_valid;
+  logic         last_evt_ready;
+
+  logic [15:0]  tag_fill_counter;
+
+  // REPORTING
+
+  function automatic void fail(string what);
+    errors++;
+    if (errors <= 30)
+      $display("BENCH FAIL cycle %0d: %s", cycle, what);
+  endfunction
+
+  function automatic void note_stimulus();
+    while (stimulus_reported < model.stimulus_errors.size()) begin
+      fail({"stimulus: ", model.stimulus_errors[stimulus_reported]});
+      stimulus_reported++;
+    end
+  endfunction
+
+  // CLOCKS
+
+  initial begin
+    clk = 1'b0;
+    if (!$value$plusargs("period_ns=%f", clk_period))
+      clk_period = 1.111;
+    forever begin
+      #(clk_period / 2.0);
+      clk = ~clk;
+    end
+  end
+
+  initial begin
+    pclk = 1'b0;
+    #3.7;
+    forever begin
+      #5.0;
+      pclk = ~pclk;
+    end
+  end
+
+  // PORT MONITORS AND DRIVERS
+
+  always @(posedge clk) begin
+    bit ingress_done;
+    bit request_done;
+
+    cycle = cycle + 1;
+    ingress_done = s_axis_tvalid && s_axis_tready === 1'b1;
+    request_done = req_valid && req_ready === 1'b1;
+
+    // reset window
+    if (!rst_n) begin
+      reset_edges++;
+      if (reset_edges >= 3) begin
+        if (s_axis_tready !== 1'b0)
+          fail("s_axis_tready is not 0 while the core is in reset");
+        if (req_ready !== 1'b0)
+          fail("req_ready is not 0 while the core is in reset");
+        if (m_axis_tvalid !== 1'b0)
+          fail("m_axis_tvalid is not 0 while the core is in reset");
+        if (evt_valid !== 1'b0)
+          fail("evt_valid is not 0 while the core is in reset");
+      end
+    end
+
+    // known outputs
+    if (checks_on && rst_n) begin
+      if ($isunknown({s_axis_tready, req_ready, m_axis_tvalid, evt_valid}))
+        fail("a handshake output is unknown");
+      if (m_axis_tvalid === 1'b1 && $isunknown({m_axis_tdata, m_axis_tuser, m_axis_tlast}))
+        fail("egress payload is unknown while valid");
+      if (evt_valid === 1'b1 && $isunknown(evt_data))
+        fail("event payload is unknown while valid");
+    end
+
+    // ingress
+    if (ingress_done && !core_in_reset) begin
+      ingress_beats++;
+      model.beat(cycle, s_axis_tdata, s_axis_tuser, s_axis_tlast);
+      note_stimulus();
+      if (measure_on) begin
+        if (measure_beats == 0)
+          measure_first = cycle;
+        measure_last = cycle;
+        measure_beats++;
+      end
+    end
+
+    // requests, judged on the counts before this edge
+    if (checks_on && rst_n && req_ready === 1'b1 && accepted_requests - events_seen >= 16)
+      fail("req_ready is 1 with 16 slots in use or reserved");
+    if (request_done && trace)
+      $display("cycle %0d: request %h%s", cycle, req_data, core_in_reset ? " in reset" : "");
+    if (request_done && !core_in_reset) begin
+      void'(model.request(cycle, req_data));
+      accepted_requests++;
+      total_requests++;
+    end
+
+    // egress
+    if (checks_on && rst_n && m_axis_tvalid === 1'b1 && m_axis_tready)
+      check_egress();
+    if (checks_on && rst_n && evt_valid === 1'b1 && evt_ready)
+      check_event();
+
+    // handshake rules
+    if (checks_on && rst_n && reset_edges == 0) begin
+      if (last_m_valid === 1'b1 && !last_m_ready) begin
+        if (m_axis_tvalid !== 1'b1)
+          fail("m_axis_tvalid withdrawn before its transfer");
+        else if (m_axis_tdata !== last_m_data || m_axis_tuser !== last_m_user || m_axis_tlast !== last_m_last)
+          fail("egress payload changed before its transfer");
+      end
+      if (last_evt_valid === 1'b1 && !last_evt_ready) begin
+        if (evt_valid !== 1'b1)
+          fail("evt_valid withdrawn before its transfer");
+        else if (evt_data !== last_evt_data)
+          fail("event payload changed before its transfer");
+      end
+    end
+    last_m_valid = m_axis_tvalid;
+    last_m_ready = m_axis_tready;
+    last_m_data = m_axis_tdata;
+    last_m_user = m_axis_tuser;
+    last_m_last = m_axis_tlast;
+    last_evt_valid = evt_valid;
+    last_evt_ready = evt_ready;
+    last_evt_data = evt_data;
+    if (rst_n)
+      reset_edges = 0;
+
+    if (measure_on && measure_beats > 0 && !s_axis_tvalid && source.beats.size() == 0)
+      source_starved++;
+
+    // ingress source
+    if (ingress_done || !s_axis_tvalid) begin
+      if (source.beats.size() > 0 && ingress_wait >= source.beats[0].gap) begin
+        ingress_offer = source.beats.pop_front();
+        ingress_wait = 0;
+        s_axis_tvalid <= 1'b1;
+        s_axis_tdata <= ingress_offer.data;
+        s_axis_tuser <= ingress_offer.user;
+        s_axis_tlast <= ingress_offer.last;
+      end
+      else begin
+        if (source.beats.size() > 0)
+          ingress_wait++;
+        s_axis_tvalid <= 1'b0;
+      end
+    end
+
+    // request source
+    if (request_done || !req_valid) begin
+      if (source.requests.size() > 0 && request_wait >= source.requests[0].gap) begin
+        request_offer = source.requests.pop_front();
+        request_wait = 0;
+        req_valid <= 1'b1;
+        req_data <= request_offer.word;
+      end
+      else begin
+        if (source.requests.size() > 0)
+          request_wait++;
+        req_valid <= 1'b0;
+      end
+    end
+
+    // egress and event sinks
+    case (egress_mode)
+      READY_NEVER: m_axis_tready <= 1'b0;
+      READY_RANDOM: m_axis_tready <= ($urandom_range(99, 0) < egress_percent);
+      READY_PULSE: begin
+        if (egress_pulse_count >= egress_pulse_gap) begin
+          m_axis_tready <= 1'b1;
+          egress_pulse_count = 0;
+        end
+        else begin
+          m_axis_tready <= 1'b0;
+          egress_pulse_count++;
+        end
+      end
+      default: m_axis_tready <= 1'b1;
+    endcase
+    case (event_mode)
+      READY_NEVER: evt_ready <= 1'b0;
+      READY_RANDOM: evt_ready <= ($urandom_range(99, 0) < event_percent);
+      default: evt_ready <= 1'b1;
+    endcase
+  end
+
+  // SCOREBOARD
+
+  function automatic void check_egress();
+    int           row;
+    int           half;
+    bit           last;
+    logic [255:0] data;
+    logic [31:0]  user;
+
+    egress_beats++;
+    if (drain_slot == null) begin
+      drain_slot = model.drain_candidate(m_axis_tuser[15:0]);
+      drain_beat = 0;
+      if (drain_slot == null) begin
+        fail($sformatf("egress beat for tag %h, which has no closed slot", m_axis_tuser[15:0]));
+        return;
+      end
+      start_drain(drain_slot);
+    end
+
+    row = drain_beat / 2;
+    half = drain_beat % 2;
+    last = (drain_beat == 8 * drain_slot.cells - 1);
+    data = drain_slot.egress_data(row, half);
+    user = drain_slot.egress_user(row, half);
+    if (m_axis_tuser !== user)
+      fail($sformatf("egress TUSER %h, expected %h (tag %h row %0d half %0d)", m_axis_tuser, user, drain_slot.tag, row, half));
+    if (m_axis_tlast !== last)
+      fail($sformatf("egress TLAST %b, expected %b (tag %h row %0d half %0d)", m_axis_tlast, last, drain_slot.tag, row, half));
+    if (m_axis_tdata !== data) begin
+      for (int lane = 0; lane < 16; lane++)
+        if (m_axis_tdata[16*lane +: 16] !== data[16*lane +: 16]) begin
+          fail($sformatf("egress lane %0d of tag %h row %0d is %h, expected %h (sum %h, n %0d, k %0d)",
+                         16 * half + lane, drain_slot.tag, row, m_axis_tdata[16*lane +: 16], data[16*lane +: 16],
+                         drain_slot.sums[row][16*half + lane], drain_slot.n(),
+                         drain_slot.written[row] ? drain_slot.cell_k(row / 4) : 0));
+          break;
+        end
+    end
+
+    drain_beat++;
+    if (last) begin
+      drain_slot.drained = 1;
+      drained_queue.push_back(drain_slot);
+      drain_slot = null;
+      drain_beat = 0;
+    end
+  endfunction
+
+  // First egress beat of a slot: its close must be possible by now, and no
+  // slot that surely closed earlier may still wait.
+  function automatic void start_drain(inr_slot slot);
+    slot.draining = 1;
+    slot.drain_time = cycle;
+    slot.slot_number = int'(m_axis_tuser[25:22]);
+    if (!slot.complete && cycle <= slot.expiry_min())
+      fail($sformatf("slot of tag %h drains before it could close", slot.tag));
+    foreach (model.slots[i]) begin
+      inr_slot other;
+      other = model.slots[i];
+      if (other == slot)
+        continue;
+      if (!other.draining && other.close_max() != NEVER && slot.close_min() != NEVER &&
+          other.close_max() + MARGIN < slot.close_min())
+        fail($sformatf("slot of tag %h drains ahead of the slot of tag %h, which closed earlier", slot.tag, other.tag));
+      if (other.draining && !other.evented && other.slot_number == slot.slot_number)
+        fail($sformatf("slot number %0d given to tags %h and %h at once", slot.slot_number, other.tag, slot.tag));
+    end
+  endfunction
+
+  function automatic void check_event();
+    inr_slot     slot;
+    logic [63:0] word;
+    if (drained_queue.size() == 0) begin
+      fail($sformatf("event %h with no drained slot waiting for it", evt_data));
+      return;
+    end
+    slot = drained_queue.pop_front();
+    word = slot.event_word();
+    if (evt_data !== word)
+      fail($sformatf("event %h, expected %h (tag %h)", evt_data, word, slot.tag));
+    slot.evented = 1;
+    slot.event_time = cycle;
+    events_seen++;
+    total_events++;
+  endfunction
+
+  // WAITS
+
+  task automatic wait_cycles(int count);
+    repeat (count)
+      @(negedge clk);
+  endtask
+
+  task automatic wait_ingress_idle();
+    while (source.beats.size() > 0 || s_axis_tvalid)
+      @(negedge clk);
+  endtask
+
+  task automatic wait_requests_idle();
+    while (source.requests.size() > 0 || req_valid)
+      @(negedge clk);
+  endtask
+
+  // Cells of a tag go out only after its request transferred and the
+  // opening bound has passed.
+  task automatic wait_open();
+    wait_requests_idle();
+    wait_cycles(64);
+  endtask
+
+  task automatic wait_events(longint count, int limit);
+    int waited;
+    waited = 0;
+    while (events_seen < count && waited < limit) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (events_seen < count)
+      fail($sformatf("%0d events after %0d cycles, expected %0d", events_seen, limit, count));
+  endtask
+
+  task automatic wait_all_done(int limit);
+    int waited;
+    wait_ingress_idle();
+    wait_requests_idle();
+    waited = 0;
+    while (!model.all_done() && waited < limit) begin
+      @(negedge clk);
+      waited++;
+    end
+    foreach (model.slots[i])
+      if (!model.slots[i].evented)
+        fail($sformatf("slot of tag %h (request %0d) produced no event", model.slots[i].tag, model.slots[i].index));
+  endtask
+
+  // APB MASTER
+
+  task automatic apb_access(bit write, logic [11:0] addr, logic [31:0] wdata,
+                            output logic [31:0] rdata, output bit error, output bit aborted);
+    int waited;
+    aborted = 0;
+    rdata = '0;
+    error = 0;
+    @(posedge pclk);
+    apb_psel <= 1'b1;
+    apb_penable <= 1'b0;
+    apb_pwrite <= write;
+    apb_paddr <= addr;
+    apb_pwdata <= wdata;
+    @(posedge pclk);
+    apb_penable <= 1'b1;
+    waited = 0;
+    forever begin
+      @(negedge pclk);
+      if (!presetn) begin
+        aborted = 1;
+        break;
+      end
+      if (apb_pready === 1'b1) begin
+        rdata = apb_prdata;
+        error = apb_pslverr;
+        @(posedge pclk);
+        break;
+      end
+      waited++;
+      if (waited > 4000) begin
+        fail($sformatf("APB access to %h never completed", addr));
+        aborted = 1;
+        break;
+      end
+    end
+    apb_psel <= 1'b0;
+    apb_penable <= 1'b0;
+    apb_pwrite <= 1'b0;
+  endtask
+
+  task automatic apb_read(logic [11:0] addr, output logic [31:0] rdata, output bit error);
+    bit aborted;
+    apb_access(0, addr, '0, rdata, error, aborted);
+    if (aborted)
+      fail($sformatf("APB read of %h aborted", addr));
+  endtask
+
+  task automatic apb_write(logic [11:0] addr, logic [31:0] wdata, output bit error);
+    logic [31:0] unused;
+    bit          aborted;
+    apb_access(1, addr, wdata, unused, error, aborted);
+    if (aborted)
+      fail($sformatf("APB write of %h aborted", addr));
+  endtask
+
+  task automatic expect_read(logic [11:0] addr, logic [31:0] want, logic [31:0] mask = 32'hFFFF_FFFF);
+    logic [31:0] value;
+    bit          error;
+    apb_read(addr, value, error);
+    if (error)
+      fail($sformatf("APB read of %h gave PSLVERR", addr));
+    if ((value & mask) !== (want & mask))
+      fail($sformatf("APB read of %h gave %h, expected %h (mask %h)", addr, value, want, mask));
+  endtask
+
+  task automatic expect_write(logic [11:0] addr, logic [31:0] value);
+    bit error;
+    apb_write(addr, value, error);
+    if (error)
+      fail($sformatf("APB write of %h gave PSLVERR", addr));
+  endtask
+
+  task automatic set_tick_div(int value);
+    expect_write(ADDR_TICK_DIV, 32'(value));
+    model.tick_period = value + 1;
+    // The prescaler may be anywhere in its old period when the write lands.
+    wait_cycles(1000);
+  endtask
+
+  // Counters and status against the model, at a quiet moment.
+  task automatic check_counters();
+    expect_read(ADDR_DROP_COUNT, 32'(model.drop_count));
+    expect_read(ADDR_FRAME_COUNT, 32'(model.frame_count));
+    expect_read(ADDR_STATUS, {19'd0, 5'(model.slots_in_use(cycle)), 7'd0, model.status_framing});
+  endtask
+
+  // RESETS
+
+  task automatic flush_bench();
+    model.reset();
+    source.beats.delete();
+    source.requests.delete();
+    s_axis_tvalid = 1'b0;
+    req_valid = 1'b0;
+    ingress_wait = 0;
+    request_wait = 0;
+    drain_slot = null;
+    drain_beat = 0;
+    drained_queue.delete();
+    accepted_requests = 0;
+    events_seen = 0;
+    stimulus_reported = 0;
+    model.stimulus_errors.delete();
+  endtask
+
+  // Core reset, asserted between clock edges. A transfer in its first two
+  // edges is legal and lost, so the task returns after three edges, and new
+  // offers made then must wait for ready to rise.
+  task automatic assert_core_reset();
+    @(negedge clk);
+    #(clk_period * 0.2);
+    rst_n = 1'b0;
+    core_in_reset = 1;
+    flush_bench();
+    repeat (3)
+      @(posedge clk);
+  endtask
+
+  // Releases so that rst_n stays low over the given number of rising edges.
+  task automatic release_core_reset(int cycles_low);
+    repeat (cycles_low - 3)
+      @(posedge clk);
+    @(negedge clk);
+    #(clk_period * 0.3);
+    rst_n = 1'b1;
+    core_in_reset = 0;
+  endtask
+
+  task automatic apb_reset(int cycles_low);
+    @(posedge pclk);
+    #2.3;
+    presetn = 1'b0;
+    apb_checks_on = 0;
+    repeat (cycles_low)
+      @(posedge pclk);
+    #2.1;
+    presetn = 1'b1;
+    apb_checks_on = 1;
+  endtask
+
+  task automatic wait_core_ready();
+    int waited;
+    waited = 0;
+    while (s_axis_tready !== 1'b1 && waited < 200) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (s_axis_tready !== 1'b1)
+      fail("s_axis_tready did not rise after reset");
+  endtask
+
+  // Both resets from power-up; the resets run uses the minimum lengths.
+  task automatic power_up_reset(int core_cycles, int apb_cycles);
+    fork
+      begin
+        assert_core_reset();
+        release_core_reset(core_cycles);
+      end
+      apb_reset(apb_cycles);
+    join
+    wait_core_ready();
+    checks_on = 1;
+  endtask
+
+  // APB outputs, from the third pclk edge of a reset on
+  always @(posedge pclk) begin
+    if (!presetn)
+      apb_reset_edges++;
+    else
+      apb_reset_edges = 0;
+    if (apb_reset_edges >= 3 && apb_pready !== 1'b0)
+      fail("apb_pready is not 0 while presetn is low");
+    if (apb_checks_on && presetn && $isunknown(apb_pready))
+      fail("apb_pready is unknown");
+    if (apb_checks_on && presetn && apb_pready === 1'b1 && $isunknown({apb_prdata, apb_pslverr}))
+      fail("APB read data or PSLVERR unknown with PREADY");
+  end
+
+  // FINISH
+
+  task automatic finish_run(int limit = 20000);
+    egress_mode = READY_ALWAYS;
+    event_mode = READY_ALWAYS;
+    wait_all_done(limit);
+    wait_cycles(20);
+    if (drain_slot != null)
+      fail($sformatf("slot of tag %h left its drain unfinished", drain_slot.tag));
+    if (drained_queue.size() != 0)
+      fail("a drained slot has no event");
+    check_counters();
+    note_stimulus();
+    $display("ingress beats %0d, egress beats %0d, requests %0d, events %0d, cycles %0d (since the last core reset: %0d requests, %0d events)",
+             ingress_beats, egress_beats, total_requests, total_events, cycle, accepted_requests, events_seen);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL (%0d errors)", errors);
+    $finish;
+  endtask
+
+  // Throughput from the first to the last beat of a measured stream.
+  function automatic real measured_rate();
+    if (measure_beats == 0)
+      return 0.0;
+    return real'(measure_beats) / real'(measure_last - measure_first + 1);
+  endfunction
+
+  // MODEL CHECK
+
+  // Hand-computed cases, so that a broken model cannot agree with a broken
+  // design.
+  task automatic check_model();
+    logic [31:0] add_cases [15][3] = '{
+      '{32'h3F80_0000, 32'h3F80_0000, 32'h4000_0000},
+      '{32'h3FC0_0000, 32'hBFC0_0000, 32'h0000_0000},
+      '{32'h8000_0000, 32'h8000_0000, 32'h8000_0000},
+      '{32'h0000_0000, 32'h8000_0000, 32'h0000_0000},
+      '{32'h8000_0000, 32'h8040_0000, 32'h8000_0000},
+      '{32'h3F80_0000, 32'h0040_0000, 32'h3F80_0000},
+      '{32'h00C0_0000, 32'h8080_0000, 32'h0000_0000},
+      '{32'h80C0_0000, 32'h0080_0000, 32'h8000_0000},
+      '{32'h7F7F_0000, 32'h7F7F_0000, 32'h7F80_0000},
+      '{32'h7F80_0000, 32'hFF80_0000, 32'h7FC0_0000},
+      '{32'h7F80_0000, 32'h3F80_0000, 32'h7F80_0000},
+      '{32'h7F81_0000, 32'h3F80_0000, 32'h7FC0_0000},
+      '{32'h3F80_0000, 32'h3380_0000, 32'h3F80_0000},
+      '{32'h3F80_0001, 32'h3380_0000, 32'h3F80_0002},
+      '{32'h3F80_0000, 32'hB380_0000, 32'h3F7F_FFFF}
+    };
+    logic [31:0] lane_cases [9][4] = '{
+      '{32'h3F80_0000, 8, 3, 32'h402B},
+      '{32'h3F80_8000, 2, 2, 32'h3F80},
+      '{32'h3F81_8000, 2, 2, 32'h3F82},
+      '{32'h3F80_0000, 0, 0, 32'h0000},
+      '{32'h7FC0_0000, 8, 3, 32'h7FC0},
+      '{32'hFF80_0000, 8, 3, 32'hFF80},
+      '{32'h8000_0000, 8, 3, 32'h8000},
+      '{32'h7F7F_0000, 8, 1, 32'h7F80},
+      '{32'hC040_0000, 3, 2, 32'hC090}
+    };
+    foreach (add_cases[i])
+      if (inr_number::fp32_add(add_cases[i][0], add_cases[i][1]) !== add_cases[i][2])
+        fail($sformatf("model: %h + %h gives %h, expected %h", add_cases[i][0], add_cases[i][1],
+                       inr_number::fp32_add(add_cases[i][0], add_cases[i][1]), add_cases[i][2]));
+    foreach (lane_cases[i])
+      if (inr_number::drain_lane(lane_cases[i][0], int'(lane_cases[i][1]), int'(lane_cases[i][2])) !== lane_cases[i][3][15:0])
+        fail($sformatf("model: %h scaled by %0d/%0d gives %h, expected %h", lane_cases[i][0], lane_cases[i][1],
+                       lane_cases[i][2], inr_number::drain_lane(lane_cases[i][0], int'(lane_cases[i][1]), int'(lane_cases[i][2])),
+                       lane_cases[i][3][15:0]));
+    if (inr_number::fp32_ratio(8, 3) !== 32'h402A_AAAB)
+      fail("model: 8/3 is not 0x402AAAAB");
+  endtask
+
+  // TESTS
+
+  // Newest slot of a tag, for waits on its event.
+  function automatic inr_slot newest_slot(logic [15:0] tag);
+    for (int i = model.slots.size() - 1; i >= 0; i--)
+      if (model.slots[i].tag == tag)
+        return model.slots[i];
+    return null;
+  endfunction
+
+  task automatic wait_slot_event(inr_slot slot, int limit);
+    int waited;
+    waited = 0;
+    while (!slot.evented && waited < limit) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (!slot.evented)
+      fail($sformatf("no event for tag %h after %0d cycles", slot.tag, limit));
+  endtask
+
+  task automatic wait_ingress_idle_within(int limit, string what);
+    int waited;
+    waited = 0;
+    while ((source.beats.size() > 0 || s_axis_tvalid) && waited < limit) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (source.beats.size() > 0 || s_axis_tvalid)
+      fail($sformatf("ingress stalled: %s", what));
+  endtask
+
+  task automatic measure_start();
+    measure_beats = 0;
+    measure_first = 0;
+    measure_last = 0;
+    source_starved = 0;
+    measure_on = 1;
+  endtask
+
+  // Sustained eight-peer traffic over a ring of slots. Each slot's 64 cells
+  // are spread at random over the time of three slots, so slots overlap and
+  // rows recur at mixed distances. A slot is requested eight chunks before
+  // its first cell is queued, and the queue is kept two chunks deep, so the
+  // source never runs dry while the engine takes beats.
+  task automatic test_workload();
+    localparam int SLOTS = 24;
+    localparam int SPREAD = 192;
+    localparam int CHUNK = 16;
+    int  keys [SLOTS][8][8];
+    int  chunks;
+    real rate;
+    longint starved;
+
+    power_up_reset(16, 6);
+    for (int s = 0; s < SLOTS; s++)
+      for (int c = 0; c < 8; c++)
+        for (int p = 0; p < 8; p++)
+          keys[s][c][p] = s * 64 + $urandom_range(SPREAD - 1, 0);
+    chunks = (SLOTS * 64 + SPREAD) / CHUNK;
+
+    for (int s = 0; s < 3; s++)
+      source.send_request(16'h1000 + 16'(s), 8'hFF, 8, NEVER_DEADLINE);
+    wait_open();
+    measure_start();
+    for (int chunk = 0; chunk < chunks; chunk++) begin
+      if (chunk % 4 == 0 && chunk / 4 + 3 < SLOTS)
+        source.send_request(16'h1000 + 16'(chunk / 4 + 3), 8'hFF, 8, NEVER_DEADLINE);
+      while (source.beats.size() > 2 * 4 * CHUNK)
+        @(negedge clk);
+      for (int key = chunk * CHUNK; key < (chunk + 1) * CHUNK; key++)
+        for (int s = 0; s < SLOTS; s++)
+          for (int c = 0; c < 8; c++)
+            for (int p = 0; p < 8; p++)
+              if (keys[s][c][p] == key)
+                source.send_cell(16'h1000 + 16'(s), p, c);
+    end
+    starved = source_starved;
+    wait_ingress_idle_within(20000, "eight-peer stream");
+    measure_on = 0;
+    rate = measured_rate();
+    $display("FIGURE eight_peer_beats_per_cycle %0.4f", rate);
+    if (rate < 0.85)
+      fail($sformatf("eight-peer throughput %0.4f is below 0.85", rate));
+    if (starved != 0)
+      fail($sformatf("the source ran dry in %0d cycles of the measured stream", starved));
+    finish_run();
+  endtask
+
+  // Rows recur no closer than eight beats, so every beat must be taken in
+  // its own cycle.
+  task automatic test_fullrate();
+    real rate;
+    power_up_reset(16, 6);
+    for (int s = 0; s < 6; s++)
+      source.send_request(16'h2000 + 16'(s), 8'hFF, 2, NEVER_DEADLINE);
+    source.send_request(16'h2010, 8'h01, 8, NEVER_DEADLINE);
+    source.send_request(16'h2011, 8'h40, 8, NEVER_DEADLINE);
+    wait_open();
+
+    for (int s = 0; s < 6; s++) begin
+      for (int p = 0; p < 8; p++) begin
+        source.send_cell(16'h2000 + 16'(s), p, 0);
+        source.send_cell(16'h2000 + 16'(s), p, 1);
+      end
+      if (s == 2)
+        for (int c = 0; c < 8; c++)
+          source.send_cell(16'h2010, 0, c);
+      if (s == 4)
+        for (int c = 0; c < 8; c++)
+          source.send_cell(16'h2011, 6, c);
+    end
+
+    measure_start();
+    wait_ingress_idle_within(5000, "full-rate stream");
+    measure_on = 0;
+    rate = measured_rate();
+    $display("FIGURE fullrate_beats_per_cycle %0.4f", rate);
+    if (measure_beats != measure_last - measure_first + 1)
+      fail($sformatf("full-rate stream took %0d beats in %0d cycles", measure_beats, measure_last - measure_first + 1));
+    finish_run();
+  endtask
+
+  // Deadline closes with k below n, k = 0, an empty mask and deadline 0.
+  task automatic test_partial();
+    power_up_reset(16, 6);
+    set_tick_div(15);
+    source.send_request(16'h4001, 8'hFF, 4, 24);
+    source.send_request(16'h4002, 8'h07, 2, 24);
+    source.send_request(16'h4003, 8'h7F, 1, 24);
+    source.send_request(16'h4004, 8'h1F, 3, 24);
+    source.send_request(16'h4005, 8'h0F, 2, 0);
+    source.send_request(16'h4006, 8'h00, 3, 24);
+    source.send_request(16'h4007, 8'h03, 1, 24);
+    wait_open();
+
+    // 4001: k = 4, 3, 1 and 0 for its four cells
+    for (int p = 0; p < 4; p++)
+      source.send_cell(16'h4001, p, 0);
+    for (int p = 0; p < 3; p++)
+      source.send_cell(16'h4001, p, 1);
+    source.send_cell(16'h4001, 0, 2);
+    for (int c = 0; c < 2; c++)
+      for (int p = 0; p < 2; p++)
+        source.send_cell(16'h4002, p, c);
+    for (int p = 0; p < 6; p++)
+      source.send_cell(16'h4003, p, 0);
+    for (int p = 0; p < 5; p++)
+      source.send_cell(16'h4004, p, 0);
+    for (int p = 0; p < 3; p++)
+      source.send_cell(16'h4004, p, 1);
+    for (int p = 1; p < 5; p++)
+      source.send_cell(16'h4004, p, 2);
+    source.send_cell(16'h4005, 0, 0);
+    source.send_cell(16'h4005, 1, 1);
+    source.send_cell(16'h4007, 1, 0);
+    source.send_cell(16'h4007, 0, 0);
+    wait_ingress_idle();
+    wait_events(7, 3000);
+
+    // a late cell after a deadline close
+    source.send_request(16'h4008, 8'h03, 1, 8);
+    wait_open();
+    source.send_cell(16'h4008, 1, 0);
+    wait_cycles(250);
+    source.send_cell(16'h4008, 0, 0);
+    finish_run();
+  endtask
+
+  // Every drop rule and framing error, and a deadline inside a cell.
+  task automatic test_drops();
+    logic [63:0] trailing_user;
+    power_up_reset(16, 6);
+    set_tick_div(15);
+    source.send_request(16'h5001, 8'h0F, 2, NEVER_DEADLINE);
+    source.send_request(16'h5002, 8'h07, 1, 30);
+    source.send_request(16'h5003, 8'h01, 1, NEVER_DEADLINE);
+    wait_open();
+
+    source.send_cell(16'h7777, 0, 0);
+    source.send_cell(16'h5001, 5, 0);
+    source.send_cell(16'h5001, 0, 2);
+    source.send_cell(16'h5001, 0, 0);
+    source.send_cell(16'h5001, 0, 0);
+    source.send_cell(16'h5001, 1, 0, 2);
+
+    // no TLAST on the fourth beat; the next three beats carry a good
+    // descriptor and must still be dropped
+    source.send_cell(16'h5001, 2, 0, 4, 0, 0);
+    trailing_user = source.cell_user(16'h5001, 3, 1);
+    source.push_beat(source.random_beat(0), trailing_user, 0, 0);
+    source.push_beat(source.random_beat(0), trailing_user, 0, 0);
+    source.push_beat(source.random_beat(0), trailing_user, 1, 0);
+
+    source.send_cell(16'h7778, 0, 0, 1);
+    source.send_cell(16'h5003, 0, 0);
+    source.send_cell(16'h5002, 0, 0);
+
+    // This cell starts far ahead of the deadline and ends far behind it.
+    source.push_beat(source.random_beat(0), source.cell_user(16'h5002, 1, 0), 0, 0);
+    source.push_beat(source.random_beat(0), source.cell_user(16'h5002, 1, 0), 0, 160);
+    source.push_beat(source.random_beat(0), source.cell_user(16'h5002, 1, 0), 0, 160);
+    source.push_beat(source.random_beat(0), source.cell_user(16'h5002, 1, 0), 1, 160);
+    source.send_cell(16'h5002, 2, 0);
+
+    source.send_cell(16'h5001, 1, 1);
+    source.send_cell(16'h5001, 2, 1);
+    source.send_cell(16'h5001, 3, 0);
+    source.send_cell(16'h5001, 3, 1);
+    source.send_cell(16'h5001, 0, 1);
+    wait_ingress_idle();
+    wait_all_done(3000);
+    check_counters();
+
+    // sticky status and counter clears
+    expect_write(ADDR_STATUS, 32'h0000_0000);
+    expect_read(ADDR_STATUS, 32'h0000_0001);
+    expect_write(ADDR_STATUS, 32'h0000_0001);
+    model.status_framing = 0;
+    expect_write(ADDR_DROP_COUNT, 32'h0);
+    model.drop_count = 0;
+    expect_write(ADDR_FRAME_COUNT, 32'h0);
+    model.frame_count = 0;
+    finish_run();
+  endtask
+
+  // A row recurring 1 to 8 beats after its previous beat, and slots with one
+  // or two peers, where most beats are first writes.
+  task automatic test_recurrence();
+    int  filler;
+    real rate;
+
+    power_up_reset(16, 6);
+    source.send_request(16'h3000, 8'h03, 8, NEVER_DEADLINE);
+    source.send_request(16'h3001, 8'hFF, 8, NEVER_DEADLINE);
+    source.send_request(16'h3002, 8'h0F, 2, NEVER_DEADLINE);
+    wait_open();
+
+    // one-beat cells, distance d between the two beats of row 4(d-1)
+    filler = 0;
+    for (int d = 1; d <= 8; d++) begin
+      source.send_cell(16'h3000, 0, d - 1, 1);
+      for (int f = 0; f < d - 1; f++) begin
+        source.send_cell(16'h3001, filler % 8, filler / 8, 1);
+        filler++;
+      end
+      source.send_cell(16'h3000, 1, d - 1, 1);
+    end
+
+    // two- and three-beat cells, then four-beat cells 5, 6 and 7 apart
+    source.send_cell(16'h3002, 0, 0, 2);
+    source.send_cell(16'h3002, 1, 0, 2);
+    source.send_cell(16'h3002, 2, 0, 3);
+    source.send_cell(16'h3002, 3, 0, 3);
+    for (int p = 0; p < 4; p++) begin
+      source.send_cell(16'h3002, p, 1);
+      if (p < 3) begin
+        source.send_cell(16'h3001, filler % 8, filler / 8, p + 1);
+        filler++;
+      end
+    end
+    while (filler < 64) begin
+      source.send_cell(16'h3001, filler % 8, filler / 8);
+      filler++;
+    end
+    wait_ingress_idle();
+    wait_all_done(4000);
+
+    // few peers: one peer alone, then two peers four beats apart
+    source.send_request(16'h3010, 8'h10, 8, NEVER_DEADLINE);
+    source.send_request(16'h3011, 8'h21, 4, NEVER_DEADLINE);
+    source.send_request(16'h3012, 8'h80, 8, NEVER_DEADLINE);
+    wait_open();
+    for (int c = 0; c < 8; c++)
+      source.send_cell(16'h3010, 4, c);
+    for (int c = 0; c < 4; c++) begin
+      source.send_cell(16'h3011, 0, c);
+      source.send_cell(16'h3011, 5, c);
+    end
+    for (int c = 0; c < 8; c++)
+      source.send_cell(16'h3012, 7, c, 1 + c % 4);
+    measure_start();
+    wait_ingress_idle();
+    measure_on = 0;
+    rate = measured_rate();
+    $display("FIGURE few_peer_beats_per_cycle %0.4f", rate);
+    finish_run();
+  endtask
+
+  // Egress and events stalled while slots close on arrival and on deadline,
+  // then egress paced so that rows stall between their two beats.
+  task automatic test_backpressure();
+    power_up_reset(16, 6);
+    set_tick_div(15);
+    egress_mode = READY_NEVER;
+    event_mode = READY_NEVER;
+    for (int s = 0; s < 3; s++)
+      source.send_request(16'h8000 + 16'(s), 8'hFF, 4, NEVER_DEADLINE);
+    for (int s = 0; s < 3; s++)
+      source.send_request(16'h8010 + 16'(s), 8'h0F, 4, 40);
+    wait_open();
+
+    for (int c = 0; c < 4; c++)
+      for (int p = 0; p < 8; p++)
+        for (int s = 0; s < 3; s++) begin
+          source.send_cell(16'h8000 + 16'(s), p, c);
+          if (p < 2)
+            source.send_cell(16'h8010 + 16'(s), p, c);
+        end
+    wait_ingress_idle_within(3000, "ingress must go on while egress is stalled");
+    if (egress_beats != 0)
+      fail("egress moved while m_axis_tready was 0");
+
+    // all deadlines have passed; more slots close behind full drain queues
+    wait_cycles(700);
+    source.send_request(16'h8020, 8'h03, 2, NEVER_DEADLINE);
+    source.send_request(16'h8021, 8'h01, 8, NEVER_DEADLINE);
+    wait_open();
+    for (int c = 0; c < 2; c++)
+      for (int p = 0; p < 2; p++)
+        source.send_cell(16'h8020, p, c);
+    for (int c = 0; c < 8; c++)
+      source.send_cell(16'h8021, 0, c);
+    wait_ingress_idle_within(1000, "ingress must go on while egress is stalled");
+    wait_cycles(200);
+
+    // one egress beat every 14 cycles: each row stalls between its beats
+    egress_pulse_gap = 13;
+    egress_pulse_count = 0;
+    egress_mode = READY_PULSE;
+    event_mode = READY_RANDOM;
+    event_percent = 30;
+    wait_cycles(800);
+
+    egress_mode = READY_RANDOM;
+    egress_percent = 50;
+    event_percent = 50;
+    source.send_request(16'h8030, 8'hFF, 2, NEVER_DEADLINE);
+    wait_open();
+    for (int c = 0; c < 2; c++)
+      for (int p = 0; p < 8; p++)
+        source.send_cell(16'h8030, p, c);
+    wait_cycles(1000);
+    finish_run();
+  endtask
+
+  // All sixteen slots busy, a tag reopened while its old slot drains, and
+  // every slot's rows reused with other bit patterns.
+  task automatic test_slots();
+    longint  accepted_before;
+    inr_slot old_slot;
+
+    power_up_reset(16, 6);
+    for (int s = 0; s < 16; s++)
+      source.send_request(16'h6000 + 16'(s), 8'h01, 1, NEVER_DEADLINE);
+    source.send_request(16'h6100, 8'h01, 1, NEVER_DEADLINE);
+    source.send_request(16'h6101, 8'h01, 1, NEVER_DEADLINE);
+    wait_cycles(300);
+    if (accepted_requests != 16)
+      fail($sformatf("%0d requests accepted with 16 slots in use", accepted_requests));
+    expect_read(ADDR_STATUS, 32'h0000_1000, 32'h0000_1F00);
+
+    // close four slots behind a stalled egress: nothing frees
+    egress_mode = READY_NEVER;
+    for (int s = 0; s < 4; s++)
+      source.send_cell(16'h6000 + 16'(s), 0, 0);
+    wait_cycles(300);
+    if (accepted_requests != 16)
+      fail("a request was accepted before any slot was freed");
+    egress_mode = READY_ALWAYS;
+    wait_events(4, 2000);
+    wait_requests_idle();
+    wait_cycles(64);
+    if (accepted_requests != 18)
+      fail($sformatf("%0d requests accepted after four slots were freed", accepted_requests));
+
+    // reopen 6004 while its old slot cannot drain; 6200 waits behind it
+    egress_mode = READY_NEVER;
+    source.send_cell(16'h6004, 0, 0);
+    wait_ingress_idle();
+    wait_cycles(100);
+    old_slot = newest_slot(16'h6004);
+    accepted_before = accepted_requests;
+    source.send_request(16'h6004, 8'h01, 1, NEVER_DEADLINE);
+    source.send_request(16'h6200, 8'h01, 1, NEVER_DEADLINE);
+    wait_requests_idle();
+    wait_cycles(8);
+    source.send_cell(16'h6004, 0, 0);
+    wait_cycles(300);
+    if (accepted_requests != accepted_before + 2)
+      fail("the reopened tag's request or the one behind it was refused");
+    egress_mode = READY_ALWAYS;
+    if (old_slot == null)
+      fail("no slot of tag 6004 in the model");
+    else
+      wait_slot_event(old_slot, 2000);
+    wait_cycles(150);
+    source.send_cell(16'h6004, 0, 0);
+    source.send_cell(16'h6200, 0, 0);
+    for (int s = 5; s < 16; s++)
+      source.send_cell(16'h6000 + 16'(s), 0, 0);
+    source.send_cell(16'h6100, 0, 0);
+    source.send_cell(16'h6101, 0, 0);
+    wait_all_done(4000);
+
+    // first round fills every row of all sixteen slots
+    for (int s = 0; s < 16; s++)
+      source.send_request(16'h6400 + 16'(s), 8'h01, 8, NEVER_DEADLINE);
+    wait_open();
+    for (int s = 0; s < 16; s++)
+      for (int c = 0; c < 8; c++)
+        source.send_pattern_cell(16'h6400 + 16'(s), 0, c, 4, 0);
+    wait_all_done(6000);
+
+    // second round: other bits, two peers, cell 7 left mostly unwritten
+    for (int s = 0; s < 16; s++)
+      source.send_request(16'h6500 + 16'(s), 8'h03, 8, NEVER_DEADLINE);
+    wait_open();
+    for (int s = 0; s < 16; s++)
+      for (int c = 0; c < 8; c++)
+        for (int p = 0; p < 2; p++)
+          source.send_pattern_cell(16'h6500 + 16'(s), p, c, c == 7 ? 1 : 4, 1);
+    finish_run(8000);
+  endtask
+
+  // Every register: reset values, read and write, W1C, counter clears and
+  // an unmapped address.
+  task automatic test_apb();
+    logic [31:0] value;
+    bit          error;
+
+    power_up_reset(16, 6);
+    apb_checks_on = 1;
+    expect_read(ADDR_ID, ID_VALUE);
+    expect_read(ADDR_TICK_DIV, 32'd899);
+    expect_read(ADDR_MIN_K, 32'd0);
+    expect_read(ADDR_STATUS, 32'd0);
+    expect_read(ADDR_DROP_COUNT, 32'd0);
+    expect_read(ADDR_FRAME_COUNT, 32'd0);
+
+    expect_write(ADDR_TICK_DIV, 32'hFFFF_1234);
+    expect_read(ADDR_TICK_DIV, 32'h0000_1234);
+    expect_write(ADDR_TICK_DIV, 32'h0000_0383);
+    expect_read(ADDR_TICK_DIV, 32'd899);
+    expect_write(ADDR_MIN_K, 32'h0000_0007);
+    expect_read(ADDR_MIN_K, 32'd0);
+    apb_write(ADDR_ID, 32'h1234_5678, error);
+    expect_read(ADDR_ID, ID_VALUE);
+
+    begin
+      logic [11:0] unmapped [5] = '{12'h018, 12'h01C, 12'h100, 12'h800, 12'hFFC};
+      foreach (unmapped[i]) begin
+        apb_read(unmapped[i], value, error);
+        if (!error || value !== 32'd0)
+          fail($sformatf("read of unmapped %h gave PSLVERR %b and %h", unmapped[i], error, value));
+      end
+      apb_write(12'h018, 32'hFFFF_FFFF, error);
+      if (!error)
+        fail("write of unmapped 018 gave no PSLVERR");
+    end
+
+    // counters, status and slots in use
+    source.send_request(16'hC001, 8'h03, 1, NEVER_DEADLINE);
+    source.send_request(16'hC002, 8'h03, 1, NEVER_DEADLINE);
+    source.send_request(16'hC003, 8'h03, 1, NEVER_DEADLINE);
+    wait_open();
+    source.send_cell(16'hC0FF, 0, 0, 2);
+    source.send_cell(16'hC0FE, 0, 0);
+    source.send_cell(16'hC0FD, 0, 0);
+    source.send_cell(16'hC001, 0, 0);
+    wait_ingress_idle();
+    wait_cycles(20);
+    check_counters();
+    expect_read(ADDR_STATUS, 32'h0000_0301);
+
+    expect_write(ADDR_STATUS, 32'h0000_0000);
+    expect_read(ADDR_STATUS, 32'h0000_0301);
+    expect_write(ADDR_STATUS, 32'hFFFF_FFFE);
+    expect_read(ADDR_STATUS, 32'h0000_0301);
+    expect_write(ADDR_STATUS, 32'h0000_0001);
+    model.status_framing = 0;
+    expect_read(ADDR_STATUS, 32'h0000_0300);
+    expect_read(ADDR_DROP_COUNT, 32'd3);
+    expect_write(ADDR_DROP_COUNT, 32'h0000_0000);
+    model.drop_count = 0;
+    expect_read(ADDR_DROP_COUNT, 32'd0);
+    expect_read(ADDR_FRAME_COUNT, 32'd1);
+    expect_write(ADDR_FRAME_COUNT, 32'h1234_5678);
+    model.frame_count = 0;
+    expect_read(ADDR_FRAME_COUNT, 32'd0);
+
+    source.send_cell(16'hC001, 1, 0);
+    source.send_cell(16'hC002, 0, 0);
+    source.send_cell(16'hC002, 1, 0);
+    source.send_cell(16'hC003, 1, 0);
+    source.send_cell(16'hC003, 0, 0);
+    source.send_cell(16'hC003, 1, 0, 4, 0, 0);
+    source.push_beat(source.random_beat(0), source.cell_user(16'hC003, 1, 0), 1, 0);
+    wait_all_done(2000);
+    expect_read(ADDR_STATUS, 32'h0000_0001);
+    finish_run();
+  endtask
+
+  // Each reset alone in mid-traffic, both together, all at their minimum
+  // lengths, and a transfer on every port in the first cycle after each.
+  task automatic test_resets();
+    power_up_reset(8, 4);
+    apb_checks_on = 1;
+    egress_mode = READY_RANDOM;
+    egress_percent = 70;
+    expect_write(ADDR_TICK_DIV, 32'h77);
+    expect_read(ADDR_TICK_DIV, 32'h77);
+    for (int s = 0; s < 4; s++)
+      source.send_request(16'h9000 + 16'(s), 8'hFF, 2, NEVER_DEADLINE);
+    wait_open();
+    for (int s = 0; s < 4; s++)
+      source.stream_slot(16'h9000 + 16'(s), 2, 8);
+    wait_cycles(150);
+
+    // core reset alone at its minimum length; a beat and a request wait for
+    // the first cycle their ready rises
+    assert_core_reset();
+    source.send_cell(16'h9F00, 0, 0);
+    source.send_request(16'h9100, 8'h03, 1, NEVER_DEADLINE);
+    release_core_reset(8);
+    wait_open();
+    source.send_cell(16'h9100, 0, 0);
+    source.send_cell(16'h9100, 1, 0);
+    source.send_request(16'h9101, 8'hFF, 2, NEVER_DEADLINE);
+    wait_open();
+    source.stream_slot(16'h9101, 2, 8);
+    wait_cycles(100);
+    expect_read(ADDR_DROP_COUNT, 32'(model.drop_count));
+    expect_read(ADDR_FRAME_COUNT, 32'(model.frame_count));
+
+    // longer core reset with an APB read waiting in it
+    assert_core_reset();
+    fork
+      release_core_reset(120);
+      begin
+        wait_cycles(10);
+        expect_read(ADDR_TICK_DIV, 32'd899);
+      end
+    join
+    wait_all_done(3000);
+    check_counters();
+
+    // APB reset alone in mid-traffic; the core must lose nothing
+    for (int s = 0; s < 3; s++)
+      source.send_request(16'h9200 + 16'(s), 8'hFF, 2, NEVER_DEADLINE);
+    wait_open();
+    for (int s = 0; s < 3; s++)
+      source.stream_slot(16'h9200 + 16'(s), 2, 8);
+    wait_cycles(60);
+    fork
+      begin
+        logic [31:0] value;
+        bit          error;
+        bit          aborted;
+        apb_access(0, ADDR_ID, '0, value, error, aborted);
+      end
+      begin
+        #25.0;
+        apb_reset(4);
+        expect_read(ADDR_ID, ID_VALUE);
+      end
+    join
+    apb_reset(40);
+    expect_read(ADDR_TICK_DIV, 32'd899);
+    wait_all_done(3000);
+    check_counters();
+
+    // both resets together at their minimum lengths, in mid-traffic
+    source.send_request(16'h9300, 8'hFF, 2, NEVER_DEADLINE);
+    wait_open();
+    source.stream_slot(16'h9300, 2, 8);
+    wait_cycles(40);
+    fork
+      begin
+        assert_core_reset();
+        source.send_request(16'h9301, 8'h01, 2, NEVER_DEADLINE);
+        release_core_reset(8);
+      end
+      apb_reset(4);
+    join
+    expect_read(ADDR_ID, ID_VALUE);
+    wait_open();
+    source.send_cell(16'h9301, 0, 0);
+    source.send_cell(16'h9301, 0, 1);
+    finish_run();
+  endtask
+
+  // APB reset asserted in each pclk cycle of a write and of a read, with the
+  // core streaming meanwhile.
+  task automatic test_apb_reset();
+    logic [31:0] previous;
+    logic [31:0] value;
+    bit          error;
+    bit          aborted;
+
+    power_up_reset(16, 6);
+    apb_checks_on = 1;
+    for (int s = 0; s < 3; s++)
+      source.send_request(16'hA000 + 16'(s), 8'hFF, 4, NEVER_DEADLINE);
+    wait_open();
+    for (int s = 0; s < 3; s++)
+      source.stream_slot(16'hA000 + 16'(s), 4, 8);
+
+    previous = 32'd899;
+    for (int offset = 0; offset < 12; offset++) begin
+      fork
+        apb_access(1, ADDR_TICK_DIV, 32'h100 + 32'(offset), value, error, aborted);
+        begin
+          repeat (offset)
+            @(posedge pclk);
+          #(0.5 + 0.8 * offset);
+          presetn = 1'b0;
+          repeat (4)
+            @(posedge pclk);
+          #2.1;
+          presetn = 1'b1;
+        end
+      join
+      apb_read(ADDR_TICK_DIV, value, error);
+      if (error || (value !== previous && value !== 32'h100 + 32'(offset)))
+        fail($sformatf("TICK_DIV reads %h after a reset in cycle %0d of its write (before %h)", value, offset, previous));
+      previous = value;
+
+      fork
+        apb_access(0, ADDR_ID, '0, value, error, aborted);
+        begin
+          repeat (offset)
+            @(posedge pclk);
+          #(9.5 - 0.8 * offset);
+          presetn = 1'b0;
+          repeat (4)
+            @(posedge pclk);
+          #2.1;
+          presetn = 1'b1;
+        end
+      join
+      if (!aborted && value !== ID_VALUE)
+        fail($sformatf("ID read gave %h with a reset in cycle %0d", value, offset));
+      expect_read(ADDR_ID, ID_VALUE);
+      expect_write(ADDR_TICK_DIV, 32'h300 + 32'(offset));
+      expect_read(ADDR_TICK_DIV, 32'h300 + 32'(offset));
+      previous = 32'h300 + 32'(offset);
+    end
+    finish_run();
+  endtask
+
+  task automatic test_numbers();
+    logic [511:0] first [4];
+    power_up_reset(16, 6);
+    set_tick_div(15);
+    source.send_request(16'hB001, 8'h03, 8, NEVER_DEADLINE);
+    source.send_request(16'hB002, 8'hFF, 2, NEVER_DEADLINE);
+    source.send_request(16'hB003, 8'h07, 2, 24);
+    wait_open();
+
+    for (int c = 0; c < 8; c++) begin
+      for (int b = 0; b < 4; b++) begin
+        first[b] = source.numbers_beat('0, 0);
+        source.push_beat(first[b], source.cell_user(16'hB001, 0, c), b == 3, 0);
+      end
+      for (int b = 0; b < 4; b++)
+        source.push_beat(source.numbers_beat(first[b], 1), source.cell_user(16'hB001, 1, c), b == 3, 0);
+    end
+    for (int c = 0; c < 2; c++)
+      for (int p = 0; p < 8; p++)
+        source.send_cell(16'hB002, p, c, 4, 1);
+    for (int c = 0; c < 2; c++)
+      for (int p = 0; p < 2; p++)
+        source.send_cell(16'hB003, p, c, 4, 3);
+    finish_run();
+  endtask
+
+  // MAIN
+
+  initial begin
+    int limit_us;
+
+    // bench state before time advances
+    model = new();
+    source = new();
+    rst_n = 1'b1;
+    presetn = 1'b1;
+    cycle = 0;
+    s_axis_tvalid = 1'b0;
+    s_axis_tdata = '0;
+    s_axis_tuser = '0;
+    s_axis_tlast = 1'b0;
+    req_valid = 1'b0;
+    req_data = '0;
+    m_axis_tready = 1'b0;
+    evt_ready = 1'b0;
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b0;
+    apb_paddr = '0;
+    apb_pwdata = '0;
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    errors = 0;
+    stimulus_reported = 0;
+    ingress_wait = 0;
+    request_wait = 0;
+    egress_mode = READY_ALWAYS;
+    egress_percent = 100;
+    egress_pulse_gap = 0;
+    egress_pulse_count = 0;
+    event_mode = READY_ALWAYS;
+    event_percent = 100;
+    core_in_reset = 0;
+    reset_edges = 0;
+    apb_reset_edges = 0;
+    checks_on = 0;
+    apb_checks_on = 0;
+    drain_slot = null;
+    drain_beat = 0;
+    drained_queue.delete();
+    accepted_requests = 0;
+    events_seen = 0;
+    egress_beats = 0;
+    total_requests = 0;
+    total_events = 0;
+    ingress_beats = 0;
+    measure_on = 0;
+    source_starved = 0;
+    measure_beats = 0;
+    measure_first = 0;
+    measure_last = 0;
+    last_m_valid = 1'b0;
+    last_m_ready = 1'b0;
+    last_m_data = '0;
+    last_m_user = '0;
+    last_m_last = 1'b0;
+    last_evt_valid = 1'b0;
+    last_evt_ready = 1'b0;
+    last_evt_data = '0;
+    tag_fill_counter = 16'h0;
+
+    trace = $test$plusargs("trace");
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    check_model();
+
+    // watchdog
+    limit_us = 150;
+    fork
+      begin
+        #(limit_us * 1000.0);
+        $display("BENCH FAIL watchdog: %s still running after %0d us", test_name, limit_us);
+        $finish;
+      end
+    join_none
+
+    case (test_name)
+      "workload": test_workload();
+      "fullrate_dr1": test_fullrate();
+      "partial": test_partial();
+      "drops_framing": test_drops();
+      "recurrence_dr3": test_recurrence();
+      "backpressure_dr4_dr5": test_backpressure();
+      "slots_dr7_dr11": test_slots();
+      "apb": test_apb();
+      "resets_dr6": test_resets();
+      "apb_reset": test_apb_reset();
+      "numbers": test_numbers();
+      default: begin
+        $display("BENCH FAIL unknown test %s", test_name);
+        $finish;
+      end
+    endcase
+  end
+
+endmodule
