@@ -98,6 +98,14 @@ module inr_apb_slave (
   always_ff @(posedge pclk) begin
     if (state == REQUEST && ack_sync) begin
       apb_prdata <= access_rdata;
+    end
+  end
+
+  // PSLVERR is a control output, so it is known from reset on.
+  always_ff @(posedge pclk) begin
+    if (!preset_n) begin
+      apb_pslverr <= 1'b0;
+    end else if (state == REQUEST && ack_sync) begin
       apb_pslverr <= access_error;
     end
   end

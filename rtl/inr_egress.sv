@@ -136,7 +136,15 @@ module inr_egress (
   always_ff @(posedge output_clk) begin
     m_axis_tdata <= row_half ? row_data[511:256] : row_data[255:0];
     egress_user_q <= egress_user;
-    m_axis_tlast <= row_half & row_last;
+  end
+
+  // TLAST is a control output, so it is known from reset on, like TVALID.
+  always_ff @(posedge clk) begin
+    if (!port_rst_n) begin
+      m_axis_tlast <= 1'b0;
+    end else if (beat_take) begin
+      m_axis_tlast <= row_half & row_last;
+    end
   end
 
   assign m_axis_tuser = {6'd0, egress_user_q};
