@@ -290,7 +290,6 @@ begin
   -- tail after a missing TLAST
   if j = BEATS then
     assert last "tail beat without TLAST";
-    packet.active := false;
     undefine packet;
     packet.active := false;
     return;
