@@ -8,11 +8,32 @@ read_constraints
 set_dont_use $dont_use_cells
 set_wire_rc -clock -layer $clock_wire_layer
 
+# PORT BUFFERS
+# Every signal port has to meet a buffer or an inverter first. A port that
+# reaches a gate or a register directly gets a buffer of its own.
+set block [ord::get_db_block]
+set clock_ports [get_full_name [get_property [get_clocks *] sources]]
+set buffered_ports 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$net getSigType] in {POWER GROUND} || [$bterm getName] in $clock_ports} continue
+  set direct 0
+  foreach iterm [$net getITerms] {
+    if {![regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
+      set direct 1
+    }
+  }
+  if {$direct} {
+    insert_buffer -net [$net getName] -buffer_cell $port_buffer -buffer_name port_buffer -net_name port_net
+    incr buffered_ports
+  }
+}
+puts "cts: $buffered_ports ports given a buffer"
+
 # SRAM CLOCK PINS
 # The tree builder would put the SRAMs on a macro tree of their own, clocked
 # well ahead of the registers beside them. Their clock pins leave the clock
 # net now and join the register tree once it is built.
-set block [ord::get_db_block]
 set detached {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] in $cts_detached_masters} {

@@ -21,6 +21,35 @@ foreach {layer adjustment} $route_layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
+# MACRO PIN TRACKS
+# The SRAM pins lie on M4 at the track pitch, but the macros stand on the
+# row grid, which leaves every pin between two tracks and out of the
+# router's reach. The M4 tracks are moved to run through the pins.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+foreach {master layer_name} $macro_pin_tracks {
+  set grid [$block findTrackGrid [[ord::get_db_tech] findLayer $layer_name]]
+  lassign [$grid getGridPatternX 0] x_origin x_count x_step
+  lassign [$grid getGridPatternY 0] y_origin y_count y_step
+  set offsets {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $master} continue
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
+      set box [$iterm getBBox]
+      lappend offsets [expr {(([$box yMin] + [$box yMax]) / 2) % $y_step}]
+    }
+  }
+  set offsets [lsort -unique -integer $offsets]
+  if {[llength $offsets] != 1} {
+    error "route: the pins of $master lie at [llength $offsets] offsets from the $layer_name tracks"
+  }
+  odb::dbTrackGrid_destroy $grid
+  make_tracks $layer_name -x_offset [expr {double($x_origin) / $dbu}] -x_pitch [expr {double($x_step) / $dbu}] \
+    -y_offset [expr {double([lindex $offsets 0]) / $dbu}] -y_pitch [expr {double($y_step) / $dbu}]
+  puts "route: $layer_name tracks moved from [expr {$y_origin % $y_step}] to [lindex $offsets 0] database units for the pins of $master"
+}
+
 # Markers in a report of the global or the detailed router
 proc count_markers {file} {
   if {![file exists $file]} {

@@ -67,3 +67,37 @@ set cell_regions {}
 set place_density 0.60
 set max_fanout 32
 set fanout_ports {scan_en rst_n}
+
+# CLOCK TREE
+# The platform prices clock wires at 51 ohm/um, well above M5, where the
+# tree's trunks run. The SRAMs come off the clock net for the tree and then
+# join the register tree beside them.
+set clock_wire_layer M5
+set cts_buffers {BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set cts_root_buffer BUFx12f_ASAP7_75t_R
+set cts_max_skew 30
+set port_buffer BUFx2_ASAP7_75t_R        ;# for ports that meet logic directly
+set cts_detached_masters {fakeram_256x128}
+set setup_margin 10
+# The routed wires took 11 ps of hold from the global route's estimate at a
+# scan input, so hold is repaired to 15 ps here.
+set hold_margin 15
+
+# ROUTING
+# The slice fills about 15% of its routing capacity, but the east macros'
+# pin faces meet where the two tiers touch, and there the platform's 0.25
+# left one gcell edge over, on M3, M4 or M5 from run to run. The derate is
+# cut to 0.10.
+set clock_route_bottom M4
+set macro_pin_tracks {fakeram_256x128 M4}
+set route_adjustment 0.10
+set route_layer_adjustments {}
+
+# FINISH
+# Each threshold voltage has fillers of its own, which the placer matches to
+# the cells beside each gap.
+set fill_cells {}
+foreach vt {R L SL} {
+  lappend fill_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+set gds_black_boxes {fakeram_256x128}

@@ -57,16 +57,20 @@ set clock_wire_layer M5
 set cts_buffers {BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 set cts_root_buffer BUFx12f_ASAP7_75t_R
 set cts_max_skew 30
+set port_buffer BUFx2_ASAP7_75t_R        ;# for ports that meet logic directly
 set cts_detached_masters {}
 set setup_margin 10
 set hold_margin 10
 
 # ROUTING
-# The platform's 0.25 left about 300 gcell edges over the derated capacity.
-# With 0.15 the global route ends clean and detailed routing still closes.
+# Nearly every net of a partition 20 um wide runs north and south, so the
+# vertical layers carry the load, most of all in the band of the slot
+# multiplexers at 116 to 122 um. M3 and M5 keep their full capacity in the
+# global route, and the horizontal layers keep the platform's 0.25.
 set clock_route_bottom M4
-set route_adjustment 0.15
-set route_layer_adjustments {}
+set macro_pin_tracks {}
+set route_adjustment 0.25
+set route_layer_adjustments {M3 0 M5 0}
 
 # FINISH
 # Each threshold voltage has fillers of its own, which the placer matches to
