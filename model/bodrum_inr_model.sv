@@ -233,9 +233,7 @@ package bodrum_inr_model_pkg;
     longint      last_cell_end;
 
     bit          draining;
-    bit          drained;
     bit          evented;
-    longint      drain_time;
     longint      event_time;
     int          slot_number;
 
@@ -259,9 +257,7 @@ package bodrum_inr_model_pkg;
       complete_time = NEVER;
       last_cell_end = -1;
       draining = 0;
-      drained = 0;
       evented = 0;
-      drain_time = NEVER;
       event_time = NEVER;
       slot_number = -1;
       conflict = 0;
@@ -585,7 +581,7 @@ package bodrum_inr_model_pkg;
       return null;
     endfunction
 
-    function int slots_in_use(longint now);
+    function int slots_in_use();
       int count;
       count = 0;
       foreach (slots[i])

@@ -380,7 +380,6 @@ module bodrum_inr_tb;
 
     drain_beat++;
     if (last) begin
-      drain_slot.drained = 1;
       drained_queue.push_back(drain_slot);
       drain_slot = null;
       drain_beat = 0;
@@ -391,7 +390,6 @@ module bodrum_inr_tb;
   // slot that surely closed earlier may still wait.
   function automatic void start_drain(inr_slot slot);
     slot.draining = 1;
-    slot.drain_time = cycle;
     slot.slot_number = int'(m_axis_tuser[25:22]);
     if (!slot.complete && cycle <= slot.expiry_min())
       fail($sformatf("slot of tag %h drains before it could close", slot.tag));
@@ -433,13 +431,25 @@ module bodrum_inr_tb;
   endtask
 
   task automatic wait_ingress_idle();
-    while (source.beats.size() > 0 || s_axis_tvalid)
+    int waited;
+    waited = 0;
+    while ((source.beats.size() > 0 || s_axis_tvalid) && waited < 20000) begin
       @(negedge clk);
+      waited++;
+    end
+    if (source.beats.size() > 0 || s_axis_tvalid)
+      fail("ingress beats still waiting after 20000 cycles");
   endtask
 
   task automatic wait_requests_idle();
-    while (source.requests.size() > 0 || req_valid)
+    int waited;
+    waited = 0;
+    while ((source.requests.size() > 0 || req_valid) && waited < 20000) begin
       @(negedge clk);
+      waited++;
+    end
+    if (source.requests.size() > 0 || req_valid)
+      fail("requests still waiting after 20000 cycles");
   endtask
 
   // Cells of a tag go out only after its request transferred and the
@@ -558,7 +568,7 @@ module bodrum_inr_tb;
   task automatic check_counters();
     expect_read(ADDR_DROP_COUNT, 32'(model.drop_count));
     expect_read(ADDR_FRAME_COUNT, 32'(model.frame_count));
-    expect_read(ADDR_STATUS, {19'd0, 5'(model.slots_in_use(cycle)), 7'd0, model.status_framing});
+    expect_read(ADDR_STATUS, {19'd0, 5'(model.slots_in_use()), 7'd0, model.status_framing});
   endtask
 
   // RESETS
@@ -770,7 +780,7 @@ module bodrum_inr_tb;
 
   // Sustained eight-peer traffic over a ring of slots. Each slot's 64 cells
   // are spread at random over the time of three slots, so slots overlap and
-  // rows recur at mixed distances. A slot is requested eight chunks before
+  // rows recur at mixed distances. A slot is requested twelve chunks before
   // its first cell is queued, and the queue is kept two chunks deep, so the
   // source never runs dry while the engine takes beats.
   task automatic test_workload();
@@ -1477,7 +1487,7 @@ module bodrum_inr_tb;
     check_model();
 
     // watchdog
-    limit_us = 150;
+    limit_us = 40;
     fork
       begin
         #(limit_us * 1000.0);
