@@ -52,6 +52,7 @@
     "top": "bodrum_inr_tb",
     "files": [
       "model/bodrum_inr_model.sv",
+      "tb/bodrum_inr_tb_pkg.sv",
       "tb/bodrum_inr_tb.sv"
     ],
     "inc": [],

@@ -47,6 +47,7 @@
       "rtl/inr_apb_regs.sv",
       "rtl/bodrum_inr.sv",
       "model/bodrum_inr_model.sv",
+      "tb/bodrum_inr_tb_pkg.sv",
       "tb/bodrum_inr_tb.sv"
     ],
     "inc": [],
