@@ -313,11 +313,26 @@ module bodrum_inr (
 
   // LOCKSTEP CHECK
   // Only slice 0 returns credits and result valid, so the other three must match it every cycle.
-  assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1)
+  // The check waits until rst_n has been low for seven edges, which clears the synchronizer, the
+  // three pipeline stages and the partitions' own reset register. From a random start the slices
+  // differ until then, and the reset pipeline itself may start inactive. Only the check reads
+  // this count, so synthesis removes it.
+  logic [2:0] reset_edges = 3'd0;
+  logic       lockstep_armed;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n && reset_edges != 3'd7) begin
+      reset_edges <= reset_edges + 3'd1;
+    end
+  end
+
+  assign lockstep_armed = (reset_edges == 3'd7);
+
+  assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1 || !lockstep_armed)
     slice_in_credit == {SLICES{slice_in_credit[0]}});
-  assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1 || !lockstep_armed)
     slice_drain_credit == {SLICES{slice_drain_credit[0]}});
-  assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1 || !lockstep_armed)
     slice_res_valid == {SLICES{slice_res_valid[0]}});
 
   // EGRESS
