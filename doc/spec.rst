@@ -241,10 +241,13 @@ Requests
 ~~~~~~~~
 
 The controller has a one-entry pending register behind ``open_ready``. The
-pending request opens when no slot in use holds its tag. A free slot then
-always exists, because the top reserves one for every accepted request (see
-Request queue under Top). The controller opens at least one request every
-four cycles.
+pending request opens when a slot is free and no slot in use holds its tag.
+The top reserves a slot for every accepted request (see Request queue under
+Top), but it counts a slot as free when it sends ``free_valid``, one or two
+cycles before the controller frees it. The slot protocol model found that a
+pending request could otherwise open with no free slot, so the controller
+checks for one itself. The controller opens at least one request every four
+cycles.
 
 The head of the queue waits while an older slot of the same tag is in use, and
 blocks the requests behind it. This keeps tag matching unambiguous without a
@@ -627,28 +630,27 @@ Resets
 two flip-flops) and then a synchronous pipeline of three stages. Stages 1 and
 2 carry the reset from the west strip to the die centre, and stage 3, beside
 the slot controller, resets all five partitions and the top's own control
-state. The slices enter and leave reset in that cycle. The slot controller
-registers the reset once more at its input, so its control state follows one
-cycle later. ``test_mode`` forces
-every synchronized reset inactive. ``presetn`` has its own ``inr_reset_sync``
-in the ``pclk`` domain. The reset synchronizers are the only flops without
-scan and the only ones with an asynchronous reset, because ASAP7's scan flops
-have no reset pin. Only control state (valid bits, pointers, counters, state
-machines) is reset. Wide data registers are not.
+state. Every partition registers its reset pin once more, so all five enter
+and leave reset one cycle after stage 3, at the same depth. ``test_mode``
+forces every synchronized reset inactive. ``presetn`` has its own
+``inr_reset_sync`` in the ``pclk`` domain. The reset synchronizers are the
+only flops without scan and the only ones with an asynchronous reset, because
+ASAP7's scan flops have no reset pin. Only control state (valid bits,
+pointers, counters, state machines) is reset. Wide data registers are not.
 
 Port handshake registers
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-``s_axis_tready``, ``req_ready``, ``m_axis_tvalid``, ``evt_valid`` and the
-core side of the APB handshake are reset while stage 1 or stage 3 is
-asserted. They fall at the edge after stage 1 falls, one cycle before the
-partitions enter reset, and they are released with stage 3, in the cycle in
-which the slices leave reset, so they can rise one edge later. The first
-transfer then reaches the slot controller's input registers after the
-controller has left reset as well. With
-stage 3 alone, a beat or request could be accepted in the cycle in which the
-partitions enter reset and before the port register follows, and it would
-then be seen by some of the logic behind the port and not by the rest.
+``s_axis_tready``, ``req_ready``, ``m_axis_tvalid``, ``m_axis_tlast``,
+``evt_valid`` and the core side of the APB handshake are reset while stage 1
+or stage 4 is asserted. Stage 4 follows stage 3 and stands for the
+partitions' own reset register. The handshakes fall at the edge after stage 1
+falls, two cycles before the partitions enter reset, and they are released
+with stage 4, in the cycle in which the partitions leave reset, so they can
+rise one edge later. With the last stage alone, a beat or request could be
+accepted in the cycle in which the partitions enter reset and before the port
+register follows, and it would then be seen by some of the logic behind the
+port and not by the rest.
 
 A beat accepted before ``s_axis_tready`` falls reaches at most the
 partitions' input registers before the partitions enter reset, so it is
@@ -700,8 +702,8 @@ synchronizer shows the fall up to three ``clk`` edges later. The core must
 therefore not capture before 40 ns + 3 x 1.111 ns = 43.3 ns, so
 (N + 6) x 1.111 ns > 43.3 ns, which gives N >= 34. The same bound keeps the
 read data stable while the ``pclk`` side samples it (that alone needs
-N >= 29). We require ``rst_n`` low for at least 36 cycles of ``clk``
-(40 ns).
+N >= 29). We require ``rst_n`` low for at least 40 cycles of ``clk``
+(44.4 ns), which leaves six cycles of margin.
 
 For ``presetn`` the request falls at the first ``pclk`` edge in reset. Even an
 access that the core had just begun is then acknowledged and released within
@@ -994,16 +996,10 @@ Open points
   credit loop (10 cycles), the drain latency (three cycles to the FIFO) and
   the use of init cycles by drains are to be checked against the committed
   slice.
-- The minimum ``rst_n`` length derived under Resets (36 cycles of ``clk``)
-  is longer than the 8 cycles in the interface note, section Resets, and a
-  core reset within four ``pclk`` edges of an acknowledge lets that access
-  complete during the reset with the values read before it. The interface
-  note is to be brought in line.
 - The floorplan uses the first synthesis, whose run record has not been
   written yet. The top's flop count per chain is an estimate.
-- The slot controller registers its reset input once, so its control state
-  enters and leaves reset one cycle after the slices. The first transfer
-  after reset reaches its input registers two edges after the port
-  handshake registers rise, so nothing is lost, but the partitions no longer
-  share one reset depth as planned.
+- Both partitions register their reset pin once, so all five leave reset
+  one cycle after the top's third pipeline stage. The port handshakes take
+  a fourth stage that stands for that register, so they still rise only
+  after every partition has left reset.
 - Timing figures that rest on the SRAM's typical-only view are estimates.
