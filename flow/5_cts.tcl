@@ -12,7 +12,12 @@ set_wire_rc -clock -layer $clock_wire_layer
 # Every signal port has to meet a buffer or an inverter first. A port that
 # reaches a gate or a register directly gets a buffer of its own.
 set block [ord::get_db_block]
-set clock_ports [get_full_name [get_property [get_clocks *] sources]]
+set clock_ports {}
+foreach clock [get_clocks *] {
+  foreach port [get_property $clock sources] {
+    lappend clock_ports [get_full_name $port]
+  }
+}
 set buffered_ports 0
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
@@ -87,39 +92,36 @@ proc ungated {net} {
   return 0
 }
 
-# Each SRAM clock pin joins the ungated leaf net of the nearest register.
-set leaves {}
+# Each SRAM clock pin joins the ungated register net whose buffer stands
+# nearest. The registers beside the macros' pin faces are mostly gated, and
+# the nearest ungated register lay up to 61 um away, which clocked its SRAM
+# about 40 ps after the tree's other sinks.
+set drivers {}
 foreach inst [$block getInsts] {
   if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} continue
   set net [[$inst findITerm CLK] getNet]
-  if {$net eq "NULL"} continue
-  set name [$net getName]
-  if {![dict exists $leaves $name]} {
-    dict set leaves $name [list [ungated $net] {}]
-  }
-  if {[lindex [dict get $leaves $name] 0]} {
-    lassign [$inst getLocation] x y
-    dict set leaves $name [list 1 [concat [lindex [dict get $leaves $name] 1] [list $x $y]]]
-  }
+  if {$net eq "NULL" || [dict exists $drivers [$net getName]]} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![ungated $net]} continue
+  dict set drivers [$net getName] [$driver getAvgXY]
 }
 foreach pin $detached {
   lassign [$pin getAvgXY] found px py
   set best ""
   set nearest inf
-  dict for {name entry} $leaves {
-    foreach {x y} [lindex $entry 1] {
-      set distance [expr {abs($x - $px) + abs($y - $py)}]
-      if {$distance < $nearest} {
-        set nearest $distance
-        set best $name
-      }
+  dict for {name place} $drivers {
+    lassign $place found x y
+    set distance [expr {abs($x - $px) + abs($y - $py)}]
+    if {$distance < $nearest} {
+      set nearest $distance
+      set best $name
     }
   }
   if {$best eq ""} {
     error "cts: no ungated register net for [[$pin getInst] getName]"
   }
   $pin connect [$block findNet $best]
-  puts [format "cts: %s/clk on %s, nearest register %.1f um away" [[$pin getInst] getName] $best \
+  puts [format "cts: %s/clk on %s, its buffer %.1f um away" [[$pin getInst] getName] $best \
     [expr {$nearest / double([$block getDbUnitsPerMicron])}]]
 }
 

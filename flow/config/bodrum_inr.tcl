@@ -86,3 +86,36 @@ set cell_regions [list \
 set place_density 0.60
 set max_fanout 32
 set fanout_ports {scan_en test_mode rst_n presetn}
+
+# CLOCK TREE
+# The platform prices clock wires at 51 ohm/um, well above M5, where the
+# tree's trunks run.
+set clock_wire_layer M5
+set cts_buffers {BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set cts_root_buffer BUFx12f_ASAP7_75t_R
+set cts_max_skew 30
+set port_buffer BUFx2_ASAP7_75t_R        ;# for ports that meet logic directly
+set cts_detached_masters {}
+set setup_margin 10
+set hold_margin 10
+
+# ROUTING
+# The NIC's tracks are blocked by obstructions that are narrower than a wire,
+# so the global router counts them as free. M7 is derated by a third more
+# than the other layers. The north strip carries the 512 result bits to the
+# egress pins in 8 um of height, on M2, M4 and M6 alone, and with the
+# platform's derate 3,060 gcell edges there were over. The horizontal layers
+# keep their full capacity.
+set clock_route_bottom M4
+set macro_pin_tracks {}
+set route_adjustment 0.25
+set route_layer_adjustments [list M7 [expr {1 - (1 - $route_adjustment) * 2.0 / 3}] M2 0 M4 0 M6 0]
+
+# FINISH
+# Each threshold voltage has fillers of its own, which the placer matches to
+# the cells beside each gap.
+set fill_cells {}
+foreach vt {R L SL} {
+  lappend fill_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+set gds_black_boxes {fakeram_256x128}
