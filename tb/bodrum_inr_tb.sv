@@ -904,7 +904,55 @@ module bodrum_inr_tb;
     source.send_cell(16'h4008, 1, 0);
     wait_cycles(250);
     source.send_cell(16'h4008, 0, 0);
+    wait_all_done(3000);
+
+    deadline_every_slot();
     finish_run();
+  endtask
+
+  task automatic wait_until(longint target);
+    if (target == NEVER) begin
+      fail("wait for a time that the model cannot bound");
+      return;
+    end
+    while (cycle < target)
+      @(negedge clk);
+  endtask
+
+  // All sixteen slots at once, each closing on its own deadline. Peer 1
+  // sends just ahead of the earliest expiry and must be summed, peer 2 just
+  // behind the latest and must be dropped. Then deadlines with bit 15 set
+  // must hold every slot open well past their low bits.
+  task automatic deadline_every_slot();
+    inr_slot probes [16];
+
+    for (int s = 0; s < 16; s++)
+      source.send_request(16'h4100 + 16'(s), 8'h07, 1, 16 + 8 * s);
+    wait_open();
+    for (int s = 0; s < 16; s++) begin
+      probes[s] = newest_slot(16'h4100 + 16'(s));
+      source.send_cell(16'h4100 + 16'(s), 0, 0);
+    end
+    for (int s = 0; s < 16; s++) begin
+      wait_until(probes[s].expiry_min() - MARGIN - 8);
+      source.send_cell(probes[s].tag, 1, 0);
+      wait_until(probes[s].expiry_max() + MARGIN + 2);
+      source.send_cell(probes[s].tag, 2, 0);
+    end
+    wait_all_done(3000);
+    for (int s = 0; s < 16; s++)
+      if (probes[s].complete || probes[s].cell_k(0) != 2)
+        fail($sformatf("deadline probe of tag %h was not judged as timed out with k = 2", probes[s].tag));
+
+    // bit 15 of the deadline
+    for (int s = 0; s < 16; s++)
+      source.send_request(16'h4200 + 16'(s), 8'h03, 1, 16'h8004);
+    wait_open();
+    for (int s = 0; s < 16; s++)
+      source.send_cell(16'h4200 + 16'(s), 0, 0);
+    wait_cycles(20 * 16);
+    for (int s = 0; s < 16; s++)
+      source.send_cell(16'h4200 + 16'(s), 1, 0);
   endtask
 
   // Every drop rule and framing error, and a deadline inside a cell.
@@ -1412,6 +1460,14 @@ module bodrum_inr_tb;
     for (int c = 0; c < 2; c++)
       for (int p = 0; p < 2; p++)
         source.send_cell(16'hB003, p, c, 4, 3);
+    wait_all_done(4000);
+
+    // every normalization count and sticky rounding in every lane
+    source.send_request(16'hB004, 8'h0F, 8, NEVER_DEADLINE);
+    source.send_request(16'hB005, 8'h0F, 8, NEVER_DEADLINE);
+    wait_open();
+    source.send_recipe_slot(16'hB004, 0);
+    source.send_recipe_slot(16'hB005, 1);
     finish_run();
   endtask
 

@@ -144,6 +144,61 @@ package bodrum_inr_tb_pkg;
       end
       return data;
     endfunction
+
+    // One peer's share of a lane whose last addition normalizes by a chosen
+    // count: recipe r leaves r leading zeros for r up to 25. Recipe 26 cancels
+    // to zero, 27 rounds a tie to even and 28 rounds up on the sticky bit
+    // alone, each onto a sum that sits on a BF16 tie so that the drain shows it.
+    function logic [15:0] recipe_lane(int recipe, int peer, int exponent_offset, bit negate);
+      logic [15:0] steps [4];
+      logic [15:0] value;
+      case (recipe)
+        0: steps = '{16'h0000, 16'h0000, 16'h3F80, 16'h3F80};
+        1: steps = '{16'h0000, 16'h0000, 16'h3F80, 16'h3F00};
+        25: steps = '{16'h3FFF, 16'h3BFF, 16'h37FF, 16'hC000};
+        26: steps = '{16'h0000, 16'h0000, 16'h3F80, 16'hBF80};
+        27: steps = '{16'h0000, 16'h3F80, 16'h3B80, 16'h3380};
+        28: steps = '{16'h0000, 16'h3F80, 16'h3B80, 16'h3381};
+        default: steps = '{16'h0000, 16'h3F80, {1'b0, 8'(128 - recipe), 7'h00}, 16'hBF80};
+      endcase
+      value = steps[peer];
+      if (value[14:0] != 15'd0)
+        value[14:7] = 8'(int'(value[14:7]) + exponent_offset);
+      value[15] ^= negate;
+      return value;
+    endfunction
+
+    // Every lane meets all 29 recipes across rows 0 to 28, each recipe at its
+    // own scale and sign. Peers arrive cell by cell (rows recur four beats
+    // apart) or one whole peer after another (rows come back from the SRAM).
+    function void send_recipe_slot(logic [15:0] tag, bit interleaved);
+      int           offsets [32][32];
+      bit           negates [32][32];
+      int           rotation;
+      int           cell_index;
+      int           peer;
+      int           row;
+      logic [511:0] data;
+
+      rotation = $urandom_range(28, 0);
+      for (int r = 0; r < 32; r++)
+        for (int lane = 0; lane < 32; lane++) begin
+          offsets[r][lane] = $urandom_range(40, 0) - 20;
+          negates[r][lane] = 1'($urandom_range(1, 0));
+        end
+
+      for (int outer = 0; outer < (interleaved ? 8 : 4); outer++)
+        for (int inner = 0; inner < (interleaved ? 4 : 8); inner++) begin
+          cell_index = interleaved ? outer : inner;
+          peer = interleaved ? inner : outer;
+          for (int b = 0; b < 4; b++) begin
+            row = 4 * cell_index + b;
+            for (int lane = 0; lane < 32; lane++)
+              data[16*lane +: 16] = recipe_lane((row + lane + rotation) % 29, peer, offsets[row][lane], negates[row][lane]);
+            push_beat(data, cell_user(tag, peer, cell_index), b == 3, 0);
+          end
+        end
+    endfunction
   endclass
 
 endpackage
