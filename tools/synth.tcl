@@ -54,7 +54,10 @@ foreach gate [get_cells -hierarchical * -filter "ref_name =~ ICG*"] {
   set_dont_touch $gate
 }
 
-synthesize -effort high
+# The stages guide the equivalence proof and leave the netlist as it is. Without them the slice's proof ends
+# undecided.
+file delete -force $build/1_synth.stages
+synthesize -effort high -stages $build/1_synth.stages
 
 write_netlist $build/1_synth.v
 
