@@ -2,7 +2,7 @@
 EQUIV_STAGE ?= 4_place
 EQUIV_THREADS ?= 4
 EQUIV_CPUS ?= 0-3
-EQUIV_BUDGET_S ?= 1800
+EQUIV_BUDGET_S ?= 600
 EQUIV_SCAN_OUTPUTS := scan_out
 
 # Function alone is compared, so one corner's libraries serve. The SRAM is a box.
@@ -29,6 +29,13 @@ build/equiv/$(1)/in/ref.v: build/equiv/$(1)/ref.sha256
 	  $$(addprefix --blackbox ,$(equiv_boxes_$(1))) $$(addprefix --remove-port ,$(EQUIV_SCAN_OUTPUTS)) \
 	  --findings build/equiv/$(1)/ref.findings -o $$@ $$(call rtl_files,$(1)) > build/equiv/$(1)/ref.log 2>&1 \
 	  || { tail -n 20 build/equiv/$(1)/ref.log; exit 1; }
+
+# The hints are the stages of the synthesis that wrote 1_synth.v, so they follow it.
+build/equiv/$(1)/in/stages/hints.lec: build/$(1)/1_synth.v
+	rm -rf build/equiv/$(1)/in/stages
+	@mkdir -p build/equiv/$(1)/in
+	cp -R build/$(1)/1_synth.stages build/equiv/$(1)/in/stages
+	test -f $$@
 endef
 
 # NETLIST FROM A DATABASE
@@ -54,10 +61,13 @@ build/equiv/$(1)/$(2).yaml: tools/equiv/write_job.py tools/equiv.mk $$(wildcard 
 	@mkdir -p $$(@D)
 	python3 tools/equiv/write_job.py $$@ --design designs/$(1).json --top $$(call rtl_top,$(1)) \
 	  --reference in/ref.v --netlist in/$(2).v $$(addprefix --liberty ,$(equiv_libraries)) \
-	  $$(addprefix --constant ,$(equiv_constants_$(1))) --threads $(EQUIV_THREADS) --budget $(EQUIV_BUDGET_S) --name $(2)
+	  $$(addprefix --constant ,$(equiv_constants_$(1))) --hints in/stages --threads $(EQUIV_THREADS) --budget $(EQUIV_BUDGET_S) \
+	  --name $(2)
 
-build/equiv/$(1)/$(2).sha256: build/equiv/$(1)/in/ref.v build/equiv/$(1)/in/$(2).v build/equiv/$(1)/$(2).yaml content-stamp
-	$$(call write_stamp,$$(filter-out content-stamp,$$^) build/equiv/$(1)/in/ref.v.boxes tools/equiv/prove.sh $(equiv_libraries),$$(EQCHECK) --version)
+build/equiv/$(1)/$(2).sha256: build/equiv/$(1)/in/ref.v build/equiv/$(1)/in/$(2).v build/equiv/$(1)/$(2).yaml \
+  build/equiv/$(1)/in/stages/hints.lec content-stamp
+	$$(call write_stamp,$$(filter-out content-stamp,$$^) build/equiv/$(1)/in/ref.v.boxes \
+	  $$(sort $$(shell find build/equiv/$(1)/in/stages -type f)) tools/equiv/prove.sh $(equiv_libraries),$$(EQCHECK) --version)
 
 build/equiv/$(1)/$(2).pass: build/equiv/$(1)/$(2).sha256
 	@rm -f $$@

@@ -17,6 +17,7 @@ def main():
     parser.add_argument("--netlist", required=True, help="the netlist, relative to the run folder")
     parser.add_argument("--liberty", action="append", default=[])
     parser.add_argument("--constant", action="append", default=[], help="an input held at 0")
+    parser.add_argument("--hints", action="append", default=[], help="a folder of synthesis stages, relative to the run folder")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--budget", type=int, required=True, help="wall-clock seconds")
     parser.add_argument("--name", required=True, help="stem of the report and log")
@@ -47,6 +48,8 @@ def main():
         lines.append("control_rule: off")
     if args.constant:
         lines.append("constants: {" + ", ".join(f"{name}: 0" for name in args.constant) + "}")
+    if args.hints:
+        lines.append(f"hints: {quoted(args.hints)}")
     lines += [
         f"threads: {args.threads}",
         f"budget_wall_s: {args.budget}",
