@@ -1,0 +1,297 @@
+Routing trial
+=============
+
+The two partitions and then the top were taken from their placed databases
+through the clock tree, routing and finishing with ``flow/5_cts.tcl``,
+``flow/6_route.tcl`` and ``flow/7_finish.tcl``. The partitions ran on the
+netlists of the current RTL (slice 26,519 cells and 6,379 flops, slot
+controller 13,252 cells and 3,005 flops), and the top was placed against
+abstracts and SS, TT and FF views written from the routed partitions. Each
+level reached a GDS. Timing is from the stage scripts, with extracted
+parasitics after detailed routing and both corners loaded (setup at SS, hold
+at SS and FF).
+
+Flow
+----
+
+- Clock tree on M5 wire values, buffers from BUFx4f to BUFx12f, a skew bound
+  of 30 ps. Ports that meet logic directly get a BUFx2 first. The slice's
+  SRAM clock pins are taken off the clock net for the tree and then joined to
+  the ungated register net whose buffer stands nearest.
+- The constraints are read again once the tree stands, so that the port
+  budgets count from the registers' mean arrival. Setup is repaired to 10 ps
+  and hold to 10 ps (15 ps in the slice), then the cells are legalized.
+- Global routing on M2 up to M6 (M7 at the top), clocks from M4. Any gcell
+  edge over the derated capacity stops the stage before detailed routing. A
+  repair on the global routes follows, and the design is routed globally
+  again.
+- The ASAP7 technology LEF has no antenna rules, so antenna repair is left
+  out.
+- Detailed routing must end with no violations. The database is written
+  before extraction, which drops the router's patches.
+- Fillers of each threshold voltage, the supply connections, DEF, netlist,
+  and a GDS merged from the kit's cells and, at the top, the partitions' own
+  GDS. The fakeram has no layout in the kit and stays an empty cell.
+
+Results
+-------
+
+Slack in ps. Runtimes are wall clock on 8 threads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 14 12 12 12 10 12
+
+   * - level
+     - stage
+     - setup SS (WNS / TNS)
+     - hold SS
+     - hold FF (WNS / TNS)
+     - overflow
+     - router violations
+     - runtime
+   * - slot controller
+     - clock tree
+     - +99.1 / 0
+     - +37.1
+     - +10.3 / 0
+     -
+     -
+     - 19 s
+   * -
+     - global route
+     - +46.4 / 0
+     - +36.8
+     - +8.4 / 0
+     - 0
+     -
+     -
+   * -
+     - routed
+     - +101.3 / 0
+     - +33.5
+     - +11.8 / 0
+     -
+     - 0
+     - 37 s
+   * -
+     - finish
+     - (as routed)
+     -
+     -
+     -
+     -
+     - 43 s
+   * - slice
+     - clock tree
+     - +37.9 / 0
+     - +26.3
+     - +15.0 / 0
+     -
+     -
+     - 19 s
+   * -
+     - global route
+     - +28.3 / 0
+     - +24.2
+     - +14.7 / 0
+     - 0
+     -
+     -
+   * -
+     - routed
+     - +45.1 / 0
+     - +24.4
+     - +11.0 / 0
+     -
+     - 0
+     - 28 s
+   * -
+     - finish
+     - (as routed)
+     -
+     -
+     -
+     -
+     - 80 s
+   * - top
+     - clock tree
+     - +16.6 / 0
+     - +26.1
+     - +6.5 / 0
+     -
+     -
+     - 19 s
+   * -
+     - global route
+     - -15.0 / -24.9
+     - +35.5
+     - +8.7 / 0
+     - 0
+     -
+     -
+   * -
+     - routed
+     - -155.4 / -5,062.6
+     - +33.3
+     - +8.8 / 0
+     -
+     - 0
+     - 310 s
+   * -
+     - finish
+     - (as routed)
+     -
+     -
+     -
+     -
+     - 124 s
+
+Setup at FF has over 220 ps everywhere. The clock trees, from the tree
+builder's own report and from the timer after routing (latency with the 5%
+derates, early at the first register and late at the last):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 28 25 25
+
+   * - clock
+     - tree builder
+     - routed, SS (ps)
+     - routed, FF (ps)
+   * - slot controller ``clk``
+     - 276 to 286 ps, skew 9.9 ps
+     - 227 to 300
+     - 130 to 173
+   * - slice ``clk``
+     - 305 to 314 ps, skew 9.3 ps
+     - 239 to 358
+     - 134 to 200
+   * - top ``clk``
+     - 216 to 558 ps (partition pins early)
+     - 184 to 578
+     - 93 to 320
+   * - top ``pclk``
+     - 75 ps, skew 0.8 ps
+     - 84 to 102
+     - 41 to 51
+
+In the slice the latest sink is ``u_bank1_high.u_macro/clk``, 61 um from the
+buffer that drives it, so that SRAM is clocked about 45 ps at SS after the
+latest register. At the top the partitions' clock pins are reached about
+300 ps before the top's registers, which is the tree inside each partition.
+
+Pictures: ``runs/inr_slot_ctrl_routed.png``, ``runs/inr_slice_routed.png`` and
+``runs/bodrum_inr_routed.png``.
+
+Slot controller
+---------------
+
+With the platform's derate of 0.25 the global route ended with 304 gcell
+edges over, every one with free tracks left. The controller is 20 um wide and
+nearly all of its nets run north and south, so M3 and M5 carry the load, most
+of all in the band of the slot multiplexers at 116 to 122 um. A derate of
+0.15 on every layer cleared the first netlist and left 14 edges on the
+second, so M3 and M5 now keep their full capacity and the horizontal layers
+the platform's 0.25. Detailed routing then closes in 18 s.
+
+The first sign-off run failed one item, which the clock tree stage now
+mends by buffering every port that meets a gate or a register directly (113
+ports here)::
+
+   fail port_buffers: 20 ports meet logic with no buffer or pad between: cfg_tick_div[0], ...
+
+The overflow check was seen to stop the stage once, on the platform's
+derate::
+
+   Error: 6_route.tcl, 44 route: 252 gcell edges overflow after global routing
+
+Slice
+-----
+
+The first detailed route stopped at once::
+
+   [ERROR DRT-0073] No access point for u_bank0_low.u_macro/rd_out[0] (fakeram_256x128). 1068 pins have none
+
+The fakeram's pins are 24 nm tall on M4 at the 48 nm track pitch, with their
+centres 60 nm above each multiple of the pitch. The macros stand on the row
+grid (y of 13.23 and 97.47 um), which puts every pin centre 42 nm past an M4
+track, between two tracks. The route stage now moves the M4 tracks of the
+slice to an offset of 42 nm, which it derives from the pins, and the
+router then reached every pin. The global route left one gcell edge over at
+the east macros' pin face where the tiers meet (on M3, M4 or M5 from run to
+run) with any derate from 0.15 up, so the slice takes 0.10. It uses about 15%
+of its routing capacity.
+
+Hold at FF lost 11 ps from the global route's estimate to the extracted
+wires at a scan input (``scan_in[4]`` into ``u_input_queue``), so the slice
+repairs hold to 15 ps.
+
+Top
+---
+
+M7 is derated by a third more than the other layers: the NIC's blockages are
+narrower than a wire and the global router counted them free (0% in its
+table before). It now reads::
+
+   M7         Vertical      2177039       1066001          51.03%
+
+With the platform's 0.25 the global route left 3,060 gcell edges over the
+derated capacity, all on M2, M4 and M6 in the north strip between x = 250 and
+300 um, where the 512 result bits, the row register and the event queue meet
+the egress pins. With no derate on the horizontal layers the global route
+ended clean and detailed routing reached no violations in 274 s, but the
+router found no room in the strip for some nets and led them down a channel,
+through the south strip and back up::
+
+   load_slew9274/A net net9268 driver load_slew9273/Y wire 434.588 um, loads 1
+    load_slew9273/Y output (BUFx3_ASAP7_75t_R) (277, 203)
+    load_slew9274/A input (BUFx2_ASAP7_75t_R) 0.36-0.51 (302, 223)
+
+Such nets set the worst path, from ``u_event_queue.event_pointer[1]`` to
+``u_event_queue.event_record[22]`` (-155.4 ps, 512 ps in one BUFx2 behind a
+56.7 fF wire), and 61 pins over the slew limit of 320 ps, up to 1,026 ps. A repair on the
+extracted wires with an incremental route, tried in a scratch run, routed
+clean again but ended at -305.2 ps, because the new nets were detoured the
+same way. The north strip needs more room (height, or fewer bits crossing it
+near the centre), which belongs to the floorplan. The stage scripts are not
+the limit here.
+
+The repair on the global routes also cost setup: +32.5 ps before it, -15.0 ps
+after it, while hold at FF went from -31.4 to +8.7 ps.
+
+Sign-off
+--------
+
+``signoff run signoff/inr_slot_ctrl.toml --only slack,electrical,clocks,placement,routing``
+on the routed slot controller::
+
+   PASS  placement    4 of 4 items passed, 14 s
+   PASS  routing      6 of 6 items passed, 148 s
+   PASS  electrical   13 of 13 items passed, 199 s
+   PASS  slack        30 of 30 items passed, 199 s
+   PASS  clocks       10 of 10 items passed, 318 s
+   figures: ... setup_slack_ns=0.112 hold_slack_ns=0.010515
+   SIGNOFF PARTIAL inr_slot_ctrl (not signed off): 5 passed
+
+Sign-off's setup slack is 11 ps better than the stage's and its hold slack
+1.3 ps worse.
+
+Open points
+-----------
+
+- The top misses setup by 155 ps at SS after routing, from detours around
+  the crowded north strip. The floorplan has to give that strip more
+  tracks before the top can close.
+- The slice's macros stand off the M4 track grid. The route stage moves the
+  tracks, but placing the macros at a multiple of 48 nm in y would remove the
+  need.
+- The overflow criterion counts edges over the derated capacity. The
+  partitions and the top reach zero only with derates cut below the
+  platform's 0.25, on the layers named above.
+- The slice's SRAMs hang on register nets up to 61 um away, which clocks one
+  of them 45 ps late. A buffer of its own beside each clock pin would be
+  closer.
+- The slice, the top and the GDS merge have no sign-off run yet. DRC and LVS
+  (the decks group) were not run on any level, and the GDS was checked only
+  by reading it back (every cell drawn but the fakeram).
