@@ -1,15 +1,19 @@
 # LANDING CHECKS
-# Sign-off groups that need only the sources, the slice through placement with its equivalence proof,
-# the early constraint check on every level, and the floorplan check on the placed slice.
+# Sign-off groups that need only the sources at every level (mutants at the top, whose draw covers every
+# module), the slice through placement with its equivalence proof, the early constraint check on every
+# level, and the floorplan check on the placed slice.
 CI_GROUPS ?= lock,design,bench
 
-.PHONY: ci ci-signoff ci-flow ci-early ci-floorplan
-ci: ci-signoff ci-flow ci-early ci-floorplan
+.PHONY: ci ci-signoff ci-mutants ci-flow ci-early ci-floorplan
+ci: ci-signoff ci-mutants ci-flow ci-early ci-floorplan
 
 ci-signoff:
 	@for level in $(LEVELS); do \
 	  signoff run signoff/$$level.toml --only $(CI_GROUPS) -j $(THREADS) --out build/ci/$$level || exit 1; \
 	done
+
+ci-mutants:
+	signoff run signoff/bodrum_inr.toml --only mutants -j $(THREADS) --out build/ci/bodrum_inr.mutants
 
 ci-flow: place-inr_slice equiv-inr_slice
 
@@ -19,4 +23,4 @@ ci-early: build/inr_slice/4_place.def synth-inr_slot_ctrl synth-bodrum_inr
 	signoff run signoff/bodrum_inr.toml --early build/bodrum_inr/1_synth.v -j $(THREADS) --out build/ci/bodrum_inr.early
 
 ci-floorplan: build/inr_slice/4_place.def
-	LEVEL=inr_slice openroad -no_init -exit scripts/check_floorplan.tcl
+	LEVEL=inr_slice openroad -exit scripts/check_floorplan.tcl
