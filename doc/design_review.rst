@@ -3,10 +3,9 @@ Bodrum-INR design review
 
 The plan was reviewed before design work began, by readers who worked
 concrete cases through it. Each finding below was shown with a failing case,
-and the plan was changed. The second group (SR) comes from a later review of
-the changed design. Section names refer to the specification. "Not yet
-covered" means that no committed testbench run, model or run record covers
-the case yet.
+and the plan was changed. The second group (SR) comes from a second reading of
+the plan, and PM-1 from the slot protocol model. Section names refer to the specification. Tests are named
+by their testbench run (``+test=`` name), model file or make target.
 
 .. list-table::
    :header-rows: 1
@@ -25,7 +24,9 @@ the case yet.
      - Framing counts four beats and restarts after every TLAST, so every
        drop decision is made at beat 0. The input queue has 16 entries,
        derived in Sizes and budgets.
-     - not yet covered
+     - bench runs ``workload`` (eight peers, 1.00 beats per cycle) and
+       ``fullrate_dr1`` (tvalid held high, rows eight beats apart,
+       exactly 1.00)
    * - DR-2
      - Drain commands took issue cycles on the in-order stream, and a lone
        drain pushed the next beat onto its bank's write cycle, so a slot of
@@ -33,14 +34,15 @@ the case yet.
      - high
      - The command word has a beat field and a drain field, and drains wait
        in their own queue for idle bank cycles.
-     - not yet covered
+     - bench run ``workload``; ``model/slice_pipeline.m``
    * - DR-3
      - An init beat needs no read, so it could issue in its bank's write
        cycle and flip the parity of the stream behind it. One init beat in
        eight gave 0.735 beats per cycle.
      - high
      - Init beats are arbitrated as reads without enabling the SRAM.
-     - not yet covered
+     - bench run ``recurrence_dr3`` (one and two peers, one- to three-
+       beat cells, so many init beats); ``model/slice_pipeline.m``
    * - DR-4
      - With egress held low the result FIFO and drain queue fill, and further
        drain commands have nowhere to go. Rows are lost and the slot's TLAST,
@@ -48,7 +50,8 @@ the case yet.
      - high
      - The drain queue holds a whole slot (32 rows), and the controller
        sends a drain field only with a drain credit from slice 0.
-     - not yet covered
+     - bench run ``backpressure_dr4_dr5`` (long egress and event stalls
+       while slots close on deadline and on arrival)
    * - DR-5
      - Egress ready for one cycle between the two beats of a row let slices 0
        and 1 pop while slices 2 and 3 did not, breaking lockstep and
@@ -56,7 +59,9 @@ the case yet.
      - high
      - The north strip pops all four FIFOs together into one 512-bit row
        register that sends both beats. The top RTL asserts lockstep.
-     - not yet covered
+     - bench run ``backpressure_dr4_dr5`` (one egress beat every 14
+       cycles with full FIFOs) and the lockstep assertion in
+       ``bodrum_inr``, armed in every run
    * - DR-6
      - The credit count left reset full, so a beat was taken in the first
        cycle while slices 0 and 3 were still in reset. Their quarter was lost
@@ -64,7 +69,9 @@ the case yet.
      - high
      - All five partitions take the same reset stage, and the port handshake
        registers are held low past it (see SR-5 for the final rule).
-     - not yet covered
+     - bench run ``resets_dr6`` (a beat offered in the first cycle
+       ``s_axis_tready`` rises, a request in the first cycle
+       ``req_ready`` rises)
    * - DR-7
      - With tag 5 open the scheduler sent tag 5 again. The tag check needed
        two or three cycles to lower ``req_ready``, so up to three requests
@@ -72,7 +79,8 @@ the case yet.
      - medium
      - A 4-entry request queue drives ``req_ready``. Its head waits until no
        open slot holds its tag.
-     - not yet covered
+     - bench run ``slots_dr7_dr11`` (16 slots busy with requests waiting,
+       a tag reopened while its old slot drains)
    * - DR-8
      - n = 8, C = 2, minimum k = 7. Peers 0 to 5 send both cells, peer 6
        only cell 0 and peer 7 only cell 1. Each cell's k is 7 but the slot's
@@ -94,15 +102,16 @@ the case yet.
      - medium
      - The partition height is solved from W = 2.5 H (specification,
        section Floorplan), with 10 um channels.
-     - the floorplan check, scripts/check_floorplan.tcl (not yet run on a
-       placed design)
+     - the floorplan check ``scripts/check_floorplan.tcl`` on every
+       placed level (run record Placement trial)
    * - DR-11
      - The kit's SRAM model ORs each write into the old word, so a row left
        at 1.0 and overwritten with 2.0 reads back as infinity in the
        project's simulations.
      - medium
      - The project simulates the macro with its own model, which overwrites.
-     - the model tb/fakeram_256x128.sv; no bench case yet
+     - bench run ``slots_dr7_dr11`` (all 16 slots reused with other bit
+       patterns); the kit's OR-ing model fails it and ``workload``
    * - SR-1
      - In the minimum-contributors revision, a slot with k below the minimum
        replaced every cell's k by n, so a cell that nobody sent drained the
@@ -117,14 +126,17 @@ the case yet.
      - high, because it corrupts a later slot
      - At the deadline new cells are refused, and the slot closes after the
        cell in progress ends.
-     - not yet covered
+     - bench run ``drops_framing`` (a deadline inside a cell: the cell in
+       progress is summed and counted); ``model/slot_protocol.m`` (a
+       planted close at expiry with a cell in progress fails it)
    * - SR-3
      - An accepted request could find no free slot, so its cells were
        dropped or matched to an older slot with the same tag.
      - high, because sums go to the wrong slot
      - ``req_ready`` reserves a slot for every accepted request, a request
        opens within 32 cycles, and a tag is not reused before its event.
-     - not yet covered
+     - bench run ``slots_dr7_dr11``; ``model/slot_protocol.m``
+       (reservation and the free-slot check)
    * - SR-4
      - Drain-only command words took input queue entries that the ingress
        credits did not count, so one-beat cells backing up the queue while a
@@ -132,14 +144,20 @@ the case yet.
      - high, because commands are lost
      - Drain fields enter the drain queue on arrival, and the head drain
        waits while a queued or in-flight beat has its row.
-     - not yet covered
+     - ``model/slice_pipeline.m`` (drain fields written on arrival, with
+       the hazard against queued and in-flight beats; two planted hazard
+       faults fail it); bench run ``recurrence_dr3`` has one-beat cells,
+       but no directed case backs up the input queue with one-beat cells
+       while a slot closes
    * - SR-5
      - Port handshake registers on the last reset stage alone accepted a
        transfer in the cycle after the partitions had entered reset.
      - medium, because it needs a reset during traffic
      - The port handshake registers are reset by the OR of the first and last
        pipeline stages.
-     - not yet covered
+     - bench run ``resets_dr6`` (both ready outputs low from the third
+       edge after ``rst_n`` falls, in mid-traffic) and the four-state
+       check ``make check-xprop``
    * - SR-6
      - Writing the minimum-contributors field while a slot drains left the
        slot partly scaled, with an event flag that matched neither part.
@@ -147,3 +165,13 @@ the case yet.
      - The compare is made once per slot at its first drain word, and the
        result is kept for its rows and its event.
      - not yet covered (revision not built)
+   * - PM-1
+     - The top counts a slot as free when it sends ``free_valid``, one or two
+       cycles before the controller frees it, so a request accepted in
+       between could reach the pending register and open with no free slot.
+       Found by the slot protocol model in 18 steps.
+     - medium, because it needs a free and a request within two cycles
+     - The pending request opens only when a slot is free and no slot in use
+       holds its tag.
+     - ``model/slot_protocol.m`` (a planted removal of the free-slot check
+       fails it)
