@@ -92,37 +92,42 @@ proc ungated {net} {
   return 0
 }
 
-# Each SRAM clock pin joins the ungated register net whose buffer stands
-# nearest. The registers beside the macros' pin faces are mostly gated, and
-# the nearest ungated register lay up to 61 um away, which clocked its SRAM
-# about 40 ps after the tree's other sinks.
-set drivers {}
+# Each SRAM gets a buffer of its own beside the leaf buffer of the nearest
+# ungated register net, fed from the same parent net. The registers next to
+# the macros' pin faces are mostly gated, and an SRAM hung straight on a
+# register net 61 um away slowed that net's edges past the 60 ps the clock
+# pins are allowed.
+set leaf_buffers {}
 foreach inst [$block getInsts] {
   if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} continue
   set net [[$inst findITerm CLK] getNet]
-  if {$net eq "NULL" || [dict exists $drivers [$net getName]]} continue
+  if {$net eq "NULL" || [dict exists $leaf_buffers [$net getName]]} continue
   set driver [$net getFirstOutput]
-  if {$driver eq "NULL" || ![ungated $net]} continue
-  dict set drivers [$net getName] [$driver getAvgXY]
+  if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]] || ![ungated $net]} continue
+  dict set leaf_buffers [$net getName] $driver
 }
+set dbu [$block getDbUnitsPerMicron]
 foreach pin $detached {
   lassign [$pin getAvgXY] found px py
   set best ""
   set nearest inf
-  dict for {name place} $drivers {
-    lassign $place found x y
+  dict for {name driver} $leaf_buffers {
+    lassign [$driver getAvgXY] found x y
     set distance [expr {abs($x - $px) + abs($y - $py)}]
     if {$distance < $nearest} {
       set nearest $distance
-      set best $name
+      set best $driver
     }
   }
   if {$best eq ""} {
     error "cts: no ungated register net for [[$pin getInst] getName]"
   }
-  $pin connect [$block findNet $best]
-  puts [format "cts: %s/clk on %s, its buffer %.1f um away" [[$pin getInst] getName] $best \
-    [expr {$nearest / double([$block getDbUnitsPerMicron])}]]
+  lassign [$best getAvgXY] found x y
+  $pin connect [[[$best getInst] findITerm A] getNet]
+  set name "[[$pin getInst] getName]/[[$pin getMTerm] getName]"
+  insert_buffer -buffer_cell $cts_root_buffer -load_pins [get_pins $name] \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name sram_clock -net_name sram_clock
+  puts [format "cts: %s fed beside %s, %.1f um away" $name [[$best getInst] getName] [expr {$nearest / double($dbu)}]]
 }
 
 # PORT BUDGETS
