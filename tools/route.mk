@@ -3,10 +3,13 @@
 # read before tools.mk, so everything that tools.mk defines is referred to with $$ and expanded in the recipes.
 route_inputs = flow/common.tcl flow/config/$(1).tcl flow/report_stage.tcl constraints/$(1).func.sdc
 
+# The partitions' views, which the top's stages read afresh
+block_views = $(foreach block,$(1),build/$(block)/$(block).lef build/$(block)/$(block).ss.lib build/$(block)/$(block).ff.lib)
+
 # $(1) is the level, $(2) the hardened partitions that it instantiates.
 define route_rules
 build/$(1)/5_cts.sha256: build/$(1)/4_place.odb content-stamp
-	$$(call write_stamp,$$< flow/5_cts.tcl $$(call route_inputs,$(1)),$$(LAYPNR) -version)
+	$$(call write_stamp,$$< flow/5_cts.tcl $$(call route_inputs,$(1)) $$(call block_views,$(2)),$$(LAYPNR) -version)
 
 build/$(1)/5_cts.odb: build/$(1)/5_cts.sha256
 	env LEVEL=$(1) THREADS=$$(THREADS) taskset -c 0-$$$$(($$(THREADS) - 1)) $$(LAYPNR) -exit flow/5_cts.tcl \
@@ -14,7 +17,7 @@ build/$(1)/5_cts.odb: build/$(1)/5_cts.sha256
 	@grep '^cts: s\|^cts: f' build/$(1)/5_cts.log
 
 build/$(1)/6_route.sha256: build/$(1)/5_cts.odb content-stamp
-	$$(call write_stamp,$$< flow/6_route.tcl $$(call route_inputs,$(1)),$$(LAYPNR) -version)
+	$$(call write_stamp,$$< flow/6_route.tcl $$(call route_inputs,$(1)) $$(call block_views,$(2)),$$(LAYPNR) -version)
 
 build/$(1)/6_route.odb: build/$(1)/6_route.sha256
 	env LEVEL=$(1) THREADS=$$(THREADS) taskset -c 0-$$$$(($$(THREADS) - 1)) $$(LAYPNR) -exit flow/6_route.tcl \
