@@ -17,7 +17,8 @@ Flow
 - Clock tree on M5 wire values, buffers from BUFx4f to BUFx12f, a skew bound
   of 30 ps. Ports that meet logic directly get a BUFx2 first. The slice's
   SRAM clock pins are taken off the clock net for the tree and then joined to
-  the ungated register net whose buffer stands nearest.
+  a BUFx12f of their own, placed beside the nearest leaf buffer of ungated
+  registers and fed from the same parent net.
 - The constraints are read again once the tree stands, so that the port
   budgets count from the registers' mean arrival. Setup is repaired to 10 ps
   and hold to 10 ps (15 ps in the slice), then the cells are legalized.
@@ -84,28 +85,28 @@ Slack in ps. Runtimes are wall clock on 8 threads.
      - 43 s
    * - slice
      - clock tree
-     - +37.9 / 0
-     - +26.3
-     - +15.0 / 0
+     - +32.6 / 0
+     - +33.5
+     - +14.8 / 0
      -
      -
-     - 19 s
+     - 21 s
    * -
      - global route
-     - +28.3 / 0
-     - +24.2
-     - +14.7 / 0
+     - +27.7 / 0
+     - +38.5
+     - +14.5 / 0
      - 0
      -
      -
    * -
      - routed
-     - +45.1 / 0
-     - +24.4
-     - +11.0 / 0
+     - +45.8 / 0
+     - +37.5
+     - +11.6 / 0
      -
      - 0
-     - 28 s
+     - 35 s
    * -
      - finish
      - (as routed)
@@ -113,7 +114,7 @@ Slack in ps. Runtimes are wall clock on 8 threads.
      -
      -
      -
-     - 80 s
+     - 81 s
    * - top
      - clock tree
      - +16.6 / 0
@@ -165,8 +166,8 @@ derates, early at the first register and late at the last):
      - 130 to 173
    * - slice ``clk``
      - 305 to 314 ps, skew 9.3 ps
-     - 239 to 358
-     - 134 to 200
+     - 239 to 318
+     - 136 to 186
    * - top ``clk``
      - 216 to 558 ps (partition pins early)
      - 184 to 578
@@ -176,9 +177,8 @@ derates, early at the first register and late at the last):
      - 84 to 102
      - 41 to 51
 
-In the slice the latest sink is ``u_bank1_high.u_macro/clk``, 61 um from the
-buffer that drives it, so that SRAM is clocked about 45 ps at SS after the
-latest register. At the top the partitions' clock pins are reached about
+In the slice the latest sink is ``u_bank1_high.u_macro/clk``, whose buffer
+stands 61 um away beside the nearest ungated leaf buffer. At the top the partitions' clock pins are reached about
 300 ps before the top's registers, which is the tree inside each partition.
 
 Pictures: ``runs/inr_slot_ctrl_routed.png``, ``runs/inr_slice_routed.png`` and
@@ -223,6 +223,16 @@ the east macros' pin face where the tiers meet (on M3, M4 or M5 from run to
 run) with any derate from 0.15 up, so the slice takes 0.10. It uses about 15%
 of its routing capacity.
 
+The first sign-off run of the slice failed on clock slew::
+
+   fail slew/func/TT: 94.24 ps (at most 60), d1_n[0]$_DFF_P_/CLK; 55 of 6379 pins over
+
+The SRAMs had been hung straight on the leaf net of the nearest ungated
+register, which lay up to 61 um away, and the extra wire slowed those
+leaves' edges (``clknet_leaf_48_clk``, a BUFx4f with 69 um of wire). Each SRAM
+now gets a BUFx12f of its own beside that leaf buffer, fed from its parent
+net, and its clock arrives 40 ps earlier at SS (318 against 358 ps).
+
 Hold at FF lost 11 ps from the global route's estimate to the extracted
 wires at a scan input (``scan_in[4]`` into ``u_input_queue``), so the slice
 repairs hold to 15 ps.
@@ -257,6 +267,19 @@ same way. The north strip needs more room (height, or fewer bits crossing it
 near the centre), which belongs to the floorplan. The stage scripts are not
 the limit here.
 
+The top in the table was placed and routed against views of an earlier
+routing of the partitions, before the SRAM clock buffers. Its GDS contains
+the partition layouts of that time. On the final views the top stopped
+after the repair on the global routes, with one edge over the full capacity
+of the strip beside the egress pins::
+
+   capacity:22 usage:23 congestion:1
+   bbox = (287.8500, 226.2900) - (288.4200, 226.8600)
+   Error: 6_route.tcl, 89 route: 1 gcell edges overflow after the repair
+
+That repair put in 3,502 buffers against slew on 3,178 nets and 1,818 hold
+buffers (hold at FF was -37.7 ps before it), many of them in the strips.
+
 The repair on the global routes also cost setup: +32.5 ps before it, -15.0 ps
 after it, while hold at FF went from -31.4 to +8.7 ps.
 
@@ -277,21 +300,37 @@ on the routed slot controller::
 Sign-off's setup slack is 11 ps better than the stage's and its hold slack
 1.3 ps worse.
 
+The same groups on the routed slice, after the SRAM clock buffers::
+
+   PASS  placement    4 of 4 items passed, 63 s
+   PASS  electrical   13 of 13 items passed, 292 s
+   PASS  slack        36 of 36 items passed, 293 s
+   PASS  routing      6 of 6 items passed, 413 s
+   PASS  clocks       10 of 10 items passed, 693 s
+   figures: ... setup_slack_ns=0.056388 hold_slack_ns=0.00952
+   SIGNOFF PARTIAL inr_slice (not signed off): 5 passed
+
+Here sign-off's setup slack is 10.6 ps better than the stage's and its hold
+slack 2.1 ps worse.
+
 Open points
 -----------
 
 - The top misses setup by 155 ps at SS after routing, from detours around
-  the crowded north strip. The floorplan has to give that strip more
-  tracks before the top can close.
+  the crowded north strip, and on the final partition views it does not
+  pass the global route after the repair. The floorplan has to give that
+  strip more tracks before the top can close. Its GDS in build/ predates
+  the final partition layouts.
 - The slice's macros stand off the M4 track grid. The route stage moves the
   tracks, but placing the macros at a multiple of 48 nm in y would remove the
   need.
 - The overflow criterion counts edges over the derated capacity. The
   partitions and the top reach zero only with derates cut below the
   platform's 0.25, on the layers named above.
-- The slice's SRAMs hang on register nets up to 61 um away, which clocks one
-  of them 45 ps late. A buffer of its own beside each clock pin would be
-  closer.
-- The slice, the top and the GDS merge have no sign-off run yet. DRC and LVS
-  (the decks group) were not run on any level, and the GDS was checked only
-  by reading it back (every cell drawn but the fakeram).
+- Each SRAM's clock buffer stands beside a leaf buffer up to 61 um from the
+  macro, so its wire is long. Registers that are ungated near the macros'
+  pin faces would let the tree place them closer.
+- The top has no sign-off run. DRC and LVS (the decks group) were not run on
+  any level, and the GDS was checked only by reading it back (every cell
+  drawn but the fakeram). The merge fails, as it should, when a cell has no
+  layout (45 cells without the LVT and SLVT cell GDS).
