@@ -76,7 +76,9 @@ Top-level ports
    * - ``m_axis_tdata``
      - out
      - 256
-     - egress beat, 16 BF16 lanes
+     - egress beat, 16 BF16 lanes, lane i of the beat in bits 16i+15 to 16i
+       (the first beat of a row holds row lanes 0 to 15, the second lanes
+       16 to 31)
    * - ``m_axis_tuser``
      - out
      - 32
