@@ -278,7 +278,10 @@ of the strip beside the egress pins::
    Error: 6_route.tcl, 89 route: 1 gcell edges overflow after the repair
 
 That repair put in 3,502 buffers against slew on 3,178 nets and 1,818 hold
-buffers (hold at FF was -37.7 ps before it), many of them in the strips.
+buffers (hold at FF was -37.7 ps before it), many of them in the strips. A
+hold margin of 5 ps in place of 10, tried once, still took 1,496 hold buffers
+and moved the overflow to the strip's corner at the controller's north-west
+edge (capacity 13, usage 17), so the margin stays at 10 ps.
 
 The repair on the global routes also cost setup: +32.5 ps before it, -15.0 ps
 after it, while hold at FF went from -31.4 to +8.7 ps.
