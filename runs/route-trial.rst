@@ -178,8 +178,9 @@ derates, early at the first register and late at the last):
      - 41 to 51
 
 In the slice the latest sink is ``u_bank1_high.u_macro/clk``, whose buffer
-stands 61 um away beside the nearest ungated leaf buffer. At the top the partitions' clock pins are reached about
-300 ps before the top's registers, which is the tree inside each partition.
+stands 61 um away beside the nearest ungated leaf buffer. At the top the
+partitions' clock pins are reached about 300 ps before the top's registers,
+which is the tree inside each partition.
 
 Pictures: ``runs/inr_slot_ctrl_routed.png``, ``runs/inr_slice_routed.png`` and
 ``runs/bodrum_inr_routed.png``.
