@@ -304,7 +304,15 @@ on the routed slot controller::
 Sign-off's setup slack is 11 ps better than the stage's and its hold slack
 1.3 ps worse.
 
-The same groups on the routed slice, after the SRAM clock buffers::
+The decks on the slot controller's merged GDS (``--only drc,lvs``)::
+
+   PASS  lvs          7 of 7 items passed, 77 s
+   PASS  drc          3 of 3 items passed, 513 s
+           note: the deck ran on 36 of the die's 42 windows; --seed draws others
+           note: 21312 markers lie in 10 rules that stock blocks break too, and are not judged
+
+The same timing and layout groups on the routed slice, after the SRAM clock
+buffers::
 
    PASS  placement    4 of 4 items passed, 63 s
    PASS  electrical   13 of 13 items passed, 292 s
@@ -334,7 +342,8 @@ Open points
 - Each SRAM's clock buffer stands beside a leaf buffer up to 61 um from the
   macro, so its wire is long. Registers that are ungated near the macros'
   pin faces would let the tree place them closer.
-- The top has no sign-off run. DRC and LVS (the decks group) were not run on
-  any level, and the GDS was checked only by reading it back (every cell
-  drawn but the fakeram). The merge fails, as it should, when a cell has no
-  layout (45 cells without the LVT and SLVT cell GDS).
+- The top has no sign-off run. DRC and LVS ran on the slot controller only
+  (on 36 of its 42 DRC windows). The slice's and the top's GDS were checked
+  only by reading them back (every cell drawn but the fakeram). The merge
+  fails, as it should, when a cell has no layout (45 cells without the LVT
+  and SLVT cell GDS).
