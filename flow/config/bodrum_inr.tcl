@@ -43,7 +43,34 @@ foreach index {0 1 2 3} {
 }
 set x [partition_x u_slot_ctrl]
 lappend pin_groups [list bottom [expr {$x + 0.5}] [expr {$x + $ctrl_width - 0.5}] {s_axis_tuser s_axis_tlast s_axis_tvalid s_axis_tready clk}]
-lappend pin_groups [list top [partition_x u_slice1] [expr {[partition_x u_slice2] + $slice_width}] {m_axis_* evt_*}]
+# Egress data bit j (j < 128) joins bit j of slices 0 and 2, and bit j + 128
+# joins slices 1 and 3, so every bit already runs along the strip past the
+# middle of the row. The pins are spread one to a slot, the low half over
+# slice 1 and the high half over slice 2, and the handshakes and events over
+# the controller and its channels. Grouped together they took 34 um of the
+# edge, and the strip overflowed beside them.
+proc spread_pins {edge from to ports} {
+  set step [expr {($to - $from) / [llength $ports]}]
+  set index 0
+  foreach port $ports {
+    set x [expr {$from + $index * $step}]
+    lappend ::pin_groups [list $edge $x [expr {$x + $step}] [list $port]]
+    incr index
+  }
+}
+proc bits {name first last} {
+  set ports {}
+  for {set bit $first} {$bit <= $last} {incr bit} {
+    lappend ports "$name\[$bit:$bit\]"
+  }
+  return $ports
+}
+set x [partition_x u_slice1]
+spread_pins top [expr {$x + 1.0}] [expr {$x + $slice_width - 1.0}] [bits m_axis_tdata 0 127]
+set x [partition_x u_slice2]
+spread_pins top [expr {$x + 1.0}] [expr {$x + $slice_width - 1.0}] [bits m_axis_tdata 128 255]
+spread_pins top [expr {[partition_x u_slice1] + $slice_width + 0.5}] [expr {[partition_x u_slice2] - 0.5}] \
+  [concat [bits m_axis_tuser 0 31] m_axis_tlast m_axis_tvalid m_axis_tready [bits evt_data 0 63] evt_valid evt_ready]
 lappend pin_groups [list left [expr {$row_y + 2.0}] [expr {$row_y + 60.0}] {req_*}]
 lappend pin_groups [list left [expr {$row_y + 62.0}] [expr {$row_y + 130.0}] {apb_* pclk presetn rst_n}]
 lappend pin_groups [list left [expr {$row_y + 132.0}] [expr {$die_height - $top_margin - 4.0}] {test_mode scan_en scan_in scan_out}]
