@@ -929,7 +929,9 @@ Pins
        ``s_axis_tlast``, ``s_axis_tvalid``, ``s_axis_tready`` and ``clk``
        under the controller
    * - die north
-     - ``m_axis_*`` and ``evt_*``, over the centre
+     - ``m_axis_tdata[127:0]`` over slice 1, ``m_axis_tdata[255:128]`` over
+       slice 2, and the other ``m_axis_*`` and ``evt_*`` over the controller
+       and its two channels
    * - die west
      - ``req_*``, ``apb_*``, ``pclk``, ``presetn``, ``rst_n``, ``test_mode``,
        ``scan_*``
@@ -943,6 +945,15 @@ Pins
        clock, reset and scan
    * - controller north
      - ``rec_*``, ``free_*``, ``stat_*``
+
+Each north pin has a slot of its own, in bit order, and the slots divide
+their span evenly (0.94 um for the data, 0.40 um for the rest). Egress bit j
+joins bit j of slices 0 and 2 for j < 128, and bit j - 128 of slices 1 and 3
+above that, so each bit already runs along the north strip past the middle of
+the row, and a pin anywhere between its two slices adds no wire along the
+strip. At every x from 236 to 351 um all 256 bits cross, wherever the pins
+stand. Packed together at the 0.096 um pin pitch, the 357 pins took 34 um of
+the edge, and the strip beside them overflowed.
 
 Layers
 ~~~~~~
