@@ -347,3 +347,153 @@ Open points
   only by reading them back (every cell drawn but the fakeram). The merge
   fails, as it should, when a cell has no layout (45 cells without the LVT
   and SLVT cell GDS).
+
+Top on the final partition views
+--------------------------------
+
+The top was floorplanned, placed and routed again against the views of the
+routed partitions (slice with its SRAM clock buffers, slot controller as
+signed off above).
+
+Cause
+~~~~~
+
+The pin placer kept each pin group together at the least pin pitch, so the
+357 north pins (``m_axis_*`` and ``evt_*``) stood in 34 um of the edge, from
+256.6 to 290.7 um, against the slot controller's north-west corner. Every
+egress output register and merge sat under them, and all 512 row bits ran
+into that spot. Where the pins stand does not change how many bits cross the
+middle of the row: egress bit j joins bit j of slices 0 and 2 (bit j - 128
+of slices 1 and 3 above 127), and the slices' result pins lie between 40.5
+and 87.3 um of each slice, so at every x from 236 to 351 um all 256 bits run
+along the strip in any case. The crowding came from the pins alone.
+
+Fix
+~~~
+
+Each north pin now has a slot of its own, in bit order and evenly spaced:
+``m_axis_tdata[127:0]`` over slice 1 (0.94 um apart), ``m_axis_tdata[255:128]``
+over slice 2, and the handshakes, ``m_axis_tuser`` and ``evt_*`` over the
+controller and its channels (0.40 um apart). Each bit's pin lies between
+its two slices, so no wire along the strip is added. The row register and
+the output register spread out under the pins in placement, with no region.
+The strip heights, the outline and the partitions are unchanged. The
+floorplan check passes on the new placement (389 items, one for each pin
+slot).
+
+Results
+~~~~~~~
+
+Slack in ps, after each stage's repair unless the row says otherwise. The
+earlier run is the one recorded under Top above, with the same hold margin
+of 10 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - top, final partition views
+     - pins grouped (before)
+     - pins spread
+   * - placement, setup SS
+     - +91.3
+     - +97.9
+   * - clock tree, setup SS / hold FF
+     -
+     - +51.7 / +9.8
+   * - global route before repair, setup SS / hold FF
+     - +32.5 / -31.4
+     - +3.4 / -11.6
+   * - repair on global routes, buffers (slew / hold)
+     - 3,502 / 1,818
+     - 3,373 / 770
+   * - global route after repair
+     - 1 gcell edge over, stopped
+     - no edge over
+   * - detailed route
+     -
+     - 0 violations, 93 s
+   * - routed, setup SS (WNS / TNS)
+     -
+     - +75.6 / 0
+   * - routed, hold SS / FF
+     -
+     - +24.7 / +10.3
+
+Setup at FF is +253.5 ps. The tightest place of the global route is still
+the controller's north-west corner, at (282.7, 216.6) to (285.0, 218.9) um,
+with 126% of what detailed routing fills with ease, and 0.4% of the die lies
+above 100%.
+
+The worst setup path at SS runs from ``m_axis_tready`` to the output
+register's clock gate (+75.6 ps). The clock tree and routing stages took
+133 s together, and finishing 181 s.
+
+Hold buffers
+~~~~~~~~~~~~
+
+The tree stage still adds 2,084 hold buffers and the route stage 770. The
+partitions' clocks line up with the top's registers. After the tree, at SS,
+the slices' clock pins are reached at 194 to 239 ps and the controller's at
+220 to 252 ps. With the views' own insertion (237 to 285 ps in the slice,
+220 to 264 ps in the controller) their registers are clocked at 431 to
+524 ps, about 478 ps on average, and the top's 2,583 registers at 459 to
+551 ps, 502 ps on average. At FF the two means are 273 and 281 ps. Of the
+703 endpoints under 10 ps of hold at FF before repair, none starts in a
+partition::
+
+   512 s_axis_tdata -> u_ingress.beat_data
+    23 s_axis_tuser, s_axis_tlast -> u_ingress
+    20 req_data -> u_req_queue.incoming
+    56 u_egress.row_data -> u_egress.m_axis_tdata
+    43 u_egress.m_axis_tdata -> u_egress.row_data (scan)
+    49 other paths inside the top
+
+The inputs have a hold budget of 0 from the mean arrival, and the 5%
+derates part a register's early and late clock by about 40 ps at FF
+(262 to 302 ps at ``u_ingress.beat_data[27]``), which the hold buffers make
+up. They stand in the south strip beside the ingress register, where there
+is room.
+
+Sign-off
+~~~~~~~~
+
+``signoff run signoff/bodrum_inr.toml --only slack,electrical,clocks,placement,routing``
+on the finished top::
+
+   PASS  placement    4 of 4 items passed, 94 s
+   FAIL  electrical   7 of 13 items passed, 188 s
+           fail slew/func/SS: 46 pins over; worst u_slot_ctrl/rec_data[7] 0.6714 ns (at most 0.32), wire9501/A 0.6714 ns (at most 0.32)
+   PASS  slack        39 of 39 items passed, 188 s
+   PASS  routing      6 of 6 items passed, 316 s
+   PASS  clocks       16 of 16 items passed, 499 s
+   figures: ... setup_slack_ns=0.077852 hold_slack_ns=0.010528
+   SIGNOFF FAIL bodrum_inr (not signed off): 4 passed; failed: electrical
+
+The same slew items fail in the shift mode and at TT and FF (30 pins at FF).
+Every pin over the limit is one of 23 slot controller outputs
+(``rec_data[0:15]``, ``rec_data[28]``, ``cmd_drain_row[1:0]``,
+``cmd_drain_n[1]``, ``cmd_beat_row[0]``, ``cmd_drain_cell_k[1]`` and
+``cmd_beat_valid``) or the input of the top's buffer that it drives. The
+controller's SS view gives ``rec_data[7]`` a rise transition of 522 ps at
+the least load of its table (39.7 fF), because inside the controller a
+BUFx3 at y = 38.1 um drives that pin on the north edge at y = 209.5 um. No
+top load brings these pins under 320 ps. The controller has no slew limit
+on its outputs, so its own sign-off does not see them. The cure belongs to
+the controller (a slew limit on its outputs, or its port buffers beside its
+pins), and its views change with it.
+
+Sign-off's setup slack is 2.3 ps better than the stage's, and its hold
+slack 0.2 ps better. The picture ``runs/bodrum_inr_routed.png`` shows this
+layout.
+
+Still open at the top:
+
+- The 23 slot controller outputs above, which fail the electrical group.
+- Sign-off's other groups (DRC, LVS, IR drop, equivalence and the rest)
+  have not been run on this top. Its GDS was written and merged with the
+  partitions' current GDS.
+- The repair on the global routes still puts 3,373 buffers on 3,026 nets,
+  2,759 of them nets into or over the partitions that it gives sharper
+  edges, which no limit of the constraints asks for. They fit now, but they
+  are most of the cells that the route stage adds.
