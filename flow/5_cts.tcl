@@ -32,6 +32,11 @@ foreach bterm [$block getBTerms] {
     insert_buffer -net [$net getName] -buffer_cell $port_buffer -buffer_name port_buffer -net_name port_net
     incr buffered_ports
   }
+  if {[info exists keep_port_buffers] && $keep_port_buffers} {
+    foreach iterm [[$bterm getNet] getITerms] {
+      [$iterm getInst] setDoNotTouch 1
+    }
+  }
 }
 puts "cts: $buffered_ports ports given a buffer"
 

@@ -122,6 +122,10 @@ set cts_buffers {BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f
 set cts_root_buffer BUFx12f_ASAP7_75t_R
 set cts_max_skew 30
 set port_buffer BUFx2_ASAP7_75t_R        ;# for ports that meet logic directly
+# The setup repair after the tree once took out the buffers behind
+# apb_penable and presetn, which then met gates directly. The buffers that
+# stand behind the ports after the tree are kept from then on.
+set keep_port_buffers 1
 set cts_detached_masters {}
 set setup_margin 10
 set hold_margin 10
@@ -129,10 +133,10 @@ set hold_margin 10
 # ROUTING
 # The NIC's tracks are blocked by obstructions that are narrower than a wire,
 # so the global router counts them as free. M7 is derated by a third more
-# than the other layers. The north strip carries the 512 result bits to the
-# egress pins in 8 um of height, on M2, M4 and M6 alone, and with the
-# platform's derate 3,060 gcell edges there were over. The horizontal layers
-# keep their full capacity.
+# than the other layers. All 256 egress bits cross the middle of the north
+# strip on M2, M4 and M6 alone, so the horizontal layers keep their full
+# capacity. With the platform's derate on them, 1,025 gcell edges there were
+# over with the strip at 8.6 um, and 211 at 10.7 um.
 set clock_route_bottom M4
 set macro_pin_tracks {}
 set route_adjustment 0.25

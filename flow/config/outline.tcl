@@ -22,8 +22,11 @@ set partition_margin_x 0.432             ;# partition core to its own edge
 set partition_margin_y 1.08
 set top_margin 1.08                      ;# top core to die edge
 set west_strip 15.0
-set south_strip 8.0
-set north_strip 8.0
+# All 256 egress bits cross the north strip's middle, where routing took up
+# to 471 of its 601 horizontal tracks, while the south strip used at most 224
+# of 572. Two um move from south to north, so the sum and the partitions stay.
+set south_strip 6.0
+set north_strip 10.0
 set channel 10.0
 set east_margin 4.0
 
