@@ -845,11 +845,20 @@ over the common core height h, so W = 2.5 H gives one quadratic in h::
 F_w = 65.48 um is the fixed width: the 15 um west strip, four 10 um channels,
 a 4 um east margin, 1.08 um top margins on both sides and a 0.432 um
 partition margin on both sides of each of the five partitions. F_h = 20.32 um
-is the fixed height: the 8 um north and south strips, the top margins and a
-1.08 um partition margin at top and bottom. An SRAM is 16.72 x 84 um
-(1,404.5 um2). The height is rounded up to two rows (0.54 um), and
-partition edges to a 0.432 x 0.192 um grid common to the site and the M4 to
-M6 tracks.
+is the fixed height: the 10 um north strip, the 6 um south strip, the top
+margins and a 1.08 um partition margin at top and bottom. An SRAM is
+16.72 x 84 um (1,404.5 um2). The height is rounded up to two rows (0.54 um),
+and partition edges to a 0.432 x 0.192 um grid common to the site and the M4
+to M6 tracks.
+
+The strips were first 8 um each. Routed that way, the north strip's middle
+used up to 471 of its 601 horizontal tracks (M2, M4 and M6 between the
+partitions and the die edge), because all 256 egress bits cross it, while
+the south strip used at most 224 of 572. Moving 2 um from south to north
+keeps F_h and so the partitions. The die height follows from the width,
+which leaves 0.72 um over the strips, and that goes to the north strip. From
+the partitions to the die edge the north strip is then 11.80 um and the
+south strip 7.10 um.
 
 With the plan's estimates (slice cells 3,622 um2, controller cells
 2,320 um2, so A_slice = 21,000 um2 and A_ctrl = 4,000 um2) the quadratic is
