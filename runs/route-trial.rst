@@ -377,63 +377,124 @@ over slice 2, and the handshakes, ``m_axis_tuser`` and ``evt_*`` over the
 controller and its channels (0.40 um apart). Each bit's pin lies between
 its two slices, so no wire along the strip is added. The row register and
 the output register spread out under the pins in placement, with no region.
-The strip heights, the outline and the partitions are unchanged. The
-floorplan check passes on the new placement (389 items, one for each pin
-slot).
+The floorplan check passes on the new placement (389 items, one for each
+pin slot).
+
+That run routed clean with the strips at 8 um each, but only with the full
+capacity on M2, M4 and M6. Counted on its routed DEF, the wires along the
+north strip filled up to 471 of its 601 horizontal tracks between x = 275
+and 300 um, while the south strip used at most 224 of its 572. With the
+platform's derate on every layer, the global route of that placement left
+1,025 gcell edges over, all in the north strip between x = 250 and 350 um.
+So 2 um moved from the south strip to the north strip, which leaves the sum
+and with it the partitions' outlines unchanged, and the north strip also
+takes the 0.72 um that the die's width leaves over. From the partitions to
+the die edge the north strip is now 11.80 um (732 tracks) and the south
+strip 7.10 um (441 tracks). After routing the north strip uses at most 469
+tracks (64%) and the south strip 210 (48%). The platform's derate on every
+layer still leaves 211 edges over in a trial global route, so the
+horizontal layers keep their full capacity.
 
 Results
 ~~~~~~~
 
 Slack in ps, after each stage's repair unless the row says otherwise. The
-earlier run is the one recorded under Top above, with the same hold margin
-of 10 ps.
+first run is the one recorded under Top above, with the same hold margin of
+10 ps. The strips are given as north / south, and the last run keeps the
+port buffers (see below).
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 35 35
+   :widths: 28 18 18 18 18
 
    * - top, final partition views
-     - pins grouped (before)
-     - pins spread
+     - pins grouped, 8 / 8 um
+     - pins spread, 8 / 8 um
+     - pins spread, 10 / 6 um
+     - and port buffers kept
    * - placement, setup SS
      - +91.3
      - +97.9
+     - +125.2
+     - +125.2
    * - clock tree, setup SS / hold FF
      -
      - +51.7 / +9.8
+     - +47.7 / +10.4
+     - +10.0 / +10.4
+   * - hold buffers of the clock tree stage
+     -
+     - 2,084
+     - 2,427
+     - 2,428
    * - global route before repair, setup SS / hold FF
      - +32.5 / -31.4
      - +3.4 / -11.6
+     - +6.7 / +0.2
+     - -23.0 / -0.2
    * - repair on global routes, buffers (slew / hold)
      - 3,502 / 1,818
      - 3,373 / 770
+     - 3,360 / 1,166
+     - 3,365 / 1,226
    * - global route after repair
      - 1 gcell edge over, stopped
      - no edge over
+     - no edge over
+     - no edge over
+   * - tightest global route area
+     -
+     - 126%
+     - 117%
+     - 116%
    * - detailed route
      -
      - 0 violations, 93 s
+     - 0 violations, 16 s
+     - 0 violations, 17 s
    * - routed, setup SS (WNS / TNS)
      -
      - +75.6 / 0
+     - +65.4 / 0
+     - +45.4 / 0
    * - routed, hold SS / FF
      -
      - +24.7 / +10.3
+     - +22.3 / +3.9
+     - +21.7 / +3.1
 
-Setup at FF is +253.5 ps. The tightest place of the global route is still
-the controller's north-west corner, at (282.7, 216.6) to (285.0, 218.9) um,
-with 126% of what detailed routing fills with ease, and 0.4% of the die lies
-above 100%.
+Setup at FF is +246.7 ps in the last run. With the 8 um strip the tightest
+area was the controller's north-west corner (126% of what detailed routing
+fills with ease). With the taller strip it is a gcell against the
+partitions' north edge above slice 2 (342.0, 215.5 um, 116%), and detailed
+routing takes a sixth of the time. One net is routed 52.8 um beyond its
+bounding box (75.9 um for 23.0 um), and no other over 50 um, where before
+one connection of 36 um had taken 434 um.
 
-The worst setup path at SS runs from ``m_axis_tready`` to the output
-register's clock gate (+75.6 ps). The clock tree and routing stages took
-133 s together, and finishing 181 s.
+Sign-off of the third run failed one more electrical item, which the last
+run mends::
+
+   fail port_buffers: 2 ports meet logic with no buffer or pad between: apb_penable, presetn
+
+The tree stage buffers only ports that meet logic directly. These two had a
+buffer from placement, which the setup repair after the tree took out. The
+top now keeps every buffer that stands behind a port after the tree, which
+costs setup (+45.4 ps against +65.4 ps at SS), because the repair can no
+longer size them: the worst path at SS runs from ``m_axis_tready`` through
+its BUFx2 to the enable of the output register's clock gate. The worst hold
+path at FF is a scan path from ``u_egress.egress_user_q[2]`` to
+``u_event_queue.event_record[24]`` (+3.1 ps), between the branches of two
+clock gates. Hold met the 10 ps margin on the global routes and lost about
+7 ps to the extracted wires.
+
+Floorplan to routing took 88 s and finishing 178 s in the last run.
 
 Hold buffers
 ~~~~~~~~~~~~
 
-The tree stage still adds 2,084 hold buffers and the route stage 770. The
-partitions' clocks line up with the top's registers. After the tree, at SS,
+The tree stage still adds over 2,000 hold buffers and the route stage
+another 770 to 1,166. The partitions' clocks line up with the top's
+registers. After the tree of the 8 um strips' run, at SS,
 the slices' clock pins are reached at 194 to 239 ps and the controller's at
 220 to 252 ps. With the views' own insertion (237 to 285 ps in the slice,
 220 to 264 ps in the controller) their registers are clocked at 431 to
@@ -459,37 +520,42 @@ Sign-off
 ~~~~~~~~
 
 ``signoff run signoff/bodrum_inr.toml --only slack,electrical,clocks,placement,routing``
-on the finished top::
+on the last run's finished top::
 
-   PASS  placement    4 of 4 items passed, 94 s
-   FAIL  electrical   7 of 13 items passed, 188 s
-           fail slew/func/SS: 46 pins over; worst u_slot_ctrl/rec_data[7] 0.6714 ns (at most 0.32), wire9501/A 0.6714 ns (at most 0.32)
-   PASS  slack        39 of 39 items passed, 188 s
-   PASS  routing      6 of 6 items passed, 316 s
-   PASS  clocks       16 of 16 items passed, 499 s
-   figures: ... setup_slack_ns=0.077852 hold_slack_ns=0.010528
+   PASS  placement    4 of 4 items passed, 80 s
+   FAIL  electrical   7 of 13 items passed, 172 s
+           fail slew/func/SS: 44 pins over; worst u_slot_ctrl/rec_data[7] 0.6636 ns (at most 0.32), wire9821/A 0.6636 ns (at most 0.32)
+   PASS  slack        39 of 39 items passed, 172 s
+   PASS  routing      6 of 6 items passed, 261 s
+   PASS  clocks       16 of 16 items passed, 413 s
+   figures: ... setup_slack_ns=0.045557 hold_slack_ns=0.005946
    SIGNOFF FAIL bodrum_inr (not signed off): 4 passed; failed: electrical
 
 The same slew items fail in the shift mode and at TT and FF (30 pins at FF).
-Every pin over the limit is one of 23 slot controller outputs
-(``rec_data[0:15]``, ``rec_data[28]``, ``cmd_drain_row[1:0]``,
-``cmd_drain_n[1]``, ``cmd_beat_row[0]``, ``cmd_drain_cell_k[1]`` and
-``cmd_beat_valid``) or the input of the top's buffer that it drives. The
-controller's SS view gives ``rec_data[7]`` a rise transition of 522 ps at
-the least load of its table (39.7 fF), because inside the controller a
-BUFx3 at y = 38.1 um drives that pin on the north edge at y = 209.5 um. No
-top load brings these pins under 320 ps. The controller has no slew limit
-on its outputs, so its own sign-off does not see them. The cure belongs to
-the controller (a slew limit on its outputs, or its port buffers beside its
-pins), and its views change with it.
+Every pin over the limit is one of 22 slot controller outputs
+(``rec_data[0]`` and ``rec_data[2:15]``, ``rec_data[28]``,
+``cmd_drain_row[1:0]``, ``cmd_drain_n[1]``, ``cmd_beat_row[0]``,
+``cmd_drain_cell_k[1]`` and ``cmd_beat_valid``) or the input of the top's
+buffer that it drives. The controller's SS view gives ``rec_data[7]`` a rise
+transition of 522 ps at the least load of its table (39.7 fF), because
+inside the controller a BUFx3 at y = 38.1 um drives that pin on the north
+edge at y = 209.5 um. No top load brings these pins under 320 ps. The
+controller has no slew limit on its outputs, so its own sign-off does not
+see them. The cure belongs to the controller (a slew limit on its outputs,
+or its port buffers beside its pins), and its views change with it. The
+first run with spread pins failed the same items on 23 outputs, and
+nothing else.
 
-Sign-off's setup slack is 2.3 ps better than the stage's, and its hold
-slack 0.2 ps better. The picture ``runs/bodrum_inr_routed.png`` shows this
-layout.
+Sign-off's setup slack is 0.2 ps better than the stage's, and its hold
+slack 2.8 ps better. The picture ``runs/bodrum_inr_routed.png`` shows the
+last run.
 
 Still open at the top:
 
-- The 23 slot controller outputs above, which fail the electrical group.
+- The 22 slot controller outputs above, which fail the electrical group.
+- Hold at FF is +3.1 ps in the stage and +5.9 ps at sign-off, on scan paths
+  between clock gate branches, which lose about 7 ps from the global routes
+  to the extracted wires.
 - Sign-off's other groups (DRC, LVS, IR drop, equivalence and the rest)
   have not been run on this top. Its GDS was written and merged with the
   partitions' current GDS.
