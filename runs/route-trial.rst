@@ -471,8 +471,8 @@ routing takes a sixth of the time. One net is routed 52.8 um beyond its
 bounding box (75.9 um for 23.0 um), and no other over 50 um, where before
 one connection of 36 um had taken 434 um.
 
-Sign-off of the third run failed one more electrical item, which the last
-run mends::
+Sign-off of the run with the 10 / 6 um strips failed one more electrical
+item, which the last run mends::
 
    fail port_buffers: 2 ports meet logic with no buffer or pad between: apb_penable, presetn
 
@@ -493,10 +493,9 @@ Hold buffers
 ~~~~~~~~~~~~
 
 The tree stage still adds over 2,000 hold buffers and the route stage
-another 770 to 1,166. The partitions' clocks line up with the top's
-registers. After the tree of the 8 um strips' run, at SS,
-the slices' clock pins are reached at 194 to 239 ps and the controller's at
-220 to 252 ps. With the views' own insertion (237 to 285 ps in the slice,
+another 770 to 1,226. The partitions' clocks line up with the top's
+registers. After the tree of the 8 um strips' run, at SS, the slices' clock
+pins are reached at 194 to 239 ps and the controller's at 220 to 252 ps. With the views' own insertion (237 to 285 ps in the slice,
 220 to 264 ps in the controller) their registers are clocked at 431 to
 524 ps, about 478 ps on average, and the top's 2,583 registers at 459 to
 551 ps, 502 ps on average. At FF the two means are 273 and 281 ps. Of the
@@ -559,7 +558,7 @@ Still open at the top:
 - Sign-off's other groups (DRC, LVS, IR drop, equivalence and the rest)
   have not been run on this top. Its GDS was written and merged with the
   partitions' current GDS.
-- The repair on the global routes still puts 3,373 buffers on 3,026 nets,
-  2,759 of them nets into or over the partitions that it gives sharper
+- The repair on the global routes still puts 3,365 buffers on 2,938 nets,
+  2,672 of them nets into or over the partitions that it gives sharper
   edges, which no limit of the constraints asks for. They fit now, but they
   are most of the cells that the route stage adds.
