@@ -697,7 +697,7 @@ module bodrum_inr_tb;
   // Hand-computed cases, so that a broken model cannot agree with a broken
   // design.
   task automatic check_model();
-    logic [31:0] add_cases [15][3] = '{
+    logic [31:0] add_cases [16][3] = '{
       '{32'h3F80_0000, 32'h3F80_0000, 32'h4000_0000},
       '{32'h3FC0_0000, 32'hBFC0_0000, 32'h0000_0000},
       '{32'h8000_0000, 32'h8000_0000, 32'h8000_0000},
@@ -712,7 +712,8 @@ module bodrum_inr_tb;
       '{32'h7F81_0000, 32'h3F80_0000, 32'h7FC0_0000},
       '{32'h3F80_0000, 32'h3380_0000, 32'h3F80_0000},
       '{32'h3F80_0001, 32'h3380_0000, 32'h3F80_0002},
-      '{32'h3F80_0000, 32'hB380_0000, 32'h3F7F_FFFF}
+      '{32'h3F80_0000, 32'hB380_0000, 32'h3F7F_FFFF},
+      '{32'h3FFF_FFFF, 32'h33C0_0000, 32'h4000_0000}
     };
     logic [31:0] lane_cases [9][4] = '{
       '{32'h3F80_0000, 8, 3, 32'h402B},
@@ -736,6 +737,8 @@ module bodrum_inr_tb;
                        lane_cases[i][3][15:0]));
     if (inr_number::fp32_ratio(8, 3) !== 32'h402A_AAAB)
       fail("model: 8/3 is not 0x402AAAAB");
+    if (inr_number::fp32_ratio(8, 7) !== 32'h3F92_4925)
+      fail("model: 8/7 is not 0x3F924925");
   endtask
 
   // TESTS
@@ -906,8 +909,69 @@ module bodrum_inr_tb;
     source.send_cell(16'h4008, 0, 0);
     wait_all_done(3000);
 
+    scale_every_pair();
     deadline_every_slot();
     finish_run();
+  endtask
+
+  function automatic void shuffle_first(ref int values [8], input int count);
+    int pick;
+    int held;
+    for (int i = count - 1; i > 0; i--) begin
+      pick = $urandom_range(i, 0);
+      held = values[i];
+      values[i] = values[pick];
+      values[pick] = held;
+    end
+  endfunction
+
+  // Every pair 1 <= k <= n <= 8 of the scale table. The slot of n peers has
+  // n cells and cell c is sent by c + 1 of its peers, so every slot but the
+  // one-peer slot closes on its deadline.
+  task automatic scale_every_pair();
+    int         members [8];
+    logic [7:0] masks [8];
+    int         senders [8][8][8];
+    inr_slot    probes [8];
+    int         count;
+
+    // random peers for each slot and cell
+    for (int n = 1; n <= 8; n++) begin
+      for (int p = 0; p < 8; p++)
+        members[p] = p;
+      shuffle_first(members, 8);
+      masks[n - 1] = '0;
+      for (int p = 0; p < n; p++)
+        masks[n - 1][members[p]] = 1'b1;
+      for (int c = 0; c < n; c++) begin
+        shuffle_first(members, n);
+        for (int p = 0; p < n; p++)
+          senders[n - 1][c][p] = members[p];
+      end
+    end
+
+    for (int n = 1; n <= 8; n++)
+      source.send_request(16'h4300 + 16'(n), masks[n - 1], n, 80);
+    wait_open();
+    for (int n = 1; n <= 8; n++)
+      probes[n - 1] = newest_slot(16'h4300 + 16'(n));
+
+    // Slots take turns cell by cell, and a slot's own cells go round its cell
+    // indices, so that rows seldom recur close enough to stall the stream.
+    for (int round = 0; round < 8; round++)
+      for (int c = round; c < 8; c++)
+        for (int n = c + 1; n <= 8; n++)
+          source.send_cell(16'h4300 + 16'(n), senders[n - 1][c][round], c);
+    wait_all_done(3000);
+
+    for (int n = 1; n <= 8; n++) begin
+      count = 0;
+      for (int c = 0; c < n; c++)
+        if (probes[n - 1] != null && probes[n - 1].cell_k(c) == c + 1)
+          count++;
+      if (probes[n - 1] == null || count != n || probes[n - 1].complete != (n == 1))
+        fail($sformatf("scale probe of n = %0d did not close with k = 1 to %0d", n, n));
+    end
   endtask
 
   task automatic wait_until(longint target);
@@ -1462,7 +1526,7 @@ module bodrum_inr_tb;
         source.send_cell(16'hB003, p, c, 4, 3);
     wait_all_done(4000);
 
-    // every normalization count and sticky rounding in every lane
+    // every normalization count, sticky rounding and rounding carry in every lane
     source.send_request(16'hB004, 8'h0F, 8, NEVER_DEADLINE);
     source.send_request(16'hB005, 8'h0F, 8, NEVER_DEADLINE);
     wait_open();

@@ -149,6 +149,8 @@ package bodrum_inr_tb_pkg;
     // count: recipe r leaves r leading zeros for r up to 25. Recipe 26 cancels
     // to zero, 27 rounds a tie to even and 28 rounds up on the sticky bit
     // alone, each onto a sum that sits on a BF16 tie so that the drain shows it.
+    // Recipe 29 fills all 24 significand bits and then rounds up, so the
+    // increment carries out and the sum becomes the next power of two.
     function logic [15:0] recipe_lane(int recipe, int peer, int exponent_offset, bit negate);
       logic [15:0] steps [4];
       logic [15:0] value;
@@ -159,6 +161,7 @@ package bodrum_inr_tb_pkg;
         26: steps = '{16'h0000, 16'h0000, 16'h3F80, 16'hBF80};
         27: steps = '{16'h0000, 16'h3F80, 16'h3B80, 16'h3380};
         28: steps = '{16'h0000, 16'h3F80, 16'h3B80, 16'h3381};
+        29: steps = '{16'h3FFF, 16'h3BFF, 16'h37FF, 16'h33C0};
         default: steps = '{16'h0000, 16'h3F80, {1'b0, 8'(128 - recipe), 7'h00}, 16'hBF80};
       endcase
       value = steps[peer];
@@ -168,7 +171,7 @@ package bodrum_inr_tb_pkg;
       return value;
     endfunction
 
-    // Every lane meets all 29 recipes across rows 0 to 28, each recipe at its
+    // Every lane meets all 30 recipes across rows 0 to 29, each recipe at its
     // own scale and sign. Peers arrive cell by cell (rows recur four beats
     // apart) or one whole peer after another (rows come back from the SRAM).
     function void send_recipe_slot(logic [15:0] tag, bit interleaved);
@@ -180,7 +183,7 @@ package bodrum_inr_tb_pkg;
       int           row;
       logic [511:0] data;
 
-      rotation = $urandom_range(28, 0);
+      rotation = $urandom_range(29, 0);
       for (int r = 0; r < 32; r++)
         for (int lane = 0; lane < 32; lane++) begin
           offsets[r][lane] = $urandom_range(40, 0) - 20;
@@ -194,7 +197,7 @@ package bodrum_inr_tb_pkg;
           for (int b = 0; b < 4; b++) begin
             row = 4 * cell_index + b;
             for (int lane = 0; lane < 32; lane++)
-              data[16*lane +: 16] = recipe_lane((row + lane + rotation) % 29, peer, offsets[row][lane], negates[row][lane]);
+              data[16*lane +: 16] = recipe_lane((row + lane + rotation) % 30, peer, offsets[row][lane], negates[row][lane]);
             push_beat(data, cell_user(tag, peer, cell_index), b == 3, 0);
           end
         end
