@@ -1,0 +1,145 @@
+Runs
+====
+
+Each run that decided something has a record beside this table. Slack is
+setup WNS and TNS at SS and hold WNS at FF, in ps. Overflow is global-route
+overflow before detailed routing. DRC counts the sign-off deck's markers that
+count against the design (markers in rules that a stock block also breaks are
+left out, as the sign-off command does). Area is standard-cell area without
+fill, in um2. Commits are those whose files built the run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 10 9 9 8 8 6 9 15
+
+   * - level
+     - stage reached
+     - commit
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - area
+     - record
+   * - slot controller
+     - synthesis
+     - 81100d9
+     - +184.5
+     - 0
+     -
+     -
+     -
+     - 1,941
+     - Synthesis
+   * - slice
+     - synthesis
+     - 0b871f5
+     - +46.2
+     - 0
+     -
+     -
+     -
+     - 4,232
+     - Synthesis
+   * - top
+     - synthesis
+     - fc4ed3b
+     - +181.2
+     - 0
+     -
+     -
+     -
+     - 1,146
+     - Synthesis
+   * - slice
+     - placement
+     - b1fede5
+     - +31.4
+     - 0
+     -
+     -
+     -
+     - 4,681
+     - Placement trial
+   * - slot controller
+     - placement
+     - 81100d9
+     - +128.2
+     - 0
+     -
+     -
+     -
+     - 1,941
+     - Placement trial
+   * - top
+     - placement
+     - 986fe65
+     - -47.2
+     - -47.2
+     -
+     -
+     -
+     - 1,146
+     - Placement trial
+   * - slot controller
+     - routed, GDS
+     - 4b1f30d
+     - +101.3
+     - 0
+     - +11.8
+     - 0
+     - 0
+     - 2,353
+     - Routing trial
+   * - slice
+     - routed, GDS
+     - 35f20bf
+     - +45.8
+     - 0
+     - +11.6
+     - 0
+     - 0
+     - 5,392
+     - Routing trial
+   * - top
+     - routed, GDS (8 um north strip)
+     - 83275d8
+     - -155.4
+     - -5,062.6
+     - +8.8
+     - 0
+     - not run
+     -
+     - Routing trial
+   * - slot controller
+     - whole sign-off run
+     - b733b41
+     - +112.0
+     - 0
+     - +10.5
+     - 0
+     - 0
+     - 2,353
+     - Sign-off of the partitions
+   * - slice
+     - whole sign-off run
+     - 002c91a
+     - +56.4
+     - 0
+     - +9.5
+     - 0
+     - 0
+     - 5,392
+     - Sign-off of the partitions
+
+Records
+-------
+
+- ``synthesis.rst``: first synthesis of each level, cell counts and slack.
+- ``placement-trial.rst``: floorplan, grid and placement of every level.
+- ``route-trial.rst``: clock tree, routing and finishing of every level.
+- ``signoff-partitions.rst``: the whole sign-off runs of the two partitions.
+- ``own-checks.rst``: the project's own sign-off checks.
+- ``signoff.csv``: figures recorded by the sign-off command for its record
+  check.
