@@ -1,7 +1,7 @@
 # LANDING CHECKS
-# Sign-off groups that need only the sources at every level (coverage since the RTL freeze) (mutants at the top, whose draw covers every
-# module), the slice through placement with its equivalence proof, the early constraint check on every
-# level, and the floorplan check on the placed slice.
+# Sign-off groups that need only the sources at every level, with coverage since the RTL freeze and
+# mutants at the top, whose draw covers every module. Then the slice through placement with its
+# equivalence proof, the early constraint check on every level, and the floorplan check on the placed slice.
 CI_GROUPS ?= lock,design,bench,coverage
 
 .PHONY: ci ci-signoff ci-mutants ci-flow ci-early ci-floorplan
