@@ -128,7 +128,9 @@ set port_buffer BUFx2_ASAP7_75t_R        ;# for ports that meet logic directly
 set keep_port_buffers 1
 set cts_detached_masters {}
 set setup_margin 10
-set hold_margin 10
+# Scan paths between the branches of two clock gates lost 7 ps of hold from
+# the global routes to the extracted wires.
+set hold_margin 15
 
 # ROUTING
 # The NIC's tracks are blocked by obstructions that are narrower than a wire,
