@@ -400,21 +400,23 @@ Results
 
 Slack in ps, after each stage's repair unless the row says otherwise. The
 first run is the one recorded under Top above, with the same hold margin of
-10 ps. The strips are given as north / south, and the last run keeps the
-port buffers (see below).
+10 ps. The strips are given as north / south. The last two runs keep the
+port buffers, and the last repairs hold to 15 ps (see below).
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 18 18 18 18
+   :widths: 24 15 15 15 15 16
 
    * - top, final partition views
      - pins grouped, 8 / 8 um
      - pins spread, 8 / 8 um
      - pins spread, 10 / 6 um
      - and port buffers kept
+     - and hold to 15 ps
    * - placement, setup SS
      - +91.3
      - +97.9
+     - +125.2
      - +125.2
      - +125.2
    * - clock tree, setup SS / hold FF
@@ -422,23 +424,28 @@ port buffers (see below).
      - +51.7 / +9.8
      - +47.7 / +10.4
      - +10.0 / +10.4
+     - +10.0 / +12.9
    * - hold buffers of the clock tree stage
      -
      - 2,084
      - 2,427
      - 2,428
+     - 2,615
    * - global route before repair, setup SS / hold FF
      - +32.5 / -31.4
      - +3.4 / -11.6
      - +6.7 / +0.2
      - -23.0 / -0.2
+     - -19.7 / +0.5
    * - repair on global routes, buffers (slew / hold)
      - 3,502 / 1,818
      - 3,373 / 770
      - 3,360 / 1,166
      - 3,365 / 1,226
+     - 3,365 / 1,200
    * - global route after repair
      - 1 gcell edge over, stopped
+     - no edge over
      - no edge over
      - no edge over
      - no edge over
@@ -447,29 +454,33 @@ port buffers (see below).
      - 126%
      - 117%
      - 116%
+     - 116%
    * - detailed route
      -
      - 0 violations, 93 s
      - 0 violations, 16 s
      - 0 violations, 17 s
+     - 0 violations, 15 s
    * - routed, setup SS (WNS / TNS)
      -
      - +75.6 / 0
      - +65.4 / 0
      - +45.4 / 0
+     - +37.8 / 0
    * - routed, hold SS / FF
      -
      - +24.7 / +10.3
      - +22.3 / +3.9
      - +21.7 / +3.1
+     - +26.2 / +7.1
 
-Setup at FF is +246.7 ps in the last run. With the 8 um strip the tightest
+Setup at FF is +239.6 ps in the last run. With the 8 um strip the tightest
 area was the controller's north-west corner (126% of what detailed routing
 fills with ease). With the taller strip it is a gcell against the
 partitions' north edge above slice 2 (342.0, 215.5 um, 116%), and detailed
-routing takes a sixth of the time. One net is routed 52.8 um beyond its
-bounding box (75.9 um for 23.0 um), and no other over 50 um, where before
-one connection of 36 um had taken 434 um.
+routing takes a sixth of the time. In the last run no net is routed more
+than 36 um beyond its bounding box, where before one connection of 36 um had
+taken 434 um.
 
 Sign-off of the run with the 10 / 6 um strips failed one more electrical
 item, which the last run mends::
@@ -482,17 +493,21 @@ top now keeps every buffer that stands behind a port after the tree, which
 costs setup (+45.4 ps against +65.4 ps at SS), because the repair can no
 longer size them: the worst path at SS runs from ``m_axis_tready`` through
 its BUFx2 to the enable of the output register's clock gate. The worst hold
-path at FF is a scan path from ``u_egress.egress_user_q[2]`` to
+path at FF was then a scan path from ``u_egress.egress_user_q[2]`` to
 ``u_event_queue.event_record[24]`` (+3.1 ps), between the branches of two
 clock gates. Hold met the 10 ps margin on the global routes and lost about
-7 ps to the extracted wires.
+7 ps to the extracted wires, so the last run repairs hold to 15 ps, as the
+slice does. That takes 187 more hold buffers at the tree and 7.6 ps of
+setup, and leaves +7.1 ps of hold at FF (``u_egress.egress_user_q[24]`` to
+``u_event_queue.record[14][7]``). The worst setup path at SS still ends at
+the output register's clock gate (+37.8 ps).
 
-Floorplan to routing took 88 s and finishing 178 s in the last run.
+Floorplan to routing took 105 s and finishing 146 s in the last run.
 
 Hold buffers
 ~~~~~~~~~~~~
 
-The tree stage still adds over 2,000 hold buffers and the route stage
+The tree stage still adds 2,084 to 2,615 hold buffers and the route stage
 another 770 to 1,226. The partitions' clocks line up with the top's
 registers. After the tree of the 8 um strips' run, at SS, the slices' clock
 pins are reached at 194 to 239 ps and the controller's at 220 to 252 ps. With the views' own insertion (237 to 285 ps in the slice,
@@ -521,13 +536,13 @@ Sign-off
 ``signoff run signoff/bodrum_inr.toml --only slack,electrical,clocks,placement,routing``
 on the last run's finished top::
 
-   PASS  placement    4 of 4 items passed, 80 s
-   FAIL  electrical   7 of 13 items passed, 172 s
-           fail slew/func/SS: 44 pins over; worst u_slot_ctrl/rec_data[7] 0.6636 ns (at most 0.32), wire9821/A 0.6636 ns (at most 0.32)
-   PASS  slack        39 of 39 items passed, 172 s
-   PASS  routing      6 of 6 items passed, 261 s
-   PASS  clocks       16 of 16 items passed, 413 s
-   figures: ... setup_slack_ns=0.045557 hold_slack_ns=0.005946
+   PASS  placement    4 of 4 items passed, 83 s
+   FAIL  electrical   7 of 13 items passed, 161 s
+           fail slew/func/SS: 44 pins over; worst u_slot_ctrl/rec_data[7] 0.665 ns (at most 0.32), wire10004/A 0.665 ns (at most 0.32)
+   PASS  slack        39 of 39 items passed, 162 s
+   PASS  routing      6 of 6 items passed, 268 s
+   PASS  clocks       16 of 16 items passed, 417 s
+   figures: ... setup_slack_ns=0.04076 hold_slack_ns=0.010453
    SIGNOFF FAIL bodrum_inr (not signed off): 4 passed; failed: electrical
 
 The same slew items fail in the shift mode and at TT and FF (30 pins at FF).
@@ -543,22 +558,21 @@ controller has no slew limit on its outputs, so its own sign-off does not
 see them. The cure belongs to the controller (a slew limit on its outputs,
 or its port buffers beside its pins), and its views change with it. The
 first run with spread pins failed the same items on 23 outputs, and
-nothing else.
+nothing else. The run with the port buffers kept and a hold margin of 10 ps
+failed the same 22 outputs and passed the rest, with 45.6 ps of setup and
+5.9 ps of hold.
 
-Sign-off's setup slack is 0.2 ps better than the stage's, and its hold
-slack 2.8 ps better. The picture ``runs/bodrum_inr_routed.png`` shows the
+Sign-off's setup slack is 3.0 ps better than the stage's, and its hold
+slack 3.3 ps better. The picture ``runs/bodrum_inr_routed.png`` shows the
 last run.
 
 Still open at the top:
 
 - The 22 slot controller outputs above, which fail the electrical group.
-- Hold at FF is +3.1 ps in the stage and +5.9 ps at sign-off, on scan paths
-  between clock gate branches, which lose about 7 ps from the global routes
-  to the extracted wires.
 - Sign-off's other groups (DRC, LVS, IR drop, equivalence and the rest)
   have not been run on this top. Its GDS was written and merged with the
   partitions' current GDS.
-- The repair on the global routes still puts 3,365 buffers on 2,938 nets,
-  2,672 of them nets into or over the partitions that it gives sharper
+- The repair on the global routes still puts 3,365 buffers on 2,962 nets,
+  2,681 of them nets into or over the partitions that it gives sharper
   edges, which no limit of the constraints asks for. They fit now, but they
   are most of the cells that the route stage adds.
