@@ -489,7 +489,9 @@ item, which the last run mends::
 
 The tree stage buffers only ports that meet logic directly. These two had a
 buffer from placement, which the setup repair after the tree took out. The
-top now keeps every buffer that stands behind a port after the tree, which
+top now keeps every buffer that stands behind a port after the tree. This is
+a setting of the top alone: both partitions ran their tree stage again on
+the changed script and wrote byte-identical databases. Keeping the buffers
 costs setup (+45.4 ps against +65.4 ps at SS), because the repair can no
 longer size them: the worst path at SS runs from ``m_axis_tready`` through
 its BUFx2 to the enable of the output register's clock gate. The worst hold
