@@ -571,6 +571,11 @@ last run.
 Still open at the top:
 
 - The 22 slot controller outputs above, which fail the electrical group.
+- ``flow/config/outline.tcl`` is in no stage's content stamp, although
+  every level reads it. The new strips reached the top only because its own
+  configuration changed in the same step. Adding the file to the stamps
+  reruns every stage of every level once, which was left for a time when no
+  partition's sign-off is running.
 - Sign-off's other groups (DRC, LVS, IR drop, equivalence and the rest)
   have not been run on this top. Its GDS was written and merged with the
   partitions' current GDS.
