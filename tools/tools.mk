@@ -40,7 +40,7 @@ content-stamp:
 # STAGES
 # $(1) is the level, $(2) the hardened partitions that it instantiates.
 define level_rules
-$(1)_config := $$(wildcard flow/common.tcl flow/config/$(1).tcl)
+$(1)_config := $$(wildcard flow/common.tcl flow/config/outline.tcl flow/config/$(1).tcl)
 $(1)_constraints := constraints/$(1).func.sdc constraints/$(1).shift.sdc
 $(1)_abstracts := $(foreach block,$(2),build/$(block)/$(block).lef build/$(block)/$(block).ss.lib build/$(block)/$(block).ff.lib)
 
