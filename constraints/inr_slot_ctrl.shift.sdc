@@ -18,6 +18,10 @@ set_timing_derate -late 1.05 -net_delay
 # PORT ELECTRICAL
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 2 [all_outputs]
+# The controller is 20 um wide and 210 um tall, so an output on the north edge can be driven from a cell
+# near the south edge. A slew limit at the pins makes repair put a buffer beside them, and the top then
+# sees a sharp edge: without it the controller's views gave up to 520 ps at its record pins.
+set_max_transition 200 [all_outputs]
 
 # SCAN PORTS
 source /opt/signoff/sdc.tcl
