@@ -1,4 +1,12 @@
 name,figure,value
+inr_slice,cell_area_um2,5392.17
+inr_slice,core_area_um2,25059.9
+inr_slice,die_area_um2,25524.6
+inr_slice,hold_slack_ns,0.00952
+inr_slice,period_ns,1.111
+inr_slice,power_mw,36.3743
+inr_slice,setup_slack_ns,0.056388
+inr_slice,wire_length_um,234204
 inr_slot_ctrl,cell_area_um2,2352.54
 inr_slot_ctrl,core_area_um2,3930.3
 inr_slot_ctrl,die_area_um2,4163.58
