@@ -66,11 +66,14 @@ set hold_margin 10
 # Nearly every net of a partition 20 um wide runs north and south, so the
 # vertical layers carry the load, most of all in the band of the slot
 # multiplexers at 116 to 122 um. M3 and M5 keep their full capacity in the
-# global route, and the horizontal layers keep the platform's 0.25.
+# global route, and so does M2: with the output buffers beside the north pins
+# one M2 edge in the slot band went over at the platform's 0.25 and still at
+# 0.1. M2 there carries short pin hops between neighbouring cells, which
+# detailed routing packs closer than any derate assumes.
 set clock_route_bottom M4
 set macro_pin_tracks {}
 set route_adjustment 0.25
-set route_layer_adjustments {M3 0 M5 0}
+set route_layer_adjustments {M2 0 M3 0 M5 0}
 
 # FINISH
 # Each threshold voltage has fillers of its own, which the placer matches to
