@@ -38,8 +38,9 @@ build/$(1)/7_final.def build/$(1)/7_final.gds build/$(1)/7_final.v build/$(1)/7_
 
 # Abstracts from the routed partition. The placed path's stamp is brought up to date first, so that its own
 # rule finds the views newer than its stamp and leaves them.
-build/$(1)/4_abstract_routed.sha256: build/$(1)/7_final.odb build/$(1)/7_final.spef build/$(1)/4_abstract.sha256 content-stamp
-	$$(call write_stamp,$$< build/$(1)/7_final.spef flow/4_abstract.tcl $$(call route_inputs,$(1)),$$(LAYPNR) -version)
+# The placed path's stamp is part of the sum, so views that it has just rewritten are written again here.
+build/$(1)/4_abstract_routed.sha256: build/$(1)/7_final.odb build/$(1)/7_final.spef build/$(1)/$(1).lef content-stamp
+	$$(call write_stamp,$$< build/$(1)/7_final.spef build/$(1)/4_abstract.sha256 flow/4_abstract.tcl $$(call route_inputs,$(1)),$$(LAYPNR) -version)
 
 build/$(1)/4_abstract_routed.log: build/$(1)/4_abstract_routed.sha256
 	env LEVEL=$(1) THREADS=$$(THREADS) ABSTRACT_SOURCE=7_final $$(LAYPNR) -exit flow/4_abstract.tcl > $$@.tmp 2>&1 \
