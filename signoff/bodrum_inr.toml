@@ -98,3 +98,56 @@ name = "*"
 modes = ["shift"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.access_ack", "u_apb_slave.access_request"]
+reason = "the APB bridge's four-phase request and acknowledge, each through a two-flop inr_sync of the receiving clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_slave.access_write", "u_apb_slave.access_address", "u_apb_slave.access_wdata"]
+to = ["u_apb_regs.write_q", "u_apb_regs.word_q", "u_apb_regs.wdata_q"]
+reason = "held in pclk registers while the request is up; the clk side takes them only after its synchronized request has risen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.access_rdata", "u_apb_regs.access_error"]
+to = ["u_apb_slave.apb_prdata", "u_apb_slave.apb_pslverr"]
+reason = "held in clk registers while the acknowledge is up; the pclk side takes them only on its synchronized acknowledge"
+
+# STRUCTURE
+[[allow]]
+what = "constant_output"
+names = [
+  "evt_data[30]", "evt_data[31]", "evt_data[44]", "evt_data[45]", "evt_data[46]", "evt_data[47]",
+  "evt_data[48]", "evt_data[49]", "evt_data[50]", "evt_data[51]", "evt_data[52]", "evt_data[53]",
+  "evt_data[54]", "evt_data[55]", "evt_data[56]", "evt_data[57]", "evt_data[58]", "evt_data[59]",
+  "evt_data[60]", "evt_data[61]", "evt_data[62]", "evt_data[63]", "m_axis_tuser[26]",
+  "m_axis_tuser[27]", "m_axis_tuser[28]", "m_axis_tuser[29]", "m_axis_tuser[30]", "m_axis_tuser[31]"
+]
+reason = "reserved bits of the completion event and the egress row descriptor, driven to 0 as the interface note requires; event bit 30 is the minimum-contributors flag of the later revision"
+
+[[allow]]
+what = "unread_input"
+names = [
+  "apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]",
+  "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]",
+  "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]",
+  "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]", "s_axis_tuser[22]", "s_axis_tuser[23]",
+  "s_axis_tuser[24]", "s_axis_tuser[25]", "s_axis_tuser[26]", "s_axis_tuser[27]",
+  "s_axis_tuser[28]", "s_axis_tuser[29]", "s_axis_tuser[30]", "s_axis_tuser[31]",
+  "s_axis_tuser[32]", "s_axis_tuser[33]", "s_axis_tuser[34]", "s_axis_tuser[35]",
+  "s_axis_tuser[36]", "s_axis_tuser[37]", "s_axis_tuser[38]", "s_axis_tuser[39]",
+  "s_axis_tuser[40]", "s_axis_tuser[41]", "s_axis_tuser[42]", "s_axis_tuser[43]",
+  "s_axis_tuser[44]", "s_axis_tuser[45]", "s_axis_tuser[46]", "s_axis_tuser[47]",
+  "s_axis_tuser[48]", "s_axis_tuser[49]", "s_axis_tuser[50]", "s_axis_tuser[51]",
+  "s_axis_tuser[52]", "s_axis_tuser[53]", "s_axis_tuser[54]", "s_axis_tuser[55]",
+  "s_axis_tuser[56]", "s_axis_tuser[57]", "s_axis_tuser[58]", "s_axis_tuser[59]",
+  "s_axis_tuser[60]", "s_axis_tuser[61]", "s_axis_tuser[62]", "s_axis_tuser[63]", "req_data[27]",
+  "req_data[28]", "req_data[29]", "req_data[30]", "req_data[31]", "req_data[48]", "req_data[49]",
+  "req_data[50]", "req_data[51]", "req_data[52]", "req_data[53]", "req_data[54]", "req_data[55]",
+  "req_data[56]", "req_data[57]", "req_data[58]", "req_data[59]", "req_data[60]", "req_data[61]",
+  "req_data[62]", "req_data[63]"
+]
+reason = "reserved bits of the cell descriptor and the slot request, the APB byte offset within a word, and the upper half of APB write data, which no register holds"
