@@ -7,11 +7,17 @@ inr_slice,period_ns,1.111
 inr_slice,power_mw,36.3743
 inr_slice,setup_slack_ns,0.056388
 inr_slice,wire_length_um,234204
+inr_slot_ctrl,bench_eight_peer_beats_per_cycle,1
+inr_slot_ctrl,bench_few_peer_beats_per_cycle,1
+inr_slot_ctrl,bench_fullrate_beats_per_cycle,1
 inr_slot_ctrl,cell_area_um2,2352.54
 inr_slot_ctrl,core_area_um2,3930.3
 inr_slot_ctrl,die_area_um2,4163.58
+inr_slot_ctrl,excepted_endpoints,0
+inr_slot_ctrl,exceptions,1
 inr_slot_ctrl,hold_slack_ns,0.010515
 inr_slot_ctrl,period_ns,1.111
 inr_slot_ctrl,power_mw,1.87722
 inr_slot_ctrl,setup_slack_ns,0.112001
+inr_slot_ctrl,timed_endpoints,15347
 inr_slot_ctrl,wire_length_um,122991
