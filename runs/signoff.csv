@@ -1,11 +1,17 @@
 name,figure,value
+inr_slice,bench_eight_peer_beats_per_cycle,1
+inr_slice,bench_few_peer_beats_per_cycle,1
+inr_slice,bench_fullrate_beats_per_cycle,1
 inr_slice,cell_area_um2,5392.17
 inr_slice,core_area_um2,25059.9
 inr_slice,die_area_um2,25524.6
+inr_slice,excepted_endpoints,0
+inr_slice,exceptions,1
 inr_slice,hold_slack_ns,0.00952
 inr_slice,period_ns,1.111
 inr_slice,power_mw,36.3743
 inr_slice,setup_slack_ns,0.056388
+inr_slice,timed_endpoints,33445
 inr_slice,wire_length_um,234204
 inr_slot_ctrl,bench_eight_peer_beats_per_cycle,1
 inr_slot_ctrl,bench_few_peer_beats_per_cycle,1
