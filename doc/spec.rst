@@ -602,6 +602,26 @@ cycle and two egress beats. The pop rate limits n peers to n / 4 beats per
 cycle (0.5 with two peers, 0.75 with three). Only eight-peer traffic has a
 throughput target.
 
+Cell count and slot count
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The plan estimated about 116,000 placed cells: 22,000 per slice, 18,000 for
+the slot controller and 10,000 for the top. The routed layouts hold
+34,238 cells per slice (26,509 from synthesis, the rest clock tree, repair
+and hold buffers), 15,113 in the slot controller and 16,497 in the top, so
+168,562 in all, 45% over the estimate. The slices carry the
+difference: their eight 24 x 24 multipliers of the drain path alone take
+about 9,700 cells, and their hold repair about 2,000.
+
+The slot count is allowed from 8 to 16. It sizes only the slot controller's
+per-slot tables (bitmaps, row-written bits, tags, deadlines), which hold
+2,304 of its 3,005 flops. Scaling the controller's 13,225 logic cells by that
+share, 8 slots would remove about 5,000 cells, 3% of the total, and leave the
+total far above the estimate either way.
+The two SRAM banks hold 512 rows, exactly 16 slots of 32 rows, so 8 slots
+would leave half of every SRAM unused. We keep 16 slots and take the measured
+count as the corrected estimate.
+
 Number rules
 ------------
 
@@ -1008,6 +1028,42 @@ compares the slot's k with the field once and holds the result for all of the
 slot's rows and for its event flag (``below_min``). While it is set, the cell's
 k is replaced by n, so the row drains unscaled, but only where the cell's k is
 not zero, so that a cell nobody sent still drains as +0.0.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 0b871f5. Later changes to it need a reason from a
+report, a review or a failing test. At the freeze the outline that the
+utilization targets give, from the final cell areas of the routed
+partitions, is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - outline
+     - width x height (um)
+     - utilization on the routed layout
+   * - die
+     - 571.05 x 228.42 (2.5:1)
+     - (top level, no target)
+   * - slice, four times
+     - 121.824 x 209.52
+     - 44.3% (target 44%)
+   * - slot controller
+     - 19.872 x 209.52
+     - 61.3% (target 58%)
+   * - channels
+     - 10.368 wide
+     - at most 12 um
+   * - north and south strips
+     - 10 and 6 (11.80 and 7.10 to the die edge)
+     - (top level)
+
+The controller comes out three points above its target because its clock
+tree, its output buffers and its hold repair came after the outline was
+sized. Its outline is held at the slices' height, so a lower utilization
+would need a wider controller and a wider die.
 
 Open points
 -----------
