@@ -1068,14 +1068,12 @@ would need a wider controller and a wider die.
 Open points
 -----------
 
-- The slice's stages were counted on its RTL before it was committed. The
-  credit loop (10 cycles), the drain latency (three cycles to the FIFO) and
-  the use of init cycles by drains are to be checked against the committed
-  slice.
-- The floorplan uses the first synthesis, whose run record has not been
-  written yet. The top's flop count per chain is an estimate.
-- Both partitions register their reset pin once, so all five leave reset
-  one cycle after the top's third pipeline stage. The port handshakes take
-  a fourth stage that stands for that register, so they still rise only
-  after every partition has left reset.
-- Timing figures that rest on the SRAM's typical-only view are estimates.
+- The credit loop (10 cycles) and the drain latency (three cycles to the
+  FIFO) were counted on the slice's RTL before it was last re-pipelined in
+  its adder and queues (commits 61ad1cb to e62c0cb), which moved no stage of
+  the loop. They have not been counted again register by register. The
+  bench's ``fullrate_dr1`` run still reaches one beat per cycle.
+- Timing and power figures that rest on the SRAM's typical-only view are
+  estimates.
+- The minimum-contributors and drain-priority revisions are specified above
+  and not built.
