@@ -132,6 +132,36 @@ fill, in um2. Commits are those whose files built the run.
      - 0
      - 5,392
      - Sign-off of the partitions
+   * - slot controller
+     - whole sign-off run, output slew limit
+     - 2853c3c
+     - +105.9
+     - 0
+     - +10.5
+     - 0
+     - 0
+     - 2,365
+     - Sign-off of the partitions
+   * - slice
+     - whole sign-off run, new bench
+     - 2853c3c
+     - +56.4
+     - 0
+     - +9.5
+     - 0
+     - 0
+     - 5,392
+     - Sign-off of the partitions
+   * - top
+     - whole sign-off run, routed partition views
+     - 2853c3c
+     - +44.8
+     - 0
+     - +13.2
+     - 0
+     - 0
+     - 1,150 (synthesis)
+     - Sign-off of the top
 
 Records
 -------
@@ -140,6 +170,7 @@ Records
 - ``placement-trial.rst``: floorplan, grid and placement of every level.
 - ``route-trial.rst``: clock tree, routing and finishing of every level.
 - ``signoff-partitions.rst``: the whole sign-off runs of the two partitions.
+- ``signoff-top.rst``: the whole sign-off run of the top.
 - ``own-checks.rst``: the project's own sign-off checks.
 - ``signoff.csv``: figures recorded by the sign-off command for its record
   check.

@@ -155,3 +155,42 @@ derate, so the slice's slack and power are estimates. The kit has no LVS deck
 for ASAP7, so the command traced the GDS's metal to the cells' pins and
 extracted no devices. The fakeram has no layout in the kit and is an empty
 cell in the merged GDS.
+
+Second runs
+-----------
+
+Both partitions were run whole again at commit 2853c3c: the slot controller
+after its outputs got a 200 ps slew limit (the top's electrical check had
+found 0.67 ns at 22 of its record and command pins), and the slice with the
+testbench that drains every n/k pair and rounds with a carry out. Every check
+passed at both levels except ``record``, which named seven figures missing
+from the first recording (the bench's throughput figures, the exception and
+endpoint counts). Runs of the bench, constraint, exception, crossing and
+equivalence checks with ``--record`` have added them since; a third whole
+run has not been made. On the second runs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - slot controller
+     - slice
+   * - placed cells
+     - 15,113
+     - 34,238
+   * - setup slack, func SS
+     - +105.9 ps
+     - +56.4 ps
+   * - hold slack, FF
+     - +10.5 ps
+     - +9.5 ps
+   * - utilization
+     - 61.3%
+     - 44.3%
+   * - static IR drop
+     - 0.22%
+     - 0.37%
+   * - lines, branches covered
+     - 100%, 99.2%
+     - 100%, 100%
