@@ -166,8 +166,9 @@ testbench that drains every n/k pair and rounds with a carry out. Every check
 passed at both levels except ``record``, which named seven figures missing
 from the first recording (the bench's throughput figures, the exception and
 endpoint counts). Runs of the bench, constraint, exception, crossing and
-equivalence checks with ``--record`` have added them since; a third whole
-run has not been made. On the second runs:
+equivalence checks with ``--record`` have added six figures since. The
+report named only five of the seven, so whether the seventh is among them is
+not known until a third whole run, which has not been made. On the second runs:
 
 .. list-table::
    :header-rows: 1
