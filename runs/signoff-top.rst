@@ -16,7 +16,9 @@ violation and met setup and hold at every corner. Four checks failed:
   address, data and response as qualified by them, and a run of
   ``crossings`` alone passes (6 of 6).
 - ``levels``: the partitions' own whole runs had failed ``record``.
-- ``record``: the top has no recorded figures yet.
+- ``record``: the top had no recorded figures. A run of the placement,
+  slack, power, routing, bench, constraint, exception, crossing and
+  equivalence checks with ``--record`` (all passing) has written 15 since.
 
 The top's DRC took 74 minutes over 267 windows with three whole runs side by
 side.

@@ -1,4 +1,19 @@
 name,figure,value
+bodrum_inr,bench_eight_peer_beats_per_cycle,1
+bodrum_inr,bench_few_peer_beats_per_cycle,1
+bodrum_inr,bench_fullrate_beats_per_cycle,1
+bodrum_inr,cell_area_um2,2168.28
+bodrum_inr,core_area_um2,128717
+bodrum_inr,die_area_um2,130439
+bodrum_inr,excepted_endpoints,392
+bodrum_inr,exceptions,19
+bodrum_inr,hold_slack_ns,0.013172
+bodrum_inr,max_delays_ns,11.111
+bodrum_inr,period_ns,1.111
+bodrum_inr,power_mw,152.723
+bodrum_inr,setup_slack_ns,0.044813
+bodrum_inr,timed_endpoints,15605
+bodrum_inr,wire_length_um,214905
 inr_slice,bench_eight_peer_beats_per_cycle,1
 inr_slice,bench_few_peer_beats_per_cycle,1
 inr_slice,bench_fullrate_beats_per_cycle,1
