@@ -64,3 +64,11 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_eight_peer_beats_per_cycle"
 min = 0.85
+
+# OUTLINE
+# Fixed at RTL freeze from the final cell areas at the utilization targets
+# (slices 44%, slot controller 58%), with 10 um channels and the strips of
+# the floorplan: about 571.7 x 228.7 um, plus grid rounding.
+[[goal]]
+figure = "die_area_um2"
+max = 131500

@@ -24,3 +24,10 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0                   # scan shift
 uncertainty_ns = [0.008, 0.033]
+
+# OUTLINE
+# Fixed at RTL freeze: 121.824 x 209.52 um, the core that 44% utilization
+# gives for the final cell area and four SRAMs, plus grid rounding.
+[[goal]]
+figure = "die_area_um2"
+max = 25800

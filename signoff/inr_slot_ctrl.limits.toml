@@ -21,3 +21,10 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0                   # scan shift
 uncertainty_ns = [0.008, 0.033]
+
+# OUTLINE
+# Fixed at RTL freeze: about 20.7 x 209.52 um, the core that 58%
+# utilization gives for the final cell area, plus grid rounding.
+[[goal]]
+figure = "die_area_um2"
+max = 4450
