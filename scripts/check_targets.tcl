@@ -24,11 +24,11 @@ proc finish {} {
 }
 
 # SPECIFICATION FIGURES
-# The routed layout adds the clock tree and hold buffers to the placed cells,
-# which the outline's 3% repair allowance only partly covers, so utilization
-# may sit up to 4 points either side of its target.
+# The outline is sized from the routed cell area, so only the grid's
+# rounding of the partition width separates utilization from its target.
+# One step of the grid is 1.3 points of the controller and 0.3 of a slice.
 set utilization_targets {inr_slice 0.44 inr_slot_ctrl 0.58}
-set utilization_tolerance 0.04
+set utilization_tolerance 0.01
 set slvt_limit 0.35
 set channel_limit 12.0
 set aspect_target 2.5

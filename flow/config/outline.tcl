@@ -2,12 +2,18 @@
 # Standard cell area in um2 as the utilization targets count it. The first
 # synthesis of the partitions gave 4725.6 um2 and 6298 flops for the slice,
 # 1930.8 um2 and 2994 flops for the controller. Each scan flop adds
-# 0.0729 um2, taps and end caps about 64 um2 a partition, and the placement
-# repair some 3%.
+# 0.0729 um2, and taps and end caps about 64 um2 a partition.
 set scan_flop_growth 0.0729
-set repair_growth 1.03
-set slice_cell_area [expr {(4725.6 + 6298 * $scan_flop_growth + 64.0) * $repair_growth}]
-set ctrl_cell_area [expr {(1930.8 + 2994 * $scan_flop_growth + 64.0) * $repair_growth}]
+set slice_cell_area [expr {4725.6 + 6298 * $scan_flop_growth + 64.0}]
+set ctrl_cell_area [expr {1930.8 + 2994 * $scan_flop_growth + 64.0}]
+
+# GROWTH TO THE ROUTED LAYOUT
+# Repair, the clock tree and hold buffers added 3% to the slice. The
+# controller's tables are shifted flop to flop with little logic between, so
+# hold repair on those chains took it 8.3% over its scan netlist (2397 um2
+# routed against 2213 um2), and its outline is sized on that.
+set slice_cell_area [expr {$slice_cell_area * 1.03}]
+set ctrl_cell_area [expr {$ctrl_cell_area * 1.083}]
 set sram_area [expr {16.72 * 84.0}]
 
 # TARGETS
@@ -39,6 +45,10 @@ proc snap_up {value step} {
   return [expr {ceil($value / $step - 1e-9) * $step}]
 }
 
+proc snap_nearest {value step} {
+  return [expr {round($value / $step) * $step}]
+}
+
 # PARTITION HEIGHT
 # Width and height of the die, W = aspect * H, give one quadratic in the
 # core height h of the partitions, since each partition core is area / h wide.
@@ -57,7 +67,10 @@ set slice_core_width [snap_up [expr {$slice_core_area / $core_height}] $site_wid
 set ctrl_core_width [snap_up [expr {$ctrl_core_area / $core_height}] $site_width]
 set partition_height [expr {$core_height + 2 * $partition_margin_y}]
 set slice_width [snap_up [expr {$slice_core_width + 2 * $partition_margin_x}] $partition_grid_x]
-set ctrl_width [snap_up [expr {$ctrl_core_width + 2 * $partition_margin_x}] $partition_grid_x]
+# One grid step is 1.3 points of the controller's utilization, so its width
+# takes the nearest step rather than the next one up.
+set ctrl_width [snap_nearest [expr {$ctrl_core_width + 2 * $partition_margin_x}] $partition_grid_x]
+set ctrl_core_width [expr {$ctrl_width - 2 * $partition_margin_x}]
 
 # TOP OUTLINE
 # The row runs west strip, slice 0, slice 1, controller, slice 2, slice 3,
