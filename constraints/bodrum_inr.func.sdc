@@ -55,23 +55,26 @@ set_output_delay {*}$apb -max 4000 [get_ports {apb_prdata* apb_pready apb_pslver
 set_output_delay {*}$apb -min 0 [get_ports {apb_prdata* apb_pready apb_pslverr}]
 
 # SCAN
-# These carry nothing in functional operation. scan_en stays free so that the shift paths get hold repair,
-# and 250 ps leaves a partition the half period that it budgets at its own scan pins.
-# scan_en crosses the whole row to slice 3, whose view asks for about 330 ps of setup at its pin, so the
-# tester drives it with 50 ps.
-set_input_delay {*}$core -max 50 [get_ports scan_en]
-set_input_delay {*}$core -min 0 [get_ports scan_en]
-set core_scan_inputs [get_ports {scan_in[*]}]
-set core_scan_outputs [get_ports scan_out[*]]
-set_input_delay {*}$core -max 250 [delete_from_list $core_scan_inputs [get_ports scan_in[39]]]
-set_input_delay {*}$core -min 0 [delete_from_list $core_scan_inputs [get_ports scan_in[39]]]
-set_output_delay {*}$core -max 250 [delete_from_list $core_scan_outputs [get_ports scan_out[39]]]
-set_output_delay {*}$core -min 0 [delete_from_list $core_scan_outputs [get_ports scan_out[39]]]
-# Chain 39 holds the APB flops, so its ports are timed against pclk.
-set_input_delay {*}$apb -max 4000 [get_ports scan_in[39]]
-set_input_delay {*}$apb -min 0 [get_ports scan_in[39]]
-set_output_delay {*}$apb -max 4000 [get_ports scan_out[39]]
-set_output_delay {*}$apb -min 0 [get_ports scan_out[39]]
+# The test method is slow scan: shift and capture both run on the shift clocks of the shift mode, and the
+# test program changes scan_en only while the clocks are stopped. In functional operation scan_en is 0.
+set_case_analysis 0 [get_ports scan_en]
+# With scan_en at 0 no flop captures its SI pin, so the scan data ports carry nothing in this mode and
+# have their budgets in the shift mode. Their setup here is false. The equivalence proofs hold scan_en
+# at 0 and find every register equal to the RTL, which does not read scan_in. Hold stays timed.
+set core_scan_inputs [delete_from_list [get_ports scan_in[*]] [get_ports scan_in[39]]]
+set core_scan_outputs [delete_from_list [get_ports scan_out[*]] [get_ports scan_out[39]]]
+set_input_delay {*}$core 0 $core_scan_inputs
+set_output_delay {*}$core 0 $core_scan_outputs
+set_false_path -setup -from $core_scan_inputs
+# Nothing samples scan_out while scan_en is 0.
+set_false_path -setup -to $core_scan_outputs
+# Chain 39 holds the APB flops and shifts on pclk.
+set_input_delay {*}$apb 0 [get_ports scan_in[39]]
+set_output_delay {*}$apb 0 [get_ports scan_out[39]]
+# The same reason as for the chains on clk.
+set_false_path -setup -from [get_ports scan_in[39]]
+# The same reason as for the chains on clk.
+set_false_path -setup -to [get_ports scan_out[39]]
 
 # RESETS
 # The input delays only name each reset's domain.

@@ -5,6 +5,10 @@ create_clock -name clk -period 1111 [get_ports clk]
 set_clock_uncertainty -setup 33 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
+# MODE
+# scan_en is 0 in functional operation, and the test program changes it only while the clocks are stopped.
+set_case_analysis 0 [get_ports scan_en]
+
 # DERATES
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay

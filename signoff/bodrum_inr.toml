@@ -69,18 +69,6 @@ name = "evt_ready"
 modes = ["func"]
 input_ns = [0.0, 0.555]
 
-# The scan ports are quiet in the functional mode; the top's own chain on pclk (bit 39) is timed against pclk.
-[[timing.port]]
-name = "scan_en"
-modes = ["func"]
-input_ns = [0.0, 0.050]
-
-[[timing.port]]
-name = "scan_*"
-modes = ["func"]
-input_ns = [0.0, 0.250]
-output_ns = [0.0, 0.250]
-
 [[timing.port]]
 name = "test_mode"
 modes = ["func"]
