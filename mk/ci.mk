@@ -1,11 +1,12 @@
 # LANDING CHECKS
 # Sign-off groups that need only the sources at every level, with coverage since the RTL freeze and
 # mutants at the top, whose draw covers every module. Then the slice through placement with its
-# equivalence proof, the early constraint check on every level, and the floorplan check on the placed slice.
+# equivalence proof, the early constraint check on every level, the floorplan check on the placed slice, and
+# the proofs that the two surviving adder mutants cannot change a result.
 CI_GROUPS ?= lock,design,bench,coverage
 
 .PHONY: ci ci-signoff ci-mutants ci-flow ci-early ci-floorplan
-ci: ci-signoff ci-mutants ci-flow ci-early ci-floorplan
+ci: ci-signoff ci-mutants ci-flow ci-early ci-floorplan prove-mutants
 
 ci-signoff:
 	@for level in $(LEVELS); do \
