@@ -3,6 +3,11 @@
 # read before tools.mk, so everything that tools.mk defines is referred to with $$ and expanded in the recipes.
 route_inputs = flow/common.tcl flow/config/$(1).tcl flow/report_stage.tcl constraints/$(1).func.sdc
 
+# Cores of each level's routing stages. The partitions are built side by side, so they take separate sets.
+ROUTE_CPUS_inr_slice ?= 0-7
+ROUTE_CPUS_inr_slot_ctrl ?= 7-14
+ROUTE_CPUS_bodrum_inr ?= 0-7
+
 # The partitions' views, which the top's stages read afresh
 block_views = $(foreach block,$(1),build/$(block)/$(block).lef build/$(block)/$(block).ss.lib build/$(block)/$(block).ff.lib)
 
@@ -12,7 +17,7 @@ build/$(1)/5_cts.sha256: build/$(1)/4_place.odb content-stamp
 	$$(call write_stamp,$$< flow/5_cts.tcl $$(call route_inputs,$(1)) $$(call block_views,$(2)),$$(LAYPNR) -version)
 
 build/$(1)/5_cts.odb: build/$(1)/5_cts.sha256
-	env LEVEL=$(1) THREADS=$$(THREADS) taskset -c 0-$$$$(($$(THREADS) - 1)) $$(LAYPNR) -exit flow/5_cts.tcl \
+	env LEVEL=$(1) THREADS=$$(THREADS) taskset -c $$(ROUTE_CPUS_$(1)) $$(LAYPNR) -exit flow/5_cts.tcl \
 	  > build/$(1)/5_cts.log 2>&1 || { tail -n 40 build/$(1)/5_cts.log; exit 1; }
 	@grep '^cts: s\|^cts: f' build/$(1)/5_cts.log
 
@@ -20,7 +25,7 @@ build/$(1)/6_route.sha256: build/$(1)/5_cts.odb content-stamp
 	$$(call write_stamp,$$< flow/6_route.tcl $$(call route_inputs,$(1)) $$(call block_views,$(2)),$$(LAYPNR) -version)
 
 build/$(1)/6_route.odb: build/$(1)/6_route.sha256
-	env LEVEL=$(1) THREADS=$$(THREADS) taskset -c 0-$$$$(($$(THREADS) - 1)) $$(LAYPNR) -exit flow/6_route.tcl \
+	env LEVEL=$(1) THREADS=$$(THREADS) taskset -c $$(ROUTE_CPUS_$(1)) $$(LAYPNR) -exit flow/6_route.tcl \
 	  > build/$(1)/6_route.log 2>&1 || { tail -n 40 build/$(1)/6_route.log; exit 1; }
 	@grep '^route' build/$(1)/6_route.log
 
@@ -29,7 +34,7 @@ build/$(1)/7_finish.sha256: build/$(1)/6_route.odb $(foreach block,$(2),build/$(
 	  $(foreach block,$(2),build/$(block)/7_final.gds build/$(block)/$(block).lef),$$(LAYPNR) -version)
 
 build/$(1)/7_final.odb: build/$(1)/7_finish.sha256
-	env LEVEL=$(1) THREADS=$$(THREADS) taskset -c 0-$$$$(($$(THREADS) - 1)) $$(LAYPNR) -exit flow/7_finish.tcl \
+	env LEVEL=$(1) THREADS=$$(THREADS) taskset -c $$(ROUTE_CPUS_$(1)) $$(LAYPNR) -exit flow/7_finish.tcl \
 	  > build/$(1)/7_finish.log 2>&1 || { tail -n 40 build/$(1)/7_finish.log; exit 1; }
 	@grep '^merge\|^final' build/$(1)/7_finish.log
 
