@@ -756,6 +756,22 @@ In shift both clocks run at 10 ns on their own ports, ``test_mode`` and
 ``scan_en`` are 1, and every clock gate is open through its SE pin. There is
 no scan clock port and no clock mux.
 
+The test method is slow scan for stuck-at faults. Shift and capture both run
+on the 10 ns clocks, and the test program changes ``scan_en`` only while the
+clocks are stopped, at least one shift period before the next edge. There is
+no at-speed capture, so ``scan_en`` carries no timing in either mode. The
+functional mode holds it at 0 by case analysis, as it holds ``test_mode``, and
+the shift mode holds both at 1. The flow leaves ``scan_en`` free in its own
+reading of the constraints, so that repair builds its buffer tree and the
+shift paths get hold repair.
+
+With ``scan_en`` at 0 no flop captures its SI pin, so the scan data ports carry
+nothing in the functional mode. Their budgets are those of the shift mode,
+4 ns each way. In the functional mode their setup is false and their hold is
+still timed. The equivalence proofs hold ``scan_en`` at 0 and find every
+register of each netlist equal to the RTL, which does not read ``scan_in``, so
+no functional register depends on those ports.
+
 Setup uncertainty is 33 ps and hold 8 ps. Cells and nets take a 5% early and
 late derate. The SRAM has only a typical Liberty view, so it takes 10%, and
 every figure that rests on it is an estimate. Setup is closed at SS (0.63 V,
@@ -928,6 +944,31 @@ placement repair, which gives slice cells of 5,406 um2 and controller cells of
 The slices grew by about a fifth over the plan, mostly in the input queue and
 pipeline flops, and the die with them.
 
+The first routed controller held 2,397 um2 of cells, 8.3% over its scan
+netlist rather than 3%, because its tables shift flop to flop with little
+logic between and took many hold buffers. At that area the outline above gave
+61.3%. The controller's outline is therefore sized from its routed area,
+A_ctrl = 2,397 / 0.58 = 4,133 um2, and its width takes the nearest grid step
+of 0.432 um rather than the next one up, because one step is 1.3 points of its
+utilization. The core height stays at 207.36 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - item (routed controller area)
+     - width (um)
+     - height (um)
+   * - slice
+     - 121.824
+     - 209.52
+   * - slot controller
+     - 20.736
+     - 209.52
+   * - die
+     - 571.725
+     - 228.69
+
 Partitions
 ~~~~~~~~~~
 
@@ -1043,16 +1084,16 @@ partitions, is:
 
    * - outline
      - width x height (um)
-     - utilization on the routed layout
+     - utilization target
    * - die
-     - 571.05 x 228.42 (2.5:1)
+     - 571.725 x 228.69 (2.5:1, 130,748 um2)
      - (top level, no target)
    * - slice, four times
      - 121.824 x 209.52
-     - 44.3% (target 44%)
+     - 44%, within one point on the routed layout
    * - slot controller
-     - 19.872 x 209.52
-     - 61.3% (target 58%)
+     - 20.736 x 209.52
+     - 58%, within one point on the routed layout
    * - channels
      - 10.368 wide
      - at most 12 um
@@ -1060,10 +1101,9 @@ partitions, is:
      - 10 and 6 (11.80 and 7.10 to the die edge)
      - (top level)
 
-The controller comes out three points above its target because its clock
-tree, its output buffers and its hold repair came after the outline was
-sized. Its outline is held at the slices' height, so a lower utilization
-would need a wider controller and a wider die.
+One grid step of the partition width moves the controller's utilization by
+1.3 points and a slice's by 0.3, so one point is the tolerance that grid
+rounding leaves. The measured figures are in the README's table of targets.
 
 Open points
 -----------
