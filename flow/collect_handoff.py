@@ -1,0 +1,193 @@
+import argparse
+import hashlib
+import json
+import os
+import shutil
+import sys
+from pathlib import Path
+
+SIGNOFF_CORNERS = {"ss": "SS", "tt": "TT", "ff": "FF"}
+
+
+class HandoffError(Exception):
+    pass
+
+
+def sha256(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as handle:
+        for block in iter(lambda: handle.read(1 << 22), b""):
+            digest.update(block)
+    return digest.hexdigest()
+
+
+def key(path):
+    return os.path.normpath(str(path))
+
+
+# SIGN-OFF RUN
+# A run records the sum of every input it read. Its parasitics belong to the layout only if the DEF that
+# it read is the one handed off, and every other handed-off file that it names must match as well (the
+# partitions' views in the top's run).
+def check_signoff_run(run, level, definition, sources):
+    report = run / "report.json"
+    if not report.is_file():
+        raise HandoffError(f"{run}: no report.json, so no sign-off run of {level} to take parasitics from")
+    record = json.loads(report.read_text())
+    inputs = {key(name): value for name, value in record.get("inputs", {}).items()}
+    definition = key(definition)
+    if definition not in inputs:
+        raise HandoffError(f"{run}: the run did not read {definition}, so its parasitics are of another layout")
+    if record.get("name", level) != level:
+        raise HandoffError(f"{run}: the run is of {record['name']}, not of {level}")
+    for path in [definition] + sources:
+        recorded = inputs.get(key(path))
+        if recorded is None:
+            continue
+        current = sha256(path)
+        if recorded != current:
+            raise HandoffError(
+                f"{run}: the run read {key(path)} with sha256 {recorded[:16]}, the file now has {current[:16]}, "
+                f"so its parasitics and timing summaries are of an older layout. Sign off {level} again "
+                f"(make signoff), or use HANDOFF_PARASITICS=flow for a stand-in")
+    return record.get("verdict", "unknown")
+
+
+# PLAN
+# Every handed-off file as (destination, source), and the notes that go into SOURCES.
+def plan(args, with_generated):
+    levels_dir = Path(args.levels)
+    signoff_dir = Path(args.signoff)
+    views = Path(args.views)
+    levels = args.partition + [args.top]
+    files = []
+    notes = [f"revision {args.revision}"]
+    definitions = {}
+
+    for level in levels:
+        folder = levels_dir / level
+        files.append((f"gds/{level}.gds", folder / "7_final.gds"))
+        files.append((f"netlist/{level}.v", folder / "7_final.v"))
+        for mode in args.mode:
+            files.append((f"sdc/{level}.{mode}.sdc", Path("constraints") / f"{level}.{mode}.sdc"))
+        if level in args.partition:
+            files.append((f"lef/{level}.lef", folder / f"{level}.lef"))
+            for corner in args.corner:
+                files.append((f"lib/{level}.{corner}.lib", folder / f"{level}.{corner}.lib"))
+        elif with_generated:
+            files.append((f"lef/{level}.lef", views / f"{level}.lef"))
+            for corner in args.corner:
+                files.append((f"lib/{level}.{corner}.lib", views / f"{level}.{corner}.lib"))
+        definitions[level] = folder / "7_final.def"
+
+    missing = [str(source) for _, source in files if not source.is_file()]
+    missing += [str(path) for path in definitions.values() if not path.is_file()]
+    if missing:
+        raise HandoffError("missing inputs:\n  " + "\n  ".join(sorted(set(missing))))
+
+    stale = []
+    for level in levels:
+        if args.parasitics == "signoff":
+            run = signoff_dir / level
+            try:
+                verdict = check_signoff_run(run, level, definitions[level], [source for _, source in files])
+            except HandoffError as error:
+                stale.append(str(error))
+                continue
+            notes.append(f"{level}: parasitics and timing summaries from the sign-off run {run}, verdict {verdict}")
+            for corner in args.corner:
+                files.append((f"spef/{level}.{corner}.spef",
+                              run / "parasitics" / f"{SIGNOFF_CORNERS[corner]}.spef"))
+            netlist = run / "layout" / "final.v"
+            if netlist.is_file():
+                files.append((f"netlist/{level}.signoff.v", netlist))
+            timing = {(mode, corner): run / "timing" / mode / SIGNOFF_CORNERS[corner]
+                      for mode in args.mode for corner in args.corner}
+        else:
+            spef = levels_dir / level / "7_final.spef"
+            notes.append(f"{level}: STAND-IN, the layout flow's own extraction {spef} for every corner, "
+                         f"with timing summaries written on it; not the sign-off extraction")
+            for corner in args.corner:
+                files.append((f"spef/{level}.{corner}.spef", spef))
+            timing = {(mode, corner): Path(args.timing) / level / mode / corner
+                      for mode in args.mode for corner in args.corner} if with_generated else {}
+        for (mode, corner), folder in timing.items():
+            reports = {report.name: report for report in folder.glob("*.rpt")}
+            for needed in ("setup.rpt", "hold.rpt"):
+                reports.setdefault(needed, folder / needed)
+            for name, report in sorted(reports.items()):
+                files.append((f"timing/{level}/{mode}/{corner}/{name}", report))
+
+    if stale:
+        raise HandoffError("\n  ".join(["sign-off runs that do not fit the layout:"] + stale))
+    missing = [str(source) for _, source in files if not source.is_file()]
+    if missing:
+        raise HandoffError("missing inputs:\n  " + "\n  ".join(sorted(set(missing))))
+    if with_generated:
+        notes.append(f"{args.top}: LEF and Liberty written from its final database with the partitions' "
+                     f"views, on the layout flow's extraction, as the partitions' own")
+    return files, notes
+
+
+# COLLECT
+# The folder is written beside its final place and renamed once complete, after the old one is removed, so
+# that a failed run leaves no folder that looks whole. Each copy is summed against its source.
+def collect(args):
+    out = Path(args.out)
+    partial = out.with_name(out.name + ".partial")
+    shutil.rmtree(out, ignore_errors=True)
+    shutil.rmtree(partial, ignore_errors=True)
+    files, notes = plan(args, with_generated=True)
+    partial.mkdir(parents=True)
+
+    sums = {}
+    for destination, source in files:
+        target = partial / destination
+        target.parent.mkdir(parents=True, exist_ok=True)
+        before = sha256(source)
+        shutil.copyfile(source, target)
+        sums[destination] = sha256(target)
+        if sums[destination] != before:
+            raise HandoffError(f"{source} changed while it was copied")
+
+    width = max(len(destination) for destination, _ in files)
+    lines = notes + [""] + [f"{destination:<{width}}  {source}" for destination, source in sorted(files)]
+    (partial / "SOURCES").write_text("\n".join(lines) + "\n")
+    sums["SOURCES"] = sha256(partial / "SOURCES")
+
+    manifest = "".join(f"{sums[name]}  {name}\n" for name in sorted(sums))
+    (partial / "MANIFEST").write_text(manifest)
+    partial.rename(out)
+    print(f"handoff: {args.revision}, {len(sums)} files in {out}")
+    for note in notes[1:]:
+        print(f"handoff: {note}")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("action", choices=("check", "collect"))
+    parser.add_argument("--revision", required=True)
+    parser.add_argument("--levels", required=True)
+    parser.add_argument("--signoff", required=True)
+    parser.add_argument("--views", required=True)
+    parser.add_argument("--timing", required=True)
+    parser.add_argument("--parasitics", choices=("signoff", "flow"), required=True)
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--top", required=True)
+    parser.add_argument("--partition", action="append", default=[])
+    parser.add_argument("--corner", action="append", default=[])
+    parser.add_argument("--mode", action="append", default=[])
+    args = parser.parse_args()
+    try:
+        if args.action == "check":
+            plan(args, with_generated=False)
+            print(f"handoff: inputs of {args.revision} present ({args.parasitics} parasitics)")
+        else:
+            collect(args)
+    except HandoffError as error:
+        print(f"handoff: {args.revision}: {error}", file=sys.stderr)
+        sys.exit(1)
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,53 @@
+# HAND-OFF
+# Each revision's views for chip integration are gathered into build/handoff/<revision>, with a MANIFEST of
+# sha256 sums. A revision's levels lie in <folder>/<level> under the base's file names, and its sign-off
+# runs in <folder>/signoff/<level>. Nothing is written outside build/handoff.
+HANDOFF_ROOT ?= build/handoff
+HANDOFF_PARTITIONS := inr_slice inr_slot_ctrl
+HANDOFF_TOP := bodrum_inr
+HANDOFF_LEVELS := $(HANDOFF_PARTITIONS) $(HANDOFF_TOP)
+HANDOFF_CORNERS := ss tt ff
+HANDOFF_MODES := func shift
+HANDOFF_THREADS ?= 4
+HANDOFF_CPUS ?= 0-3
+
+# PARASITICS
+# signoff takes each level's extraction and timing summaries from its sign-off run, which must have read
+# exactly the DEF that is handed off. flow takes the layout flow's own extraction instead, times it here,
+# and writes to build/handoff/standin/<revision>, so that a stand-in never lands where a release would.
+HANDOFF_PARASITICS ?= signoff
+handoff_standin = $(filter flow,$(HANDOFF_PARASITICS))
+handoff_dir = $(HANDOFF_ROOT)/$(if $(handoff_standin),standin/)$(1)
+handoff_work = $(HANDOFF_ROOT)/work/$(1)
+
+handoff_arguments = --revision $(1) --levels $(2) --signoff $(2)/signoff --views $(call handoff_work,$(1)) \
+  --timing $(call handoff_work,$(1))/timing --parasitics $(HANDOFF_PARASITICS) --out $(call handoff_dir,$(1)) \
+  --top $(HANDOFF_TOP) $(addprefix --partition ,$(HANDOFF_PARTITIONS)) $(addprefix --corner ,$(HANDOFF_CORNERS)) \
+  $(addprefix --mode ,$(HANDOFF_MODES))
+
+# $(1) is the revision and $(2) the folder that holds its level folders.
+define handoff_collect_rules
+.PHONY: handoff-$(1) handoff-check-$(1)
+# The old folder goes first, so that a failed run leaves none that looks whole.
+handoff-check-$(1):
+	rm -rf $(call handoff_dir,$(1)) $(call handoff_dir,$(1)).partial
+	@test "$(HANDOFF_PARASITICS)" = signoff || test "$(HANDOFF_PARASITICS)" = flow \
+	  || { echo "handoff: HANDOFF_PARASITICS is signoff or flow, not '$(HANDOFF_PARASITICS)'"; exit 1; }
+	@python3 flow/collect_handoff.py check $(call handoff_arguments,$(1),$(2))
+
+handoff-$(1): handoff-check-$(1) $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_work,$(1))/$(HANDOFF_TOP).$(corner).lib) \
+  $(if $(handoff_standin),$(call handoff_work,$(1))/timing.log)
+	python3 flow/collect_handoff.py collect $(call handoff_arguments,$(1),$(2))
+endef
+
+handoff_revision = $(eval $(call handoff_top_rules,$(1),$(2),$(call handoff_work,$(1)))) \
+  $(if $(handoff_standin),$(eval $(call handoff_timing_rules,$(1),$(2),$(call handoff_work,$(1))))) \
+  $(eval $(call handoff_collect_rules,$(1),$(2)))
+
+# REVISIONS
+$(call handoff_revision,base,build)
+$(call handoff_revision,drain_priority,build/eco/drain_priority)
+$(call handoff_revision,min_contributors,build/eco/min_contributors)
+
+.PHONY: handoff
+handoff: handoff-base
