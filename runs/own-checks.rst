@@ -138,11 +138,19 @@ Targets
      - no whole run
      - no whole run
 
-Utilization may sit 4 points either side of its target, because the routed layout adds the clock
-tree and hold buffers that the outline's 3% repair allowance only partly covers. The IR item also
-fails when the run's ``report.json`` was made on another ``7_final.def`` than the current one. On the
-placed top, aspect (2.5000), the four channels (10.368 um each) and the M7 tracks pass. One VDD strap
-moved by two tracks onto a NIC track failed it::
+The outline is now sized from the routed cell areas, so utilization must sit within one point of its
+target, which is what one grid step of the partition width leaves. The tightened check failed once
+on the old controller layout (commit 2853c3c, 19.872 um wide)::
+
+    FAIL utilization: 61.3% (cells 2409 um2, macros 0 um2, core 3930 um2), target 58% within 1 points
+
+The controller rebuilt at 20.736 um (commit cfb5867) passed::
+
+    PASS utilization: 57.8% (cells 2381 um2, macros 0 um2, core 4121 um2), target 58% within 1 points
+
+The IR item also fails when the run's ``report.json`` was made on another ``7_final.def`` than the
+current one. On the placed top, aspect (2.5000), the four channels (10.368 um each) and the M7
+tracks pass. One VDD strap moved by two tracks onto a NIC track failed it::
 
     FAIL m7_reservation: 20696 M7 wires and vias, 1 on or beside a NIC track {VDD at 569.024}
 
