@@ -103,11 +103,10 @@ layers. ``make
 check-targets`` counts the M7 wires and vias of the routed top on or beside a
 reserved track, and passes only at zero.
 
-Note that the LEF abstract of the block obstructs all of M1 to M7 over the
-whole die, reserved tracks included. A chip router that reads only the LEF
-will not use the NIC's tracks. The tracks are free in the DEF and the GDS,
-and the NIC bus must be routed against those, or against an abstract that
-leaves the reserved tracks open.
+The LEF abstract of the block obstructs M1 to M6 over the whole die. On M7
+it obstructs stripes between the reserved tracks and leaves each reserved
+track open, with 0.048 um clear on either side of its centre, so that a chip
+router reading only the LEF can route the NIC's bus across the block.
 
 Supplies
 --------
