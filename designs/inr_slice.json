@@ -58,12 +58,11 @@
       "+test=fullrate_dr1",
       "+test=partial",
       "+test=drops_framing",
-      "+test=recurrence_dr3",
+      "+test=recurrence_dr3_sr4",
       "+test=backpressure_dr4_dr5",
       "+test=slots_dr7_dr11",
       "+test=apb",
       "+test=resets_dr6",
-      "+test=apb_reset",
       "+test=numbers"
     ],
     "instance": "dut.u_slice0"

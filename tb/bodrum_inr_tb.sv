@@ -226,9 +226,14 @@ module bodrum_inr_tb;
 
     // ingress
     if (ingress_done && !core_in_reset) begin
+      bit summed;
       ingress_beats++;
+      summed = !model.trailing;
       model.beat(cycle, s_axis_tdata, s_axis_tuser, s_axis_tlast);
       note_stimulus();
+      // A beat summed into a slot whose drain has begun would be lost.
+      if (summed && model.cell_accepted && model.cell_slot != null && model.cell_slot.draining)
+        fail($sformatf("a beat of tag %h is summed after its slot began to drain", model.cell_slot.tag));
       if (measure_on) begin
         if (measure_beats == 0)
           measure_first = cycle;
@@ -297,6 +302,11 @@ module bodrum_inr_tb;
         if (source.beats.size() > 0)
           ingress_wait++;
         s_axis_tvalid <= 1'b0;
+        // The payload means nothing without TVALID, so it changes at random
+        // in every idle cycle, also between the beats of a cell.
+        s_axis_tdata <= source.random_beat(1);
+        s_axis_tuser <= {$urandom, $urandom};
+        s_axis_tlast <= 1'($urandom_range(1, 0));
       end
     end
 
@@ -312,6 +322,7 @@ module bodrum_inr_tb;
         if (source.requests.size() > 0)
           request_wait++;
         req_valid <= 1'b0;
+        req_data <= {$urandom, $urandom};
       end
     end
 
@@ -393,6 +404,10 @@ module bodrum_inr_tb;
     slot.slot_number = int'(m_axis_tuser[25:22]);
     if (!slot.complete && cycle <= slot.expiry_min())
       fail($sformatf("slot of tag %h drains before it could close", slot.tag));
+    // A slot closes only after the ending beat of a cell in progress, and
+    // that beat crossed the port before the close.
+    if (model.cell_accepted && model.cell_slot == slot && model.beat_index != 0)
+      fail($sformatf("slot of tag %h drains while one of its cells is in progress", slot.tag));
     foreach (model.slots[i]) begin
       inr_slot other;
       other = model.slots[i];
@@ -665,7 +680,8 @@ module bodrum_inr_tb;
 
   // FINISH
 
-  task automatic finish_run(int limit = 20000);
+  // A run of several parts checks each part's end here and reports once.
+  task automatic finish_part(int limit = 20000);
     egress_mode = READY_ALWAYS;
     event_mode = READY_ALWAYS;
     wait_all_done(limit);
@@ -675,6 +691,10 @@ module bodrum_inr_tb;
     if (drained_queue.size() != 0)
       fail("a drained slot has no event");
     check_counters();
+  endtask
+
+  task automatic finish_run(int limit = 20000);
+    finish_part(limit);
     note_stimulus();
     $display("ingress beats %0d, egress beats %0d, requests %0d, events %0d, cycles %0d (since the last core reset: %0d requests, %0d events)",
              ingress_beats, egress_beats, total_requests, total_events, cycle, accepted_requests, events_seen);
@@ -1439,7 +1459,7 @@ module bodrum_inr_tb;
     wait_open();
     source.send_cell(16'h9301, 0, 0);
     source.send_cell(16'h9301, 0, 1);
-    finish_run();
+    finish_part();
   endtask
 
   // APB reset asserted in each pclk cycle of a write and of a read, with the
@@ -1535,6 +1555,213 @@ module bodrum_inr_tb;
     finish_run();
   endtask
 
+  task automatic wait_complete(inr_slot slot, int limit, string what);
+    int waited;
+    waited = 0;
+    while (!slot.complete && waited < limit) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (!slot.complete)
+      fail($sformatf("%s did not complete within %0d cycles", what, limit));
+  endtask
+
+  // SR-4: a slot of eight cells closes while one-beat cells of one row hold
+  // the slice input queue full, so its 32 drain fields arrive one a cycle
+  // while every input queue entry is taken, and the drain of its row 0 finds
+  // that row's last beats still queued or in flight.
+  //   Z  one cell of eight one-beat copies (row 0), closing ahead of X
+  //   X  cells 1 to 7 in four beats at full rate, then cell 0 as eight
+  //      one-beat copies behind Z's: X completes on the last of them, with
+  //      about fifteen beats of rows Z:0 and X:0 queued ahead of it
+  //   Y  all eight cells as one-beat copies (56 beats of cells 1 to 7, then
+  //      cell 0), which keep the queue full while X drains, and Y completes
+  //      last with its own row 0 backed up and nothing behind it
+  // Every one-beat cell ends on TLAST before beat 3, a framing error, so all
+  // three events carry framing_error and FRAME_COUNT ends at 80. Each of the
+  // three row-0 drains waits for that row's last beat, which is followed by
+  // an init beat on the same bank (Z, X) or by nothing (Y).
+  task automatic test_sr4_drain_backup();
+    localparam logic [15:0] TAG_X = 16'hD400;
+    localparam logic [15:0] TAG_Y = 16'hD401;
+    localparam logic [15:0] TAG_Z = 16'hD402;
+    inr_slot slot_x;
+    inr_slot slot_y;
+    inr_slot slot_z;
+    int      full_cycles;
+
+    power_up_reset(16, 6);
+    source.send_request(TAG_X, 8'hFF, 8, NEVER_DEADLINE);
+    source.send_request(TAG_Y, 8'hFF, 8, NEVER_DEADLINE);
+    source.send_request(TAG_Z, 8'hFF, 1, NEVER_DEADLINE);
+    wait_open();
+    slot_x = newest_slot(TAG_X);
+    slot_y = newest_slot(TAG_Y);
+    slot_z = newest_slot(TAG_Z);
+
+    for (int c = 1; c < 8; c++)
+      for (int p = 0; p < 8; p++)
+        source.send_cell(TAG_X, p, c);
+    for (int p = 0; p < 8; p++)
+      source.send_cell(TAG_Z, p, 0, 1);
+    for (int p = 0; p < 8; p++)
+      source.send_cell(TAG_X, p, 0, 1);
+    for (int c = 1; c < 8; c++)
+      for (int p = 0; p < 8; p++)
+        source.send_cell(TAG_Y, p, c, 1);
+    for (int p = 0; p < 8; p++)
+      source.send_cell(TAG_Y, p, 0, 1);
+
+    // X's drain fields leave the controller within a few cycles of its
+    // completion at the port; the input queue must be full meanwhile. It
+    // takes one beat every four cycles then, so s_axis_tready is 0 in about
+    // 36 of the next 48 cycles; at least 30 are required.
+    wait_complete(slot_x, 4000, "slot X");
+    full_cycles = 0;
+    for (int i = 0; i < 48; i++) begin
+      @(negedge clk);
+      if (s_axis_tready === 1'b0)
+        full_cycles++;
+    end
+    $display("sr4: s_axis_tready was 0 in %0d of the 48 cycles after X completed", full_cycles);
+    if (full_cycles < 30)
+      fail($sformatf("the input queue was full in only %0d of the 48 cycles after X completed", full_cycles));
+
+    wait_ingress_idle_within(3000, "one-beat cells backing up the input queue");
+    wait_all_done(4000);
+    foreach (model.slots[i])
+      if (!model.slots[i].complete || !model.slots[i].framing)
+        fail($sformatf("slot of tag %h was not judged complete with a framing error", model.slots[i].tag));
+    for (int c = 0; c < 8; c++)
+      if (slot_x.cell_k(c) != 8 || slot_y.cell_k(c) != 8)
+        fail($sformatf("cell %0d of X or Y does not have k = 8", c));
+    if (slot_z.cell_k(0) != 8)
+      fail("Z does not have k = 8");
+    if (model.frame_count != 80 || model.drop_count != 0)
+      fail($sformatf("the model counts %0d framing errors and %0d drops, expected 80 and 0",
+                     model.frame_count, model.drop_count));
+    finish_part();
+  endtask
+
+  // Slot rules in every slot number: with all sixteen slots in use, each
+  // slot number meets
+  //   - a one-beat cell followed in the next cycle by its own copy, which is
+  //     a duplicate that the contributor bitmap cannot show yet, and then the
+  //     other peer's one-beat cell of the same index, which is summed,
+  //   - a cell whose index is C or more,
+  //   - (where C is 2 or more) peer 0's one-beat cell 1, back to back with
+  //     the same cell of the next such slot, all summed,
+  // and then, in a second round of sixteen slots, its deadline in the idle
+  // gap between beat 0 and beat 1 of a cell: the cell is summed to its end,
+  // the slot then closes as timed out with that cell counted, and the next
+  // cell, which starts while the slot still waits for the first, is dropped.
+  task automatic test_slot_rules();
+    int          cells [16];
+    inr_slot     probes [16];
+    logic [15:0] tag;
+    int          bad_cell;
+
+    power_up_reset(16, 6);
+    set_tick_div(15);
+
+    for (int s = 0; s < 16; s++) begin
+      cells[s] = 1 + s % 7;
+      source.send_request(16'hE000 + 16'(s), 8'h03, cells[s], NEVER_DEADLINE);
+    end
+    wait_open();
+    for (int s = 0; s < 16; s++) begin
+      tag = 16'hE000 + 16'(s);
+      bad_cell = cells[s] + s % (8 - cells[s]);
+      source.send_cell(tag, 0, 0, 1, 0, 1, 24);
+      source.send_cell(tag, 0, 0, 1);
+      source.send_cell(tag, 1, 0, 1);
+      source.send_cell(tag, 1, bad_cell);
+    end
+    for (int s = 0; s < 16; s++)
+      if (cells[s] > 1)
+        source.send_cell(16'hE000 + 16'(s), 0, 1, 1, 0, 1, s == 1 ? 24 : 0);
+    for (int s = 0; s < 16; s++)
+      for (int c = 1; c < cells[s]; c++)
+        for (int p = (c == 1); p < 2; p++)
+          source.send_cell(16'hE000 + 16'(s), p, c);
+    wait_all_done(6000);
+    foreach (model.slots[i])
+      if (!model.slots[i].complete)
+        fail($sformatf("slot of tag %h was not judged complete", model.slots[i].tag));
+    if (model.drop_count != 32)
+      fail($sformatf("the model counts %0d drops, expected 32", model.drop_count));
+    check_counters();
+
+    for (int s = 0; s < 16; s++)
+      source.send_request(16'hE100 + 16'(s), 8'h03, 1, 24 + 12 * s);
+    wait_open();
+    for (int s = 0; s < 16; s++)
+      probes[s] = newest_slot(16'hE100 + 16'(s));
+    for (int s = 0; s < 16; s++) begin
+      tag = 16'hE100 + 16'(s);
+      wait_until(probes[s].expiry_min() - MARGIN - 8);
+      source.push_beat(source.random_beat(0), source.cell_user(tag, 0, 0), 0, 0);
+      wait_until(probes[s].expiry_max() + MARGIN + 2);
+      for (int b = 1; b < 4; b++)
+        source.push_beat(source.random_beat(0), source.cell_user(tag, 0, 0), b == 3, 0);
+      source.send_cell(tag, 1, 0);
+    end
+    wait_all_done(3000);
+    for (int s = 0; s < 16; s++)
+      if (probes[s].complete || probes[s].cell_k(0) != 1 || probes[s].framing)
+        fail($sformatf("deadline probe of tag %h was not judged as timed out with k = 1", probes[s].tag));
+    finish_part();
+  endtask
+
+  // TICK_DIV with bit 14 set: the prescaler must count past 2^14. The write
+  // lands while the prescaler is at most 899 into its reset period, so the
+  // first tick after it comes 15,485 to 16,386 cycles after the write.
+  // A slot with deadline 1 opened after the write expires at that tick and
+  // drains 4C rows of +0.0. Meanwhile a one-peer slot takes its cells with
+  // idle gaps before every beat, in which the bench drives random TUSER.
+  task automatic test_tick_div_long();
+    inr_slot slow;
+    longint  write_start;
+    longint  write_end;
+    longint  drain_start;
+    int      waited;
+
+    power_up_reset(16, 6);
+    apb_checks_on = 1;
+    write_start = cycle;
+    expect_write(ADDR_TICK_DIV, 32'h0000_4000);
+    write_end = cycle;
+    model.tick_period = 16'h4000 + 1;
+    expect_read(ADDR_TICK_DIV, 32'h0000_4000);
+    wait_cycles(200);
+    source.send_request(16'hF001, 8'h03, 2, 1);
+    source.send_request(16'hF002, 8'h01, 8, NEVER_DEADLINE);
+    wait_open();
+    slow = newest_slot(16'hF001);
+
+    for (int c = 0; c < 8; c++)
+      for (int b = 0; b < 4; b++)
+        source.push_beat(source.random_beat(0), source.cell_user(16'hF002, 0, c), b == 3, 1 + $urandom_range(2, 0));
+    wait_ingress_idle();
+
+    waited = 0;
+    while (!slow.draining && waited < 20000) begin
+      @(negedge clk);
+      waited++;
+    end
+    drain_start = cycle;
+    $display("tick_div_long: the slot with deadline 1 drained %0d cycles after the TICK_DIV write began", drain_start - write_start);
+    if (!slow.draining)
+      fail("the slot with deadline 1 did not close within 20000 cycles with TICK_DIV = 0x4000");
+    else if (drain_start < write_start + 15485 || drain_start > write_end + 16386 + 200)
+      fail($sformatf("the slot with deadline 1 drained %0d cycles after the TICK_DIV write, expected 15485 to about 16600",
+                     drain_start - write_start));
+    wait_all_done(2000);
+    if (slow.complete)
+      fail("the slot with deadline 1 was not judged as timed out");
+    finish_part();
+  endtask
+
   // MAIN
 
   initial begin
@@ -1607,7 +1834,7 @@ module bodrum_inr_tb;
     check_model();
 
     // watchdog
-    limit_us = 40;
+    limit_us = test_name == "apb" ? 60 : 40;
     fork
       begin
         #(limit_us * 1000.0);
@@ -1621,12 +1848,23 @@ module bodrum_inr_tb;
       "fullrate_dr1": test_fullrate();
       "partial": test_partial();
       "drops_framing": test_drops();
-      "recurrence_dr3": test_recurrence();
+      "recurrence_dr3_sr4": begin
+        test_sr4_drain_backup();
+        test_recurrence();
+      end
       "backpressure_dr4_dr5": test_backpressure();
-      "slots_dr7_dr11": test_slots();
-      "apb": test_apb();
-      "resets_dr6": test_resets();
-      "apb_reset": test_apb_reset();
+      "slots_dr7_dr11": begin
+        test_slot_rules();
+        test_slots();
+      end
+      "apb": begin
+        test_tick_div_long();
+        test_apb();
+      end
+      "resets_dr6": begin
+        test_resets();
+        test_apb_reset();
+      end
       "numbers": test_numbers();
       default: begin
         $display("BENCH FAIL unknown test %s", test_name);

@@ -151,7 +151,12 @@ package bodrum_inr_tb_pkg;
     // alone, each onto a sum that sits on a BF16 tie so that the drain shows it.
     // Recipe 29 fills all 24 significand bits and then rounds up, so the
     // increment carries out and the sum becomes the next power of two.
-    function logic [15:0] recipe_lane(int recipe, int peer, int exponent_offset, bit negate);
+    // Recipe 30 cancels twice: 1 + 2^-depth less 1 normalizes by depth + 1
+    // (16 to 24 for depth 15 to 23) in the third addition, and the fourth
+    // takes 2^-depth away again, so the exact sum is +0.0. Any stray bit that
+    // a long normalization leaves below the significand of the third sum is
+    // what the fourth addition exposes, and it would drain as a nonzero lane.
+    function logic [15:0] recipe_lane(int recipe, int peer, int exponent_offset, bit negate, int depth = 15);
       logic [15:0] steps [4];
       logic [15:0] value;
       case (recipe)
@@ -162,6 +167,7 @@ package bodrum_inr_tb_pkg;
         27: steps = '{16'h0000, 16'h3F80, 16'h3B80, 16'h3380};
         28: steps = '{16'h0000, 16'h3F80, 16'h3B80, 16'h3381};
         29: steps = '{16'h3FFF, 16'h3BFF, 16'h37FF, 16'h33C0};
+        30: steps = '{16'h3F80, {1'b0, 8'(127 - depth), 7'h00}, 16'hBF80, {1'b1, 8'(127 - depth), 7'h00}};
         default: steps = '{16'h0000, 16'h3F80, {1'b0, 8'(128 - recipe), 7'h00}, 16'hBF80};
       endcase
       value = steps[peer];
@@ -171,23 +177,25 @@ package bodrum_inr_tb_pkg;
       return value;
     endfunction
 
-    // Every lane meets all 30 recipes across rows 0 to 29, each recipe at its
+    // Every lane meets all 31 recipes across rows 0 to 30, each recipe at its
     // own scale and sign. Peers arrive cell by cell (rows recur four beats
     // apart) or one whole peer after another (rows come back from the SRAM).
     function void send_recipe_slot(logic [15:0] tag, bit interleaved);
       int           offsets [32][32];
       bit           negates [32][32];
+      int           depths [32][32];
       int           rotation;
       int           cell_index;
       int           peer;
       int           row;
       logic [511:0] data;
 
-      rotation = $urandom_range(29, 0);
+      rotation = $urandom_range(30, 0);
       for (int r = 0; r < 32; r++)
         for (int lane = 0; lane < 32; lane++) begin
           offsets[r][lane] = $urandom_range(40, 0) - 20;
           negates[r][lane] = 1'($urandom_range(1, 0));
+          depths[r][lane] = $urandom_range(23, 15);
         end
 
       for (int outer = 0; outer < (interleaved ? 8 : 4); outer++)
@@ -197,7 +205,8 @@ package bodrum_inr_tb_pkg;
           for (int b = 0; b < 4; b++) begin
             row = 4 * cell_index + b;
             for (int lane = 0; lane < 32; lane++)
-              data[16*lane +: 16] = recipe_lane((row + lane + rotation) % 30, peer, offsets[row][lane], negates[row][lane]);
+              data[16*lane +: 16] = recipe_lane((row + lane + rotation) % 31, peer, offsets[row][lane], negates[row][lane],
+                                                depths[row][lane]);
             push_beat(data, cell_user(tag, peer, cell_index), b == 3, 0);
           end
         end
