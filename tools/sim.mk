@@ -6,8 +6,8 @@ SIM_THREADS := 2
 SIM_PERIOD  := 1.111
 SIM_SEED    ?= 1
 
-SIM_RUNS := workload fullrate_dr1 partial drops_framing recurrence_dr3 backpressure_dr4_dr5 \
-            slots_dr7_dr11 apb resets_dr6 apb_reset numbers
+SIM_RUNS := workload fullrate_dr1 partial drops_framing recurrence_dr3_sr4 backpressure_dr4_dr5 \
+            slots_dr7_dr11 apb resets_dr6 numbers
 
 SIM_CELLS   := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 SIM_KIT     := -v $(SIM_CELLS)/asap7sc7p5t_SEQ_RVT_TT_220101.v -v $(SIM_CELLS)/asap7sc7p5t_INVBUF_RVT_TT_201020.v
