@@ -4,8 +4,10 @@ Bodrum-INR design review
 The plan was reviewed before design work began, by readers who worked
 concrete cases through it. Each finding below was shown with a failing case,
 and the plan was changed. The second group (SR) comes from a second reading of
-the plan, and PM-1 from the slot protocol model. Section names refer to the specification. Tests are named
-by their testbench run (``+test=`` name), model file or make target.
+the plan, and PM-1 from the slot protocol model. The C group comes from a
+reading of the first routed and signed-off layouts. Section names refer to
+the specification. Tests are named by their testbench run (``+test=`` name),
+model file or make target.
 
 .. list-table::
    :header-rows: 1
@@ -144,11 +146,11 @@ by their testbench run (``+test=`` name), model file or make target.
      - high, because commands are lost
      - Drain fields enter the drain queue on arrival, and the head drain
        waits while a queued or in-flight beat has its row.
-     - ``model/slice_pipeline.m`` (drain fields written on arrival, with
-       the hazard against queued and in-flight beats; two planted hazard
-       faults fail it); bench run ``recurrence_dr3`` has one-beat cells,
-       but no directed case backs up the input queue with one-beat cells
-       while a slot closes
+     - bench run ``recurrence_dr3_sr4`` (one-beat cells of one row hold
+       the input queue full, ``s_axis_tready`` low in at least 30 of 48
+       cycles, while a slot of eight cells closes and sends its 32 drain
+       fields); ``model/slice_pipeline.m`` (two planted hazard faults fail
+       it)
    * - SR-5
      - Port handshake registers on the last reset stage alone accepted a
        transfer in the cycle after the partitions had entered reset.
@@ -175,3 +177,42 @@ by their testbench run (``+test=`` name), model file or make target.
        holds its tag.
      - ``model/slot_protocol.m`` (a planted removal of the free-slot check
        fails it)
+   * - C-1
+     - The routed slot controller sat at 61.3% against its 58% target, and
+       the targets check passed it through a 4-point tolerance.
+     - medium, because a target was called met that was not
+     - The controller's outline is sized from its routed cell area at 58%
+       (20.736 um wide), and the check holds every partition within one
+       point. It failed once on the 61.3% layout.
+     - ``make check-targets`` (utilization item), closing run
+   * - C-2
+     - The functional mode gave ``scan_en`` a 50 ps input delay and the scan
+       data ports 250 ps, budgets that no test method asks for and that an
+       integrator cannot meet.
+     - medium, because the block could not be integrated as constrained
+     - Slow scan is the test method. The functional mode holds ``scan_en``
+       at 0 by case analysis and leaves the scan data ports' setup false,
+       and the flow frees the enable for its tree and hold repair.
+     - ``signoff run --early`` on every level in CI; the closing run's
+       ``sdc``, ``exceptions`` and ``slack`` checks; the equivalence
+       proofs with ``scan_en`` at 0
+   * - C-3
+     - SR-4 was covered by the slice model alone, with no bench case.
+     - low
+     - A directed case was added.
+     - bench run ``recurrence_dr3_sr4``
+   * - C-4
+     - Two mutants in the FP32 adder's leading-zero constants survived with
+       an argument, not a proof, that they cannot change an output.
+     - low
+     - Both are proved equivalent to the adder by PDR on a miter, and the
+       same check finds a counterexample for a nearby mutant that does
+       change a result.
+     - ``make prove-mutants`` (in CI)
+   * - C-5
+     - ``make signoff`` had never run from a clean checkout, and the rows for
+       structure and crossings rested on runs of those checks alone.
+     - medium, because nothing was signed off as one run
+     - The partitions are built side by side and each level's run keeps its
+       own exit status. One clean run signs off every level.
+     - the closing run (see the runs table)
