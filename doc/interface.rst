@@ -202,7 +202,10 @@ bits      field           meaning
 27:24     cells           cell count C, 1 to 8
 28        timeout         the slot closed at its deadline
 29        framing_error   a framing error hit one of the slot's cells
-30        below_min       reserved for the minimum-contributors revision
+30        below_min       0 in the base. In the ``min_contributors`` revision:
+                          the slot's k was below MIN_K when its drain began,
+                          so every cell with k above 0 was scaled by 1 and a
+                          cell with k = 0 drained as +0.0
 39:32     complete_peers  bitmap of the peers counted in k
 43:40     slot            slot number, 0 to 15
 ========  ==============  =====================================================
@@ -351,8 +354,12 @@ defined.
      - MIN_K
      - RO
      - 0
-     - reserved for the minimum-contributors revision; reads 0, writes are
-       ignored
+     - reserved in the base, where it reads 0 and writes are ignored. In
+       the ``min_contributors`` revision it is RW, reset 0: bits 2:0 give
+       the least slot k that is rescaled. A slot whose k is below MIN_K
+       when its drain begins drains unscaled and has ``below_min`` set in
+       its event, and the value in force then holds for all of the slot's
+       rows and its event. At 0 every slot is scaled.
    * - 0x00C
      - STATUS
      - RW1C

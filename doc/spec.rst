@@ -1048,27 +1048,59 @@ measured on the final routed layout.
 Revisions
 ---------
 
-Two revisions are designed in and are not part of the base netlist. Neither
-adds a partition pin.
+Two revisions ship as late changes on the signed-off base: its RTL and
+scripts stay as they are, each revision is a set of patches in ``eco/`` that
+make applies to a copy, and its layout is an ECO on the base's routed
+database. ``min_contributors`` is built on ``drain_priority``, so the shipped
+design carries both. Neither adds a partition pin.
 
 Drain priority
 ~~~~~~~~~~~~~~
 
-The bank arbiter grants a pending drain one bank cycle in four on each bank,
-using a small phase count per bank. A lone forced grant would refuse the head
-beat, whose retry then meets its bank's write, so it would cost two cycles.
-Forced drains are therefore granted in pairs on adjacent cycles, one on each
-bank, so one gap serves two drains.
+The bank arbiter of each slice keeps a 2-bit phase count per bank of the
+cycles in which that bank refused the pending drain. A drain is pending when
+it is at the head of the drain queue, no beat of its row is queued or in
+flight, and the result FIFO has room for two rows. After three refusals the
+bank holds for the drain. It refuses every beat that reads it, but not an
+init beat, until the drain issues. The refused beat's retry meets its own
+write in the next cycle, which leaves the other bank idle, and the next drain
+takes it. Forced drains therefore come in pairs on adjacent cycles, one on
+each bank, and the room for two rows lets the second follow.
+
+- While ingress carries whole four-beat cells no bank has writes due in two
+  successive cycles, so a pending drain waits at most four cycles. In general
+  it waits at most eight: three refusals, then at most five writes already in
+  flight on its bank. An assertion in the arbiter holds the bound of eight.
+- A forced pair costs two beat cycles, and five cycles later both banks are
+  free for two more drains, so a forced drain costs half to one beat cycle.
+  That is at most 32 cycles for a slot of eight peers and eight cells, and
+  256 / 288 = 0.889 beats per cycle while slots close, above the 0.85 floor.
+- The revision adds four flops per slice. Its bench run ``drain_priority``
+  measures 0.933 beats per cycle under eight-peer traffic with slots closing
+  (``FIGURE eight_peer_beats_per_cycle``), and ``workload`` measures 0.958.
+  Under the revision ``fullrate_dr1`` checks one beat per cycle only where no
+  drain is pending, and at least 256 / 288 while slots close.
 
 Minimum contributors
 ~~~~~~~~~~~~~~~~~~~~
 
-A 3-bit field in MIN_K sets the least slot k that is rescaled. The change
-lives in the top alone. At the first drain word of a slot the south strip
-compares the slot's k with the field once and holds the result for all of the
-slot's rows and for its event flag (``below_min``). While it is set, the cell's
-k is replaced by n, so the row drains unscaled, but only where the cell's k is
-not zero, so that a cell nobody sent still drains as +0.0.
+MIN_K (0x008) becomes a read-write 3-bit field, reset to 0, which behaves as
+the base. The top copies it into the south strip. On row 0 of a slot's drain
+field the strip compares the slot's k with the copy and keeps the result in a
+register for the rest of the slot. Row 0 uses its own compare, so a slot
+whose drain follows the previous one directly is judged on its own value.
+While the result is set, a cell's k is replaced by n before the command
+register, so the row drains unscaled, except where the cell's k is 0, so that
+a cell nobody sent still drains as +0.0 (SR-1).
+
+The result and a first-row pulse are carried to the north strip, where a
+16-entry flag queue with its own pointer sits beside the completion records.
+Slots drain in the order of their records, so the flag is read into the event
+register with its record and sets ``below_min`` (event bit 30). A write to
+MIN_K therefore acts from the next slot whose drain begins, and a slot's rows
+always agree with its flag (SR-6). A complete slot whose n is below MIN_K,
+and a slot with an empty mask, are flagged although their rows do not change.
+The revision adds 31 flops to the top.
 
 RTL freeze
 ----------
@@ -1115,5 +1147,5 @@ Open points
   bench's ``fullrate_dr1`` run still reaches one beat per cycle.
 - Timing and power figures that rest on the SRAM's typical-only view are
   estimates.
-- The minimum-contributors and drain-priority revisions are specified above
-  and not built.
+- The revisions' bound of eight cycles on a pending drain's wait is argued
+  and asserted, but no bench run waits more than four cycles.
