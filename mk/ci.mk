@@ -2,11 +2,12 @@
 # Sign-off groups that need only the sources at every level, with coverage since the RTL freeze and
 # mutants at the top, whose draw covers every module. Then the slice through placement with its
 # equivalence proof, the early constraint check on every level, the floorplan check on the placed slice, and
-# the proofs that the two surviving adder mutants cannot change a result.
+# the proofs that the two surviving adder mutants cannot change a result. The revisions' configurations
+# have their source checks on the patched copies.
 CI_GROUPS ?= lock,design,bench,coverage
 
-.PHONY: ci ci-signoff ci-mutants ci-flow ci-early ci-floorplan
-ci: ci-signoff ci-mutants ci-flow ci-early ci-floorplan prove-mutants
+.PHONY: ci ci-signoff ci-mutants ci-flow ci-early ci-floorplan ci-revisions
+ci: ci-signoff ci-mutants ci-flow ci-early ci-floorplan prove-mutants ci-revisions
 
 ci-signoff:
 	@for level in $(LEVELS); do \
@@ -25,3 +26,10 @@ ci-early: build/inr_slice/4_place.def synth-inr_slot_ctrl synth-bodrum_inr
 
 ci-floorplan: build/inr_slice/4_place.def
 	LEVEL=inr_slice openroad -exit scripts/check_floorplan.tcl
+
+REVISION_CONFIGS := inr_slice.drain_priority bodrum_inr.drain_priority bodrum_inr.min_contributors
+
+ci-revisions: eco-src-drain_priority eco-src-min_contributors
+	@for config in $(REVISION_CONFIGS); do \
+	  signoff run signoff/$$config.toml --only lock,design,bench -j $(THREADS) --out build/ci/$$config || exit 1; \
+	done
