@@ -87,6 +87,15 @@ modes = ["shift"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 
+# The functional mode holds scan_en at 0 and leaves the scan data ports' setup false, which makes them
+# asynchronous inputs here. No flop captures its SI pin while scan_en is 0.
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_slice*.scan_in", "u_slot_ctrl.scan_in"]
+modes = ["func"]
+reason = "scan data reach only SI pins, which no flop selects while scan_en is held at 0; they shift in the shift mode alone"
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_apb_regs.access_ack", "u_apb_slave.access_request"]
