@@ -15,7 +15,7 @@ $(3)/1_synth.v: $(3)/1_synth.sha256
 	rm -rf $(3)/synth
 	mkdir -p $(3)/synth
 	ln -s $$(CURDIR)/constraints $(3)/synth/constraints
-	cd $(3)/synth && $$(GATESYN) --run-record ../1_synth.run.json $$(CURDIR)/tools/synth.tcl $(2) \
+	cd $(3)/synth && taskset -c $$(ECO_CPUS) $$(GATESYN) --run-record ../1_synth.run.json $$(CURDIR)/tools/synth.tcl $(2) \
 	  $$(call eco_top,$(1),$(2)) $$(ECO_THREADS) $$(abspath $$(call eco_files,$(1),$(2))) > ../1_synth.log 2>&1 \
 	  || { tail -n 40 $(3)/1_synth.log; exit 1; }
 	cp $(3)/synth/build/$(2)/1_synth.v $(3)/synth/build/$(2)/1_synth.counts $(3)/
@@ -107,7 +107,7 @@ $(3)/equiv/ref.sha256: $$(ECO_SOURCE_$(1))/.patched content-stamp
 
 $(3)/equiv/in/ref.v: $(3)/equiv/ref.sha256
 	@mkdir -p $$(@D)
-	$$(GATESYN) ref --top $$(call eco_top,$(1),$(2)) --threads $$(EQUIV_THREADS) $$(addprefix --lib ,$$(equiv_libraries)) \
+	taskset -c $$(ECO_CPUS) $$(GATESYN) ref --top $$(call eco_top,$(1),$(2)) --threads $$(EQUIV_THREADS) $$(addprefix --lib ,$$(equiv_libraries)) \
 	  $$(addprefix --blackbox ,$$(equiv_boxes_$(2))) $$(addprefix --remove-port ,$$(EQUIV_SCAN_OUTPUTS)) \
 	  --findings $(3)/equiv/ref.findings -o $$@ $$(call eco_files,$(1),$(2)) > $(3)/equiv/ref.log 2>&1 \
 	  || { tail -n 20 $(3)/equiv/ref.log; exit 1; }
