@@ -66,25 +66,21 @@
    localparam int STATUS = 3;
    localparam int DROP_COUNT = 4;
    localparam int FRAME_COUNT = 5;
-@@ -101,7 +103,6 @@
+@@ -101,9 +103,12 @@
    assign write_select = {REGISTERS{execute & write_q}} & select;
  
    // READ
 -  // MIN_K (index 2) is mapped and reads 0.
++  // MIN_K comes first, where the others override it, so their read paths stay as they were.
    always_comb begin
      read_value = '0;
-     if (select[ID]) begin
-@@ -110,6 +111,9 @@
-     if (select[TICK_DIV]) begin
-       read_value = {16'd0, cfg_tick_div};
-     end
 +    if (select[MIN_K]) begin
 +      read_value = {29'd0, cfg_min_k};
 +    end
-     if (select[STATUS]) begin
-       read_value = {19'd0, slots_q, 7'd0, framing_error};
+     if (select[ID]) begin
+       read_value = ID_VALUE;
      end
-@@ -137,6 +141,14 @@
+@@ -137,6 +142,14 @@
      end
    end
  
@@ -107,20 +103,45 @@
  
 +  // Minimum contributors
 +  input  logic [2:0] cfg_min_k,
-+  output logic       drain_first,        // pulse: a slot's first drain word entered the register
++  output logic       drain_first,        // a slot's first drain word entered the command register
 +  output logic       drain_below_min,    // held compare of the slot being drained
 +
    // To the slices
    output logic       cmd_beat_valid,
    output logic [8:0] cmd_beat_row,
-@@ -26,14 +31,41 @@
+@@ -26,14 +31,66 @@
    output logic [3:0] cmd_drain_slot_k    // for the minimum-contributors compare
  );
  
++  // DRAIN STAGE
++  // The drain field passes one more register ahead of the command register, so that the controller's
++  // pins go straight into flops and the compare and the choice of k read only flops of the strip. The
++  // beat field keeps its single register, so a drain word reaches the slices a cycle after the beat
++  // word that the controller sent with it.
++  logic       drain_valid_q;
++  logic [8:0] drain_row_q;
++  logic [3:0] drain_n_q;
++  logic [3:0] drain_cell_k_q;
++  logic [3:0] drain_slot_k_q;
++
++  always_ff @(posedge clk) begin
++    if (!rst_n) begin
++      drain_valid_q <= 1'b0;
++    end else begin
++      drain_valid_q <= ctrl_drain_valid;
++    end
++  end
++
++  always_ff @(posedge clk) begin
++    drain_row_q <= ctrl_drain_row;
++    drain_n_q <= ctrl_drain_n;
++    drain_cell_k_q <= ctrl_drain_cell_k;
++    drain_slot_k_q <= ctrl_drain_slot_k;
++  end
++
 +  // MINIMUM CONTRIBUTORS
-+  // MIN_K is copied into the strip, so the compare reads local flops and the controller's pins only.
-+  // Row 0 of the drain field is always a slot's first word, even when it follows the previous slot's
-+  // last word in the next cycle, and it uses its own compare rather than the held one.
++  // Row 0 is always a slot's first word, even when it follows the previous slot's last word in the
++  // next cycle, so it uses its own compare and not the held one.
 +  logic [2:0] min_k;
 +  logic       first_word;
 +  logic       below_now;
@@ -131,10 +152,10 @@
 +    min_k <= cfg_min_k;
 +  end
 +
-+  assign first_word = ctrl_drain_valid & (ctrl_drain_row[4:0] == 5'd0);
-+  assign below_now = ctrl_drain_slot_k < {1'b0, min_k};
++  assign first_word = drain_valid_q & (drain_row_q[4:0] == 5'd0);
++  assign below_now = drain_slot_k_q < {1'b0, min_k};
 +  assign below_min = first_word ? below_now : drain_below_min;
-+  assign scale_off = below_min & (ctrl_drain_cell_k != 4'd0);
++  assign scale_off = below_min & (drain_cell_k_q != 4'd0);
 +
 +  always_ff @(posedge clk) begin
 +    if (first_word) begin
@@ -150,20 +171,27 @@
 +      drain_first <= 1'b0;
      end else begin
        cmd_beat_valid <= ctrl_beat_valid;
-       cmd_drain_valid <= ctrl_drain_valid;
+-      cmd_drain_valid <= ctrl_drain_valid;
++      cmd_drain_valid <= drain_valid_q;
 +      drain_first <= first_word;
      end
    end
  
-@@ -44,7 +76,7 @@
+@@ -42,10 +99,10 @@
+     cmd_beat_row <= ctrl_beat_row;
+     cmd_beat_enable <= ctrl_beat_enable;
      cmd_beat_init <= ctrl_beat_init;
-     cmd_drain_row <= ctrl_drain_row;
-     cmd_drain_n <= ctrl_drain_n;
+-    cmd_drain_row <= ctrl_drain_row;
+-    cmd_drain_n <= ctrl_drain_n;
 -    cmd_drain_k <= ctrl_drain_cell_k;
-+    cmd_drain_k <= scale_off ? ctrl_drain_n : ctrl_drain_cell_k;
-     cmd_drain_slot_k <= ctrl_drain_slot_k;
+-    cmd_drain_slot_k <= ctrl_drain_slot_k;
++    cmd_drain_row <= drain_row_q;
++    cmd_drain_n <= drain_n_q;
++    cmd_drain_k <= scale_off ? drain_n_q : drain_cell_k_q;
++    cmd_drain_slot_k <= drain_slot_k_q;
    end
  
+ endmodule
 --- a/rtl/inr_event_queue.sv
 +++ b/rtl/inr_event_queue.sv
 @@ -9,6 +9,10 @@

@@ -274,10 +274,12 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 
 # FIRST PLACES
-# Each new cell starts at the mean of the pins that it connects to, placed ones first, in a few rounds so
-# that cells among new cells settle too. Clock, scan and enable pins are left out.
+# A new register starts at the median place of its module's base cells, so that it lands in the strip
+# that holds the module and a path between strips crosses from register to register. Logic starts at the
+# mean of the pins that it connects to, placed ones first, in a few rounds so that cells among new cells
+# settle too. Clock, scan and enable pins are left out, and a partition's pins count at their own places.
 proc pin_point {iterm} {
-  set box [[$iterm getInst] getBBox]
+  set box [$iterm getBBox]
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 set estimates {}
@@ -285,9 +287,33 @@ set new_names {}
 foreach name $added {
   dict set new_names $name 1
 }
+
+proc median {values} {
+  set sorted [lsort -real $values]
+  lindex $sorted [expr {[llength $sorted] / 2}]
+}
+set module_places {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $new_names $name] || [string first . $name] < 0 || [$inst getPlacementStatus] eq "NONE"} continue
+  lassign [$inst getLocation] x y
+  dict lappend module_places [lindex [split $name .] 0] [list $x $y]
+}
+set anchored {}
+foreach {name source} $registers {
+  set module [lindex [split $name .] 0]
+  if {![dict exists $module_places $module]} continue
+  set places [dict get $module_places $module]
+  set x [median [lmap place $places {lindex $place 0}]]
+  set y [median [lmap place $places {lindex $place 1}]]
+  dict set estimates $name [list $x $y]
+  dict set anchored $name 1
+}
+
 set core [$block getCoreArea]
 for {set round 0} {$round < 6} {incr round} {
   foreach name $added {
+    if {[dict exists $anchored $name]} continue
     set inst [$block findInst $name]
     set sum_x 0.0
     set sum_y 0.0
@@ -404,9 +430,14 @@ proc clock_leaves {source} {
   return $leaves
 }
 
+# A leaf takes at most eco_leaf_new_max new flops, so that its delay and the base's hold margins behind
+# it stay near what they were. When every leaf of the source is full, the nearest takes the flop anyway.
+set leaf_added {}
 proc nearest_leaf {source x y} {
   set best ""
   set nearest inf
+  set best_free ""
+  set nearest_free inf
   foreach leaf [clock_leaves $source] {
     lassign $leaf net leaf_x leaf_y
     set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
@@ -414,10 +445,20 @@ proc nearest_leaf {source x y} {
       set nearest $distance
       set best $net
     }
+    set added [expr {[dict exists $::leaf_added [$net getName]] ? [dict get $::leaf_added [$net getName]] : 0}]
+    if {$added < $::eco_leaf_new_max && $distance < $nearest_free} {
+      set nearest_free $distance
+      set best_free $net
+    }
   }
   if {$best eq ""} {
     error "patch: no leaf net under $source"
   }
+  if {$best_free ne ""} {
+    set best $best_free
+    set nearest $nearest_free
+  }
+  dict incr ::leaf_added [$best getName]
   return [list $best [expr {$nearest / double($::dbu)}]]
 }
 

@@ -10,6 +10,9 @@ file mkdir $eco_dir
 # Share of the base's cells that may move or change size
 set eco_move_limit_pct 2.0
 
+# New flops that one leaf net of a clock tree may take
+set eco_leaf_new_max 4
+
 # PARTITION VIEWS
 # ECO_BLOCKS gives a partition's folder as NAME=FOLDER. A revised partition brings its own views and GDS,
 # the others come from the base.

@@ -155,6 +155,18 @@ class Netlist:
                     else:
                         self.loads[net].append((instance, pin))
 
+    def rename(self, instance, name):
+        """Give an instance another name, with its pins."""
+        self.masters[name] = self.masters.pop(instance)
+        self.pins[name] = self.pins.pop(instance)
+        for pin, (direction, _, net) in self.pins[name].items():
+            if not net:
+                continue
+            if direction == "OUTPUT":
+                self.drivers[net] = (name, pin)
+            else:
+                self.loads[net] = [(name, pin) if load == (instance, pin) else load for load in self.loads[net]]
+
 
 class Library:
     def __init__(self, functions, boxes, clocks):
@@ -407,6 +419,42 @@ def prove(pairs, old, new, library, constants, work, abc):
     return {index for index, value in enumerate(proved) if value == 0}
 
 
+# REGISTER NAMES
+# Synthesis tags a register's cell with its kind ($_DFF_P_, $_SDFF_PP0_ ..), and a change elsewhere in the
+# text can tag the same register the other way. A new register that differs from a base register only in
+# the tag takes the base name, so that the base cell stays and the cones behind it keep their leaf. Its
+# data pin is then proved like any other endpoint.
+TAG = re.compile(r"\$_[A-Z]+_[A-Z0-9]+_$")
+
+
+def register_key(name, master):
+    """The register's name without its tag and the clock edge of its cell, or None for other cells."""
+    match = re.match(r"^(?:DFF|SDF)([HL])", master)
+    if not match or not TAG.search(name):
+        return None
+    return TAG.sub("", name), match.group(1)
+
+
+def pair_registers(old, new):
+    """Rename the new registers that only their tags tell from a base register, as (new name, base name)."""
+    def unpaired(netlist, other):
+        keys = defaultdict(list)
+        for instance, master in netlist.masters.items():
+            key = register_key(instance, master)
+            if key and instance not in other.masters:
+                keys[key].append(instance)
+        return keys
+
+    old_keys = unpaired(old, new)
+    new_keys = unpaired(new, old)
+    renamed = []
+    for key, names in sorted(new_keys.items()):
+        if len(names) == 1 and len(old_keys.get(key, ())) == 1:
+            new.rename(names[0], old_keys[key][0])
+            renamed.append((names[0], old_keys[key][0]))
+    return renamed
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--database", required=True, help="dump of the routed database")
@@ -426,6 +474,10 @@ def main():
     new = Netlist(args.netlist)
     constants = set(args.constant)
     ignored = [re.compile(re.escape(pattern).replace(r"\*", ".*") + "$") for pattern in args.ignore_port]
+
+    renamed = pair_registers(old, new)
+    for name, base_name in renamed:
+        print(f"patch plan: {name} is the base's {base_name}")
 
     old_words = simulate(old, library, constants)
     new_words = simulate(new, library, constants)
@@ -685,10 +737,12 @@ def main():
             plan.write(f"reclock\t{instance}\t{clock}\n")
         for net, mapped in reused:
             plan.write(f"reuse\t{net}\t{mapped}\n")
+        for name, base_name in renamed:
+            plan.write(f"renamed\t{name}\t{base_name}\n")
 
     endpoints = len([1 for i in new_boxes for p, (d, k, n) in new.pins[i].items() if d != "OUTPUT"])
     print(f"patch plan: {len(changed)} changed endpoints of {endpoints}, {len(added_boxes)} new registers, "
-          f"{len(removed_boxes)} removed, {len(reclocked)} reclocked, {len(copied)} cells copied, "
+          f"{len(removed_boxes)} removed, {len(renamed)} renamed, {len(reclocked)} reclocked, {len(copied)} cells copied, "
           f"{len(new_nets)} new nets, {len(reused)} nets reused, {len(moves)} pins moved")
     for instance in unknown:
         print(f"patch plan: warning: {instance} ({old.masters[instance]}) is in the database only and stays")
