@@ -1085,9 +1085,12 @@ Minimum contributors
 ~~~~~~~~~~~~~~~~~~~~
 
 MIN_K (0x008) becomes a read-write 3-bit field, reset to 0, which behaves as
-the base. The top copies it into the south strip. On row 0 of a slot's drain
-field the strip compares the slot's k with the copy and keeps the result in a
-register for the rest of the slot. Row 0 uses its own compare, so a slot
+the base. The top copies it into the south strip. The drain field from the
+controller first enters a register stage of its own, so that every partition
+output still meets a top register directly, and the compare and the mux work
+on those registers in front of the command register. On row 0 of a slot's
+drain field the strip compares the slot's k with the copy and keeps the
+result in a register for the rest of the slot. Row 0 uses its own compare, so a slot
 whose drain follows the previous one directly is judged on its own value.
 While the result is set, a cell's k is replaced by n before the command
 register, so the row drains unscaled, except where the cell's k is 0, so that
@@ -1100,7 +1103,12 @@ register with its record and sets ``below_min`` (event bit 30). A write to
 MIN_K therefore acts from the next slot whose drain begins, and a slot's rows
 always agree with its flag (SR-6). A complete slot whose n is below MIN_K,
 and a slot with an empty mask, are flagged although their rows do not change.
-The revision adds 31 flops to the top.
+The revision adds 53 flops to the top. The extra drain stage is safe
+because a drain field is sent only against one of the controller's 32 drain
+credits, which count it while it waits in the stage, and because a later
+drain only widens its distance behind the beats of its slot. The drain credit
+loop grows by one cycle, to about ten, which three credits cover at one drain
+every four cycles.
 
 RTL freeze
 ----------
