@@ -1,0 +1,140 @@
+Revisions as ECOs
+=================
+
+Both revisions are laid onto the base's routed databases by ``make eco``
+(``flow/eco/``): synthesis of the patched sources, the functional patch, placement of
+the new cells with every base cell locked, repair limited to the patch, incremental
+global and detailed routing, finishing and, for the slice, its views. The base layouts
+were built from the same inputs as the closing run's, and their flow figures are the same.
+The figures below
+come from the flow's own reports of ``make eco`` at commit e3f5ab7 and from the
+equivalence and scan targets of ``mk/eco_flow.mk``.
+
+drain_priority on the slice
+---------------------------
+
+The patched arbiter changes the issue condition of the head beat, so 111 of the slice's
+13,508 register and port endpoints changed function, among them the four new phase
+flops. The planner copied their cones (511 cells) into the routed slice and removed the
+551 cells that fed only the old ones. The new flops hang on one leaf net of the clock
+tree, 2.4 um away, and join the nearest chain.
+
+Before repair the patch missed setup at SS by 91 ps, on cells placed where the old cone
+had been but not yet sized. Repair added 32 buffers and resized 333 of the patch's own
+cells, and routing then matched the base.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - base slice
+     - drain_priority
+   * - setup at SS (flow, extracted)
+     - +42.1 ps
+     - +42.1 ps
+   * - hold at FF (flow, extracted)
+     - +10.2 ps
+     - +10.2 ps
+   * - cells added, removed
+     -
+     - 543, 551
+   * - base cells moved, resized
+     -
+     - 0, 0 (0.00% of 34,680)
+   * - router violations
+     - 0
+     - 0
+   * - equivalence with the patched RTL
+     -
+     - equivalent, 21 s
+   * - scan shift
+     - 8 chains
+     - 8 chains pass (797 to 801 flops)
+
+The top's database is the base's for this revision. Only its GDS is merged again with the
+revised slice, and it is signed off on the revised slice's views.
+
+min_contributors on the top
+---------------------------
+
+The first run failed. Placement left setup at -314 ps, repair added 1,011 cells, global
+routing overflowed by 3,085 and detailed routing ended with 5,404 violations, so
+extraction refused the layout::
+
+    route: 5404 violations after detailed routing
+    [ERROR RCX-0577] 1095 faults of the layout; no parasitics are kept.
+
+Two causes were found. The revision's compare and mux stood between the controller's
+drain outputs and the top's command register, so a partition output that arrives about
+600 ps after the clock met logic before its register (worst path
+``u_slot_ctrl/cmd_drain_row[4]`` to ``u_cmd_pipe.cmd_drain_k[3]``). The drain field now
+enters a register stage of its own first (specification, section Minimum contributors).
+Second, the patched synthesis had named two one-bit registers with each other's kind tag
+(``$_SDFF_PP0_`` against ``$_DFF_P_``), so the planner took them for one removed and one
+new register and marked 164 endpoints as changed, 129 of them in the request queue. The
+planner now pairs registers whose names differ only in that tag. With the MIN_K read moved
+first in the read mux, 22 endpoints changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - figure
+     - base top
+     - first run
+     - final run
+   * - endpoints changed
+     -
+     - 164
+     - 22
+   * - patch cells added, removed
+     -
+     - 343, 410
+     - 186 (53 flops), 8
+   * - repair cells added
+     -
+     - 1,011
+     - 200
+   * - setup at SS before repair
+     -
+     - -314 ps
+     - -547 ps
+   * - global-route overflow
+     - 0
+     - 3,085
+     - 19
+   * - router violations
+     - 0
+     - 5,404
+     - 0
+   * - setup at SS, routed
+     - +81.5 ps
+     - not extracted
+     - +85.4 ps
+   * - hold at FF, routed
+     - +8.7 ps
+     - not extracted
+     - +8.4 ps
+   * - base cells moved, resized
+     -
+     -
+     - 0, 0 (0.00% of 16,327)
+   * - equivalence with the patched RTL
+     -
+     -
+     - equivalent
+   * - scan shift
+     - 40 chains
+     -
+     - 40 chains pass
+
+The -547 ps before repair is on the long nets between the strips, which are unbuffered
+until repair. About 160 of the 200 repair cells are slew buffers on those nets.
+
+Not yet run
+-----------
+
+The whole sign-off runs of the three revision configurations are recorded in the runs
+table as they finish. Every figure above is the flow's own, and rests on the SRAM's
+typical-only view.
