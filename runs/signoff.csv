@@ -12,6 +12,7 @@ bodrum_inr,max_delays_ns,11.111
 bodrum_inr,period_ns,1.111
 bodrum_inr,power_mw,154.872
 bodrum_inr,setup_slack_ns,0.070331
+bodrum_inr,synth_cells,6996
 bodrum_inr,timed_endpoints,12869
 bodrum_inr,wire_length_um,215980
 inr_slice,bench_eight_peer_beats_per_cycle,1
