@@ -215,4 +215,5 @@ model file or make target.
      - medium, because nothing was signed off as one run
      - The partitions are built side by side and each level's run keeps its
        own exit status. One clean run signs off every level.
-     - the closing run (see the runs table)
+     - ``make signoff`` from a clean clone of d4b3503: SIGNOFF PASS at
+       every level and every own check passing (closing run record)

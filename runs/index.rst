@@ -163,6 +163,67 @@ fill, in um2. Commits are those whose files built the run.
      - 1,150 (synthesis)
      - Sign-off of the top
 
+   * - slot controller
+     - closing run, ``make signoff`` from a clean clone
+     - d4b3503
+     - +177.0
+     - 0
+     - +12.1
+     - 0
+     - 0
+     - 2,336
+     - Closing run
+   * - slice
+     - closing run, ``make signoff`` from a clean clone
+     - d4b3503
+     - +54.3
+     - 0
+     - +7.9
+     - 0
+     - 0
+     - 5,431
+     - Closing run
+   * - top
+     - closing run, ``make signoff`` from a clean clone
+     - d4b3503
+     - +70.3
+     - 0
+     - +8.7
+     - 0
+     - 0
+     - 2,150
+     - Closing run
+   * - slice, ``drain_priority``
+     - ECO routed and finished (flow figures)
+     - e3f5ab7
+     - +42.1
+     - 0
+     - +10.2
+     - 0
+     - 0 (router)
+     -
+     - Revisions as ECOs
+   * - top, ``min_contributors``
+     - ECO routed, failed (5,404 router violations)
+     - 60ca622
+     -
+     -
+     -
+     - 3,085
+     - 5,404 (router)
+     -
+     - Revisions as ECOs
+   * - top, ``min_contributors``
+     - ECO routed and finished (flow figures)
+     - e3f5ab7
+     - +85.4
+     - 0
+     - +8.4
+     - 19
+     - 0 (router)
+     -
+     - Revisions as ECOs
+
 Records
 -------
 
@@ -172,5 +233,7 @@ Records
 - ``signoff-partitions.rst``: the whole sign-off runs of the two partitions.
 - ``signoff-top.rst``: the whole sign-off run of the top.
 - ``own-checks.rst``: the project's own sign-off checks.
+- ``closing-run.rst``: the closing runs of ``make signoff`` from clean clones.
+- ``eco-revisions.rst``: both revisions laid onto the routed base as ECOs.
 - ``signoff.csv``: figures recorded by the sign-off command for its record
   check.
