@@ -132,9 +132,40 @@ first in the read mux, 22 endpoints changed.
 The -547 ps before repair is on the long nets between the strips, which are unbuffered
 until repair. About 160 of the 200 repair cells are slew buffers on those nets.
 
-Not yet run
------------
+Sign-off of the revisions
+-------------------------
 
-The whole sign-off runs of the three revision configurations are recorded in the runs
-table as they finish. Every figure above is the flow's own, and rests on the SRAM's
-typical-only view.
+``inr_slice-drain_priority`` (commit e3f5ab7 and the layouts above) gave SIGNOFF PASS,
+29 checks passed, with the frozen check finding no change to ports, pins, pin order,
+outline or clock tree, and the goal on moved and resized cells at 0.00%::
+
+    SIGNOFF PASS inr_slice-drain_priority: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure (sign-off)
+     - base slice
+     - drain_priority
+   * - setup at SS, hold at FF
+     - +54.3 ps, +7.9 ps
+     - +54.2 ps, +7.4 ps
+   * - cells added, removed, moved, resized
+     -
+     - 543, 551, 0, 0
+   * - utilization, IR drop
+     - 44.4%, 0.36%
+     - 44.4%, 0.36%
+   * - eight-peer throughput (workload, least run)
+     - 1.00
+     - 0.954, 0.933
+   * - mutants caught (all, control)
+     - 96.7%, 100%
+     - 96.7%, 95%
+
+The revision's mutants leave a new survivor, the arbiter's ``drain_phase[2]`` flop
+inverted, besides the drain queue bit that also survives on the base. It needs a better
+test, which is not written yet. The runs of ``bodrum_inr-drain_priority`` and
+``bodrum_inr-min_contributors`` were started after the closing runs and are recorded in
+the runs table when they end. Every figure above rests on the SRAM's typical-only view.

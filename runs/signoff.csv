@@ -30,6 +30,24 @@ inr_slice,setup_slack_ns,0.054272
 inr_slice,synth_cells,26831
 inr_slice,timed_endpoints,27004
 inr_slice,wire_length_um,244556
+inr_slice-drain_priority,bench_eight_peer_beats_per_cycle,0.954
+inr_slice-drain_priority,bench_few_peer_beats_per_cycle,1
+inr_slice-drain_priority,bench_fullrate_beats_per_cycle,0.9532
+inr_slice-drain_priority,bench_fullrate_closing_beats_per_cycle,0.9449
+inr_slice-drain_priority,bench_fullrate_quiet_cycles,71
+inr_slice-drain_priority,cell_area_um2,5431.74
+inr_slice-drain_priority,core_area_um2,25059.9
+inr_slice-drain_priority,die_area_um2,25524.6
+inr_slice-drain_priority,eco_changed_cells_pct,0
+inr_slice-drain_priority,excepted_endpoints,0
+inr_slice-drain_priority,exceptions,2
+inr_slice-drain_priority,hold_slack_ns,0.007394
+inr_slice-drain_priority,period_ns,1.111
+inr_slice-drain_priority,power_mw,36.9534
+inr_slice-drain_priority,setup_slack_ns,0.054236
+inr_slice-drain_priority,synth_cells,26735
+inr_slice-drain_priority,timed_endpoints,27020
+inr_slice-drain_priority,wire_length_um,248716
 inr_slot_ctrl,bench_eight_peer_beats_per_cycle,1
 inr_slot_ctrl,bench_few_peer_beats_per_cycle,1
 inr_slot_ctrl,bench_fullrate_beats_per_cycle,1
