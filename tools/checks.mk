@@ -60,3 +60,28 @@ check-flat-timing:
 	  grep -E '^(PASS|FAIL|INFO) |passed, |^FLAT TIMING' $(CHECK_DIR)/flat_timing.$$mode.log; \
 	  grep -q '^FLAT TIMING PASS$$' $(CHECK_DIR)/flat_timing.$$mode.log || status=1; \
 	done; exit $$status
+
+# REVISIONS
+# The same two checks on a revision: its patched RTL from unknown state, and flat timing on the netlists of
+# the sign-off runs that make up the revision. $(1) is the revision, $(2) the top's patched RTL files and
+# $(3) the run folder of each level as LEVEL=RUN.
+define check_revision_rules
+.PHONY: check-xprop-$(1) check-flat-timing-$(1)
+check-xprop-$(1): $$(ECO_SOURCE_$(1))/.patched
+	@mkdir -p $(CHECK_DIR)/$(1)/xprop
+	taskset -c $(CHECK_CPUS) poppy sim --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS) --seed 1 --top xprop_tb \
+	  -v $(CHECK_KIT)/asap7sc7p5t_SEQ_RVT_TT_220101.v -v $(CHECK_KIT)/asap7sc7p5t_INVBUF_RVT_TT_201020.v \
+	  tb/fakeram_256x128.sv $(2) tests/cases/xprop_tb.sv > $(CHECK_DIR)/$(1)/xprop/rtl.log 2>&1; \
+	  status=$$$$?; grep -E '^(PASS|FAIL|XPROP)|passed, ' $(CHECK_DIR)/$(1)/xprop/rtl.log; \
+	  test $$$$status -eq 0 && test "$$$$(grep -c '^XPROP PASS$$$$' $(CHECK_DIR)/$(1)/xprop/rtl.log)" -eq 1 \
+	  && ! grep -q '^FAIL' $(CHECK_DIR)/$(1)/xprop/rtl.log
+
+check-flat-timing-$(1):
+	@mkdir -p $(CHECK_DIR)/$(1)
+	@status=0; for mode in func shift; do \
+	  MODE=$$$$mode RUNS="$(3)" THREADS=$(CHECK_THREADS) taskset -c $(CHECK_CPUS) $(LAYPNR) -exit scripts/flat_timing.tcl \
+	    > $(CHECK_DIR)/$(1)/flat_timing.$$$$mode.log 2>&1 || status=1; \
+	  grep -E '^(PASS|FAIL|INFO) |passed, |^FLAT TIMING' $(CHECK_DIR)/$(1)/flat_timing.$$$$mode.log; \
+	  grep -q '^FLAT TIMING PASS$$$$' $(CHECK_DIR)/$(1)/flat_timing.$$$$mode.log || status=1; \
+	done; exit $$$$status
+endef

@@ -70,17 +70,21 @@ $(3)/5_final.def $(3)/5_final.gds $(3)/5_final.v $(3)/5_final.spef: $(3)/5_final
 	test -f $$@ && touch $$@
 endef
 
-# GDS OF AN UNCHANGED LEVEL
-# A level whose database the revision leaves as it is gets its GDS merged again with the revised partitions.
-define eco_merge_rules
-$(3)/5_final.sha256: $$(ECO_BASE)/$(2)/7_final.def content-stamp
-	$$(call write_stamp,$$< flow/eco/5_merge.tcl scripts/merge_gds.py $$(call eco_inputs,$(2),$(4)) \
-	  $$(call eco_block_layouts,$(4)),$$(LAYPNR) -version)
+# UNCHANGED LEVEL
+# A level whose cells the revision leaves as they are is timed again on the revised partitions' views and
+# written out as the revision's database, with its GDS merged again from theirs.
+define eco_retime_rules
+$(3)/5_final.sha256: $$(ECO_BASE)/$(2)/7_final.odb $$(ECO_BASE)/$(2)/7_final.spef content-stamp
+	$$(call write_stamp,$$(filter-out content-stamp,$$^) flow/eco/5_retime.tcl scripts/merge_gds.py \
+	  $$(call eco_inputs,$(2),$(4)) $$(call eco_block_layouts,$(4)),$$(LAYPNR) -version)
 
-$(3)/5_final.gds: $(3)/5_final.sha256
-	env $(eco_env) taskset -c $$(ECO_CPUS) $$(LAYPNR) -exit flow/eco/5_merge.tcl > $(3)/5_merge.log 2>&1 \
-	  || { tail -n 40 $(3)/5_merge.log; exit 1; }
-	@grep '^merge' $(3)/5_merge.log
+$(3)/5_final.odb: $(3)/5_final.sha256
+	env $(eco_env) taskset -c $$(ECO_CPUS) $$(LAYPNR) -exit flow/eco/5_retime.tcl > $(3)/5_retime.log 2>&1 \
+	  || { tail -n 40 $(3)/5_retime.log; exit 1; }
+	@grep '^retime\|^merge\|^finish' $(3)/5_retime.log
+
+$(3)/5_final.def $(3)/5_final.gds $(3)/5_final.v $(3)/5_final.spef: $(3)/5_final.odb
+	test -f $$@ && touch $$@
 endef
 
 # PARTITION VIEWS
