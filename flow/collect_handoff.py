@@ -29,17 +29,17 @@ def key(path):
 # A run records the sum of every input it read. Its parasitics belong to the layout only if the DEF that
 # it read is the one handed off, and every other handed-off file that it names must match as well (the
 # partitions' views in the top's run).
-def check_signoff_run(run, level, definition, sources):
+def check_signoff_run(run, name, level, definition, sources):
     report = run / "report.json"
     if not report.is_file():
         raise HandoffError(f"{run}: no report.json, so no sign-off run of {level} to take parasitics from")
     record = json.loads(report.read_text())
-    inputs = {key(name): value for name, value in record.get("inputs", {}).items()}
+    inputs = {key(path): value for path, value in record.get("inputs", {}).items()}
     definition = key(definition)
     if definition not in inputs:
         raise HandoffError(f"{run}: the run did not read {definition}, so its parasitics are of another layout")
-    if record.get("name", level) != level:
-        raise HandoffError(f"{run}: the run is of {record['name']}, not of {level}")
+    if record.get("name", name) != name:
+        raise HandoffError(f"{run}: the run is of {record['name']}, not of {name}")
     for path in [definition] + sources:
         recorded = inputs.get(key(path))
         if recorded is None:
@@ -48,26 +48,43 @@ def check_signoff_run(run, level, definition, sources):
         if recorded != current:
             raise HandoffError(
                 f"{run}: the run read {key(path)} with sha256 {recorded[:16]}, the file now has {current[:16]}, "
-                f"so its parasitics and timing summaries are of an older layout. Sign off {level} again "
+                f"so its parasitics and timing summaries are of an older layout. Sign off {name} again "
                 f"(make signoff), or use HANDOFF_PARASITICS=flow for a stand-in")
     return record.get("verdict", "unknown")
 
 
+def pairs(entries, option):
+    table = {}
+    for entry in entries:
+        name, _, value = entry.partition("=")
+        if not value:
+            raise HandoffError(f"{option} {entry}: expected LEVEL=VALUE")
+        table[name] = value
+    return table
+
+
 # PLAN
 # Every handed-off file as (destination, source), and the notes that go into SOURCES.
+# A level's layout is given as the path of its final files without the suffix, and its partition views lie
+# beside them. Its sign-off run is given as the run's folder, whose name is the configuration's with a dot
+# where the configuration's name has a dash.
 def plan(args, with_generated):
-    levels_dir = Path(args.levels)
-    signoff_dir = Path(args.signoff)
+    layouts = pairs(args.layout, "--layout")
+    runs = pairs(args.run, "--run")
     views = Path(args.views)
     levels = args.partition + [args.top]
     files = []
     notes = [f"revision {args.revision}"]
     definitions = {}
 
+    missing = [level for level in levels if level not in layouts or level not in runs]
+    if missing:
+        raise HandoffError("no --layout or --run for " + ", ".join(missing))
     for level in levels:
-        folder = levels_dir / level
-        files.append((f"gds/{level}.gds", folder / "7_final.gds"))
-        files.append((f"netlist/{level}.v", folder / "7_final.v"))
+        layout = Path(layouts[level])
+        folder = layout.parent
+        files.append((f"gds/{level}.gds", layout.with_name(layout.name + ".gds")))
+        files.append((f"netlist/{level}.v", layout.with_name(layout.name + ".v")))
         for mode in args.mode:
             files.append((f"sdc/{level}.{mode}.sdc", Path("constraints") / f"{level}.{mode}.sdc"))
         if level in args.partition:
@@ -78,7 +95,7 @@ def plan(args, with_generated):
             files.append((f"lef/{level}.lef", views / f"{level}.lef"))
             for corner in args.corner:
                 files.append((f"lib/{level}.{corner}.lib", views / f"{level}.{corner}.lib"))
-        definitions[level] = folder / "7_final.def"
+        definitions[level] = layout.with_name(layout.name + ".def")
 
     missing = [str(source) for _, source in files if not source.is_file()]
     missing += [str(path) for path in definitions.values() if not path.is_file()]
@@ -88,9 +105,10 @@ def plan(args, with_generated):
     stale = []
     for level in levels:
         if args.parasitics == "signoff":
-            run = signoff_dir / level
+            run = Path(runs[level])
             try:
-                verdict = check_signoff_run(run, level, definitions[level], [source for _, source in files])
+                verdict = check_signoff_run(run, run.name.replace(".", "-"), level, definitions[level],
+                                            [source for _, source in files])
             except HandoffError as error:
                 stale.append(str(error))
                 continue
@@ -104,7 +122,7 @@ def plan(args, with_generated):
             timing = {(mode, corner): run / "timing" / mode / SIGNOFF_CORNERS[corner]
                       for mode in args.mode for corner in args.corner}
         else:
-            spef = levels_dir / level / "7_final.spef"
+            spef = Path(layouts[level] + ".spef")
             notes.append(f"{level}: STAND-IN, the layout flow's own extraction {spef} for every corner, "
                          f"with timing summaries written on it; not the sign-off extraction")
             for corner in args.corner:
@@ -167,8 +185,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("action", choices=("check", "collect"))
     parser.add_argument("--revision", required=True)
-    parser.add_argument("--levels", required=True)
-    parser.add_argument("--signoff", required=True)
+    parser.add_argument("--layout", action="append", default=[])
+    parser.add_argument("--run", action="append", default=[])
     parser.add_argument("--views", required=True)
     parser.add_argument("--timing", required=True)
     parser.add_argument("--parasitics", choices=("signoff", "flow"), required=True)

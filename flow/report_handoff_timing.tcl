@@ -3,7 +3,12 @@ source flow/config/$level.tcl
 
 set mode $::env(MODE)
 set corner $::env(CORNER)
-set source $::env(HANDOFF_SOURCE)
+# HANDOFF_LAYOUTS gives each level's final files as LEVEL=PATH without the suffix. A partition's views lie
+# beside its layout.
+set layouts {}
+foreach entry $::env(HANDOFF_LAYOUTS) {
+  dict set layouts {*}[split $entry =]
+}
 set out $::env(HANDOFF_OUT)/$level/$mode/$corner
 file mkdir $out
 
@@ -12,11 +17,11 @@ foreach file [corner_libraries $corner] {
   read_liberty $file
 }
 foreach block $block_cells {
-  read_liberty $source/$block/$block.$corner.lib
+  read_liberty [file dirname [dict get $layouts $block]]/$block.$corner.lib
 }
-read_db $source/$level/7_final.odb
+read_db [dict get $layouts $level].odb
 set ::clock_tree_built 1
-read_spef $source/$level/7_final.spef
+read_spef [dict get $layouts $level].spef
 
 # The mode's constraints as they stand, scan_en included, as sign-off reads them
 read_sdc constraints/$level.$mode.sdc

@@ -1,13 +1,19 @@
 source flow/common.tcl
 source flow/config/$level.tcl
 
-set source $::env(HANDOFF_SOURCE)/$level
+# HANDOFF_LAYOUTS gives each level's final files as LEVEL=PATH without the suffix. A partition's views lie
+# beside its layout.
+set layouts {}
+foreach entry $::env(HANDOFF_LAYOUTS) {
+  dict set layouts {*}[split $entry =]
+}
+set layout [dict get $layouts $level]
 set out $::env(HANDOFF_OUT)
 file mkdir $out
 
 if {![info exists ::env(CORNER)]} {
   # LEF ABSTRACT
-  read_db $source/7_final.odb
+  read_db $layout.odb
   write_abstract_lef -bloat_occupied_layers $out/$level.lef
 
   # NIC TRACKS IN THE ABSTRACT
@@ -81,17 +87,17 @@ if {![info exists ::env(CORNER)]} {
   exit
 }
 
-# The partitions' views come from the revision's own folders, not from build/<partition>.
+# The partitions' views come from the revision's own layouts, not from build/<partition>.
 set corner $::env(CORNER)
 foreach file [corner_libraries $corner] {
   read_liberty $file
 }
 foreach block $block_cells {
-  read_liberty $::env(HANDOFF_SOURCE)/$block/$block.$corner.lib
+  read_liberty [file dirname [dict get $layouts $block]]/$block.$corner.lib
 }
-read_db $source/7_final.odb
+read_db $layout.odb
 set ::clock_tree_built 1
-read_spef $source/7_final.spef
+read_spef $layout.spef
 
 # The view is written without the input driving cells, which would otherwise be counted into every arc
 # from the clock port.

@@ -10,12 +10,12 @@ ECO_CPUS ?= 11-14
 ECO_PYTHON ?= $(or $(PYTHON_EXE),python3)
 ECO_SIGNOFF_JOBS ?= 4
 
-# Levels that a revision patches, and levels whose database it leaves as they are but whose GDS takes the
-# revised partitions
+# Levels that a revision patches, and levels whose cells it leaves as they are but which are timed again
+# on the revised partitions and take their GDS
 ECO_LEVELS_drain_priority := inr_slice
-ECO_MERGED_drain_priority := bodrum_inr
+ECO_RETIMED_drain_priority := bodrum_inr
 ECO_LEVELS_min_contributors := bodrum_inr
-ECO_MERGED_min_contributors :=
+ECO_RETIMED_min_contributors :=
 
 # The revision that a revision is built on. Its revised partitions are the ones that the top then reads.
 ECO_PARENT_min_contributors := drain_priority
@@ -67,7 +67,7 @@ $(3)/chains.txt: $(2) scripts/scan_chains.tcl $(foreach entry,$(4),$(call eco_en
 	mv $(3)/chains.txt.tmp $$@
 endef
 
-$(foreach revision,$(ECO_REVISIONS),$(foreach level,$(filter bodrum_inr,$(ECO_LEVELS_$(revision))),\
+$(foreach revision,$(ECO_REVISIONS),$(foreach level,$(filter bodrum_inr,$(ECO_LEVELS_$(revision)) $(ECO_RETIMED_$(revision))),\
   $(foreach block,$(ECO_PARTITIONS_$(level)),$(eval $(call eco_chain_rules,$(block),$(ECO_BASE)/$(block)/7_final.def,\
   $(call eco_dir,$(revision),$(level))/base/$(block),)))))
 
@@ -95,15 +95,26 @@ $(foreach revision,$(ECO_REVISIONS),$(foreach level,$(ECO_LEVELS_$(revision)),$(
   $(eval $(call eco_equiv_rules,$(revision),$(level),$(call eco_dir,$(revision),$(level)),))))
 $(foreach revision,$(ECO_REVISIONS),$(foreach level,$(filter-out bodrum_inr,$(ECO_LEVELS_$(revision))),$(eval \
   $(call eco_abstract_rules,$(revision),$(level),$(call eco_dir,$(revision),$(level)),))))
-$(foreach revision,$(ECO_REVISIONS),$(foreach level,$(ECO_MERGED_$(revision)),$(eval \
-  $(call eco_merge_rules,$(revision),$(level),$(call eco_dir,$(revision),$(level)),$(call eco_blocks,$(revision),$(level))))))
+$(foreach revision,$(ECO_REVISIONS),$(foreach level,$(ECO_RETIMED_$(revision)),$(eval \
+  $(call eco_retime_rules,$(revision),$(level),$(call eco_dir,$(revision),$(level)),$(call eco_blocks,$(revision),$(level)))) \
+  $(eval $(call eco_chain_rules,$(level),$(call eco_dir,$(revision),$(level))/5_final.def,$(call eco_dir,$(revision),$(level)),$(call eco_blocks,$(revision),$(level)))) \
+  $(eval $(call eco_scan_rules,$(revision),$(level),$(call eco_dir,$(revision),$(level)),$(call eco_blocks,$(revision),$(level))))))
+
+# LEVELS OF A REVISION
+# A level of a revision comes from the revision's own ECO folder, from that of the revision it is built on,
+# or from the base.
+revision_source = $(firstword $(foreach revision,$(1) $(ECO_PARENT_$(1)),\
+  $(if $(filter $(2),$(ECO_LEVELS_$(revision)) $(ECO_RETIMED_$(revision))),$(revision))))
+revision_layout = $(if $(call revision_source,$(1),$(2)),$(call eco_dir,$(call revision_source,$(1),$(2)),$(2))/5_final.def,build/$(2)/7_final.def)
+revision_run = $(2)$(addprefix .,$(call revision_source,$(1),$(2)))
+revision_runs = $(foreach level,$(LEVELS),$(level)=$(call revision_run,$(1),$(level)))
+revision_layouts = $(foreach level,$(LEVELS),$(level)=$(call revision_layout,$(1),$(level)))
 
 # TARGETS
 # eco-<revision>-<level> builds a level's whole chain, eco-<revision> every level of a revision, and eco
 # both revisions. The checks and sign-off runs of a level are targets of their own.
-eco_outputs = $(if $(filter $(2),$(ECO_MERGED_$(1))),$(call eco_dir,$(1),$(2))/5_final.gds,\
-  $(foreach file,5_final.odb 5_final.def 5_final.gds 5_final.v 5_final.spef chains.txt,$(call eco_dir,$(1),$(2))/$(file)) \
-  $(if $(filter bodrum_inr,$(2)),,$(foreach suffix,lef ss.lib tt.lib ff.lib,$(call eco_dir,$(1),$(2))/$(2).$(suffix))))
+eco_outputs = $(foreach file,5_final.odb 5_final.def 5_final.gds 5_final.v 5_final.spef chains.txt,$(call eco_dir,$(1),$(2))/$(file)) \
+  $(if $(filter bodrum_inr,$(2)),,$(foreach suffix,lef ss.lib tt.lib ff.lib,$(call eco_dir,$(1),$(2))/$(2).$(suffix)))
 
 define eco_targets
 .PHONY: eco-$(1)-$(2) eco-signoff-$(1)-$(2)
@@ -121,12 +132,15 @@ eco-equiv-$(1)-$(2): $(call eco_dir,$(1),$(2))/equiv/5_final.pass
 eco-scan-$(1)-$(2): $(call eco_dir,$(1),$(2))/scan/verdict.txt
 endef
 
-$(foreach revision,$(ECO_REVISIONS),$(foreach level,$(ECO_LEVELS_$(revision)) $(ECO_MERGED_$(revision)),\
+$(foreach revision,$(ECO_REVISIONS),$(foreach level,$(ECO_LEVELS_$(revision)) $(ECO_RETIMED_$(revision)),\
   $(eval $(call eco_targets,$(revision),$(level)))))
 $(foreach revision,$(ECO_REVISIONS),$(foreach level,$(ECO_LEVELS_$(revision)),\
   $(eval $(call eco_check_targets,$(revision),$(level)))))
+$(foreach revision,$(ECO_REVISIONS),$(foreach level,$(ECO_RETIMED_$(revision)),\
+  $(eval .PHONY: eco-scan-$(revision)-$(level)) \
+  $(eval eco-scan-$(revision)-$(level): $(call eco_dir,$(revision),$(level))/scan/verdict.txt)))
 
 .PHONY: eco $(foreach revision,$(ECO_REVISIONS),eco-$(revision))
 $(foreach revision,$(ECO_REVISIONS),$(eval eco-$(revision): \
-  $(foreach level,$(ECO_LEVELS_$(revision)) $(ECO_MERGED_$(revision)),eco-$(revision)-$(level))))
+  $(foreach level,$(ECO_LEVELS_$(revision)) $(ECO_RETIMED_$(revision)),eco-$(revision)-$(level))))
 eco: $(foreach revision,$(ECO_REVISIONS),eco-$(revision))

@@ -1,7 +1,8 @@
 # HAND-OFF
 # Each revision's views for chip integration are gathered into build/handoff/<revision>, with a MANIFEST of
-# sha256 sums. A revision's levels lie in <folder>/<level> under the base's file names, and its sign-off
-# runs in <folder>/signoff/<level>. Nothing is written outside build/handoff.
+# sha256 sums. A revision's levels and sign-off runs are the ones that revision_layouts and revision_runs
+# name: its own ECOs, those of the revision it is built on, and the base's. Nothing is written outside
+# build/handoff.
 HANDOFF_ROOT ?= build/handoff
 HANDOFF_PARTITIONS := inr_slice inr_slot_ctrl
 HANDOFF_TOP := bodrum_inr
@@ -20,12 +21,16 @@ handoff_standin = $(filter flow,$(HANDOFF_PARASITICS))
 handoff_dir = $(HANDOFF_ROOT)/$(if $(handoff_standin),standin/)$(1)
 handoff_work = $(HANDOFF_ROOT)/work/$(1)
 
-handoff_arguments = --revision $(1) --levels $(2) --signoff $(2)/signoff --views $(call handoff_work,$(1)) \
+# $(1) is the revision, or base.
+handoff_layout = $(basename $(call revision_layout,$(1),$(2)))
+handoff_layouts = $(foreach level,$(HANDOFF_LEVELS),$(level)=$(call handoff_layout,$(1),$(level)))
+handoff_arguments = --revision $(1) $(addprefix --layout ,$(call handoff_layouts,$(1))) \
+  $(foreach level,$(HANDOFF_LEVELS),--run $(level)=build/signoff/$(call revision_run,$(1),$(level))) \
+  --views $(call handoff_work,$(1)) \
   --timing $(call handoff_work,$(1))/timing --parasitics $(HANDOFF_PARASITICS) --out $(call handoff_dir,$(1)) \
   --top $(HANDOFF_TOP) $(addprefix --partition ,$(HANDOFF_PARTITIONS)) $(addprefix --corner ,$(HANDOFF_CORNERS)) \
   $(addprefix --mode ,$(HANDOFF_MODES))
 
-# $(1) is the revision and $(2) the folder that holds its level folders.
 define handoff_collect_rules
 .PHONY: handoff-$(1) handoff-check-$(1)
 # The old folder goes first, so that a failed run leaves none that looks whole.
@@ -33,21 +38,19 @@ handoff-check-$(1):
 	rm -rf $(call handoff_dir,$(1)) $(call handoff_dir,$(1)).partial
 	@test "$(HANDOFF_PARASITICS)" = signoff || test "$(HANDOFF_PARASITICS)" = flow \
 	  || { echo "handoff: HANDOFF_PARASITICS is signoff or flow, not '$(HANDOFF_PARASITICS)'"; exit 1; }
-	@python3 flow/collect_handoff.py check $(call handoff_arguments,$(1),$(2))
+	@python3 flow/collect_handoff.py check $(call handoff_arguments,$(1))
 
 handoff-$(1): handoff-check-$(1) $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_work,$(1))/$(HANDOFF_TOP).$(corner).lib) \
   $(if $(handoff_standin),$(call handoff_work,$(1))/timing.log)
-	python3 flow/collect_handoff.py collect $(call handoff_arguments,$(1),$(2))
+	python3 flow/collect_handoff.py collect $(call handoff_arguments,$(1))
 endef
 
-handoff_revision = $(eval $(call handoff_top_rules,$(1),$(2),$(call handoff_work,$(1)))) \
-  $(if $(handoff_standin),$(eval $(call handoff_timing_rules,$(1),$(2),$(call handoff_work,$(1))))) \
-  $(eval $(call handoff_collect_rules,$(1),$(2)))
+handoff_revision = $(eval $(call handoff_top_rules,$(1),$(call handoff_work,$(1)))) \
+  $(if $(handoff_standin),$(eval $(call handoff_timing_rules,$(1),$(call handoff_work,$(1))))) \
+  $(eval $(call handoff_collect_rules,$(1)))
 
 # REVISIONS
-$(call handoff_revision,base,build)
-$(call handoff_revision,drain_priority,build/eco/drain_priority)
-$(call handoff_revision,min_contributors,build/eco/min_contributors)
+$(foreach revision,base $(ECO_REVISIONS),$(call handoff_revision,$(revision)))
 
 .PHONY: handoff
-handoff: handoff-base
+handoff: handoff-base $(foreach revision,$(ECO_REVISIONS),handoff-$(revision))

@@ -1,12 +1,18 @@
 # SIGN-OFF
-# Every level is rebuilt to its GDS and signed off alone. The two partitions are built side by side, and
-# their runs go on while the top is placed and routed on their routed views. The top's run waits for both,
-# because a whole run of a large level takes much memory. The project's own checks follow. Each run keeps
-# its exit status, so one failing level does not stop the others, and the target fails if any step fails.
+# Every level of the base is rebuilt to its GDS and signed off alone, and then each revision's ECOs on the
+# routed base and every level that a revision changes. The two partitions are built side by side, and their
+# runs go on while the top is placed and routed on their routed views. The top's run waits for both, and the
+# revised tops' runs wait for the base top's, because a whole run of a top takes much memory. The project's
+# own checks follow, on the base and on each revision. Each run keeps its exit status, so one failing level
+# does not stop the others, and the target fails if any step fails.
 SIGNOFF_PARTITIONS := inr_slice inr_slot_ctrl
 SIGNOFF_LEVELS := $(SIGNOFF_PARTITIONS) bodrum_inr
+SIGNOFF_REVISION_RUNS := inr_slice.drain_priority bodrum_inr.drain_priority bodrum_inr.min_contributors
+SIGNOFF_RUNS := $(SIGNOFF_LEVELS) $(SIGNOFF_REVISION_RUNS)
 SIGNOFF_JOBS ?= 6
-OWN_CHECKS := check-scan check-xprop check-flat-timing check-targets
+OWN_CHECKS := check-scan check-xprop check-flat-timing check-targets \
+  $(foreach revision,$(ECO_REVISIONS),check-scan-$(revision) check-xprop-$(revision) check-flat-timing-$(revision) \
+  check-targets-$(revision))
 
 .PHONY: signoff signoff-layouts signoff-top-layout signoff-runs $(foreach level,$(SIGNOFF_LEVELS),signoff-run-$(level))
 
@@ -17,7 +23,7 @@ signoff-top-layout: $(foreach level,$(SIGNOFF_PARTITIONS),finish-$(level) abstra
 
 signoff-layouts: signoff-top-layout
 
-$(foreach level,$(SIGNOFF_LEVELS),signoff-run-$(level)):
+$(foreach level,$(SIGNOFF_RUNS),signoff-run-$(level)):
 	@mkdir -p build/signoff
 	@level=$(patsubst signoff-run-%,%,$@); \
 	signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --out build/signoff/$$level > build/signoff/$$level.txt 2>&1; \
@@ -27,14 +33,47 @@ $(foreach level,$(SIGNOFF_LEVELS),signoff-run-$(level)):
 signoff-run-inr_slice: finish-inr_slice
 signoff-run-inr_slot_ctrl: finish-inr_slot_ctrl
 signoff-run-bodrum_inr: signoff-top-layout | signoff-run-inr_slice signoff-run-inr_slot_ctrl
+signoff-run-inr_slice.drain_priority: signoff-eco-drain_priority-inr_slice
+signoff-run-bodrum_inr.drain_priority: signoff-eco-drain_priority-bodrum_inr | signoff-run-inr_slice.drain_priority signoff-run-bodrum_inr
+signoff-run-bodrum_inr.min_contributors: signoff-eco-min_contributors-bodrum_inr | signoff-run-inr_slice.drain_priority signoff-run-bodrum_inr
 
-signoff-runs: $(foreach level,$(SIGNOFF_LEVELS),signoff-run-$(level))
+# ECOS
+# Each ECO starts once the routed base that it patches is finished, in a make of its own, so that no two
+# makes build the base's stages at once.
+.PHONY: signoff-eco-drain_priority-inr_slice signoff-eco-drain_priority-bodrum_inr signoff-eco-min_contributors-bodrum_inr
+signoff-eco-drain_priority-inr_slice: finish-inr_slice
+	$(MAKE) eco-drain_priority-inr_slice
+signoff-eco-drain_priority-bodrum_inr signoff-eco-min_contributors-bodrum_inr: signoff-top-layout signoff-eco-drain_priority-inr_slice
+	$(MAKE) $(patsubst signoff-%,%,$@)
+
+# REVISION CHECKS
+# The own checks of a revision take each level's layout and sign-off run as revision_layouts and
+# revision_runs in mk/eco_flow.mk give them.
+define revision_check_rules
+.PHONY: check-scan-$(1) check-targets-$(1)
+check-scan-$(1): $(foreach level,$(ECO_LEVELS_$(1)) $(ECO_RETIMED_$(1)),eco-scan-$(1)-$(level))
+
+check-targets-$(1):
+	@mkdir -p build/checks/$(1)
+	@status=0; for level in $(SIGNOFF_LEVELS); do echo "== $$$$level"; \
+	  LEVEL=$$$$level LAYOUTS="$(call revision_layouts,$(1))" RUNS="$(call revision_runs,$(1))" \
+	    openroad -no_init -exit scripts/check_targets.tcl > build/checks/$(1)/targets.$$$$level.log 2>&1 || status=1; \
+	  grep -E '^(PASS|FAIL) |passed, |^TARGETS' build/checks/$(1)/targets.$$$$level.log; \
+	  grep -q '^TARGETS PASS$$$$' build/checks/$(1)/targets.$$$$level.log || status=1; \
+	done; exit $$$$status
+endef
+
+$(foreach revision,$(ECO_REVISIONS),$(eval $(call revision_check_rules,$(revision))))
+$(foreach revision,$(ECO_REVISIONS),$(eval $(call check_revision_rules,$(revision),\
+  $(call eco_files,$(revision),bodrum_inr),$(call revision_runs,$(revision)))))
+
+signoff-runs: $(foreach level,$(SIGNOFF_RUNS),signoff-run-$(level))
 
 signoff:
-	@rm -f $(foreach level,$(SIGNOFF_LEVELS),build/signoff/$(level).exit)
+	@rm -f $(foreach level,$(SIGNOFF_RUNS),build/signoff/$(level).exit)
 	@status=0; \
-	$(MAKE) -j 3 signoff-runs || status=1; \
-	for level in $(SIGNOFF_LEVELS); do \
+	$(MAKE) -j 5 signoff-runs || status=1; \
+	for level in $(SIGNOFF_RUNS); do \
 	  test "$$(cat build/signoff/$$level.exit 2>/dev/null)" = 0 || { echo "signoff of $$level failed"; status=1; }; \
 	done; \
 	for check in $(OWN_CHECKS); do $(MAKE) $$check || { echo "$$check failed"; status=1; }; done; \

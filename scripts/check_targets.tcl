@@ -1,8 +1,24 @@
-# Usage: LEVEL=bodrum_inr [DEF=build/bodrum_inr/7_final.def] [REPORTS=build/signoff]
+# Usage: LEVEL=bodrum_inr [REPORTS=build/signoff] [LAYOUTS="LEVEL=DEF ..."] [RUNS="LEVEL=RUN ..."]
 #        openroad -no_init -exit scripts/check_targets.tcl
+# A revision names each level's final layout and sign-off run folder. By default they are the base's,
+# build/LEVEL/7_final.def and REPORTS/LEVEL. A partition's LEF lies beside its layout.
 set level $::env(LEVEL)
-set def [expr {[info exists ::env(DEF)] ? $::env(DEF) : "build/$level/7_final.def"}]
 set reports [expr {[info exists ::env(REPORTS)] ? $::env(REPORTS) : "build/signoff"}]
+set layouts {}
+set runs {}
+foreach entry [expr {[info exists ::env(LAYOUTS)] ? $::env(LAYOUTS) : ""}] {
+  dict set layouts {*}[split $entry =]
+}
+foreach entry [expr {[info exists ::env(RUNS)] ? $::env(RUNS) : ""}] {
+  dict set runs {*}[split $entry =]
+}
+proc layout_of {name} {
+  return [expr {[dict exists $::layouts $name] ? [dict get $::layouts $name] : "build/$name/7_final.def"}]
+}
+proc run_of {name} {
+  return $::reports/[expr {[dict exists $::runs $name] ? [dict get $::runs $name] : $name}]
+}
+set def [layout_of $level]
 set platform $::env(FLOW_HOME)/platforms/asap7
 package require json
 
@@ -49,7 +65,7 @@ foreach vt {R L SL} {
 }
 read_lef $platform/lef/fakeram_256x128.lef
 foreach partition $block_cells {
-  read_lef build/$partition/$partition.lef
+  read_lef [file dirname [layout_of $partition]]/$partition.lef
 }
 read_def $def
 set block [ord::get_db_block]
@@ -220,7 +236,7 @@ if {$level eq "bodrum_inr"} {
 # Each level's whole sign-off run gives its own drop, and the top's share and
 # a partition's own must fit the rail's 3% together.
 proc run_figure {level name} {
-  set path $::reports/$level/report.json
+  set path [run_of $level]/report.json
   if {![file exists $path]} {
     return [list "" "no whole sign-off run at $path"]
   }
@@ -228,7 +244,7 @@ proc run_figure {level name} {
   if {[dict exists $report not_run] && "ir" in [dict get $report not_run]} {
     return [list "" "the run at $path left the ir check out"]
   }
-  set layout build/$level/7_final.def
+  set layout [layout_of $level]
   if {![dict exists $report inputs $layout] ||
       [dict get $report inputs $layout] ne [lindex [exec sha256sum $layout] 0]} {
     return [list "" "the run at $path was not made on the current $layout"]

@@ -1,6 +1,12 @@
-# Usage: MODE=func [REPORTS=build/signoff] [PLACED=1] [THREADS=4] <router> -exit scripts/flat_timing.tcl
+# Usage: MODE=func [REPORTS=build/signoff] [RUNS="LEVEL=RUN ..."] [PLACED=1] [THREADS=4]
+#        <router> -exit scripts/flat_timing.tcl
+# A revision names the sign-off run folder of each level, and then only those runs' netlists count.
 set mode $::env(MODE)
 set reports [expr {[info exists ::env(REPORTS)] ? $::env(REPORTS) : "build/signoff"}]
+set runs {}
+foreach entry [expr {[info exists ::env(RUNS)] ? $::env(RUNS) : ""}] {
+  dict set runs {*}[split $entry =]
+}
 set placed [expr {[info exists ::env(PLACED)] && $::env(PLACED)}]
 set platform $::env(FLOW_HOME)/platforms/asap7
 set top bodrum_inr
@@ -31,13 +37,16 @@ proc finish {} {
 # stand in, one extraction for both corners. PLACED=1 takes the placed
 # netlist without parasitics, for a trial, and fails the parasitics item.
 proc sources {level} {
-  set run $::reports/$level
+  set run $::reports/[expr {[dict exists $::runs $level] ? [dict get $::runs $level] : $level}]
   if {[file exists $run/layout/final.v]} {
     set spefs {}
     foreach {corner name} $::corners {
       lappend spefs $corner [expr {[file exists $run/parasitics/$name.spef] ? "$run/parasitics/$name.spef" : ""}]
     }
     return [list $run/layout/final.v $spefs]
+  }
+  if {[dict size $::runs]} {
+    return {}
   }
   if {[file exists build/$level/7_final.v]} {
     set spef [expr {[file exists build/$level/7_final.spef] ? "build/$level/7_final.spef" : ""}]
