@@ -293,10 +293,33 @@ unmapped address completes with ``apb_pslverr`` at 1.
 Hand-off views
 --------------
 
-``make handoff`` writes the views of the base design into
-``build/handoff/base``. Each later revision gets a target of its own
-(``make handoff-drain_priority``, ``make handoff-min_contributors``), which
-reads the revision's finished levels and writes ``build/handoff/<revision>``.
+``make handoff`` writes the views of the base design and of each revision
+into ``build/handoff/<revision>`` (``base``, ``drain_priority``,
+``min_contributors``). One revision alone is ``make handoff-<revision>``. A
+revision takes each level from where it was last changed:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - revision
+     - ``inr_slice``
+     - ``inr_slot_ctrl``
+     - ``bodrum_inr``
+   * - ``base``
+     - base
+     - base
+     - base
+   * - ``drain_priority``
+     - its ECO
+     - base
+     - base cells, timed again on the revised slice
+   * - ``min_contributors``
+     - ``drain_priority``'s ECO
+     - base
+     - its ECO
+
+The shipped design is ``min_contributors``, which carries both revisions.
 
 .. list-table::
    :header-rows: 1

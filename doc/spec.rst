@@ -1052,7 +1052,10 @@ Two revisions ship as late changes on the signed-off base: its RTL and
 scripts stay as they are, each revision is a set of patches in ``eco/`` that
 make applies to a copy, and its layout is an ECO on the base's routed
 database. ``min_contributors`` is built on ``drain_priority``, so the shipped
-design carries both. Neither adds a partition pin.
+design carries both. Neither adds a partition pin. Under ``drain_priority``
+the top keeps every cell of the base. Its database is timed again on the
+revised slice's views, written out as the revision's own and signed off with
+the revised slice's GDS merged in.
 
 Drain priority
 ~~~~~~~~~~~~~~
