@@ -12,7 +12,7 @@ SIGNOFF_RUNS := $(SIGNOFF_LEVELS) $(SIGNOFF_REVISION_RUNS)
 SIGNOFF_JOBS ?= 6
 OWN_CHECKS := check-scan check-xprop check-flat-timing check-targets \
   $(foreach revision,$(ECO_REVISIONS),check-scan-$(revision) check-xprop-$(revision) check-flat-timing-$(revision) \
-  check-targets-$(revision))
+  check-targets-$(revision) $(if $(ECO_RETIMED_$(revision)),check-unchanged-$(revision)))
 
 .PHONY: signoff signoff-layouts signoff-top-layout signoff-runs $(foreach level,$(SIGNOFF_LEVELS),signoff-run-$(level))
 
@@ -63,7 +63,28 @@ check-targets-$(1):
 	done; exit $$$$status
 endef
 
+# UNCHANGED LEVELS
+# The sign-off command's frozen check stops on a start whose content equals the final layout, which is the
+# case of a level whose cells a revision leaves as they are (signoff/pending). There the revision's DEF must
+# equal the base's byte for byte, and its retiming stage must have counted no changed cell.
+define revision_unchanged_rules
+.PHONY: check-unchanged-$(1)
+check-unchanged-$(1):
+	@status=0; for level in $(ECO_RETIMED_$(1)); do \
+	  base=build/$$$$level/7_final.def; revised=$(ECO_BUILD)/$(1)/$$$$level/5_final.def; \
+	  changes=$(ECO_BUILD)/$(1)/$$$$level/finish.changes; \
+	  if ! test -f $$$$base || ! test -f $$$$revised || ! test -f $$$$changes; then \
+	    echo "FAIL $$$$level: missing $$$$base, $$$$revised or $$$$changes"; status=1; continue; fi; \
+	  if cmp -s $$$$base $$$$revised; then echo "PASS $$$$level: $$$$revised equals $$$$base"; \
+	  else echo "FAIL $$$$level: $$$$revised differs from $$$$base"; status=1; fi; \
+	  counted=$$$$(awk '$$$$1 ~ /^(added|removed|moved|resized)$$$$/ { sum += $$$$2; seen++ } END { print (seen == 4) ? sum : "unread" }' $$$$changes); \
+	  if test "$$$$counted" = 0; then echo "PASS $$$$level: no cell added, removed, moved or resized"; \
+	  else echo "FAIL $$$$level: changed cells $$$$counted in $$$$changes"; status=1; fi; \
+	done; echo "UNCHANGED $$$$(test $$$$status -eq 0 && echo PASS || echo FAIL)"; exit $$$$status
+endef
+
 $(foreach revision,$(ECO_REVISIONS),$(eval $(call revision_check_rules,$(revision))))
+$(foreach revision,$(ECO_REVISIONS),$(eval $(call revision_unchanged_rules,$(revision))))
 $(foreach revision,$(ECO_REVISIONS),$(eval $(call check_revision_rules,$(revision),\
   $(call eco_files,$(revision),bodrum_inr),$(call revision_runs,$(revision)))))
 
