@@ -1,8 +1,8 @@
 diff --git a/tb/bodrum_inr_tb.sv b/tb/bodrum_inr_tb.sv
-index 6205ed2..1dc85a2 100644
+index 6205ed2..ae3e7bc 100644
 --- a/tb/bodrum_inr_tb.sv
 +++ b/tb/bodrum_inr_tb.sv
-@@ -850,10 +850,83 @@ module bodrum_inr_tb;
+@@ -850,10 +850,126 @@ module bodrum_inr_tb;
      finish_run();
    endtask
  
@@ -62,7 +62,50 @@ index 6205ed2..1dc85a2 100644
 +      fail($sformatf("eight-peer throughput %0.4f is below 0.85", rate));
 +    if (starved != 0)
 +      fail($sformatf("the source ran dry in %0d cycles of the measured stream", starved));
++    finish_part();
++    test_drain_holes();
 +    finish_run();
++  endtask
++
++  // A slot of one peer closes and drains while a slot of five peers takes
++  // peers 1 to 4, with a hole of one cycle after beat 0 of every cell. The
++  // slices keep pace with this stream, and the holes leave each bank free
++  // often enough that a pending drain issues at the latest in the cycle in
++  // which its bank would begin to hold, after three refusals. No beat is then
++  // refused for a drain, so the port must take every beat as it is offered,
++  // one cycle per beat and hole.
++  task automatic test_drain_holes();
++    localparam int ROUNDS = 4;
++    longint holes;
++    longint span;
++
++    for (int r = 0; r < ROUNDS; r++) begin
++      source.send_request(16'h3200 + 16'(r), 8'h01, 8, NEVER_DEADLINE);
++      source.send_request(16'h3300 + 16'(r), 8'h1F, 8, NEVER_DEADLINE);
++    end
++    wait_open();
++
++    holes = 0;
++    for (int r = 0; r < ROUNDS; r++) begin
++      for (int c = 0; c < 8; c++)
++        source.send_cell(16'h3300 + 16'(r), 0, c);
++      for (int c = 0; c < 8; c++)
++        source.send_cell(16'h3200 + 16'(r), 0, c);
++      for (int p = 1; p < 5; p++)
++        for (int c = 0; c < 8; c++) begin
++          for (int b = 0; b < 4; b++)
++            source.push_beat(source.random_beat(0), source.cell_user(16'h3300 + 16'(r), p, c), b == 3, b == 1);
++          holes++;
++        end
++    end
++
++    measure_start();
++    wait_ingress_idle_within(5000, "stream with holes");
++    measure_on = 0;
++    span = measure_last - measure_first + 1;
++    if (measure_beats != ROUNDS * 192 || span != measure_beats + holes)
++      fail($sformatf("stream with holes took %0d beats in %0d cycles, expected %0d in %0d", measure_beats, span,
++                     ROUNDS * 192, ROUNDS * 192 + holes));
 +  endtask
 +
    // Rows recur no closer than eight beats, so every beat must be taken in
@@ -88,7 +131,7 @@ index 6205ed2..1dc85a2 100644
      power_up_reset(16, 6);
      for (int s = 0; s < 6; s++)
        source.send_request(16'h2000 + 16'(s), 8'hFF, 2, NEVER_DEADLINE);
-@@ -875,12 +948,46 @@ module bodrum_inr_tb;
+@@ -875,12 +991,46 @@ module bodrum_inr_tb;
      end
  
      measure_start();
@@ -138,7 +181,7 @@ index 6205ed2..1dc85a2 100644
      finish_run();
    endtask
  
-@@ -1845,6 +1952,7 @@ module bodrum_inr_tb;
+@@ -1845,6 +1995,7 @@ module bodrum_inr_tb;
  
      case (test_name)
        "workload": test_workload();
