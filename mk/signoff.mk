@@ -1,8 +1,8 @@
 # SIGN-OFF
 # Every level of the base is rebuilt to its GDS and signed off alone, and then each revision's ECOs on the
 # routed base and every level that a revision changes. The two partitions are built side by side, and their
-# runs go on while the top is placed and routed on their routed views. The top's run waits for both, and the
-# revised tops' runs wait for the base top's, because a whole run of a top takes much memory. The project's
+# runs go on while the top is placed and routed on their routed views. The top's run waits for both. A whole
+# run of a top peaked at 9 GB, so the three tops' runs may go side by side. The project's
 # own checks follow, on the base and on each revision. Each run keeps its exit status, so one failing level
 # does not stop the others, and the target fails if any step fails.
 SIGNOFF_PARTITIONS := inr_slice inr_slot_ctrl
@@ -34,8 +34,8 @@ signoff-run-inr_slice: finish-inr_slice
 signoff-run-inr_slot_ctrl: finish-inr_slot_ctrl
 signoff-run-bodrum_inr: signoff-top-layout | signoff-run-inr_slice signoff-run-inr_slot_ctrl
 signoff-run-inr_slice.drain_priority: signoff-eco-drain_priority-inr_slice
-signoff-run-bodrum_inr.drain_priority: signoff-eco-drain_priority-bodrum_inr | signoff-run-inr_slice.drain_priority signoff-run-bodrum_inr
-signoff-run-bodrum_inr.min_contributors: signoff-eco-min_contributors-bodrum_inr | signoff-run-inr_slice.drain_priority signoff-run-bodrum_inr
+signoff-run-bodrum_inr.drain_priority: signoff-eco-drain_priority-bodrum_inr | signoff-run-inr_slice.drain_priority
+signoff-run-bodrum_inr.min_contributors: signoff-eco-min_contributors-bodrum_inr | signoff-run-inr_slice.drain_priority
 
 # ECOS
 # Each ECO starts once the routed base that it patches is finished, in a make of its own, so that no two

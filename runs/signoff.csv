@@ -15,6 +15,43 @@ bodrum_inr,setup_slack_ns,0.070331
 bodrum_inr,synth_cells,6996
 bodrum_inr,timed_endpoints,12869
 bodrum_inr,wire_length_um,215980
+bodrum_inr-drain_priority,bench_eight_peer_beats_per_cycle,0.954
+bodrum_inr-drain_priority,bench_few_peer_beats_per_cycle,1
+bodrum_inr-drain_priority,bench_fullrate_beats_per_cycle,0.9532
+bodrum_inr-drain_priority,bench_fullrate_closing_beats_per_cycle,0.9449
+bodrum_inr-drain_priority,bench_fullrate_quiet_cycles,71
+bodrum_inr-drain_priority,cell_area_um2,2149.97
+bodrum_inr-drain_priority,core_area_um2,129017
+bodrum_inr-drain_priority,die_area_um2,130748
+bodrum_inr-drain_priority,excepted_endpoints,340
+bodrum_inr-drain_priority,exceptions,24
+bodrum_inr-drain_priority,hold_slack_ns,0.008678
+bodrum_inr-drain_priority,max_delays_ns,11.111
+bodrum_inr-drain_priority,period_ns,1.111
+bodrum_inr-drain_priority,power_mw,155.634
+bodrum_inr-drain_priority,setup_slack_ns,0.070331
+bodrum_inr-drain_priority,synth_cells,6996
+bodrum_inr-drain_priority,timed_endpoints,12869
+bodrum_inr-drain_priority,wire_length_um,215980
+bodrum_inr-min_contributors,bench_eight_peer_beats_per_cycle,0.954
+bodrum_inr-min_contributors,bench_few_peer_beats_per_cycle,1
+bodrum_inr-min_contributors,bench_fullrate_beats_per_cycle,0.9532
+bodrum_inr-min_contributors,bench_fullrate_closing_beats_per_cycle,0.9457
+bodrum_inr-min_contributors,bench_fullrate_quiet_cycles,65
+bodrum_inr-min_contributors,cell_area_um2,2197.75
+bodrum_inr-min_contributors,core_area_um2,129017
+bodrum_inr-min_contributors,die_area_um2,130748
+bodrum_inr-min_contributors,eco_changed_cells_pct,0
+bodrum_inr-min_contributors,excepted_endpoints,340
+bodrum_inr-min_contributors,exceptions,24
+bodrum_inr-min_contributors,hold_slack_ns,0.008192
+bodrum_inr-min_contributors,max_delays_ns,11.111
+bodrum_inr-min_contributors,period_ns,1.111
+bodrum_inr-min_contributors,power_mw,155.732
+bodrum_inr-min_contributors,setup_slack_ns,0.066788
+bodrum_inr-min_contributors,synth_cells,7174
+bodrum_inr-min_contributors,timed_endpoints,13083
+bodrum_inr-min_contributors,wire_length_um,226364
 inr_slice,bench_eight_peer_beats_per_cycle,1
 inr_slice,bench_few_peer_beats_per_cycle,1
 inr_slice,bench_fullrate_beats_per_cycle,1
