@@ -180,8 +180,51 @@ outline or clock tree, and the goal on moved and resized cells at 0.00%::
      - 96.7%, 100%
      - 96.7%, 95%
 
-The revision's mutants leave a new survivor, the arbiter's ``drain_phase[2]`` flop
-inverted, besides the drain queue bit that also survives on the base. It needs a better
-test, which is not written yet. The runs of ``bodrum_inr-drain_priority`` and
-``bodrum_inr-min_contributors`` were started after the closing runs and are recorded in
-the runs table when they end. Every figure above rests on the SRAM's typical-only view.
+The revision's mutants left a new survivor, the arbiter's ``drain_phase[2]`` flop
+inverted, which makes bank 1 hold after one refusal instead of three. Data stay right and
+every throughput bound held, so the ``drain_priority`` run gained a second part: a one-peer
+slot drains while a five-peer slot's cells arrive with a one-cycle hole after their first
+beat, and the port must take all 768 beats in 896 cycles (beats plus holes). The revision
+passes from both starts. The mutant, planted by hand in a copy, fails from both::
+
+    BENCH FAIL cycle 5037: stream with holes took 768 beats in 1106 cycles, expected 768 in 896
+
+The expected count rests partly on simulation: that no drain is forced follows from the
+rule of three refusals, but that the slices keep pace with this stream with its odd holes
+was seen in the run, not derived cycle by cycle. The drain queue bit that also survives on
+the base remains.
+
+The revised tops were then signed off whole, on the layouts above and the bench before
+that second part (commit e77c5d2 holds the configurations as run)::
+
+    SIGNOFF PASS bodrum_inr-min_contributors: 30 passed; not applicable: antenna, rebuilt, faults, record
+    SIGNOFF FAIL bodrum_inr-drain_priority (not signed off): 28 passed; failed: frozen, goals; not applicable: antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure (sign-off)
+     - ``drain_priority`` top
+     - ``min_contributors`` top
+   * - setup at SS, hold at FF
+     - +70.3 ps, +8.7 ps
+     - +66.8 ps, +8.2 ps
+   * - frozen check
+     - stops: start equal to the final layout
+     - 6 of 6, 53 added flops on clock leaves allowed by ``except``
+   * - moved and resized cells (goal at most 2%)
+     - no figure (see above); 0 by the retiming stage
+     - 0.00%
+   * - power
+     - 155.6 mW
+     - 155.7 mW
+   * - mutants
+     - pass; survivors 90 and 97 are the adder's, proved equivalent
+     - the same
+
+The failures of the ``drain_priority`` top are the frozen check and the goal that reads its
+figures, described above and listed in ``signoff/pending``. Flat timing of
+``min_contributors`` across the hierarchy on these runs' netlists gave setup +50.4 ps at
+SS and hold +8.2 ps at FF (``make check-flat-timing-min_contributors``). Every figure above
+rests on the SRAM's typical-only view.

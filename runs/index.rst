@@ -223,6 +223,26 @@ fill, in um2. Commits are those whose files built the run.
      - 0 (router)
      -
      - Revisions as ECOs
+   * - top, ``drain_priority``
+     - whole sign-off run, failed on frozen and its goal (tool, pending)
+     - e77c5d2
+     - +70.3
+     - 0
+     - +8.7
+     - 0
+     - 0
+     - 2,150
+     - Revisions as ECOs
+   * - top, ``min_contributors``
+     - whole sign-off run, SIGNOFF PASS
+     - e77c5d2
+     - +66.8
+     - 0
+     - +8.2
+     - 19
+     - 0
+     - 2,198
+     - Revisions as ECOs
 
 Records
 -------
