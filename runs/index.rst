@@ -243,6 +243,66 @@ fill, in um2. Commits are those whose files built the run.
      - 0
      - 2,198
      - Revisions as ECOs
+   * - slot controller
+     - release 1.0, ``make signoff`` from a clean clone
+     - e77c5d2
+     - +177.0
+     - 0
+     - +12.1
+     - 0
+     - 0
+     - 2,336
+     - Release 1.0
+   * - slice
+     - release 1.0, ``make signoff`` from a clean clone
+     - e77c5d2
+     - +54.3
+     - 0
+     - +7.9
+     - 0
+     - 0
+     - 5,431
+     - Release 1.0
+   * - top
+     - release 1.0, ``make signoff`` from a clean clone
+     - e77c5d2
+     - +70.3
+     - 0
+     - +8.7
+     - 0
+     - 0
+     - 2,150
+     - Release 1.0
+   * - slice, ``drain_priority``
+     - release 1.0, ``make signoff`` from a clean clone
+     - e77c5d2
+     - +54.2
+     - 0
+     - +7.4
+     - 0
+     - 0
+     - 5,432
+     - Release 1.0
+   * - top, ``drain_priority`` (SIGNOFF OPEN)
+     - release 1.0, ``make signoff`` from a clean clone
+     - e77c5d2
+     - +70.3
+     - 0
+     - +8.7
+     - 0
+     - 0
+     - 2,150
+     - Release 1.0
+   * - top, ``min_contributors``
+     - release 1.0, ``make signoff`` from a clean clone
+     - e77c5d2
+     - +66.8
+     - 0
+     - +8.2
+     - 19
+     - 0
+     - 2,198
+     - Release 1.0
 
 Records
 -------
@@ -255,5 +315,7 @@ Records
 - ``own-checks.rst``: the project's own sign-off checks.
 - ``closing-run.rst``: the closing runs of ``make signoff`` from clean clones.
 - ``eco-revisions.rst``: both revisions laid onto the routed base as ECOs.
+- ``release.rst``: release 1.0, one ``make signoff`` of the base and both
+  revisions from a clean clone.
 - ``signoff.csv``: figures recorded by the sign-off command for its record
   check.
