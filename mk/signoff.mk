@@ -64,9 +64,9 @@ check-targets-$(1):
 endef
 
 # UNCHANGED LEVELS
-# The sign-off command's frozen check stops on a start whose content equals the final layout, which is the
-# case of a level whose cells a revision leaves as they are (signoff/pending). There the revision's DEF must
-# equal the base's byte for byte, and its retiming stage must have counted no changed cell.
+# A level whose cells a revision leaves as they are has no ECO, so its configuration has no frozen table.
+# This check holds it to the base instead: the revision's DEF must equal the base's byte for byte, and its
+# retiming stage must have counted no changed cell.
 define revision_unchanged_rules
 .PHONY: check-unchanged-$(1)
 check-unchanged-$(1):
