@@ -42,3 +42,20 @@ $(2)/timing.log: $(2)/timing.sha256
 	@grep '^timing:' $$@.tmp
 	mv $$@.tmp $$@
 endef
+
+# STANDALONE SDC
+# Each level's constraints for each mode, read by the timer on its routed layout and written back in plain
+# commands, one session a level and mode.
+define handoff_sdc_rules
+$(2)/sdc/$(3).$(4).sha256: content-stamp | handoff-check-$(1)
+	$$(call write_stamp,$(call handoff_layout,$(1),$(3)).odb $(call handoff_layout,$(1),$(3)).spef \
+	  $(foreach block,$(HANDOFF_PARTITIONS),$(foreach corner,ss ff,$(dir $(call handoff_layout,$(1),$(block)))$(block).$(corner).lib)) \
+	  flow/write_handoff_sdc.tcl flow/common.tcl flow/config/outline.tcl flow/config/$(3).tcl \
+	  constraints/$(3).$(4).sdc,$$(LAYPNR) -version)
+
+$(2)/sdc/$(3).$(4).sdc: $(2)/sdc/$(3).$(4).sha256
+	env LEVEL=$(3) MODE=$(4) HANDOFF_LAYOUTS="$(call handoff_layouts,$(1))" HANDOFF_OUT=$(2)/sdc THREADS=1 \
+	  taskset -c $$(HANDOFF_CPUS) $$(LAYPNR) -exit flow/write_handoff_sdc.tcl > $(2)/sdc/$(3).$(4).log 2>&1 \
+	  || { tail -n 40 $(2)/sdc/$(3).$(4).log; exit 1; }
+	@grep '^handoff sdc:' $(2)/sdc/$(3).$(4).log
+endef
