@@ -348,7 +348,8 @@ The shipped design is ``min_contributors``, which carries both revisions.
      - the sign-off run's extraction of each corner
    * - constraints
      - ``sdc/<level>.<mode>.sdc``
-     - the functional (``func``) and scan shift (``shift``) modes
+     - the functional (``func``) and scan shift (``shift``) modes, in
+       standard SDC commands as the timer writes them back
    * - timing
      - ``timing/<level>/<mode>/<corner>/``
      - the sign-off run's summaries (setup, hold and the electrical checks)
@@ -356,7 +357,25 @@ The shipped design is ``min_contributors``, which carries both revisions.
      - ``MANIFEST``, ``SOURCES``
      - the sha256 sum of every file, and the file that each was copied from
 
-The target fails on any missing input and on a sign-off run that did not
+Each handed-off SDC is the project's constraints for that level and mode,
+read by the timer on the routed layout with propagated clocks and written
+back with ``write_sdc``. The files use standard commands only. A port budget
+is given against the clock of a register clock pin inside the level
+(``-reference_pin``), the register whose clock arrival lies nearest the mean
+arrival of all that clock's registers, at SS and FF alike. The numbers are therefore not
+resolved for one corner: the chip's timer takes that pin's clock arrival at
+whatever corner it runs. The driving cells name no library, so that the file
+reads at every corner, and the top's supply ports, which the handed-off
+netlist lacks, are left out.
+
+Before the folder gets its final name, every SDC is read back in a fresh
+session of the standard timer with only the handed-off netlist, Liberty and
+SPEF of its level (at ``ss``, ``tt`` and ``ff`` together) and the kit's cell
+libraries. Any message while the file is read, from a command that errors or
+a pattern that matches nothing, fails the target, and the folder keeps its
+``.partial`` name.
+
+The target also fails on any missing input and on a sign-off run that did not
 read exactly the DEF being handed off, because such a run's parasitics
 belong to another layout. It therefore needs a whole sign-off of every level
 on the current layout (``make signoff``) first. ``sha256sum -c MANIFEST`` in
@@ -370,9 +389,6 @@ release.
 
 Some points need care:
 
-- The constraints source the sign-off command's SDC procedures for
-  ``at_mean_arrival``, which finds the reference register. The chip's timing
-  needs those procedures or the effective SDC written by the sign-off run.
 - The top's timing model leaves out the path exceptions given with ``-to``
   (the bounds between ``clk`` and ``pclk`` and the false setup to
   ``scan_out``), so it may be tighter than the block's own constraints.

@@ -85,8 +85,9 @@ def plan(args, with_generated):
         folder = layout.parent
         files.append((f"gds/{level}.gds", layout.with_name(layout.name + ".gds")))
         files.append((f"netlist/{level}.v", layout.with_name(layout.name + ".v")))
-        for mode in args.mode:
-            files.append((f"sdc/{level}.{mode}.sdc", Path("constraints") / f"{level}.{mode}.sdc"))
+        if with_generated:
+            for mode in args.mode:
+                files.append((f"sdc/{level}.{mode}.sdc", views / "sdc" / f"{level}.{mode}.sdc"))
         if level in args.partition:
             files.append((f"lef/{level}.lef", folder / f"{level}.lef"))
             for corner in args.corner:
@@ -144,12 +145,15 @@ def plan(args, with_generated):
     if with_generated:
         notes.append(f"{args.top}: LEF and Liberty written from its final database with the partitions' "
                      f"views, on the layout flow's extraction, as the partitions' own")
+        notes.append("sdc: each level's constraints as the timer wrote them back on its routed layout, in "
+                     "standard commands, with the port budgets against a register clock pin of that layout")
     return files, notes
 
 
 # COLLECT
 # The folder is written beside its final place and renamed once complete, after the old one is removed, so
-# that a failed run leaves no folder that looks whole. Each copy is summed against its source.
+# that a failed run leaves no folder that looks whole. Each copy is summed against its source. With
+# --partial the folder keeps its .partial name, for checks that must pass before it is renamed.
 def collect(args):
     out = Path(args.out)
     partial = out.with_name(out.name + ".partial")
@@ -175,6 +179,9 @@ def collect(args):
 
     manifest = "".join(f"{sums[name]}  {name}\n" for name in sorted(sums))
     (partial / "MANIFEST").write_text(manifest)
+    if args.partial:
+        print(f"handoff: {args.revision}, {len(sums)} files in {partial}, to be checked")
+        return
     partial.rename(out)
     print(f"handoff: {args.revision}, {len(sums)} files in {out}")
     for note in notes[1:]:
@@ -195,6 +202,7 @@ def main():
     parser.add_argument("--partition", action="append", default=[])
     parser.add_argument("--corner", action="append", default=[])
     parser.add_argument("--mode", action="append", default=[])
+    parser.add_argument("--partial", action="store_true")
     args = parser.parse_args()
     try:
         if args.action == "check":
