@@ -10,6 +10,8 @@ SIGNOFF_LEVELS := $(SIGNOFF_PARTITIONS) bodrum_inr
 SIGNOFF_REVISION_RUNS := inr_slice.drain_priority bodrum_inr.drain_priority bodrum_inr.min_contributors
 SIGNOFF_RUNS := $(SIGNOFF_LEVELS) $(SIGNOFF_REVISION_RUNS)
 SIGNOFF_JOBS ?= 6
+# --record here renews runs/signoff.csv from every run, after a change that moves the recorded figures.
+SIGNOFF_RECORD ?=
 OWN_CHECKS := check-scan check-xprop check-flat-timing check-targets \
   $(foreach revision,$(ECO_REVISIONS),check-scan-$(revision) check-xprop-$(revision) check-flat-timing-$(revision) \
   check-targets-$(revision) $(if $(ECO_RETIMED_$(revision)),check-unchanged-$(revision)))
@@ -26,7 +28,7 @@ signoff-layouts: signoff-top-layout
 $(foreach level,$(SIGNOFF_RUNS),signoff-run-$(level)):
 	@mkdir -p build/signoff
 	@level=$(patsubst signoff-run-%,%,$@); \
-	signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --out build/signoff/$$level > build/signoff/$$level.txt 2>&1; \
+	signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out build/signoff/$$level > build/signoff/$$level.txt 2>&1; \
 	echo $$? > build/signoff/$$level.exit; \
 	grep -E '^(PASS|FAIL|SIGNOFF)' build/signoff/$$level.txt
 
