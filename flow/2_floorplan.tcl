@@ -125,7 +125,7 @@ foreach bterm [$block getBTerms] {
     error "floorplan: port [$bterm getName] has no pin group"
   }
 }
-place_pins -hor_layers $hor_pin_layer -ver_layers $ver_pin_layer -min_distance $pin_min_distance -min_distance_in_tracks
+place_pins -hor_layers $hor_pin_layer -ver_layers $ver_pin_layer -min_distance 2 -min_distance_in_tracks
 
 # TAPS
 tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \

@@ -35,7 +35,6 @@ set nic_track_offset 0.144
 # and test ports come in on the west edge beside the west strip.
 set hor_pin_layer M4
 set ver_pin_layer M5
-set pin_min_distance 2
 set pin_groups {}
 foreach index {0 1 2 3} {
   set x [partition_x u_slice$index]

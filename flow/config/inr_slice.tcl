@@ -35,11 +35,6 @@ set macro_places [list \
 # north-west corner, the side of the top's scan ports.
 set hor_pin_layer M4
 set ver_pin_layer M5
-# At two tracks the 36 command and control pins packed into 3.4 um, about
-# six to a gcell of the top's global router, whose edges at the slice boundary
-# hold about five tracks. The top's wires to them overflowed there. Eight
-# tracks (0.38 um) spread the group over 14 of its 15 um.
-set pin_min_distance 8
 set middle [expr {$slice_width / 2}]
 set pin_groups [list \
   [list bottom 1.0 5.0 {scan_in}] \

@@ -21,7 +21,6 @@ set macro_halo 2.0
 # meet the event queue and registers in the north strip.
 set hor_pin_layer M4
 set ver_pin_layer M5
-set pin_min_distance 2
 set pin_groups [list \
   [list bottom 0.3 1.5 {scan_in}] \
   [list bottom 1.6 9.0 {open_* cfg_tick_div}] \
