@@ -1070,10 +1070,154 @@ write in the next cycle, which leaves the other bank idle, and the next drain
 takes it. Forced drains therefore come in pairs on adjacent cycles, one on
 each bank, and the room for two rows lets the second follow.
 
-- While ingress carries whole four-beat cells no bank has writes due in two
-  successive cycles, so a pending drain waits at most four cycles. In general
-  it waits at most eight: three refusals, then at most five writes already in
-  flight on its bank. An assertion in the arbiter holds the bound of eight.
+While ingress carries whole four-beat cells no bank has writes due in two
+successive cycles, so a pending drain waits at most four cycles. In general
+it waits at most eight, and more than four only on bank 0. Let the drain
+become pending in cycle 0. It is refused in cycles 0 to 2, and its bank
+holds from cycle 3. From then on no beat reads the bank, and an init beat
+issues only in a cycle without a write due, in which the drain issues as
+well. A write due in cycle 3 or later therefore belongs to a beat issued
+five cycles earlier, in cycles -2 to 2, and the drain issues in cycle 8 at
+the latest. The table shows the case that reaches it, with beats A to E
+reading bank 0 in five successive cycles and beat F behind them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 24 20 12 30
+
+   * - cycle
+     - bank 0 read
+     - bank 0 write due
+     - phase
+     - drain
+   * - -2, -1
+     - A, B
+     -
+     -
+     - not pending
+   * - 0, 1, 2
+     - C, D, E
+     -
+     - 0, 1, 2
+     - refused by the read
+   * - 3 to 7
+     - none (F refused)
+     - A to E
+     - 3
+     - refused by the write
+   * - 8
+     - none (F refused)
+     -
+     - 3
+     - issues
+
+Five reads of a bank in a row need five cycles before them in which no beat
+issued on that bank, or a write would refuse one of them. Beat 0 of every
+cell reads bank 0, so one-beat cells, cut short by TLAST (a framing error,
+but their beats are summed), give the case. A read of bank 1 is beat 1 or 3,
+and the beat after it is beat 2 or the next cell's beat 0, so bank 1 is
+never read in two successive cycles. Its writes in cycles 3 to 7 then leave
+cycle 3 or 4 free, and a drain of bank 1 waits at most four cycles. An
+assertion in the arbiter holds the bound of eight.
+
+The run ``drain_priority`` reaches the bound. A slot of one peer and one
+cell closes, and its row 0 is its first drain, on bank 0. One-beat cells of
+a slot whose rows are already written follow the closing cell after a gap,
+and their first five beats read bank 0 in a row. The slot's first egress
+beat leaves as many cycles later than with no other traffic as the drain
+waited, so the wait is read at the ports and the check holds on the netlists
+too. The gap grows one cycle a trial until the drain issues before the
+stream reaches its bank. The waits are 4, 6, 6, 8, 8, 3, 3 and 0 cycles, and
+3, 5, 5, 7, 7, 8, 3, 3 and 0 under ``min_contributors``, whose drain stage
+delays the drain by a cycle. The run prints the longest as ``FIGURE
+drain_wait_longest_cycles`` and fails on a wait above eight or on a longest
+wait other than eight.
+
+The same run checks a stream with holes, in which no hold may meet a beat.
+It has four rounds, and each sends eight whole cells of peer 0 of a slot of
+five peers, eight whole cells of a slot of one peer, which then closes and
+drains 32 rows, and 32 cells of peers 1 to 4 of the first slot with a hole
+of one cycle after beat 0. The whole cells are init beats, which alternate
+banks at one beat per cycle and which no hold refuses. The holed cells fall
+at once into a pattern of ten cycles for two cells, A and B, in which a beat
+that reads in cycle t writes in cycle t + 5:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 28 30 30
+
+   * - cycle
+     - beat at S0
+     - bank 0
+     - bank 1
+   * - 0
+     - A0
+     - read
+     - write
+   * - 1
+     - none (hole)
+     - write
+     - free
+   * - 2
+     - A1 refused
+     - free
+     - write
+   * - 3
+     - A1
+     - write
+     - read
+   * - 4
+     - A2
+     - read
+     - write
+   * - 5
+     - A3
+     - write
+     - read
+   * - 6
+     - B0
+     - read
+     - free
+   * - 7
+     - B1
+     - free
+     - read
+   * - 8
+     - B2
+     - read
+     - write
+   * - 9
+     - B3
+     - write
+     - read
+
+A1 meets the write of the previous B1. A1 to A3 and B0 then issue one cycle
+after the port could deliver them and the rest on time, so the input queue
+holds at most one beat more than at full rate and the port takes every beat
+as it is offered. A round takes 64 + 32 x 5 = 224 cycles and the four
+rounds 896 (``FIGURE holed_stream_cycles``), which the run checks exactly.
+
+Each bank is free in two cycles of the ten, five apart, and never both in
+one cycle. A hold in a free cycle refuses nothing, so a hold meets a beat
+only when the drain became pending in the cycle after its bank was free and
+a beat reads that bank four cycles later. That is a drain of bank 1 pending
+from cycle 2 (the hold in cycle 5 refuses A3) or of bank 0 from cycle 3 (the
+hold in cycle 6 refuses B0). No beat is queued for the rows being drained,
+and the fields arrive one a cycle, faster than drains issue. A drain that
+stayed at the head in its bank's free cycle therefore had no room in the
+result FIFO then, and one cycle later it cannot have room for two rows.
+Drains alternate banks, and a drain that reached the head in the cycle after
+its bank's free one follows a drain of the other bank that issued in that
+free cycle, in which the other bank is never free. Only a drain whose field
+arrives at an empty queue can meet a beat, which can only be the one-peer
+slot's first, and it does not. Its row is on bank 0, and its field reaches
+the head of the drain queue seven cycles after the slot's closing beat
+issues, which is the cycle before the first A0. It is pending from cycle 6
+and issues in cycle 7, where bank 0 is free. Under ``min_contributors`` the
+extra drain stage makes it pending from cycle 7, and it issues at once. Were
+it pending from cycle 3, B0 would be refused and the cells behind it would
+fall behind the port, so the count rests on this alignment as well.
+
 - A forced pair costs two beat cycles, and five cycles later both banks are
   free for two more drains, so a forced drain costs half to one beat cycle.
   That is at most 32 cycles for a slot of eight peers and eight cells, and

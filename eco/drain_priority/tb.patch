@@ -1,8 +1,8 @@
 diff --git a/tb/bodrum_inr_tb.sv b/tb/bodrum_inr_tb.sv
-index 6205ed2..ae3e7bc 100644
+index 6205ed2..ee7782d 100644
 --- a/tb/bodrum_inr_tb.sv
 +++ b/tb/bodrum_inr_tb.sv
-@@ -850,10 +850,126 @@ module bodrum_inr_tb;
+@@ -850,10 +850,210 @@ module bodrum_inr_tb;
      finish_run();
    endtask
  
@@ -10,8 +10,8 @@ index 6205ed2..ae3e7bc 100644
 +  // come six peers of the next slot, whose rows its peer 0 has already
 +  // written, so no init beat leaves a bank idle for the drains. Egress takes
 +  // rows at random, then slower than they close, so drains also wait for
-+  // room in the result FIFO. The arbiter asserts the bound on a pending
-+  // drain's wait, and the bench checks every row and the rate.
++  // room in the result FIFO. The bench checks every row and the rate, and
++  // the later parts take a holed stream and the longest drain wait.
 +  task automatic test_drain_priority();
 +    localparam int SLOTS = 12;
 +    real    rate;
@@ -64,16 +64,17 @@ index 6205ed2..ae3e7bc 100644
 +      fail($sformatf("the source ran dry in %0d cycles of the measured stream", starved));
 +    finish_part();
 +    test_drain_holes();
++    finish_part();
++    test_drain_wait();
 +    finish_run();
 +  endtask
 +
 +  // A slot of one peer closes and drains while a slot of five peers takes
 +  // peers 1 to 4, with a hole of one cycle after beat 0 of every cell. The
-+  // slices keep pace with this stream, and the holes leave each bank free
-+  // often enough that a pending drain issues at the latest in the cycle in
-+  // which its bank would begin to hold, after three refusals. No beat is then
-+  // refused for a drain, so the port must take every beat as it is offered,
-+  // one cycle per beat and hole.
++  // slices take two such cells in ten cycles, in which each bank is free
++  // once every five cycles, and a drain cannot become pending in the cycle
++  // after its bank was free, so no hold ever meets a beat. The port must
++  // then take every beat as it is offered, one cycle per beat and hole.
 +  task automatic test_drain_holes();
 +    localparam int ROUNDS = 4;
 +    longint holes;
@@ -103,9 +104,92 @@ index 6205ed2..ae3e7bc 100644
 +    wait_ingress_idle_within(5000, "stream with holes");
 +    measure_on = 0;
 +    span = measure_last - measure_first + 1;
++    $display("FIGURE holed_stream_cycles %0d", span);
 +    if (measure_beats != ROUNDS * 192 || span != measure_beats + holes)
 +      fail($sformatf("stream with holes took %0d beats in %0d cycles, expected %0d in %0d", measure_beats, span,
 +                     ROUNDS * 192, ROUNDS * 192 + holes));
++  endtask
++
++  // Cycles from the port taking the closing beat of a slot of one peer and
++  // one cell to the slot's first egress beat. With a gap of 0 or more, the
++  // cell is followed after that many cycles by one-beat cells of a slot of
++  // four peers, whose rows its peer 0 wrote before.
++  task automatic drain_behind_stream(logic [15:0] tag, int gap, output longint span);
++    logic [15:0] stream_tag;
++    longint      mark;
++    longint      closed;
++    int          waited;
++
++    stream_tag = tag + 16'h0100;
++    source.send_request(tag, 8'h01, 1, NEVER_DEADLINE);
++    if (gap >= 0)
++      source.send_request(stream_tag, 8'h0F, 8, NEVER_DEADLINE);
++    wait_open();
++    if (gap >= 0) begin
++      for (int c = 0; c < 8; c++)
++        source.send_cell(stream_tag, 0, c, 1);
++      wait_ingress_idle();
++      wait_cycles(20);
++    end
++
++    mark = ingress_beats;
++    source.send_cell(tag, 0, 0);
++    if (gap >= 0)
++      for (int p = 1; p < 4; p++)
++        for (int c = 0; c < 8; c++)
++          source.send_cell(stream_tag, p, c, 1, 0, 1, p == 1 && c == 0 ? gap : 0);
++    waited = 0;
++    while (ingress_beats < mark + 4 && waited < 1000) begin
++      @(negedge clk);
++      waited++;
++    end
++    closed = cycle;
++    mark = egress_beats;
++    while (egress_beats == mark && waited < 1000) begin
++      @(negedge clk);
++      waited++;
++    end
++    if (egress_beats == mark)
++      fail($sformatf("no egress beat of tag %h after 1000 cycles", tag));
++    span = cycle - closed;
++    wait_all_done(5000);
++  endtask
++
++  // One-beat cells read bank 0 alone, and after five idle cycles on that
++  // bank the first five of them issue in a row and are followed by their
++  // five writes. A drain of bank 0 that becomes pending with the third of
++  // them waits the bound of eight cycles. The drain's row 0 is its slot's
++  // first egress row, which leaves as many cycles later than with no other
++  // traffic as the drain waited. The gap before the stream grows one cycle
++  // a trial until the drain issues before the stream reaches its bank.
++  task automatic test_drain_wait();
++    localparam int GAPS = 24;
++    localparam int WAIT_BOUND = 8;
++    longint unhindered;
++    longint span;
++    longint delay;
++    longint longest;
++    string  delays;
++
++    drain_behind_stream(16'h3400, -1, unhindered);
++    longest = 0;
++    delays = "";
++    for (int gap = 0; gap < GAPS; gap++) begin
++      drain_behind_stream(16'h3401 + 16'(gap), gap, span);
++      delay = span - unhindered;
++      delays = {delays, $sformatf(" %0d", delay)};
++      if (delay < 0 || delay > WAIT_BOUND)
++        fail($sformatf("the drain of tag %h waited %0d cycles behind one-beat cells, bound %0d", 16'h3401 + 16'(gap),
++                       delay, WAIT_BOUND));
++      if (delay > longest)
++        longest = delay;
++      if (delay == 0)
++        break;
++    end
++    $display("drain waits behind one-beat cells, gap 0 on:%s", delays);
++    $display("FIGURE drain_wait_longest_cycles %0d", longest);
++    if (longest != WAIT_BOUND)
++      fail($sformatf("the longest drain wait was %0d cycles, the worst case is %0d", longest, WAIT_BOUND));
 +  endtask
 +
    // Rows recur no closer than eight beats, so every beat must be taken in
@@ -131,7 +215,7 @@ index 6205ed2..ae3e7bc 100644
      power_up_reset(16, 6);
      for (int s = 0; s < 6; s++)
        source.send_request(16'h2000 + 16'(s), 8'hFF, 2, NEVER_DEADLINE);
-@@ -875,12 +991,46 @@ module bodrum_inr_tb;
+@@ -875,12 +1075,46 @@ module bodrum_inr_tb;
      end
  
      measure_start();
@@ -181,7 +265,7 @@ index 6205ed2..ae3e7bc 100644
      finish_run();
    endtask
  
-@@ -1845,6 +1995,7 @@ module bodrum_inr_tb;
+@@ -1845,6 +2079,7 @@ module bodrum_inr_tb;
  
      case (test_name)
        "workload": test_workload();
