@@ -1125,13 +1125,13 @@ cell closes, and its row 0 is its first drain, on bank 0. One-beat cells of
 a slot whose rows are already written follow the closing cell after a gap,
 and their first five beats read bank 0 in a row. The slot's first egress
 beat leaves as many cycles later than with no other traffic as the drain
-waited, so the wait is read at the ports and the check holds on the netlists
-too. The gap grows one cycle a trial until the drain issues before the
-stream reaches its bank. The waits are 4, 6, 6, 8, 8, 3, 3 and 0 cycles, and
-3, 5, 5, 7, 7, 8, 3, 3 and 0 under ``min_contributors``, whose drain stage
-delays the drain by a cycle. The run prints the longest as ``FIGURE
-drain_wait_longest_cycles`` and fails on a wait above eight or on a longest
-wait other than eight.
+waited, so the wait is read at the ports, as the netlist runs need. The gap
+grows one cycle a trial until the drain issues before the stream reaches its
+bank. The waits are 4, 6, 6, 8, 8, 3, 3 and 0 cycles, and 3, 5, 5, 7, 7, 8,
+3, 3 and 0 under ``min_contributors``, whose drain stage delays the drain by
+a cycle. The run prints the longest as
+``FIGURE drain_wait_longest_cycles`` and fails on a wait above eight or on a
+longest wait other than eight.
 
 The same run checks a stream with holes, in which no hold may meet a beat.
 It has four rounds, and each sends eight whole cells of peer 0 of a slot of
