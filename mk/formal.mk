@@ -1,15 +1,16 @@
-# FORMAL: SURVIVING ADDER MUTANTS
+# FORMAL: SURVIVING MUTANTS
 
 FORMAL_DIR := build/formal
-# SBY stops a task at 300 s (timeout in formal/fp32_add_mutants.sby) and calls it TIMEOUT, a
-# failure here; this hard limit kills a hung run.
+# SBY stops a task at 300 s (timeout in the .sby files) and calls it TIMEOUT, a failure here; this
+# hard limit kills a hung run.
 FORMAL_HARD_LIMIT_S := 420
-FORMAL_EQUIVALENT := m90 m97
-FORMAL_NEGATIVE := neg_i2
-FORMAL_PASSES := $(foreach task,$(FORMAL_EQUIVALENT),$(FORMAL_DIR)/$(task).pass)
-FORMAL_FAILS := $(foreach task,$(FORMAL_NEGATIVE),$(FORMAL_DIR)/$(task).fail)
+FORMAL_PROVED := m90 m97 m25 stream
+FORMAL_REFUTED := neg_i2 neg_row0 m25_free stream_dropped
+FORMAL_PASSES := $(foreach task,$(FORMAL_PROVED),$(FORMAL_DIR)/$(task).pass)
+FORMAL_FAILS := $(foreach task,$(FORMAL_REFUTED),$(FORMAL_DIR)/$(task).fail)
 
-# Every call runs all three again (about 30 s); a record is written only on the expected verdict.
+# Every call runs all eight again (about two minutes); a record is written only on the expected
+# verdict.
 .PHONY: prove-mutants $(FORMAL_PASSES) $(FORMAL_FAILS)
 
 # prove-mutants: unbounded proofs (ABC PDR; counterexamples replayed on z3, never yices) that the
@@ -19,6 +20,13 @@ FORMAL_FAILS := $(foreach task,$(FORMAL_NEGATIVE),$(FORMAL_DIR)/$(task).fail)
 # Both mutants change only the count for a total of exactly 1, which the adder never makes. The
 # same check must find a counterexample for neg_i2 (25 -> 24 for a total of 4, which a subtraction
 # makes), or the target fails.
+#
+# The slice's survivor 25 in rtl/inr_drain_queue.sv (entry 1, row bit 1, stuck at 0) is proved by
+# k-induction on z3 to leave every valid head of the drain queue unchanged, when row[1:0] of each
+# push counts the pushes since reset. It must fail for neg_row0 (row bit 0 of entry 1 stuck at 0)
+# and for m25_free (survivor 25 with the rows left free). stream proves by PDR that the slot
+# controller's drain sequencer, the command register and the reset pipeline give every slice such a
+# stream; stream_dropped, which loses one row of each slot, must fail.
 prove-mutants: $(FORMAL_PASSES) $(FORMAL_FAILS)
 
 $(FORMAL_PASSES): $(FORMAL_DIR)/%.pass:
