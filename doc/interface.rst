@@ -492,6 +492,13 @@ synchronous reset pipeline, active low. Pulses are one cycle long.
      - pulse: remove the head; the top samples ``res_valid`` again no earlier
        than three cycles later
 
+A slice takes a drain command when its ``rst_n`` was high at that edge and at
+the one before. Every slot drains its 4C rows in order from row 0, and a reset
+discards the drain commands in flight, so the drain commands that a slice
+takes after a reset have ``cmd_drain_row[1:0]`` = 0, 1, 2, 3, 0, 1 and so on.
+The proof that the drain queue's surviving mutant changes no output assumes
+this rule.
+
 ``inr_slot_ctrl`` (instance ``u_slot_ctrl``):
 
 .. list-table::
