@@ -317,5 +317,7 @@ Records
 - ``eco-revisions.rst``: both revisions laid onto the routed base as ECOs.
 - ``release.rst``: release 1.0, one ``make signoff`` of the base and both
   revisions from a clean clone.
+- ``drain-queue-survivor.rst``: the proofs that the slice's surviving drain
+  queue mutant changes no output on the drain stream that the slices receive.
 - ``signoff.csv``: figures recorded by the sign-off command for its record
   check.
