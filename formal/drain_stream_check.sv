@@ -11,7 +11,8 @@ module drain_stream_check (
   input logic [31:0] read_row_written,
   input logic        read_timeout,
   input logic        read_frame_error,
-  input logic        drain_credit
+  input logic        drain_credit,
+  input logic [2:0]  cfg_min_k
 );
 
   // RESET
@@ -71,6 +72,8 @@ module drain_stream_check (
 `endif
 
   // COMMAND REGISTER
+  // The min_contributors revision's register has one more drain stage and
+  // takes MIN_K, which is left free.
   logic       cmd_drain_valid;
   logic [8:0] cmd_drain_row;
 
@@ -86,6 +89,11 @@ module drain_stream_check (
     .ctrl_drain_n      (ctrl_drain_n),
     .ctrl_drain_cell_k (ctrl_drain_cell_k),
     .ctrl_drain_slot_k (ctrl_drain_slot_k),
+`ifdef MIN_CONTRIBUTORS
+    .cfg_min_k         (cfg_min_k),
+    .drain_first       (),
+    .drain_below_min   (),
+`endif
     .cmd_beat_valid    (),
     .cmd_beat_row      (),
     .cmd_beat_enable   (),

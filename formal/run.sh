@@ -18,7 +18,7 @@ case $expect in pass|fail) ;; *) fail "expectation is '$expect', not pass or fai
 case $task in
   m90|m97|neg_i2) sby=fp32_add_mutants design=fp32_add top=fp32_add_miter label=equal engine="abc pdr" ;;
   m25|m25_free|neg_row0) sby=drain_queue_mutants design=drain_queue top=drain_queue_miter label=equal engine="smtbmc z3" ;;
-  stream|stream_dropped) sby=drain_stream design=drain_stream top=drain_stream_check label=in_order engine="abc pdr" ;;
+  stream|stream_dropped|stream_min_contributors) sby=drain_stream design=drain_stream top=drain_stream_check label=in_order engine="abc pdr" ;;
   *) fail "no proof has a task $task" ;;
 esac
 

@@ -4,12 +4,12 @@ FORMAL_DIR := build/formal
 # SBY stops a task at 300 s (timeout in the .sby files) and calls it TIMEOUT, a failure here; this
 # hard limit kills a hung run.
 FORMAL_HARD_LIMIT_S := 420
-FORMAL_PROVED := m90 m97 m25 stream
+FORMAL_PROVED := m90 m97 m25 stream stream_min_contributors
 FORMAL_REFUTED := neg_i2 neg_row0 m25_free stream_dropped
 FORMAL_PASSES := $(foreach task,$(FORMAL_PROVED),$(FORMAL_DIR)/$(task).pass)
 FORMAL_FAILS := $(foreach task,$(FORMAL_REFUTED),$(FORMAL_DIR)/$(task).fail)
 
-# Every call runs all eight again (about two minutes); a record is written only on the expected
+# Every call runs all nine again (about two minutes); a record is written only on the expected
 # verdict.
 .PHONY: prove-mutants $(FORMAL_PASSES) $(FORMAL_FAILS)
 
@@ -26,8 +26,11 @@ FORMAL_FAILS := $(foreach task,$(FORMAL_REFUTED),$(FORMAL_DIR)/$(task).fail)
 # push counts the pushes since reset. It must fail for neg_row0 (row bit 0 of entry 1 stuck at 0)
 # and for m25_free (survivor 25 with the rows left free). stream proves by PDR that the slot
 # controller's drain sequencer, the command register and the reset pipeline give every slice such a
-# stream; stream_dropped, which loses one row of each slot, must fail.
+# stream, and stream_min_contributors the same with the min_contributors revision's command
+# register; stream_dropped, which loses one row of each slot, must fail.
 prove-mutants: $(FORMAL_PASSES) $(FORMAL_FAILS)
+
+$(FORMAL_DIR)/stream_min_contributors.pass: eco-src-min_contributors
 
 $(FORMAL_PASSES): $(FORMAL_DIR)/%.pass:
 	sh formal/run.sh $* pass $(FORMAL_DIR) $(FORMAL_HARD_LIMIT_S)
