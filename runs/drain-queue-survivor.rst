@@ -19,7 +19,7 @@ The slot controller's drain sequencer counts ``row`` from 0 at RECORD and issues
 This holds for every path to a close:
 
 - a slot with fewer than eight cells sends 4C rows, so the next slot starts at a write pointer
-  that is a multiple of 4 but not 0,
+  that is a multiple of 4 but not always 0,
 - a slot closed at its deadline goes through the same close order and sequencer,
 - a row of a cell with k = 0 is still sent, with k = 0,
 - a reset of the partitions lasts at least two edges and clears the sequencer, the valid bits of
@@ -34,7 +34,7 @@ two bits only, under the slice's ports in the interface note (Partition ports).
 Proofs
 ------
 
-``make prove-mutants`` now runs four proofs and four cases that must fail:
+``make prove-mutants`` now runs five proofs and four cases that must fail:
 
 - ``m25``: a miter of ``inr_drain_queue`` against the mutant, by k-induction on z3 (smtbmc,
   ``multiclock on``). Both copies start from free contents, and comparison starts at the first
@@ -51,17 +51,22 @@ Proofs
   with free slot table outputs, close requests and credits, and ``inr_cmd_pipe``. At the slices'
   ports, after two low edges of their ``rst_n``, every drain command that a slice takes has
   row[1:0] equal to its count since reset.
+- ``stream_min_contributors``: the same with the ``min_contributors`` revision's command
+  register, which has one more drain stage, from the revision's patched sources.
 - ``stream_dropped``: the same with row 5 of every slot lost before the command register. It must
-  fail, and fails at step 17 where row 6 arrives as the sixth command of a two-cell slot.
+  fail, and fails where row 6 arrives as the sixth command of a slot (step 32, a three-cell
+  slot, in the run below).
 
-The survivor's proof took 18 s and the whole target about 1 min 30 s (time stamps and paths
+The survivor's proof took 26 s and the whole target just under 2 minutes (time stamps and paths
 shortened)::
 
     $ make prove-mutants
     [build/formal/m25] summary: successful proof by k-induction.
     [build/formal/m25] DONE (PASS, rc=0)
-    [build/formal/stream] engine_0: Property proved.  Time =     0.33 sec
+    [build/formal/stream] engine_0: Property proved.  Time =     0.23 sec
     [build/formal/stream] DONE (PASS, rc=0)
+    [build/formal/stream_min_contributors] engine_0: Property proved.  Time =     1.47 sec
+    [build/formal/stream_min_contributors] DONE (PASS, rc=0)
     [build/formal/neg_row0] DONE (FAIL, rc=2)
     [build/formal/m25_free] DONE (FAIL, rc=2)
     [build/formal/stream_dropped] DONE (FAIL, rc=2)
@@ -77,27 +82,31 @@ shortened)::
    * - ``m90``, ``m97``, ``neg_i2``
      - pass, pass, fail
      - as expected
-     - 10 s, 14 s, 4 s (unchanged adder proofs)
+     - 11 s, 9 s, 4 s (unchanged adder proofs)
    * - ``m25``
      - pass
      - pass
-     - 18 s
+     - 26 s
    * - ``neg_row0``
      - fail
      - fail, step 7
-     - 22 s
+     - 24 s
    * - ``m25_free``
      - fail
      - fail, step 7
-     - 22 s
+     - 26 s
    * - ``stream``
      - pass
      - pass
-     - 1 s
+     - under 1 s
+   * - ``stream_min_contributors``
+     - pass
+     - pass
+     - 2 s
    * - ``stream_dropped``
      - fail
-     - fail, step 17
-     - 3 s
+     - fail, step 32
+     - 1 s
 
 ``formal/run.sh`` also fails when a task meets the wrong verdict (``stream`` run as ``fail`` and
 ``neg_row0`` as ``pass`` both stop with FAIL) and when a failing task fails on a lemma instead of
@@ -118,9 +127,8 @@ Not covered
 - The kit's clock gate cell is replaced by a latch and an AND of the same function, and the
   mutant is re-stated in RTL as a cleared read of the bit rather than the netlist's pin Q.
   ``test_enable`` is held at 0, as scan is off in function.
-- The stream proof covers the base command register, which the ``drain_priority`` revision keeps.
-  The ``min_contributors`` revision adds a register stage that the same reset clears, and that
-  stage is not proved.
+- The stream proofs take the slot table's outputs and the credits as free inputs, and they
+  re-state one line of ``inr_slot_ctrl``, its reset register.
 - The bench does not check the rule. A checker bound to ``inr_slice`` (not committed) ran in
   Verilator, but the sign-off command's design check refused it (``fail bench/inside: 1 places
   where the bench reaches inside the design``), and the slices' commands do not reach the top's
