@@ -763,9 +763,10 @@ no at-speed capture, so ``scan_en`` carries no timing in either mode. The
 functional mode holds it at 0 by case analysis, as it holds ``test_mode``, and
 the shift mode holds both at 1. The flow leaves ``scan_en`` free in its own
 reading of the constraints, so that repair builds its buffer tree and the
-shift paths into the SI pins get hold repair. Its own paths are false there,
-because no mode times them, so the flow's reports and repairs cover only
-paths that a mode times.
+shift paths into the SI pins get hold repair. Hold repair also sees the
+paths from ``scan_en`` itself, timed against the ideal clock with no input
+delay, and buffers them. No mode times those paths, so the flow's stage
+reports leave them out.
 
 With ``scan_en`` at 0 no flop captures its SI pin, so the scan data ports carry
 nothing in the functional mode. Their budgets are those of the shift mode,
