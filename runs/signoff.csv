@@ -15,11 +15,13 @@ bodrum_inr,setup_slack_ns,0.070331
 bodrum_inr,synth_cells,6996
 bodrum_inr,timed_endpoints,12869
 bodrum_inr,wire_length_um,215980
+bodrum_inr-drain_priority,bench_drain_wait_longest_cycles,8
 bodrum_inr-drain_priority,bench_eight_peer_beats_per_cycle,0.954
 bodrum_inr-drain_priority,bench_few_peer_beats_per_cycle,1
 bodrum_inr-drain_priority,bench_fullrate_beats_per_cycle,0.9532
 bodrum_inr-drain_priority,bench_fullrate_closing_beats_per_cycle,0.9449
 bodrum_inr-drain_priority,bench_fullrate_quiet_cycles,71
+bodrum_inr-drain_priority,bench_holed_stream_cycles,896
 bodrum_inr-drain_priority,cell_area_um2,2149.97
 bodrum_inr-drain_priority,core_area_um2,129017
 bodrum_inr-drain_priority,die_area_um2,130748
@@ -33,11 +35,13 @@ bodrum_inr-drain_priority,setup_slack_ns,0.070331
 bodrum_inr-drain_priority,synth_cells,6996
 bodrum_inr-drain_priority,timed_endpoints,12869
 bodrum_inr-drain_priority,wire_length_um,215980
+bodrum_inr-min_contributors,bench_drain_wait_longest_cycles,8
 bodrum_inr-min_contributors,bench_eight_peer_beats_per_cycle,0.954
 bodrum_inr-min_contributors,bench_few_peer_beats_per_cycle,1
 bodrum_inr-min_contributors,bench_fullrate_beats_per_cycle,0.9532
 bodrum_inr-min_contributors,bench_fullrate_closing_beats_per_cycle,0.9457
 bodrum_inr-min_contributors,bench_fullrate_quiet_cycles,65
+bodrum_inr-min_contributors,bench_holed_stream_cycles,896
 bodrum_inr-min_contributors,cell_area_um2,2197.75
 bodrum_inr-min_contributors,core_area_um2,129017
 bodrum_inr-min_contributors,die_area_um2,130748
@@ -67,11 +71,13 @@ inr_slice,setup_slack_ns,0.054272
 inr_slice,synth_cells,26831
 inr_slice,timed_endpoints,27004
 inr_slice,wire_length_um,244556
+inr_slice-drain_priority,bench_drain_wait_longest_cycles,8
 inr_slice-drain_priority,bench_eight_peer_beats_per_cycle,0.954
 inr_slice-drain_priority,bench_few_peer_beats_per_cycle,1
 inr_slice-drain_priority,bench_fullrate_beats_per_cycle,0.9532
 inr_slice-drain_priority,bench_fullrate_closing_beats_per_cycle,0.9449
 inr_slice-drain_priority,bench_fullrate_quiet_cycles,71
+inr_slice-drain_priority,bench_holed_stream_cycles,896
 inr_slice-drain_priority,cell_area_um2,5431.74
 inr_slice-drain_priority,core_area_um2,25059.9
 inr_slice-drain_priority,die_area_um2,25524.6
