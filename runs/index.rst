@@ -319,5 +319,12 @@ Records
   revisions from a clean clone.
 - ``drain-queue-survivor.rst``: the proofs that the slice's surviving drain
   queue mutant changes no output on the drain stream that the slices receive.
+- ``scan-enable-paths.rst``: the enable paths in the flow's reports, two
+  attempts to free them from hold repair that left the top's first global
+  route over, and the report-time rule kept.
+- ``handoff-sdc.rst``: the hand-off constraints written back in standard
+  commands and read back in a fresh timer.
+- ``drain-wait.rst``: the ``drain_priority`` wait bound and holed stream,
+  derived and checked at the ports.
 - ``signoff.csv``: figures recorded by the sign-off command for its record
   check.

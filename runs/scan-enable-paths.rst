@@ -1,0 +1,103 @@
+Scan enable in the flow
+=======================
+
+The functional mode holds ``scan_en`` at 0 by case analysis and the shift
+mode at 1, so no mode times a path from it. The flow frees the port in its
+own reading of the constraints, so that repair builds its buffer tree, and
+gave it a zero input delay on the ideal clock with setup false. Once the
+tree stood, its hold showed up in the flow's reports as misses that no mode
+has. At the clock tree stage of the release 1.0 layouts::
+
+    inr_slice      [INFO RSZ-0046] Found 109 endpoints with hold violations.
+                   worst -188.126 ps at u_drain_queue.head_row\[1\]$_DFF_P_/SE
+    inr_slot_ctrl  worst -174.162 ps at u_timer.g_slot\[12\].remaining\[1\]$_DFF_P_/SE
+    bodrum_inr     worst -266.822 ps at u_egress.row_data\[0\]$_DFF_P_/SE
+
+First attempt: enable paths false in the flow
+---------------------------------------------
+
+Commit aa73396 made every path from ``scan_en`` false in the flow. The
+placement did not change (equal DEF), and the ``scan_en`` tree was built as
+before (398 buffers and inverters to 6,441 pins in the slice). From the
+clock tree on, hold repair no longer buffered the enable paths, so the
+routed partitions changed:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - level, flow's final figures
+     - release 1.0 (setup / hold at FF)
+     - enable paths false
+   * - ``inr_slice``
+     - +42.1 / +10.2 ps
+     - +51.4 / +11.1 ps
+   * - ``inr_slot_ctrl``
+     - +167.5 / +12.7 ps
+     - +121.7 / +12.5 ps
+
+The top, placed against the new partition views, then stopped at its first
+global route with one gcell edge over the adjusted capacity::
+
+    violation type: Vertical congestion
+        srcs: net:clknet_leaf_1_clk net:net1479 net:net1765 net:net990
+        comment: capacity:5 usage:6 congestion:1
+        bbox = (210.9000, 6.2700) - (211.4700, 6.8400) on Layer -
+
+The edge lies in front of slice 1's ``rst_n``, ``scan_en`` and ``clk`` pins.
+Over a partition only M7 is free, so a vertical edge at its boundary holds
+about five tracks. The four nets are the clock leaf, the ``scan_en`` tree, the
+reset net and ``cfg_tick_div[4]``, which ran along that row to the controller.
+A probe that halved M2 and M4 in the row in front of every partition sent
+the through net one row lower, but the three pin nets alone still filled
+the edge (capacity 5, usage 5, reported over).
+
+Second attempt: slice pins spread
+---------------------------------
+
+The slice's 36 command and control pins had packed into 3.4 um at the
+two-track minimum, about six to a gcell. Commit 326c7df set the slice's
+minimum to eight tracks (0.38 um), which spread them over 14 of their 15 um.
+The slice's routed setup slack fell from +51.4 to +29.4 ps, and the top
+still stopped, now with two edges over: one at slice 0's clock pin
+(capacity 4, usage 4) and one in the north strip at (280.44, 216.03) um
+(capacity 13, usage 14). Up to 100 rounds of the router, instead of its
+early end, stopped after 12 with the same two edges.
+
+Decision
+--------
+
+Both commits were reverted. The top's first global route sits within one or
+two tracks of the adjusted capacity at the partitions' pin edges and in the
+north strip, and the release 1.0 layouts happen to clear it. Any change to
+the partitions' hold repair moves the top's placement enough to tip it, and
+neither attempt nor the probes found a change that clears it for good.
+
+The flow now keeps the enable paths in hold repair as before, and leaves
+them out of its reports. ``report_mode_paths`` (``flow/report_stage.tcl``)
+sets a hold false path from ``scan_en`` around each stage report and each
+hold path report and takes it back before the repairs that follow. A
+rebuild at commit 23240df gave the release 1.0 DEF of every level byte for
+byte:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - level
+     - ``7_final.def`` sha256, release 1.0 and 23240df
+   * - ``inr_slice``
+     - ``2b48a5e0824528e8...``
+   * - ``inr_slot_ctrl``
+     - ``f5425d319b6194e1...``
+   * - ``bodrum_inr``
+     - ``0df58b9d38ca89a5...``
+
+Still open:
+
+- Hold repair buffers the enable paths against the ideal clock, and its
+  progress tables still name their SE pins, although no mode times them.
+- The top's first global route has a margin of one or two tracks at the
+  partitions' pin edges. A change that moves the partitions' layouts needs
+  a fix there first, for example a wider clearance around each partition's
+  clock pin.
