@@ -5,7 +5,8 @@ The plan was reviewed before design work began, by readers who worked
 concrete cases through it. Each finding below was shown with a failing case,
 and the plan was changed. The second group (SR) comes from a second reading of
 the plan, and PM-1 from the slot protocol model. The C group comes from a
-reading of the first routed and signed-off layouts. Section names refer to
+reading of the first routed and signed-off layouts, and the R group from a
+reading of release 1.0. Section names refer to
 the specification. Tests are named by their testbench run (``+test=`` name),
 model file or make target.
 
@@ -217,3 +218,75 @@ model file or make target.
        own exit status. One clean run signs off every level.
      - ``make signoff`` from a clean clone of d4b3503: SIGNOFF PASS at
        every level and every own check passing (closing run record)
+   * - R-1
+     - The ``drain_priority`` top had a frozen table and a changed-cells goal,
+       although that revision's ECO is the slice's and the top keeps every
+       base cell. The sign-off command refused to compare the top with
+       itself, and two pending rows called this a fault of the command.
+     - medium, because a level stood open on a false reason
+     - The top's configuration has no frozen table or goal, and says why.
+       ``make check-unchanged-drain_priority`` holds the top to the base (equal
+       DEF, no cell changed). The pending rows are gone.
+     - release 1.1 run (``bodrum_inr-drain_priority``), and the own check in
+       ``make signoff``
+   * - R-2
+     - The hand-off SDC sourced the sign-off command's procedures from its
+       install folder to find the reference register, so it did not read in
+       a chip team's timer.
+     - medium, because the constraints could not be used as handed off
+     - Each level's constraints are read on its routed layout and written
+       back by the timer in standard commands, with the port budgets against
+       a register clock pin. ``make handoff`` reads every file back in a
+       fresh standard timer with only the handed-off netlist, Liberty and
+       SPEF, and fails on any message.
+     - ``make handoff`` read-back, seen to fail on a planted line (hand-off
+       constraints record), and the release 1.1 hand-off
+   * - R-3
+     - Slice mutant 25 (drain queue entry 1, row bit 1, stuck at 0) survived
+       on an argument about the order of drain rows.
+     - low
+     - k-induction on z3 proves that the mutant leaves every valid queue head
+       unchanged while row[1:0] counts the pushes since reset, the rule that
+       the interface note now states. PDR proves that the controller's drain
+       sequencer, command register and reset pipeline give the slices that
+       stream, with the base and the ``min_contributors`` command register.
+       A nearby mutant, the rule left out and a lost row each must fail. The
+       bench cannot assert the rule, because the sign-off command refuses a
+       bench that reaches inside the design.
+     - ``make prove-mutants`` (in CI), drain queue survivor record
+   * - R-4
+     - The arbiter asserts that a pending drain waits at most eight cycles,
+       but no bench run waited more than four.
+     - low
+     - The specification derives the worst case (five reads of bank 0 in a
+       row, which only one-beat cells give, then three refusals and five
+       writes due) as eight cycles. A part of the ``drain_priority`` run drives
+       the wait to eight, reads it at the ports and fails above eight or if
+       the longest is not eight. An arbiter that holds after four refusals
+       fails it with a wait of nine.
+     - bench run ``drain_priority`` (``FIGURE drain_wait_longest_cycles``),
+       drain wait record
+   * - R-5
+     - The holed stream's expected 896 cycles for 768 beats was partly read
+       from simulation.
+     - low
+     - The specification derives the slices' acceptance of that stream in a
+       ten-cycle pattern for two cells, 224 cycles a round, and the run
+       checks 896 exactly. The phase mutant still takes 1,106. The count
+       also rests on the first drain's latency after the close, read from a
+       trace.
+     - bench run ``drain_priority`` (``FIGURE holed_stream_cycles``), drain
+       wait record
+   * - R-6
+     - The flow frees ``scan_en`` for its buffer tree and times its hold
+       against the ideal clock, so the flow's reports showed hold misses on
+       enable paths that no mode times (-188 ps in the slice at the clock
+       tree stage).
+     - low
+     - The stage reports and hold path reports set a hold false path from
+       ``scan_en`` around each report. Hold repair still buffers those paths:
+       freeing them from it changed the partitions, and the top's first
+       global route then stopped one or two gcell edges over in two builds.
+       That part stays open.
+     - flow stage logs, and the rebuild that gave every release 1.0 DEF
+       again (scan enable record)
