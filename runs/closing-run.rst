@@ -131,7 +131,8 @@ the same hold.
 
 The slice's one survivor (25, a drain queue entry bit stuck at 0) holds a row bit that is
 0 in every entry 1 can receive, since drain rows arrive in whole slots with row[1:0]
-counting from 0. This is an argument, not a proof. The top's two survivors are the adder
+counting from 0. This is an argument, not a proof (it was proved later, in the drain
+queue survivor record). The top's two survivors are the adder
 mutants that ``make prove-mutants`` proves equivalent.
 
 The DRC deck ran on 267 of the die's 1,334 windows at the top, as the sign-off command

@@ -303,6 +303,116 @@ fill, in um2. Commits are those whose files built the run.
      - 0
      - 2,198
      - Release 1.0
+   * - slice
+     - routed, flow's figures, enable paths false
+     - aa73396
+     - +51.4
+     - 0
+     - +11.1
+     - 0
+     - 0
+     - -
+     - Scan enable paths
+   * - slot controller
+     - routed, flow's figures, enable paths false
+     - aa73396
+     - +121.7
+     - 0
+     - +12.5
+     - 0
+     - 0
+     - -
+     - Scan enable paths
+   * - top (stopped)
+     - first global route, enable paths false
+     - aa73396
+     - +52.7 (tree)
+     - 0
+     - +13.2 (tree)
+     - 1 edge
+     - -
+     - -
+     - Scan enable paths
+   * - slice
+     - routed, flow's figures, pins at eight tracks
+     - 326c7df
+     - +29.4
+     - 0
+     - +11.4
+     - 0
+     - 0
+     - -
+     - Scan enable paths
+   * - top (stopped)
+     - first global route, pins at eight tracks
+     - 326c7df
+     - +58.4 (tree)
+     - 0
+     - +13.7 (tree)
+     - 2 edges
+     - -
+     - -
+     - Scan enable paths
+   * - slot controller
+     - release 1.1, ``make signoff`` from a clean clone
+     - ef367fc
+     - +177.0
+     - 0
+     - +12.1
+     - 0
+     - 0
+     - 2,336
+     - Release 1.1
+   * - slice
+     - release 1.1, ``make signoff`` from a clean clone
+     - ef367fc
+     - +54.3
+     - 0
+     - +7.9
+     - 0
+     - 0
+     - 5,431
+     - Release 1.1
+   * - top
+     - release 1.1, ``make signoff`` from a clean clone
+     - ef367fc
+     - +70.3
+     - 0
+     - +8.7
+     - 0
+     - 0
+     - 2,150
+     - Release 1.1
+   * - slice, ``drain_priority``
+     - release 1.1, ``make signoff`` from a clean clone
+     - ef367fc
+     - +54.2
+     - 0
+     - +7.4
+     - 0
+     - 0
+     - 5,432
+     - Release 1.1
+   * - top, ``drain_priority``
+     - release 1.1, ``make signoff`` from a clean clone
+     - ef367fc
+     - +70.3
+     - 0
+     - +8.7
+     - 0
+     - 0
+     - 2,150
+     - Release 1.1
+   * - top, ``min_contributors``
+     - release 1.1, ``make signoff`` from a clean clone
+     - ef367fc
+     - +66.8
+     - 0
+     - +8.2
+     - 19
+     - 0
+     - 2,198
+     - Release 1.1
 
 Records
 -------
@@ -315,6 +425,8 @@ Records
 - ``own-checks.rst``: the project's own sign-off checks.
 - ``closing-run.rst``: the closing runs of ``make signoff`` from clean clones.
 - ``eco-revisions.rst``: both revisions laid onto the routed base as ECOs.
+- ``release-1.1.rst``: release 1.1, the same run at ef367fc with every
+  configuration signed off and the hand-off constraints read back.
 - ``release.rst``: release 1.0, one ``make signoff`` of the base and both
   revisions from a clean clone.
 - ``drain-queue-survivor.rst``: the proofs that the slice's surviving drain
