@@ -56,6 +56,47 @@ sim: $(SIM_VL_BIN)
 	grep -h "^FIGURE" $(SIM_DIR)/*.log | sort -u; \
 	exit $$status
 
+# DRAIN PATH BENCH
+# tests/bench holds a bench of its own top beside the locked one. The revisions' copies of the
+# sources leave tests/ out, so their runs skip it.
+
+DRAIN_TOP     := drain_scaler_tb
+DRAIN_RUNS    := stall_release one_peer_stream scaler_cases
+DRAIN_BENCH   := $(wildcard tests/bench/$(DRAIN_TOP).sv)
+DRAIN_SOURCES := model/bodrum_inr_model.sv tb/bodrum_inr_tb_pkg.sv tb/fakeram_256x128.sv $(sort $(wildcard rtl/*.sv)) \
+                 $(DRAIN_BENCH)
+DRAIN_VL_DIR  := $(SIM_DIR)/verilator_drain
+DRAIN_VL_BIN  := $(DRAIN_VL_DIR)/V$(DRAIN_TOP)
+
+$(DRAIN_VL_BIN): $(DRAIN_SOURCES)
+	@mkdir -p $(DRAIN_VL_DIR)
+	verilator --binary --timing -j $(SIM_THREADS) --threads 1 -Wno-fatal -Wno-lint -Wno-style \
+	  --x-assign unique --x-initial unique \
+	  --top-module $(DRAIN_TOP) -Mdir $(DRAIN_VL_DIR) $(DRAIN_SOURCES) $(SIM_KIT) > $(SIM_DIR)/verilator_drain_build.log 2>&1 \
+	  || (tail -n 20 $(SIM_DIR)/verilator_drain_build.log; exit 1)
+
+.PHONY: sim-drain
+ifneq ($(DRAIN_BENCH),)
+sim-drain: $(DRAIN_VL_BIN)
+	@status=0; \
+	for run in $(DRAIN_RUNS); do \
+	  log=$(SIM_DIR)/drain_$$run.log; \
+	  $(DRAIN_VL_BIN) +verilator+quiet +test=$$run +period_ns=$(SIM_PERIOD) > $$log 2>&1; \
+	  $(call sim_judge,$$log,$$run); \
+	  log=$(SIM_DIR)/drain_$$run.random.log; \
+	  $(DRAIN_VL_BIN) +verilator+quiet +verilator+rand+reset+2 +verilator+seed+$(SIM_SEED) \
+	    +test=$$run +period_ns=$(SIM_PERIOD) > $$log 2>&1; \
+	  $(call sim_judge,$$log,$$run random start); \
+	done; \
+	grep -h "^FIGURE" $(SIM_DIR)/drain_*.log | sort -u; \
+	exit $$status
+else
+sim-drain:
+	@echo "no drain path bench in this copy"
+endif
+
+sim: sim-drain
+
 # POPPY
 
 SIM_POPPY_DIR := $(SIM_DIR)/poppy
@@ -68,6 +109,12 @@ sim-poppy:
 	  log=$(SIM_POPPY_DIR)/$$run.log; \
 	  poppy sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) --seed $(SIM_SEED) --top $(SIM_TOP) \
 	    $(SIM_SOURCES) $(SIM_KIT) +test=$$run +period_ns=$(SIM_PERIOD) > $$log 2>&1 || echo "exit $$?" >> $$log; \
+	  $(call sim_judge,$$log,$$run); \
+	done; \
+	for run in $(if $(DRAIN_BENCH),$(DRAIN_RUNS)); do \
+	  log=$(SIM_POPPY_DIR)/drain_$$run.log; \
+	  poppy sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) --seed $(SIM_SEED) --top $(DRAIN_TOP) \
+	    $(DRAIN_SOURCES) $(SIM_KIT) +test=$$run +period_ns=$(SIM_PERIOD) > $$log 2>&1 || echo "exit $$?" >> $$log; \
 	  $(call sim_judge,$$log,$$run); \
 	done; \
 	exit $$status
