@@ -3,11 +3,12 @@
 # mutants at the top, whose draw covers every module. Then the slice through placement with its
 # equivalence proof, the early constraint check on every level, the floorplan check on the placed slice, and
 # the proofs that the two surviving adder mutants cannot change a result. The revisions' configurations
-# have their source checks on the patched copies.
+# have their source checks on the patched copies. The drain path bench in tests/bench runs beside the
+# locked one, from zeros and from a random start.
 CI_GROUPS ?= lock,design,bench,coverage
 
 .PHONY: ci ci-signoff ci-mutants ci-flow ci-early ci-floorplan ci-revisions
-ci: ci-signoff ci-mutants ci-flow ci-early ci-floorplan prove-mutants ci-revisions
+ci: ci-signoff ci-mutants ci-flow ci-early ci-floorplan prove-mutants ci-revisions sim-drain
 
 ci-signoff:
 	@for level in $(LEVELS); do \
