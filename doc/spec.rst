@@ -227,12 +227,69 @@ a newly accepted beat would share its entry. The queue would then need about
 Drain path and result FIFO
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A drain reads its row at S1 like a beat, into a drain register of its own
-together with the row's FP32 constant n/k. The next stage multiplies the
-eight sums by the constant, and the third rounds each product once to BF16
-and pushes the 128-bit result into the result FIFO. The FIFO has eight
-entries, and ``res_valid`` and ``res_data`` are its registered head. A drain
-with k = 0 writes +0.0 in every lane without looking at the SRAM data.
+A drain reads its row like a beat. In the next cycle the row leaves the
+bank multiplexer straight into a result FIFO entry, together with the
+drain's n and k, in the same read cycle in which a beat loads its read
+register. The FIFO has eight entries of eight FP32 sums, n and k, and does no
+arithmetic itself. The read cycle is fixed by the architecture, and the
+placed slice showed that it takes the load of eight entries (see Cell
+count and slot count), so the drain register of the first design, with its 256 sums
+and 27-bit constant, is gone.
+
+The scaler has two 24 x 24 multipliers. Multiplier 0 takes lanes 0 to 3 and
+multiplier 1 lanes 4 to 7, one lane each per cycle, so a row takes four
+cycles and neither multiplier needs the other half of the row. It works on
+the oldest entry that it has not yet scaled, which is the entry behind the
+row on ``res_data``. Three stages follow one another:
+
+- operand: the lane pair of the current phase and the factor n/k (an FP32
+  exponent and mantissa from a table of the 36 pairs 1 <= k <= n <= 8) are
+  selected from the entry and registered,
+- multiply: the sum's mantissa times the factor's, of which only the top ten
+  product bits and the trailing-zero count for the sticky bit are kept,
+- round: each product is rounded once to BF16 (nearest, ties to even) and
+  written into its two lanes of a 128-bit staging register.
+
+``res_data`` is a register that loads from staging only when the row on it
+is popped or when it is empty, so the row on ``res_data`` never changes while
+``res_valid`` is 1. While staging holds a complete row that ``res_data``
+cannot take, the operand and multiply stages hold and no new lane pair is
+fetched. An entry is free again once its last lane pair has been fetched.
+The bank arbiter's result credits still count every row from its drain
+issue to its pop, so at most eight rows are anywhere between the bank read
+and ``res_data``, and a push never finds the FIFO full.
+
+A drain with k = 0 gives +0.0 in every lane, whatever the SRAM holds. The
+FIFO's pointers, the phase and the stage valid bits take the drain reset and
+run on the ungated clock. The entries, the operand and product registers,
+staging and ``res_data`` have clock gates of their own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - cycle
+     - a drain that issues in cycle c, with the FIFO empty
+   * - c
+     - bank read
+   * - c + 1
+     - FIFO entry written from the bank multiplexer
+   * - c + 2 to c + 5
+     - lane pairs 0 to 3 fetched into the operand registers
+   * - c + 3 to c + 6
+     - products registered
+   * - c + 4 to c + 7
+     - lane pairs rounded into staging
+   * - c + 8
+     - staging full, moved into the empty ``res_data``
+   * - c + 9
+     - ``res_valid`` is 1
+
+The latency from drain issue to ``res_valid`` is therefore 9 cycles, against
+4 when eight multipliers scaled the whole row in one stage. When rows wait,
+a take of staging at the end of cycle e lets the waiting products of lane
+pair 0 into staging at the same edge, so the next row is complete at the end
+of e + 3.
 
 Slot controller
 ---------------
@@ -483,14 +540,25 @@ Result FIFO
 
 The top pops at most once every four cycles, and a pop gives two egress beats,
 so egress carries at most one row every four cycles. A drain that issues in
-cycle c is pushed in cycle c + 3 and is the FIFO head in cycle c + 4. The top
-sees it and raises ``res_pop`` in cycle c + 5, the slice takes the pop in
-cycle c + 6, and the freed entry can be counted by a drain in cycle c + 7. To
-keep a steady stream at one row every four cycles the FIFO needs
-ceil(7 / 4) = 2 entries. We keep eight, so that the burst of drains in the
+cycle c gives ``res_valid`` in cycle c + 9 (Drain path and result FIFO). The
+top sees it and raises ``res_pop`` in cycle c + 10, the slice takes the pop
+in cycle c + 11, and the freed credit can be counted by a drain in cycle
+c + 12. To keep a steady stream at one row every four cycles the FIFO needs
+ceil(12 / 4) = 3 entries. We keep eight, so that the burst of drains in the
 four init cycles of a new slot's first cell (see Throughput) can issue
 without waiting for egress, and so that 16 egress beats are buffered when
 ``m_axis_tready`` falls.
+
+The scaler keeps up with that rate. When a pop takes staging at the end of
+cycle e and the next row's first products are waiting, lane pair 0 is
+written into staging at the same edge and lane pair 3 at the end of e + 3,
+so staging is full again for a pop at e + 4. With rows waiting in the FIFO,
+as after ``m_axis_tready`` has been low, the pops therefore come every four
+cycles and egress runs without gaps. A scaler that filled ``res_data``
+itself would have to wait for the pop before it starts the next row, and
+would finish its last lane pair four cycles after the pop at the earliest.
+The top would then pop every six or seven cycles, which cuts a stream of
+three peers from 0.75 to 0.50 beats per cycle.
 
 Request queue and the open promise
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -241,11 +241,7 @@ module inr_slice (
   logic align_clk;
   logic add_clk;
   logic write_clk;
-  logic drain_read_clk;
-  logic product_clk;
   logic d1_valid;
-  logic d2_valid;
-  logic d3_valid;
 
   inr_clock_gate u_read_gate (
     .clk         (clk),
@@ -273,20 +269,6 @@ module inr_slice (
     .enable      (s4_valid),
     .test_enable (scan_en),
     .gated_clk   (write_clk)
-  );
-
-  inr_clock_gate u_drain_read_gate (
-    .clk         (clk),
-    .enable      (d1_valid),
-    .test_enable (scan_en),
-    .gated_clk   (drain_read_clk)
-  );
-
-  inr_clock_gate u_product_gate (
-    .clk         (clk),
-    .enable      (d2_valid),
-    .test_enable (scan_en),
-    .gated_clk   (product_clk)
   );
 
   // SRAM BANKS
@@ -382,12 +364,8 @@ module inr_slice (
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       d1_valid <= 1'b0;
-      d2_valid <= 1'b0;
-      d3_valid <= 1'b0;
     end else begin
       d1_valid <= drain_issue;
-      d2_valid <= d1_valid;
-      d3_valid <= d2_valid;
     end
   end
 
@@ -397,54 +375,20 @@ module inr_slice (
     d1_k <= drain_head_k;
   end
 
-  // DRAIN READ AND SCALE FACTOR
-  logic         factor_zero;
-  logic [1:0]   factor_exponent;
-  logic [23:0]  factor_mantissa;
-  logic         scale_zero;
-  logic [1:0]   scale_exponent;
-  logic [23:0]  scale_mantissa;
-  logic [255:0] drain_register;
-
-  inr_scale_factor u_scale_factor (
-    .n        (d1_n),
-    .k        (d1_k),
-    .zero     (factor_zero),
-    .exponent (factor_exponent),
-    .mantissa (factor_mantissa)
-  );
-
-  always_ff @(posedge drain_read_clk) begin
-    drain_register <= bank_data[d1_bank];
-    scale_zero <= factor_zero;
-    scale_exponent <= factor_exponent;
-    scale_mantissa <= factor_mantissa;
-  end
-
-  // DRAIN SCALE
-  logic [127:0] scaled_row;
-
-  for (genvar lane = 0; lane < 8; lane++) begin : g_lane_scale
-    inr_bf16_scale u_scale (
-      .product_clk     (product_clk),
-      .sum             (drain_register[32*lane +: 32]),
-      .factor_zero     (scale_zero),
-      .factor_exponent (scale_exponent),
-      .factor_mantissa (scale_mantissa),
-      .result          (scaled_row[16*lane +: 16])
-    );
-  end
-
   // RESULT FIFO
+  // The row goes from the bank multiplexer straight into a FIFO entry, with
+  // its n and k, and the scaler behind the FIFO turns it into BF16.
   inr_result_fifo u_result_fifo (
-    .clk        (clk),
-    .rst_n      (drain_reset_n),
+    .clk         (clk),
+    .rst_n       (drain_reset_n),
     .test_enable (scan_en),
-    .push       (d3_valid),
-    .push_data  (scaled_row),
-    .pop        (pop_request),
-    .head_valid (res_valid),
-    .head_data  (res_data)
+    .push        (d1_valid),
+    .push_sums   (bank_data[d1_bank]),
+    .push_n      (d1_n),
+    .push_k      (d1_k),
+    .pop         (pop_request),
+    .head_valid  (res_valid),
+    .head_data   (res_data)
   );
 
   assign result_taken = pop_request & res_valid;
