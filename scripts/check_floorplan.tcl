@@ -193,6 +193,9 @@ proc port_base {name} {
 set grouped {}
 foreach group $pin_groups {
   lassign $group edge from to patterns
+  # The pin placer takes a region's ends on the database grid.
+  set from [um [expr {round($from * $dbu)}]]
+  set to [um [expr {round($to * $dbu)}]]
   set members {}
   foreach pattern $patterns {
     if {[regexp {^(.*)\[(\d+):(\d+)\]$} $pattern -> base first last]} {
