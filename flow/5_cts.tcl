@@ -161,8 +161,6 @@ estimate_parasitics -placement
 report_design_area
 report_stage cts
 report_checks -corner ss -path_delay max -group_path_count 3 -format full_clock_expanded
-report_mode_paths {
-  report_checks -corner ff -path_delay min -group_path_count 3 -format full_clock_expanded
-}
+report_checks -corner ff -path_delay min -group_path_count 3 -format full_clock_expanded
 
 write_db $build/5_cts.odb

@@ -117,9 +117,7 @@ foreach corner {ss ff} {
 report_design_area
 report_stage route
 report_checks -corner ss -path_delay max -group_path_count 3 -format full_clock_expanded
-report_mode_paths {
-  report_checks -corner ff -path_delay min -group_path_count 3 -format full_clock_expanded
-}
+report_checks -corner ff -path_delay min -group_path_count 3 -format full_clock_expanded
 
 if {$violations != 0} {
   error "route: $violations router violations left"

@@ -61,11 +61,13 @@ proc read_physical {} {
 proc read_constraints {{mode func}} {
   read_sdc constraints/$::level.$mode.sdc
   # The functional mode holds scan_en at 0. The flow frees it again, so that repair builds its buffer tree
-  # and the scan enable pins get hold repair. Its setup stays untimed, as in sign-off.
+  # and the scan data paths into the SI pins get hold repair, as the shift mode times them. The test program
+  # changes scan_en only while the clocks are stopped, so no edge ever samples it in transition, and its own
+  # paths are false for setup and hold alike.
   if {$mode eq "func"} {
     unset_case_analysis [get_ports scan_en]
     set_input_delay -clock clk 0 [get_ports scan_en]
-    set_false_path -setup -from [get_ports scan_en]
+    set_false_path -from [get_ports scan_en]
   }
   source $::platform/setRC.tcl
 }
