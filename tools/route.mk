@@ -62,3 +62,12 @@ endef
 $(eval $(call route_rules,inr_slice,))
 $(eval $(call route_rules,inr_slot_ctrl,))
 $(eval $(call route_rules,bodrum_inr,inr_slice inr_slot_ctrl))
+
+# ENABLE HOLD BUFFERS
+# The hold buffers that a stage's repair put on paths from scan_en (flow/enable_hold.tcl), from the
+# stage's log and its databases before and after; by default the clock tree stage. Any such buffer fails it.
+enable-hold-%:
+	env LEVEL=$* THREADS=$(THREADS) ENABLE_HOLD_BEFORE=$(or $(ENABLE_HOLD_BEFORE),build/$*/4_place.odb) \
+	  ENABLE_HOLD_AFTER=$(or $(ENABLE_HOLD_AFTER),build/$*/5_cts.odb) ENABLE_HOLD_LOG=$(or $(ENABLE_HOLD_LOG),build/$*/5_cts.log) \
+	  taskset -c $(or $(ENABLE_HOLD_CPUS),$(ROUTE_CPUS_$*)) $(LAYPNR) -exit flow/enable_hold.tcl > build/$*/enable_hold.log 2>&1; \
+	  status=$$?; grep '^enable hold\|Error' build/$*/enable_hold.log; test $$status -eq 0
