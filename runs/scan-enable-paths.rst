@@ -101,3 +101,115 @@ Still open:
   partitions' pin edges. A change that moves the partitions' layouts needs
   a fix there first, for example a wider clearance around each partition's
   clock pin.
+
+Release 2.0: enable paths false for hold
+----------------------------------------
+
+The flow's reading of the functional constraints still frees ``scan_en``,
+so that repair builds its tree and the scan data paths into the SI pins,
+which the shift mode times, get hold repair. The paths from ``scan_en``
+itself are now false for hold as well as setup. We chose this over giving
+the port the shift clock and its 4 ns budget, because the shift mode holds
+``scan_en`` at 1 and gives it no budget at all, and the test program changes
+it only while the clocks are stopped. No clock edge ever samples it in
+transition, so no hold check on it has a meaning. ``report_mode_paths`` is
+gone: with the exception in the reading, every report keeps to timed paths
+already, and the wrapper would have taken the exception back after each
+report.
+
+We count the hold buffers on enable paths with ``flow/enable_hold.tcl``,
+run for a level and a stage by the make target ``enable-hold-<level>`` (see
+the tools folder). The stage's databases before and after and its log are
+inputs, by default ``4_place.odb``, ``5_cts.odb`` and ``5_cts.log``. The
+script
+
+- sums the repair's ``RSZ-0032`` lines (inserted hold buffers) in the log,
+  and fails when there are none,
+- takes the instances of the later database that the earlier one lacks,
+  picks those that the repair named as hold buffers, and fails unless their
+  number equals that sum,
+- reads the Liberty views and no constraints, so that no case analysis cuts
+  the graph, and counts a hold buffer as on an enable path when its input
+  lies in the timing fanout of ``scan_en``; the fanin start points of each
+  such buffer tell whether any other path passes it,
+- walks the ``scan_en`` tree from the port and counts its buffers and
+  inverters, the hold buffers among them, its sinks and its widest net,
+- fails when any hold buffer lies on an enable path.
+
+For release 1.1 the inputs were copies of its ``4_place``, ``5_cts`` and
+``6_route`` databases and logs. For the new reading we ran the clock tree
+stage of the slice and the controller on copies of release 1.1's
+``4_place.odb``, with the router at 4 threads. The same stage with the old
+reading at 4 threads gave release 1.1's ``5_cts.odb`` of both levels byte
+for byte, so the differences below come from the reading alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 16 16 16 30
+
+   * - level, stage
+     - hold buffers (repair's count)
+     - on enable paths
+     - on no other path
+     - ``scan_en`` tree: buffers (hold), pins, widest net
+   * - slice, cts, release 1.1
+     - 4,988
+     - 39
+     - 39
+     - 437 (39), 6,441, 41
+   * - slice, route, release 1.1
+     - 488
+     - 0
+     - 0
+     - 437 (0), 6,441, 41
+   * - controller, cts, release 1.1
+     - 314
+     - 38
+     - 38
+     - 214 (38), 3,053, 43
+   * - controller, route, release 1.1
+     - 207
+     - 3
+     - 3
+     - 219 (3), 3,053, 43
+   * - slice, cts, enable paths false
+     - 4,929
+     - 0
+     - 0
+     - 398 (0), 6,441, 41
+   * - controller, cts, enable paths false
+     - 281
+     - 0
+     - 0
+     - 161 (0), 3,053, 46
+
+Of release 1.1's 5,997 hold buffers at the two stages of the two
+partitions, 80 lay on enable paths, each on the tree alone. The figures of the clock
+tree stage after repair:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - level
+     - release 1.1: SS setup / FF hold, area
+     - enable paths false
+   * - ``inr_slice``
+     - +43.8 / +15.0 ps, 11,074 um2
+     - +32.6 / +14.9 ps, 11,075 um2
+   * - ``inr_slot_ctrl``
+     - +163.5 / +10.3 ps, 2,363 um2
+     - +184.0 / +10.3 ps, 2,358 um2
+
+Two side effects show in the logs. In the slice, the setup repair kept its
+finishing step, which resized 7,536 cells (6,921 of them to another Vt)
+where release 1.1 took that step back, and the setup slack after the tree
+fell by 11 ps. In the controller, the setup repair now removed 77 buffers
+and added 35, and 15 of the removed ones stood in the enable tree, which
+went from 176 buffers to 161 and from 43 to 46 loads on its widest net. The
+stage reports no slew, capacitance or fanout violator.
+
+Not run: the routing and finishing stages, the top's stages and sign-off
+on the new reading. The top's first global route had tipped over in the
+first attempt above, and the margin run (see the run record *Margin run*)
+now shows how much room the top leaves.
