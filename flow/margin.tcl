@@ -413,10 +413,11 @@ for {set round 1} {$round <= 5} {incr round} {
     odb::dbObstruction_destroy $obstruction
   }
 }
-# An inexact cut still routes, so that the overflow is seen, but fails the
-# stage at the end.
+# Where the blockages could not take exactly two tracks, the judgment below
+# still holds the wires to the free tracks less two, so an inexact cut can
+# only make the run stricter.
 if {$wrong != 0} {
-  puts "margin: the cut is not exact on $wrong gcell edges after $round rounds"
+  puts "margin: the cut is not exact on $wrong gcell edges after $round rounds, judged against two tracks less"
 }
 set cut_free $checked
 
@@ -481,7 +482,9 @@ proc microns {value} {
 }
 
 # OVERFLOW BY LAYER
-# Usage less what the blockages and adjustments hold gives the wires.
+# Usage less what the blockages and adjustments hold gives the wires. A cut
+# edge may carry at most its free tracks before the cut less two, and no
+# edge more than the router had after it.
 set grid [$block getGCellGrid]
 set report [open $margin_dir/overflow.rpt w]
 set layer_overflows 0
@@ -489,10 +492,16 @@ foreach layer $layers {
   set name [$layer getName]
   set horizontal [expr {[$layer getDirection] eq "HORIZONTAL"}]
   set free [dict get $cut_free $name]
+  set before [dict get $reference $name]
   for {set j 0} {$j < $rows} {incr j} {
     for {set i 0} {$i < $columns} {incr i} {
-      set capacity [lindex $free [expr {$j * $columns + $i}]]
-      set wires [expr {int([$grid getUsage $layer $i $j] - ([$grid getCapacity $layer $i $j] - $capacity))}]
+      set index [expr {$j * $columns + $i}]
+      set routed_free [lindex $free $index]
+      set wires [expr {int([$grid getUsage $layer $i $j] - ([$grid getCapacity $layer $i $j] - $routed_free))}]
+      set capacity $routed_free
+      if {[cut_edge $horizontal $i $j]} {
+        set capacity [expr {min($capacity, max([lindex $before $index] - $margin_tracks, 0))}]
+      }
       if {$wires <= $capacity} continue
       incr layer_overflows
       set x1 [lindex $grid_x [expr {$horizontal ? $i + 2 : $i + 1}]]
@@ -540,7 +549,4 @@ close $report
 puts "margin: $layer_overflows layer overflows, $edge_overflows edge overflows with $margin_tracks tracks cut, [elapsed] s in all"
 if {$layer_overflows + $edge_overflows > 0} {
   error "margin: the top overflows with $margin_tracks tracks cut from its own area"
-}
-if {$wrong != 0} {
-  error "margin: no overflow, but the cut is not exact on $wrong gcell edges"
 }
