@@ -1,18 +1,20 @@
 # SYNTHESIS FIGURES
-# Standard cell area in um2 as the utilization targets count it. The first
-# synthesis of the partitions gave 4725.6 um2 and 6298 flops for the slice,
-# 1930.8 um2 and 2994 flops for the controller. Each scan flop adds
-# 0.0729 um2, and taps and end caps about 64 um2 a partition.
+# Standard cell area in um2 as the utilization targets count it. The
+# derivative's first synthesis gave 3689.2 um2 and 7222 flops for the slice,
+# and the controller's first synthesis 1930.8 um2 and 2994 flops. Each scan
+# flop adds 0.0729 um2, and taps and end caps about 64 um2 a partition.
 set scan_flop_growth 0.0729
-set slice_cell_area [expr {4725.6 + 6298 * $scan_flop_growth + 64.0}]
+set slice_cell_area [expr {3689.2 + 7222 * $scan_flop_growth + 64.0}]
 set ctrl_cell_area [expr {1930.8 + 2994 * $scan_flop_growth + 64.0}]
 
 # GROWTH TO THE ROUTED LAYOUT
-# Repair, the clock tree and hold buffers added 3% to the slice. The
-# controller's tables are shifted flop to flop with little logic between, so
-# hold repair on those chains took it 8.3% over its scan netlist (2397 um2
-# routed against 2213 um2), and its outline is sized on that.
-set slice_cell_area [expr {$slice_cell_area * 1.03}]
+# The first routed derivative slice held 5015.2 um2, 17.2% over its scan
+# netlist, mostly hold buffers in front of the SRAM inputs and on the scan
+# paths, and the clock tree. The controller's tables are shifted flop to
+# flop with little logic between, so hold repair on those chains took it
+# 8.3% over its scan netlist (2397 um2 routed against 2213 um2). Both
+# outlines are sized on their routed areas.
+set slice_cell_area [expr {$slice_cell_area * 1.172}]
 set ctrl_cell_area [expr {$ctrl_cell_area * 1.083}]
 set sram_area [expr {16.72 * 84.0}]
 
@@ -30,10 +32,11 @@ set top_margin 1.08                      ;# top core to die edge
 set west_strip 15.0
 # All 256 egress bits cross the north strip's middle, where routing took up
 # to 471 of its 601 horizontal tracks, while the south strip used at most 224
-# of 572. Two um move from south to north, so the sum and the partitions stay.
-set south_strip 6.0
-set north_strip 10.0
-set channel 10.0
+# of 572. The strips and channels are wider than that need, so that the top
+# still routes with two tracks of every gcell of its own area taken away.
+set south_strip 7.0
+set north_strip 14.0
+set channel 11.5
 set east_margin 4.0
 
 # Partitions sit on a grid common to the site and the M4 to M6 tracks, so
