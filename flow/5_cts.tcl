@@ -150,7 +150,7 @@ report_stage "cts before repair"
 # Setup is repaired at SS and hold at FF, both sessions' corners loaded. The
 # hold margin covers the step from the block alone to flat timing.
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 
 # LEGALIZATION
 detailed_placement

@@ -80,7 +80,7 @@ report_stage "global route before repair"
 # full route clears, so the whole design is routed again.
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 detailed_placement
 file delete $congestion
 global_route -congestion_report_file $congestion

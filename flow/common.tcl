@@ -74,6 +74,17 @@ proc read_constraints {{mode func}} {
 
 # CELL CHOICE
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*}
+# The kit's hold buffers fall under the fractional-drive pattern above, but
+# each carries two to four times the delay of a BUFx2 on one sink. Hold repair
+# may take the RVT ones, which nearly halved the slice's second round of hold
+# buffers on its scan paths, while every other repair keeps to the list.
+set hold_buffer_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
+proc repair_hold {margin} {
+  unset_dont_use [get_lib_cells $::hold_buffer_cells]
+  repair_timing -hold -hold_margin $margin
+  set_dont_use $::dont_use_cells
+}
 set site asap7sc7p5t
 set tap_cell TAPCELL_ASAP7_75t_R
 set block_cells {}
