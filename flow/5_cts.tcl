@@ -150,7 +150,7 @@ report_stage "cts before repair"
 # Setup is repaired at SS and hold at FF, both sessions' corners loaded. The
 # hold margin covers the step from the block alone to flat timing.
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 
 # LEGALIZATION
 detailed_placement
@@ -161,8 +161,6 @@ estimate_parasitics -placement
 report_design_area
 report_stage cts
 report_checks -corner ss -path_delay max -group_path_count 3 -format full_clock_expanded
-report_mode_paths {
-  report_checks -corner ff -path_delay min -group_path_count 3 -format full_clock_expanded
-}
+report_checks -corner ff -path_delay min -group_path_count 3 -format full_clock_expanded
 
 write_db $build/5_cts.odb

@@ -80,7 +80,7 @@ report_stage "global route before repair"
 # full route clears, so the whole design is routed again.
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 detailed_placement
 file delete $congestion
 global_route -congestion_report_file $congestion
@@ -117,9 +117,7 @@ foreach corner {ss ff} {
 report_design_area
 report_stage route
 report_checks -corner ss -path_delay max -group_path_count 3 -format full_clock_expanded
-report_mode_paths {
-  report_checks -corner ff -path_delay min -group_path_count 3 -format full_clock_expanded
-}
+report_checks -corner ff -path_delay min -group_path_count 3 -format full_clock_expanded
 
 if {$violations != 0} {
   error "route: $violations router violations left"

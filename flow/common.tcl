@@ -61,17 +61,30 @@ proc read_physical {} {
 proc read_constraints {{mode func}} {
   read_sdc constraints/$::level.$mode.sdc
   # The functional mode holds scan_en at 0. The flow frees it again, so that repair builds its buffer tree
-  # and the scan enable pins get hold repair. Its setup stays untimed, as in sign-off.
+  # and the scan data paths into the SI pins get hold repair, as the shift mode times them. The test program
+  # changes scan_en only while the clocks are stopped, so no edge ever samples it in transition, and its own
+  # paths are false for setup and hold alike.
   if {$mode eq "func"} {
     unset_case_analysis [get_ports scan_en]
     set_input_delay -clock clk 0 [get_ports scan_en]
-    set_false_path -setup -from [get_ports scan_en]
+    set_false_path -from [get_ports scan_en]
   }
   source $::platform/setRC.tcl
 }
 
 # CELL CHOICE
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*}
+# The kit's hold buffers fall under the fractional-drive pattern above, but
+# each carries two to four times the delay of a BUFx2 on one sink. Hold repair
+# may take the RVT ones, which nearly halved the slice's second round of hold
+# buffers on its scan paths, while every other repair keeps to the list.
+set hold_buffer_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
+proc repair_hold {margin} {
+  unset_dont_use [get_lib_cells $::hold_buffer_cells]
+  repair_timing -hold -hold_margin $margin
+  set_dont_use $::dont_use_cells
+}
 set site asap7sc7p5t
 set tap_cell TAPCELL_ASAP7_75t_R
 set block_cells {}
