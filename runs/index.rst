@@ -438,5 +438,8 @@ Records
   commands and read back in a fresh timer.
 - ``drain-wait.rst``: the ``drain_priority`` wait bound and holed stream,
   derived and checked at the ports.
+- ``drain-scaler-tests.rst``: the drain path bench of the two-multiplier
+  scaler, its figures on release 1.1 and the derivative, and the planted
+  faults that it catches and misses.
 - ``signoff.csv``: figures recorded by the sign-off command for its record
   check.
