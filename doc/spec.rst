@@ -1148,9 +1148,12 @@ become pending in cycle 0. It is refused in cycles 0 to 2, and its bank
 holds from cycle 3. From then on no beat reads the bank, and an init beat
 issues only in a cycle without a write due, in which the drain issues as
 well. A write due in cycle 3 or later therefore belongs to a beat issued
-five cycles earlier, in cycles -2 to 2, and the drain issues in cycle 8 at
-the latest. The table shows the case that reaches it, with beats A to E
-reading bank 0 in five successive cycles and beat F behind them.
+five cycles earlier, in cycles -2 to 2. The drain issues in the first cycle
+from 3 on without a write due, so it waits 3 + r cycles, where r is the
+number of successive cycles from cycle -2 on in which a beat issued on its
+bank, and at most eight. The table shows the case that reaches eight, with
+beats A to E reading bank 0 in five successive cycles and beat F behind
+them.
 
 .. list-table::
    :header-rows: 1
@@ -1183,13 +1186,51 @@ reading bank 0 in five successive cycles and beat F behind them.
      - issues
 
 Five reads of a bank in a row need five cycles before them in which no beat
-issued on that bank, or a write would refuse one of them. Beat 0 of every
-cell reads bank 0, so one-beat cells, cut short by TLAST (a framing error,
-but their beats are summed), give the case. A read of bank 1 is beat 1 or 3,
-and the beat after it is beat 2 or the next cell's beat 0, so bank 1 is
-never read in two successive cycles. Its writes in cycles 3 to 7 then leave
-cycle 3 or 4 free, and a drain of bank 1 waits at most four cycles. An
-assertion in the arbiter holds the bound of eight.
+issued on that bank, or a write would refuse one of them. Beat b of a cell
+is on bank b mod 2, and a discarded beat takes its cycle at S0 without a
+bank. Beat 0 of every cell is on bank 0, so one-beat cells, cut short by
+TLAST (a framing error, but their beats are summed), give the case.
+
+Cells of two or more beats cannot give it. In such a cell beat 0 is
+followed by beat 1, so two beats of bank 0 issue in successive cycles only
+where a three-beat cell ends and the next cell begins, and two beats of
+bank 1 never do, because the beat after beat 1 or 3 is beat 2 or the next
+cell's beat 0. That bounds r at 2 on bank 0, and the wait at five cycles,
+or four when no cell has three beats. Three-beat cells are framing errors
+as well, so under well-formed traffic the longest wait is four on either
+bank. On bank 1 r is at most 1 whatever the cells, so a drain of bank 1
+waits at most four cycles. An assertion in the arbiter holds the bound of
+eight.
+
+A drain of bank 1 reaches four in one way only. The write due in cycle 3
+needs a beat of bank 1 in cycle -2, so none issued in cycles -3 and -1. The
+refusal in cycle 2 then needs a read in cycle 2, the refusal in cycle 1 the
+write of a beat from cycle -4, and the refusal in cycle 0 a read in cycle
+0. Beats of bank 1 therefore issued in cycles -4, -2, 0 and 2 and in none
+between. The ways in which the drain could have become pending in cycle 0
+are then these:
+
+- Behind a drain of bank 0 that issued in cycle -1 without a hold. Bank 0
+  would be idle in cycle -1, between beats of bank 1 in cycles -2 and 0.
+  The entry after a beat of bank 1 is beat 2, the next cell's beat 0 or a
+  discarded beat, and after discarded beats the next enabled one is again
+  a beat 0. So a beat of bank 0 must issue in cycle -1, and it leaves the
+  SRAM idle only as an init beat whose row was not written while the row
+  of the beat after it was, which cells written in beat order never leave.
+- Behind a forced drain of bank 0 in cycle -1. That beat of bank 0 is then
+  refused by the hold and is still at the head in cycle 0.
+- When the last beat of its row leaves S4. That beat's write is due in
+  cycle 0, so the beat issued in cycle -5, and cycle -4 has no beat of
+  bank 1.
+- On arrival at an empty drain queue. A drain of bank 1 is never its
+  slot's first, and the controller runs out of drain credits only with more
+  than 20 drains still queued, so its field never finds the queue empty.
+- When the result FIFO gains room for a second row.
+
+Only the last is possible. Six rows have then issued and not been popped,
+and they leave at egress before the drain's own row, so a wait of four on
+bank 1 is hidden at the egress port. It shows at the ingress port instead
+(see below).
 
 The run ``drain_priority`` reaches the bound. A slot of one peer and one
 cell closes, and its row 0 is its first drain, on bank 0. One-beat cells of
@@ -1203,6 +1244,27 @@ bank. The waits are 4, 6, 6, 8, 8, 3, 3 and 0 cycles, and 3, 5, 5, 7, 7, 8,
 a cycle. The run prints the longest as
 ``FIGURE drain_wait_longest_cycles`` and fails on a wait above eight or on a
 longest wait other than eight.
+
+The same run reaches bank 1's bound of four. With egress held, a slot of
+one peer and three cells closes. Its row 0 is popped into the egress row
+register and eight more rows issue, so row 9, on bank 1, waits at the head
+with no result credit. One-beat cells of one row of another slot then fill
+the input queue, since they issue once every four cycles, and behind them
+come whole cells whose rows are already written. These read a bank in every
+cycle, one bank in turn, so each bank is read or written in every cycle,
+and the port takes a beat only when the input queue has issued one. When
+egress resumes, the second row's pop gives row 9 one credit and the third
+row's pop a second one. The credit count rises in the cycle in which the
+third row's first beat is at the egress port, and row 9 is pending from
+then. It is refused until its bank holds and waits three or four cycles,
+by the parity of that cycle against the stream. In the cycle in which it
+issues, the held bank refuses the head beat, and the port refuses a beat
+three cycles later, when the missing ``in_credit`` has passed the top's
+credit register and ``s_axis_tready``. The run reads the wait as the cycles
+from that egress beat to the refused ingress beat, less three. Two trials,
+one cycle apart, give 4 and 3. The run fails on a wait other than three or
+four, and on a longest wait other than four, which it prints as
+``FIGURE drain_wait_bank1_longest_cycles``.
 
 The same run checks a stream with holes, in which no hold may meet a beat.
 It has four rounds, and each sends eight whole cells of peer 0 of a slot of
@@ -1280,14 +1342,113 @@ result FIFO then, and one cycle later it cannot have room for two rows.
 Drains alternate banks, and a drain that reached the head in the cycle after
 its bank's free one follows a drain of the other bank that issued in that
 free cycle, in which the other bank is never free. Only a drain whose field
-arrives at an empty queue can meet a beat, which can only be the one-peer
-slot's first, and it does not. Its row is on bank 0, and its field reaches
-the head of the drain queue seven cycles after the slot's closing beat
-issues, which is the cycle before the first A0. It is pending from cycle 6
-and issues in cycle 7, where bank 0 is free. Under ``min_contributors`` the
-extra drain stage makes it pending from cycle 7, and it issues at once. Were
-it pending from cycle 3, B0 would be refused and the cells behind it would
-fall behind the port, so the count rests on this alignment as well.
+arrives at an empty queue can meet a beat. In rounds two to four the
+one-peer slot's first drain queues behind the five-peer slot of the round
+before, whose 32 rows need at least 24 pops after their first eight, so 96
+cycles or more, against the 64 cycles of whole cells. Each five-peer slot's
+first drain arrives during whole cells, which no hold refuses. That leaves
+the first round's one-peer slot, whose row 0 is on bank 0. Its closing beat
+meets an empty input queue, since the whole cells before it run at one beat
+a cycle from an idle start, and the registers from the port to its first
+drain are these, by the edge at which each is loaded after the port takes
+the closing beat:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 52
+
+   * - edge
+     - closing beat
+     - close and first drain
+   * - 0
+     - ingress port register
+     -
+   * - 1
+     - controller input register
+     -
+   * - 2
+     - controller decide register
+     -
+   * - 3
+     - controller output register
+     - contributor bitmap, row-written bits and hold register written
+   * - 4
+     - top command register
+     - hold register cleared with the slot's completion register set, so
+       the slot requests its close after this edge
+   * - 5
+     - slice input register
+     - close order queue written
+   * - 6
+     - input queue entry and head register, at S0 after this edge
+     - drain sequencer leaves IDLE and loads the slot number
+   * - 7
+     -
+     - head slot registers (FETCH)
+   * - 8
+     -
+     - contributor counts (COUNT)
+   * - 9
+     -
+     - row count cleared and record sent (RECORD), first field issued
+       after this edge
+   * - 10
+     -
+     - controller's drain output register
+   * - 11
+     -
+     - top command register
+   * - 12
+     -
+     - slice input register, pushed into the drain queue after this edge
+   * - 13
+     -
+     - drain queue head register, pending after this edge
+
+The drain is at the head seven cycles after the closing beat is at S0. The
+first A0 is at S0 in the cycle after the closing beat, so the drain is
+pending from cycle 6 of the pattern, is refused by B0 and issues in cycle
+7, where bank 0 is free. Under ``min_contributors`` the extra drain stage
+makes it pending from cycle 7, and it issues at once. Were it pending from
+cycle 3, B0 would be refused and the cells behind it would fall behind the
+port, so the count rests on this alignment as well.
+
+Release 2.0 lengthens the drain path after issue. A drain's row reaches
+``res_valid`` 9 cycles after issue instead of 4, and its freed credit
+reaches the arbiter 12 cycles after issue instead of 7 (see Drain path and
+result FIFO, and Result FIFO). Drain issue, the
+drain queue, the drain credit loop and the arbiter are unchanged. Every
+figure above rests on what happens up to a drain's issue, on the arbiter's
+result credits and on egress pops read at the port, so the checked figures
+stay as they are. The wait part reads each wait against its own reference
+span, and the longer path adds the same five cycles to both. In the holed
+stream the later pops only delay drains that are already queued.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - figure
+     - release 1.1
+     - release 2.0
+   * - drain issue to ``res_valid``
+     - 4 cycles
+     - 9 cycles
+   * - drain issue to the freed credit at the arbiter
+     - 7 cycles
+     - 12 cycles
+   * - closing beat to the slot's first egress beat, drained alone
+     - 21 cycles
+     - 26 cycles
+   * - drain waits behind one-beat cells
+     - 4, 6, 6, 8, 8, 3, 3, 0
+     - the same
+   * - drain waits of bank 1 behind whole cells
+     - 4, 3
+     - the same
+   * - holed stream
+     - 896 cycles
+     - 896 cycles
 
 - A forced pair costs two beat cycles, and five cycles later both banks are
   free for two more drains, so a forced drain costs half to one beat cycle.

@@ -1,8 +1,8 @@
 diff --git a/tb/bodrum_inr_tb.sv b/tb/bodrum_inr_tb.sv
-index 6205ed2..ee7782d 100644
+index 6205ed2..e0c0cb9 100644
 --- a/tb/bodrum_inr_tb.sv
 +++ b/tb/bodrum_inr_tb.sv
-@@ -850,10 +850,210 @@ module bodrum_inr_tb;
+@@ -850,10 +850,315 @@ module bodrum_inr_tb;
      finish_run();
    endtask
  
@@ -11,7 +11,8 @@ index 6205ed2..ee7782d 100644
 +  // written, so no init beat leaves a bank idle for the drains. Egress takes
 +  // rows at random, then slower than they close, so drains also wait for
 +  // room in the result FIFO. The bench checks every row and the rate, and
-+  // the later parts take a holed stream and the longest drain wait.
++  // the later parts take a holed stream and the longest drain wait on each
++  // bank.
 +  task automatic test_drain_priority();
 +    localparam int SLOTS = 12;
 +    real    rate;
@@ -66,6 +67,8 @@ index 6205ed2..ee7782d 100644
 +    test_drain_holes();
 +    finish_part();
 +    test_drain_wait();
++    finish_part();
++    test_drain_wait_bank1();
 +    finish_run();
 +  endtask
 +
@@ -172,6 +175,7 @@ index 6205ed2..ee7782d 100644
 +    string  delays;
 +
 +    drain_behind_stream(16'h3400, -1, unhindered);
++    $display("drain alone: %0d cycles from the closing beat to the first egress beat", unhindered);
 +    longest = 0;
 +    delays = "";
 +    for (int gap = 0; gap < GAPS; gap++) begin
@@ -190,6 +194,107 @@ index 6205ed2..ee7782d 100644
 +    $display("FIGURE drain_wait_longest_cycles %0d", longest);
 +    if (longest != WAIT_BOUND)
 +      fail($sformatf("the longest drain wait was %0d cycles, the worst case is %0d", longest, WAIT_BOUND));
++  endtask
++
++  // Cycles from the third egress row after egress resumes to the first beat
++  // that the full input queue refuses at the port. With egress held, a slot
++  // of three cells closes and nine of its rows issue, the first into the
++  // egress row register, so row 9 waits at the head of the drain queue with
++  // no result credit. One-beat cells then fill the input queue, and whole
++  // cells behind them keep both banks busy in every cycle. When egress
++  // resumes, the third row's pop gives the second credit, and row 9 becomes
++  // pending in the cycle in which that row reaches the port. The shift moves
++  // that cycle against the stream.
++  task automatic drain_bank1_behind_stream(logic [15:0] tag, int shift, output longint span);
++    logic [15:0] drain_tag;
++    logic [15:0] fill_tag;
++    longint      rows;
++    longint      pending;
++    longint      refused;
++    int          waited;
++
++    drain_tag = tag + 16'h0100;
++    fill_tag = tag + 16'h0200;
++    source.send_request(tag, 8'hFF, 8, NEVER_DEADLINE);
++    source.send_request(drain_tag, 8'h01, 3, NEVER_DEADLINE);
++    source.send_request(fill_tag, 8'hFF, 2, NEVER_DEADLINE);
++    wait_open();
++    for (int c = 0; c < 8; c++)
++      source.send_cell(tag, 0, c);
++    wait_ingress_idle();
++    wait_cycles(20);
++
++    egress_mode = READY_NEVER;
++    for (int c = 0; c < 3; c++)
++      source.send_cell(drain_tag, 0, c);
++    wait_ingress_idle();
++    wait_cycles(40);
++
++    for (int p = 0; p < 8; p++)
++      source.send_cell(fill_tag, p, 0, 1);
++    for (int p = 1; p < 8; p++)
++      for (int c = 0; c < 8; c++)
++        source.send_cell(tag, p, c);
++    wait_cycles(80 + shift);
++
++    egress_mode = READY_ALWAYS;
++    rows = 0;
++    pending = -1;
++    refused = -1;
++    waited = 0;
++    while (refused < 0 && waited < 1000) begin
++      @(negedge clk);
++      waited++;
++      if (m_axis_tvalid === 1'b1 && m_axis_tready && !m_axis_tuser[21]) begin
++        rows++;
++        if (rows == 3)
++          pending = cycle;
++      end
++      if (pending >= 0 && s_axis_tvalid && s_axis_tready !== 1'b1)
++        refused = cycle;
++    end
++    if (refused < 0)
++      fail($sformatf("the port refused no beat of tag %h after egress resumed", tag));
++    span = refused - pending;
++
++    wait_ingress_idle();
++    for (int p = 0; p < 8; p++)
++      source.send_cell(fill_tag, p, 1);
++    wait_all_done(5000);
++  endtask
++
++  // A drain of bank 1 waits four cycles only when it becomes pending on the
++  // result FIFO's second free row, in a cycle in which a beat reads bank 1.
++  // Under whole cells at one beat a cycle it is refused in every cycle until
++  // its bank holds, so it waits three or four cycles by the parity of that
++  // cycle. Its bank refuses the head beat when it issues, and with the input
++  // queue full the port refuses a beat three cycles later, once the missing
++  // in_credit has passed the top's credit register and s_axis_tready.
++  task automatic test_drain_wait_bank1();
++    localparam int SHIFTS = 2;
++    localparam int BANK1_BOUND = 4;
++    localparam int CREDIT_TO_PORT = 3;
++    longint span;
++    longint delay;
++    longint longest;
++    string  delays;
++
++    longest = 0;
++    delays = "";
++    for (int shift = 0; shift < SHIFTS; shift++) begin
++      drain_bank1_behind_stream(16'h3600 + 16'(shift), shift, span);
++      delay = span - CREDIT_TO_PORT;
++      delays = {delays, $sformatf(" %0d", delay)};
++      if (delay < BANK1_BOUND - 1 || delay > BANK1_BOUND)
++        fail($sformatf("the bank 1 drain behind tag %h waited %0d cycles, expected 3 or 4", 16'h3600 + 16'(shift),
++                       delay));
++      if (delay > longest)
++        longest = delay;
++    end
++    $display("bank 1 drain waits behind whole cells, shift 0 on:%s", delays);
++    $display("FIGURE drain_wait_bank1_longest_cycles %0d", longest);
++    if (longest != BANK1_BOUND)
++      fail($sformatf("the longest bank 1 drain wait was %0d cycles, the bound is %0d", longest, BANK1_BOUND));
 +  endtask
 +
    // Rows recur no closer than eight beats, so every beat must be taken in
@@ -215,7 +320,7 @@ index 6205ed2..ee7782d 100644
      power_up_reset(16, 6);
      for (int s = 0; s < 6; s++)
        source.send_request(16'h2000 + 16'(s), 8'hFF, 2, NEVER_DEADLINE);
-@@ -875,12 +1075,46 @@ module bodrum_inr_tb;
+@@ -875,12 +1180,46 @@ module bodrum_inr_tb;
      end
  
      measure_start();
@@ -265,7 +370,7 @@ index 6205ed2..ee7782d 100644
      finish_run();
    endtask
  
-@@ -1845,6 +2079,7 @@ module bodrum_inr_tb;
+@@ -1845,6 +2184,7 @@ module bodrum_inr_tb;
  
      case (test_name)
        "workload": test_workload();
