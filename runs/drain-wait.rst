@@ -1,161 +1,184 @@
 Drain wait bound and the holed stream
 =====================================
 
-The ``drain_priority`` arbiter asserts that a pending drain waits at most eight cycles, but no
-bench run came near it. Printing each drain's wait from slice 0 in a scratch copy of the patched RTL
-gave at most four cycles over the run's first two parts (49 drains waited four). The holed stream's
-count of 896 cycles was right, but only the rule of three refusals was derived, and that the slices
-keep pace with the stream had been seen in simulation.
+The ``drain_priority`` arbiter asserts that a pending drain waits at most eight cycles. In
+release 1.1 the ``drain_priority`` run drove that bound with one-beat cells and checked a holed
+stream of 768 beats at exactly 896 cycles, but three points stayed open. The latency from a
+slot's close to its first drain, on which the holed count rests, had been read from a trace.
+Cells of two or more beats were not known to reach eight. The bound of four on bank 1 was
+derived but never driven. For release 2.0 all three are now derived in the specification
+(section Revisions, subsection Drain priority), bank 1's bound is driven and checked at the
+ports, and the run was repeated on the derivative's drain path after it landed on main.
 
-Both are now derived in the specification, section Revisions, subsection Drain priority, and
-checked by the ``drain_priority`` run at the ports, which the netlist runs of the sign-off command
-see as well. The bench patch was regenerated as before, as a diff of the patched bench against the
-base bench. Its hunks still anchor on the same base lines: the end of ``test_workload`` and the
-comment of ``test_fullrate`` (base lines 850 to 859), the end of ``test_fullrate`` (875 to 886) and
-the run list (1845 to 1850). The ``min_contributors`` bench patch applies on top with offsets and no
-fuzz, so it was left as it was.
+Close to first drain
+--------------------
 
-Wait bound
-----------
+We now derive the seven cycles from the slot controller's and the top's RTL, by the edge at
+which each register is loaded after the port takes the closing beat. The beat passes the ingress
+port register, the controller's input, decide and output registers, the top's command register
+and the slice's input register, and issues at S0 after edge 6. The decide stage writes the
+contributor bitmap and the hold register at edge 3. At edge 4 the hold clears (``hold`` in
+``inr_slot_match``) with the completion register already set, so ``close_request`` rises after
+it. The close order queue is written at edge 5, the sequencer leaves IDLE at edge 6 and passes
+FETCH, COUNT and RECORD at edges 7 to 9, and the first field issues after edge 9. It then passes
+the controller's drain output register, the top's command register and the slice's input
+register (edges 10 to 12) and is in the drain queue's head register after edge 13, seven cycles
+after the closing beat was at S0. This is the figure that the trace gave, so the holed stream's
+alignment (first drain pending in cycle 6 of the ten-cycle pattern) stands.
 
-The derivation puts the worst case on bank 0: five reads of bank 0 in successive cycles, and a
-drain that becomes pending with the third of them. It is refused three times, holds, and waits
-for the five writes, so it issues in its ninth cycle after eight cycles of waiting. Only one-beat
-cells read bank 0 five times in a row, and bank 1 is never read in two successive cycles, so a
-drain of bank 1 waits at most four. The bound of eight is therefore tight and the specification's
-figure stands.
+The derivation also showed that only the first round depends on it. In rounds two to four the
+one-peer slot's first drain queues behind the five-peer slot of the round before, whose 32 rows
+need at least 24 pops after their first eight, against 64 cycles of whole cells.
 
-The new part of the run closes a slot of one peer and one cell, whose row 0 is its first drain,
-and lets one-beat cells of an already written slot follow its closing cell after a gap. The wait is
-the delay of the slot's first egress beat against the same slot drained alone. The gap grows from
-0 until a trial waits nothing. Internal prints in the scratch copy gave the same waits as the ports
-for every trial, and the trace of the gap-3 trial matched the specification's table cycle for
-cycle (five reads, pending with the third, writes due in the five cycles of the hold, issue in the
-ninth).
+Cells of two or more beats
+--------------------------
 
-::
+A drain waits 3 + r cycles, where r counts the successive cycles, from two cycles before it
+becomes pending, in which a beat issued on its bank. In a cell of two or more beats beat 0 is
+followed by beat 1, so two beats of bank 0 are adjacent only where a three-beat cell ends and the
+next begins. Such cells give at most five cycles on bank 0, and four when no cell has three beats.
+The eight-cycle wait needs one-beat cells, so it was not driven with longer cells. The wait of
+five with three-beat cells was not driven either.
 
-    drain waits behind one-beat cells, gap 0 on: 4 6 6 8 8 3 3 0
-    FIGURE drain_wait_longest_cycles 8
-
-Under ``min_contributors`` the drain stage shifts the drain by one cycle, and the waits are
-3, 5, 5, 7, 7, 8, 3, 3 and 0.
-
-Holed stream
+Bank 1 bound
 ------------
 
-The holed cells settle from the first into a pattern of ten cycles for two cells, in which each
-bank is free twice, five cycles apart. A hold can meet a beat only for a drain that becomes pending
-in the cycle after its bank was free, and that can only happen to a drain whose field arrives at
-an empty queue. The one-peer slot's first field arrives seven cycles after its closing beat
-issues, at cycle 6 of the pattern, and issues in cycle 7. That latency was read from the trace of
-the close (close five cycles after the port took the beat, four sequencer states, then the
-controller's output register, the command register and the slice's input register) and is now
-part of the derivation. The count, 64 + 32 x 5 = 224 cycles a round and 896 for four, is now also
-printed:
+Working back from a wait of four on bank 1 gives beats of bank 1 in cycles -4, -2, 0 and 2
+around the cycle in which the drain becomes pending, and none between. The specification shows
+that such a drain cannot have become pending behind the drain before it, on arrival or when its
+row's last beat left the pipeline, so it became pending when the result FIFO gained room for
+a second row. Six rows are then ahead of it at egress, and the wait cannot show there. A print
+of slice 0's drains in a scratch copy of the 1.1 run agreed. Every bank 1 drain that waited four
+cycles in the first part (31 of them) issued with two or three result credits, and the one that we
+traced, row 27, had waited at the head with none and then one before the second made it pending
+in a cycle in which a beat read bank 1.
+
+The new part of the run therefore reads the wait at the ingress port. Egress is held while a
+slot of three cells closes, so row 9 waits at the head with no credit. One-beat cells fill the
+input queue and whole cells of written rows follow at one beat a cycle. Egress then resumes, and
+the third row's pop gives row 9 its second credit in the cycle in which that row is at the egress
+port. The forced drain refuses a beat at S0, which the port shows three cycles later. Two trials,
+one cycle apart, cover both parities of that cycle against the stream. In the scratch copy the
+internal prints and the port agreed:
 
 ::
 
-    FIGURE holed_stream_cycles 896
+    shift 0: third row at the port 8122, port refusal 8129, row 41 issued at 8126 after 4 cycles
+    shift 1: third row at the port 8728, port refusal 8734, row 41 issued at 8731 after 3 cycles
 
-The derivation says that the count rests on that alignment: a first drain pending at cycle 3
-would hold over beat B0. A scratch copy with the drain fields delayed in the command register by
-0 to 10 cycles agreed. Every delay gave 896 except seven, which puts the first drain at cycle 3
-and gave 1,104 cycles. With three or more cycles of delay the wait part did not reach eight
-within gaps 0 to 6, which is why the gap now grows until a trial waits nothing. With gaps up to 19
-every delay from 0 to 9 reached eight.
+The run prints ``bank 1 drain waits behind whole cells, shift 0 on: 4 3`` and
+``FIGURE drain_wait_bank1_longest_cycles 4``. It fails on a wait outside 3 to 4, on a longest
+wait other than four, and when the port refuses no beat within 1,000 cycles. The part uses
+one-beat cells to fill the input queue. The drain under test waits behind whole cells only.
 
-Mutants
--------
+Release 2.0 drain path
+----------------------
 
-Each mutant was planted in a copy of ``build/eco/drain_priority/src`` under ``build/scratch``,
-never in the repository, and run with the committed bench. The threshold mutant ran through the
-project's own rule::
-
-    make -C build/scratch/mutant_threshold4 -f $PWD/tools/sim.mk sim \
-      SIM_DIR=$PWD/build/scratch/mutant_threshold4_sim SIM_RUNS=drain_priority SIM_THREADS=4
-    FAIL drain_priority (.../mutant_threshold4_sim/drain_priority.log)
-    FAIL drain_priority random start (.../mutant_threshold4_sim/drain_priority.random.log)
-    [7075000] %Error: inr_bank_arbiter.sv:133: Assertion failed in bodrum_inr_tb.dut.u_slice0.u_bank_arbiter
-
-The arbiter's assertion first fires in the new part, at cycle 6,368. The netlists carry no
-assertion, so the same binary was run again with assertions off (``+verilator+noassert``), and the
-port check fails alone::
-
-    BENCH FAIL cycle 7098: the drain of tag 3406 waited 9 cycles behind one-beat cells, bound 8
-    drain waits behind one-beat cells, gap 0 on: 4 6 6 8 8 9 4 0
-    BENCH FAIL cycle 7679: the longest drain wait was 9 cycles, the worst case is 8
-
-.. list-table::
-   :header-rows: 1
-   :widths: 34 22 22 22
-
-   * - arbiter
-     - longest wait (ports)
-     - holed stream
-     - run, assertions off
-   * - as patched
-     - 8
-     - 896
-     - pass, both starts
-   * - hold after four refusals (3-bit phase, hold at 4)
-     - 9
-     - 896
-     - fail, both starts
-   * - hold released after one cycle (phase wraps)
-     - 42
-     - 896
-     - fail, both starts
-   * - mutant 109, bank 1 holds after one refusal
-     - 8
-     - 1,106
-     - fail, zero start
-
-With assertions off both new mutants pass every other part of the run, so on the netlists, which
-carry no assertion, the bench did not catch them before. The threshold mutant never fired the
-assertion before the new part either. The release mutant fires it in the run's first part.
-Mutant 109 acts on bank 1 only and stays caught by the holed stream as before.
-
-Runs
-----
-
-``make eco-sim-drain_priority`` and ``make eco-sim-min_contributors`` (``SIM_RUNS=`` for the
-revisions' own runs) pass from both starts. The sign-off command with ``--only design,bench``
-passed on the three levels::
-
-    inr_slice-drain_priority:      PASS design 14 of 14, PASS bench 14 of 14
-    bodrum_inr-drain_priority:     PASS design 14 of 14, PASS bench 15 of 15
-    bodrum_inr-min_contributors:   PASS design 14 of 14, PASS bench 16 of 16
-    figures: ... bench_holed_stream_cycles=896 bench_drain_wait_longest_cycles=8
+The derivative landed on main as d319397 and was merged (fast forward) before these runs. The
+drain path is shorter than the plan had it: without the drain register a row is written into
+the FIFO one cycle after issue, ``res_valid`` follows 9 cycles after issue instead of the
+expected 10, and the freed credit reaches the arbiter after 12 cycles, not 13. Nothing that the
+checks read depends on those figures. Drain issue, the drain queue, the credit loop and the
+arbiter are unchanged, the wait parts read each wait against their own reference, and the holed
+count rests on issue alone, so the exact checks of the bench patch stay as they were.
 
 .. list-table::
    :header-rows: 1
    :widths: 46 27 27
 
-   * - figure
-     - before
-     - after
-   * - longest drain wait in a bench run
-     - 4 (internal print only)
-     - 8, checked at the ports
+   * - figure (``drain_priority`` run, zero start)
+     - release 1.1 RTL
+     - release 2.0 RTL
+   * - drain alone, closing beat to first egress beat
+     - 21 (derived, not printed)
+     - 26
+   * - drain waits behind one-beat cells
+     - 4 6 6 8 8 3 3 0
+     - 4 6 6 8 8 3 3 0
+   * - bank 1 drain waits behind whole cells
+     - 4 3
+     - 4 3
    * - holed stream
-     - 896, partly seen
-     - 896, derived and printed
-   * - ``drain_priority`` run length
-     - about 5,300 cycles
-     - 7,859 cycles (8,155 under ``min_contributors``), 0.8 s
+     - 896
+     - 896
+   * - eight-peer beats per cycle (zero, random start)
+     - 0.9326, 0.9332
+     - 0.9326, 0.9337
+
+The whole run takes 9,315 cycles on the derivative. Under ``min_contributors`` (release 1.1 RTL) the waits are 3 5 5 7 7 8 3 3 0 and 4 3.
+
+Mutants
+-------
+
+Both arbiter mutants were planted in copies of ``build/eco/drain_priority/src`` on the
+derivative, under ``build/scratch``, never in the repository, and run with the committed bench
+through ``tools/sim.mk`` and then with assertions off (``+verilator+noassert``), as the netlist
+runs see them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - arbiter (release 2.0 RTL)
+     - waits, bank 0 part
+     - waits, bank 1 part
+     - holed stream
+   * - as patched
+     - 4 6 6 8 8 3 3 0
+     - 4 3
+     - 896
+   * - hold after four refusals (3-bit phase, hold at 4)
+     - 4 6 6 8 8 9 4 0
+     - 4 5
+     - 896
+   * - mutant 109, bank 1 holds after one refusal
+     - 4 6 6 8 8 3 3 0
+     - 2 1
+     - 1,106
+
+Both fail from both starts, with assertions on and off. With them off the threshold mutant
+fails the bank 0 part and now the bank 1 part as well::
+
+    BENCH FAIL cycle 7133: the drain of tag 3406 waited 9 cycles behind one-beat cells, bound 8
+    BENCH FAIL cycle 9141: the bank 1 drain behind tag 3601 waited 5 cycles, expected 3 or 4
+
+Mutant 109 failed only from the zero start in release 1.1. It now fails the holed stream and the
+bank 1 part from both starts::
+
+    BENCH FAIL cycle 5047: stream with holes took 768 beats in 1106 cycles, expected 768 in 896
+    BENCH FAIL cycle 8648: the bank 1 drain behind tag 3600 waited 2 cycles, expected 3 or 4
+
+Runs
+----
+
+On release 1.1's RTL, ``make eco-sim-drain_priority SIM_RUNS=`` and
+``make eco-sim-min_contributors SIM_RUNS=`` passed from both starts with the new bench patch,
+which still applies with offsets and no fuzz under the ``min_contributors`` patch. After the
+merge of main, ``make eco-sim-drain_priority SIM_RUNS=`` passed from both starts on the
+derivative, and the sign-off command passed the slice's revision on it::
+
+    signoff run signoff/inr_slice.drain_priority.toml --only design,bench -j 2 --out build/signoff_dp_bench
+    PASS  design       14 of 14 items passed, 7 s
+    PASS  bench        14 of 14 items passed, 66 s
+    figures: ... bench_holed_stream_cycles=896 bench_drain_wait_longest_cycles=8 bench_drain_wait_bank1_longest_cycles=4
+
+The bench patch was regenerated as a diff of the patched bench against the base bench. It keeps
+every check of the earlier patch and adds the bank 1 part, its call, and a print of the bank 0
+part's reference span. ``min_contributors`` was not run on the derivative, and neither were the
+tops' sign-off configurations.
 
 Not checked
 -----------
 
-- The netlist runs of the sign-off command (``gatesim``) were not run here, nor mutants or
-  coverage. The new part reads only ports and cycle counts, as the netlist runs need.
-- The bank 1 bound of four is derived but not driven by a directed part.
-- The worst case needs one-beat cells, which are framing errors. Under well-formed cells of
-  two or more beats the longest wait is not known to reach eight.
-- The holed count depends on the first drain's arrival at cycle 6 (7 under ``min_contributors``).
-  A change to the controller's close latency or the drain path would move it, and at cycle 3
-  the run would fail. The run would then show the change, but the specification's table would
-  need a new row of reasoning.
-- The reference trial is taken to wait zero cycles because nothing else uses the bank, which the
-  internal prints confirmed once. Were it to wait, every measured wait would be low by as much.
+- The netlist runs of the sign-off command, mutants and coverage were not run here. The new part
+  reads only ports and cycle counts, as the netlist runs need.
+- The wait of five on bank 0 with three-beat cells is derived as a bound, not driven.
+- The bank 1 part fills the input queue with one-beat cells, which are framing errors. Without a
+  full queue the forced drain's two lost cycles are absorbed by the queue's spare entries and the
+  port shows nothing.
+- The bank 1 reading rests on two derived offsets, the third row at the port in the cycle of the
+  second credit and three cycles from S0 to the port. Internal prints confirmed both on release
+  1.1 only. On the derivative the same port figures came out, and the top, the arbiter and the
+  input queue that set those offsets are unchanged.
+- The reference trial of the bank 0 part is taken to wait zero cycles because nothing else uses
+  the bank, as before.
