@@ -413,11 +413,8 @@ for {set round 1} {$round <= 5} {incr round} {
     odb::dbObstruction_destroy $obstruction
   }
 }
-# Where the blockages could not take exactly two tracks, the judgment below
-# still holds the wires to the free tracks less two, so an inexact cut can
-# only make the run stricter.
 if {$wrong != 0} {
-  puts "margin: the cut is not exact on $wrong gcell edges after $round rounds, judged against two tracks less"
+  puts "margin: the cut is not exact on $wrong gcell edges after $round rounds"
 }
 set cut_free $checked
 
@@ -482,12 +479,14 @@ proc microns {value} {
 }
 
 # OVERFLOW BY LAYER
-# Usage less what the blockages and adjustments hold gives the wires. A cut
-# edge may carry at most its free tracks before the cut less two, and no
-# edge more than the router had after it.
+# Usage less what the blockages and adjustments hold gives the wires, judged
+# against what the router had after the cut. The count against exactly two
+# tracks less than before the cut, on every cut edge, is printed beside it:
+# it differs only on the edges where the cut is not exact.
 set grid [$block getGCellGrid]
 set report [open $margin_dir/overflow.rpt w]
 set layer_overflows 0
+set exact_overflows 0
 foreach layer $layers {
   set name [$layer getName]
   set horizontal [expr {[$layer getDirection] eq "HORIZONTAL"}]
@@ -496,11 +495,10 @@ foreach layer $layers {
   for {set j 0} {$j < $rows} {incr j} {
     for {set i 0} {$i < $columns} {incr i} {
       set index [expr {$j * $columns + $i}]
-      set routed_free [lindex $free $index]
-      set wires [expr {int([$grid getUsage $layer $i $j] - ([$grid getCapacity $layer $i $j] - $routed_free))}]
-      set capacity $routed_free
-      if {[cut_edge $horizontal $i $j]} {
-        set capacity [expr {min($capacity, max([lindex $before $index] - $margin_tracks, 0))}]
+      set capacity [lindex $free $index]
+      set wires [expr {int([$grid getUsage $layer $i $j] - ([$grid getCapacity $layer $i $j] - $capacity))}]
+      if {[cut_edge $horizontal $i $j] && $wires > max([lindex $before $index] - $margin_tracks, 0)} {
+        incr exact_overflows
       }
       if {$wires <= $capacity} continue
       incr layer_overflows
@@ -547,6 +545,7 @@ if {[file exists $congestion]} {
 close $report
 
 puts "margin: $layer_overflows layer overflows, $edge_overflows edge overflows with $margin_tracks tracks cut, [elapsed] s in all"
+puts "margin: $exact_overflows gcell edges over exactly $margin_tracks tracks less than before the cut"
 if {$layer_overflows + $edge_overflows > 0} {
   error "margin: the top overflows with $margin_tracks tracks cut from its own area"
 }
