@@ -1040,6 +1040,84 @@ utilization. The core height stays at 207.36 um.
      - 571.725
      - 228.69
 
+Derivative outline
+~~~~~~~~~~~~~~~~~~
+
+The derivative changes only the slice's drain path, so the outline is solved
+again from the derivative slice's first synthesis: 3,689.2 um2 and 7,222
+flops, or 4,279.7 um2 with scan flops, taps and end caps. The first routed
+derivative slice held 5,015.2 um2, 17.2% over that netlist, mostly hold
+buffers in front of the SRAM inputs and on the scan paths, and the clock
+tree. Like the controller, the slice is therefore sized from its routed
+area. Then A_slice = (5,015.8 + 4 x 1,404.5) / 0.44 = 24,168 um2 and
+A_ctrl = 4,133 um2 as before.
+
+Release 1.1's top, routed again by the margin run (Floorplan, Routing
+margin) with two tracks taken from every gcell of its own area, overflowed
+in the north strip above the controller and at the north ends of the two
+channels beside it. The egress bits all cross there, and the controller's
+north pins and the event and ``m_axis_tuser`` pins leave there. The
+derivative gives that area room:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - item
+     - release 1.1
+     - without margin
+     - with margin
+   * - channels (um, on the grid)
+     - 10.368
+     - 10.368
+     - 11.664
+   * - north and south strips (um)
+     - 10 and 6
+     - 10 and 6
+     - 14 and 7
+   * - F_w and F_h (um)
+     - 65.48 and 20.32
+     - 65.48 and 20.32
+     - 71.48 and 25.32
+   * - quadratic
+     - 2.5 h^2 - 14.68 h - 104,149 = 0
+     - 2.5 h^2 - 14.68 h - 100,803 = 0
+     - 2.5 h^2 - 8.18 h - 100,803 = 0
+   * - core height h (um, on two rows)
+     - 207.36
+     - 204.12 (203.8 solved)
+     - 202.50 (202.4 solved)
+   * - slice (um)
+     - 121.824 x 209.52
+     - 119.664 x 206.28
+     - 120.528 x 204.66
+   * - slot controller (um)
+     - 20.736 x 209.52
+     - 21.168 x 206.28
+     - 21.168 x 204.66
+   * - die (um)
+     - 571.725 x 228.69
+     - 563.625 x 225.45
+     - 571.725 x 228.69
+   * - die area (um2)
+     - 130,748
+     - 127,069
+     - 130,748
+
+The margin costs 3,679 um2 of die, which the smaller slices pay for, so the
+die stays at release 1.1's area. The two tiers of macros (168.5 um on the
+row grid) and the 12.15 um input queue band leave about 22 um at the north
+of the slice core for the result FIFO and the scaler.
+
+Routing margin
+~~~~~~~~~~~~~~
+
+The margin run (``make margin-bodrum_inr`` and ``make
+margin-eco-<revision>``) global-routes the top with two tracks taken from
+every gcell edge of its own area: both strips, the west strip, the east
+margin and every channel. It must be free of overflow on the base top and on
+both revision tops. The method and its results are in the margin run record.
+
 Partitions
 ~~~~~~~~~~
 
