@@ -64,6 +64,7 @@ set sram_m5_pitch 2.16
 
 # PLACEMENT
 set cell_regions {}
+set density_screens {}
 set place_density 0.60
 set max_fanout 32
 set fanout_ports {scan_en rst_n}

@@ -46,6 +46,7 @@ set m6_offset 1.0
 
 # PLACEMENT
 set cell_regions {}
+set density_screens {}
 set place_density 0.70
 set max_fanout 32
 set fanout_ports {scan_en rst_n}
