@@ -6,7 +6,8 @@ concrete cases through it. Each finding below was shown with a failing case,
 and the plan was changed. The second group (SR) comes from a second reading of
 the plan, and PM-1 from the slot protocol model. The C group comes from a
 reading of the first routed and signed-off layouts, and the R group from a
-reading of release 1.0. Section names refer to
+reading of release 1.0, and the DA group from an independent reading of the
+derivative's plan against release 1.1. Section names refer to
 the specification. Tests are named by their testbench run (``+test=`` name),
 model file or make target.
 
@@ -263,18 +264,21 @@ model file or make target.
        writes due) as eight cycles. A part of the ``drain_priority`` run drives
        the wait to eight, reads it at the ports and fails above eight or if
        the longest is not eight. An arbiter that holds after four refusals
-       fails it with a wait of nine.
-     - bench run ``drain_priority`` (``FIGURE drain_wait_longest_cycles``),
-       drain wait record
+       fails it with a wait of nine. For the derivative the specification
+       also shows that cells of two or more beats wait at most five cycles
+       (four with no three-beat cells), and a directed part drives bank 1 to
+       its bound of four and reads it at the ingress port.
+     - bench run ``drain_priority`` (``FIGURE drain_wait_longest_cycles``,
+       ``FIGURE drain_wait_bank1_longest_cycles``), drain wait record
    * - R-5
      - The holed stream's expected 896 cycles for 768 beats was partly read
        from simulation.
      - low
      - The specification derives the slices' acceptance of that stream in a
        ten-cycle pattern for two cells, 224 cycles a round, and the run
-       checks 896 exactly. The phase mutant still takes 1,106. The count
-       also rests on the first drain's latency after the close, read from a
-       trace.
+       checks 896 exactly. The phase mutant still takes 1,106. The seven
+       cycles from the close to the first drain are now derived register by
+       register, and only the first round depends on them.
      - bench run ``drain_priority`` (``FIGURE holed_stream_cycles``), drain
        wait record
    * - R-6
@@ -290,3 +294,54 @@ model file or make target.
        That part stays open.
      - flow stage logs, and the rebuild that gave every release 1.0 DEF
        again (scan enable record)
+   * - DA-1
+     - A scaler that filled ``res_data`` itself overwrote the unpopped row
+       while the row register was full or ``m_axis_tready`` low; one that
+       waited for the pop instead gave a pop every six or seven cycles, and
+       three peers fell from 0.75 to 0.50 beats per cycle.
+     - high
+     - The scaler rounds into a 128-bit staging register, ``res_data`` loads
+       from it only when popped or empty, and the scaler holds while staging
+       is full (Drain path and result FIFO). A take lets the waiting lane
+       pair 0 into staging at the same edge, so rows leave every four cycles.
+     - drain path bench runs ``stall_release`` (rows at most four cycles
+       apart after the release) and ``one_peer_stream`` (``FIGURE
+       one_peer_beats_per_cycle`` 0.2500), drain scaler test record
+   * - DA-2
+     - Scaler operands through an entry select and a lane select, and one
+       multiplier reaching both macro columns, in front of a path with only
+       +54.3 ps.
+     - medium
+     - Registered operands, multiplier 0 for lanes 0 to 3 and multiplier 1
+       for lanes 4 to 7, multiply and round in separate stages.
+     - the slice's routed setup at SS in sign-off, at least +54.3 ps (runs
+       table)
+   * - DA-3
+     - The die target rested on cell count, but multiplier cells are small
+       while wider FIFO entries add flops, so the die was likely to grow,
+       more so with a routing margin.
+     - medium-high
+     - Entries hold n and k; the FIFO is written from the bank multiplexer,
+       since the placed read cycle takes the load (+363.6 ps into an entry);
+       the outline is solved from the derivative's first synthesis and first
+       routed area, with and without the margin.
+     - Floorplan, Derivative outline (127,069 um2 without the margin,
+       130,748 um2 with it), derivative layout record
+   * - DA-4
+     - A margin run that cut capacity only at pin edges left out the north
+       strip, where release 1.1 tipped.
+     - medium
+     - The margin run cuts two tracks from every gcell edge of the top's own
+       area and runs on the base top and both revision tops.
+     - ``make margin-bodrum_inr`` and ``make margin-eco-<revision>``: release
+       1.1 overflows (19 layers, 14 edges), the derivative's tops are judged
+       in the margin run record
+   * - DA-5
+     - The scaler moves every pop by its latency, so throughput figures can
+       move a little without any fault, and equal figures are not a sound
+       pass rule.
+     - low
+     - Every eight-peer figure at least 0.85 and none more than 0.02 below
+       release 1.1's, each change explained.
+     - the locked bench's ``FIGURE`` lines on the base and both revisions
+       (runs table)

@@ -1605,12 +1605,15 @@ rounding leaves. The measured figures are in the README's table of targets.
 Open points
 -----------
 
-- The credit loop (10 cycles) and the drain latency (three cycles to the
-  FIFO) were counted on the slice's RTL before it was last re-pipelined in
-  its adder and queues (commits 61ad1cb to e62c0cb), which moved no stage of
-  the loop. They have not been counted again register by register. The
-  bench's ``fullrate_dr1`` run still reaches one beat per cycle.
+- The ingress credit loop (10 cycles) was counted on the slice's RTL before
+  it was last re-pipelined in its adder and queues (commits 61ad1cb to
+  e62c0cb), which moved no stage of the loop, and has not been counted again
+  register by register. The bench's ``fullrate_dr1`` run still reaches one
+  beat per cycle. The derivative's drain latency is derived register by
+  register (Drain path and result FIFO).
 - Timing and power figures that rest on the SRAM's typical-only view are
   estimates.
-- The revisions' bound of eight cycles on a pending drain's wait is argued
-  and asserted, but no bench run waits more than four cycles.
+- The revisions' bound of eight cycles on a pending drain's wait is reached
+  by the bench only with one-beat cells, which are a framing error. Whole
+  cells of two or more beats wait at most five cycles (Drain priority), and
+  no run drives that wait of five.
