@@ -110,15 +110,18 @@ set cell_regions [list \
     [list [expr {$middle_stage_x - 10}] [lindex $south_box 0] [expr {$middle_stage_x + 10}] [lindex $south_box 1]]] \
   [list reset_stage_3 {u_reset_pipe.stage_rst_n\[2\]*} \
     [list [expr {$last_stage_x - 10}] [lindex $south_box 0] [expr {$last_stage_x + 10}] [lindex $south_box 1]]]]
-# The event queue and the egress merge gather over the controller, where the
-# controller's north pins and every egress bit already meet; at 60% there the
-# min_contributors top overflowed the margin run at the controller's north
-# corners. A screen of 30% over the controller and its two channels spreads
-# them along the strip.
-set screen_x0 [expr {[partition_x u_slice1] + $slice_width - 20.0}]
-set screen_x1 [expr {[partition_x u_slice2] + 20.0}]
-set density_screens [list [list [list $screen_x0 [expr {$row_y + $partition_height}] $screen_x1 [lindex $core_box 3]] 30]]
-set place_density 0.60
+# The top's own area is strips and channels, which routing fills before
+# placement does. At 60% the event queue and the egress merge packed over the
+# controller to 60% of the strip, where the controller's records and every
+# egress bit meet, and the min_contributors top then overflowed the margin
+# run there by 10 layers and 9 edges. At 45% they spread along the strip.
+set density_screens {}
+set place_density 0.45
+# A revision's new cells in the top are spread before they are legalized:
+# left at the mean of their pins, the min_contributors logic and its slew
+# buffers packed at the controller's north-west corner, where the margin
+# run then overflowed by 2 layers and 1 edge.
+set eco_spread 1
 set max_fanout 32
 set fanout_ports {scan_en test_mode rst_n presetn}
 

@@ -26,6 +26,13 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
+# SPREAD
+# New cells start at the mean of their pins, so a revision's logic can pile
+# up where its nets meet. Where the level asks for it, a global placement
+# with every old cell locked spreads them at the level's density first.
+if {[info exists eco_spread] && $eco_spread && [dict size $first_places] > 0} {
+  global_placement -skip_initial_place -incremental -density $place_density
+}
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
