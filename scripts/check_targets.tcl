@@ -51,6 +51,8 @@ set aspect_target 2.5
 set aspect_tolerance 0.01
 set ir_limits {bodrum_inr 1.0 inr_slice 2.0 inr_slot_ctrl 2.0}
 set ir_rail_budget 3.0
+# The derivative holds each slice to 30,500 placed cells.
+set cell_limits {inr_slice 30500}
 
 # LAYOUT
 if {![file exists $def]} {
@@ -132,6 +134,12 @@ set slvt_share [expr {$logic_cells ? double([dict get $flavours SL]) / $logic_ce
 verdict [expr {$logic_cells > 0 && $slvt_share <= $slvt_limit}] slvt_share \
   [format "%.1f%% of %d cells (RVT %d, LVT %d, SLVT %d), at most %.0f%%" [expr {100 * $slvt_share}] $logic_cells \
     [dict get $flavours R] [dict get $flavours L] [dict get $flavours SL] [expr {100 * $slvt_limit}]]
+
+if {[dict exists $cell_limits $level]} {
+  set limit [dict get $cell_limits $level]
+  verdict [expr {$logic_cells > 0 && $logic_cells <= $limit}] placed_cells \
+    [format "%d cells without taps and end caps, at most %d" $logic_cells $limit]
+}
 
 if {$level eq "bodrum_inr"} {
   # OUTLINE

@@ -148,3 +148,19 @@ names = [
   "req_data[62]", "req_data[63]"
 ]
 reason = "reserved bits of the cell descriptor and the slot request, the APB byte offset within a word, and the upper half of APB write data, which no register holds"
+
+# DERIVATIVE TARGETS
+# Release 2.0 fits its routing margin into release 1.1's die, takes no more
+# total power, and keeps the eight-peer figure within 0.02 of release 1.1's
+# 1.00.
+[[goal]]
+figure = "die_area_um2"
+max = 130748
+
+[[goal]]
+figure = "power_mw"
+max = 154.9
+
+[[goal]]
+figure = "bench_eight_peer_beats_per_cycle"
+min = 0.98

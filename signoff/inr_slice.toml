@@ -45,3 +45,9 @@ input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 2.0
+
+# DERIVATIVE TARGETS
+# Release 2.0 keeps at least release 1.1's slice setup slack at SS (+54.3 ps).
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.0543
