@@ -674,12 +674,18 @@ Cell count and slot count
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The plan estimated about 116,000 placed cells: 22,000 per slice, 18,000 for
-the slot controller and 10,000 for the top. The routed layouts hold
-34,238 cells per slice (26,509 from synthesis, the rest clock tree, repair
-and hold buffers), 15,113 in the slot controller and 16,497 in the top, so
-168,562 in all, 45% over the estimate. The slices carry the
-difference: their eight 24 x 24 multipliers of the drain path alone take
-about 9,700 cells, and their hold repair about 2,000.
+the slot controller and 10,000 for the top. Release 1.1's routed layouts
+held 34,676 cells per slice, 15,031 in the slot controller and 16,322 in the
+top, 170,057 in all and 47% over. The slices carried the difference: their
+eight 24 x 24 multipliers of the drain path alone took about 9,700 cells.
+
+The derivative scales with two multipliers (Drain path and result FIFO) and
+lets hold repair use the kit's hold buffers. Its routed slice holds 29,173
+cells (21,236 from synthesis, the rest clock tree, repair and 6,154 hold
+buffers, most of them on scan inputs and in front of the SRAM inputs), the
+controller 14,926 and the top 16,290, so 147,908 in all, 28% over the
+estimate. The figures are the flow's counts without taps and end caps, on
+the layouts of commit 73ec093's flow.
 
 The slot count is allowed from 8 to 16. It sizes only the slot controller's
 per-slot tables (bitmaps, row-written bits, tags, deadlines), which hold

@@ -107,11 +107,39 @@ Top placement
 On the first derivative top the ``min_contributors`` revision overflowed the
 margin run with 10 layer overflows and 9 edges over, all within 10 um of the
 controller's north-west corner and in the north mouth of the channel west
-of it. The north strip's cells were packed over the controller and its
-channels, about 190 um2 in each 20 um of strip there against 5 to 50 um2
-elsewhere: the event queue and the egress merge sit where the controller's
-records and every egress bit arrive. A soft partial blockage of 30% over the
-controller and its two channels, 20 um into each neighbouring slice,
-spreads them along the strip (flow/config/bodrum_inr.tcl, density
-screens). A hard partial blockage was tried first and failed the placement
-check, because the taps and end caps under it are fixed.
+of it. The base top and the ``drain_priority`` top were clean. The north
+strip's cells were packed over the controller and its channels, about
+190 um2 in each 20 um of strip there against 5 to 50 um2 elsewhere: the
+event queue and the egress merge sit where the controller's records and
+every egress bit arrive, and the revision's compare logic and its new
+``below_min`` flops go there too. Four changes were tried, each built
+through the base top, the revision's ECO and the margin run:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 54
+
+   * - change
+     - result
+   * - soft 30% density screen over the controller and both channels, north
+       strip only (a hard one failed the placement check on the fixed taps
+       under it)
+     - the base top's own global route stopped with 393 gcell edges over in
+       the channels' north ends, where the screened cells went; reverted
+   * - top placement density 0.60 to 0.45
+     - ``min_contributors`` 2 layers and 1 edge over, at the controller's
+       north-west corner; the nets over were the revision's own (slew
+       buffers into the ``below_min`` flops and the compare cells); base top
+       SS setup in the flow +67.1 to +94.4 ps
+   * - 0.45 and a 25% screen over the channel's north 15 um and the strip
+       above the controller's west half
+     - 2 layers and 2 edges over, now at x 267 um, in the event queue's read
+       multiplexer; base top +79.7 ps; not kept
+   * - 0.45 and the revision's new cells spread by a global placement of
+       their own, every old cell locked, before legalization
+     - no overflow on any top (margin run record)
+
+The last is the flow now: ``place_density`` 0.45 for the top, and
+``eco_spread`` in the top's settings, which ``flow/eco/3_place.tcl`` reads.
+The slice's ECO keeps its new cells at the mean of their pins, because its
+logic sits in the datapath beside the bank arbiter, away from the strips.

@@ -209,7 +209,48 @@ and added 35, and 15 of the removed ones stood in the enable tree, which
 went from 176 buffers to 161 and from 43 to 46 loads on its widest net. The
 stage reports no slew, capacitance or fanout violator.
 
-Not run: the routing and finishing stages, the top's stages and sign-off
-on the new reading. The top's first global route had tipped over in the
-first attempt above, and the margin run (see the run record *Margin run*)
-now shows how much room the top leaves.
+The derivative
+~~~~~~~~~~~~~~
+
+The derivative's layouts were built on the new reading throughout, with
+hold repair allowed the kit's hold buffers (derivative layout record). At
+commit 73ec093, at every stage of every level that repairs hold:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 18 30
+
+   * - level, stage
+     - hold buffers (repair's count)
+     - on enable paths
+     - ``scan_en`` tree: buffers (hold), pins, widest net
+   * - slice, cts
+     - 4,957
+     - 0
+     - 470 (0), 7,289, 47
+   * - slice, route
+     - 1,197
+     - 0
+     - 470 (0), 7,289, 47
+   * - controller, cts
+     - 133
+     - 0
+     - 152 (0), 3,053, 45
+   * - controller, route
+     - 293 (290 found)
+     - not counted
+     -
+   * - top, cts
+     - 1,582
+     - 0
+     - 138 (0), 2,656, 46
+   * - top, route
+     - 1,948
+     - 0
+     - 297 (0), 2,656, 19
+
+At the controller's routing stage the script stopped on its own check: the
+repair reported 293 hold buffers and the database holds 290 of them. Where
+the other three went was not traced, and that count was not made.
+Hold buffers that only the shift mode's or the functional mode's hold needs
+stay, and none of them lies on a path from ``scan_en``.
