@@ -1576,10 +1576,14 @@ every four cycles.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 0b871f5. Later changes to it need a reason from a
-report, a review or a failing test. At the freeze the outline that the
-utilization targets give, from the final cell areas of the routed
-partitions, is:
+The RTL was frozen at commit 0b871f5 for release 1.0 and 1.1. Later changes
+to it need a reason from a report, a review or a failing test. The
+derivative changes only the slice's drain path (commit d319397), for the
+reason that release 1.1's slice reports gave: the eight drain multipliers
+took about 9,700 of its 34,676 placed cells, and every worst setup path at
+SS ran through them. The top and the slot controller keep their
+RTL. The derivative's outline, from the routed partitions' cell areas and
+the routing margin (Floorplan, Derivative outline), is:
 
 .. list-table::
    :header-rows: 1
@@ -1592,21 +1596,24 @@ partitions, is:
      - 571.725 x 228.69 (2.5:1, 130,748 um2)
      - (top level, no target)
    * - slice, four times
-     - 121.824 x 209.52
+     - 120.528 x 204.66
      - 44%, within one point on the routed layout
    * - slot controller
-     - 20.736 x 209.52
+     - 21.168 x 204.66
      - 58%, within one point on the routed layout
    * - channels
-     - 10.368 wide
+     - 11.664 wide
      - at most 12 um
    * - north and south strips
-     - 10 and 6 (11.80 and 7.10 to the die edge)
+     - 14 and 7
      - (top level)
 
 One grid step of the partition width moves the controller's utilization by
 1.3 points and a slice's by 0.3, so one point is the tolerance that grid
-rounding leaves. The measured figures are in the README's table of targets.
+rounding leaves. Release 1.1's outline was 121.824 x 209.52 um per slice,
+20.736 x 209.52 um for the controller, with 10.368 um channels and strips
+of 10 and 6 um, on the same die. The measured figures are in the README's
+table of targets.
 
 Open points
 -----------

@@ -413,6 +413,86 @@ fill, in um2. Commits are those whose files built the run.
      - 0
      - 2,198
      - Release 1.1
+   * - slice, drain register
+     - route, release 1.1 outline
+     - uncommitted
+     - +59.4
+     - 0
+     - +10.3
+     - 0
+     - 0
+     - 5,184
+     - Derivative layout
+   * - slice, direct FIFO write
+     - route, release 1.1 outline
+     - d319397
+     - +30.1
+     - 0
+     - +6.8
+     - 0
+     - 0
+     - 5,034
+     - Derivative layout
+   * - slice
+     - route, setup margin 60 ps
+     - 5e54f5e
+     - +73.5
+     - 0
+     - +11.8
+     - 0
+     - 0
+     - 5,015
+     - Derivative layout
+   * - slice
+     - route, derivative outline
+     - c988a75
+     - +83.7
+     - 0
+     - +11.8
+     - 0
+     - 0
+     - 5,181
+     - Derivative layout
+   * - slice
+     - route, hold buffers allowed
+     - f3faa18
+     - +82.6
+     - 0
+     - +11.1
+     - 0
+     - 0
+     - 4,932
+     - Derivative layout
+   * - top
+     - route, derivative outline, 60%
+     - f3faa18
+     - +67.1
+     - 0
+     - +14.6
+     - 0
+     - 0
+     -
+     - Derivative layout
+   * - top (stopped)
+     - global route, 30% screen
+     - b5128e7
+     - +36.2
+     - 0
+     - +2.4
+     - 393
+     -
+     -
+     - Derivative layout
+   * - top
+     - route, 45% density
+     - 2bdd84b
+     - +94.4
+     - 0
+     - +9.1
+     - 0
+     - 0
+     - 2,370
+     - Derivative layout
 
 Records
 -------
@@ -438,6 +518,10 @@ Records
   commands and read back in a fresh timer.
 - ``drain-wait.rst``: the ``drain_priority`` wait bound and holed stream,
   derived and checked at the ports.
+- ``derivative-layout.rst``: the derivative's layout decisions, from the
+  direct FIFO write to the top's placement trials against the margin run.
+- ``margin-run.rst``: the top's global route with two tracks cut from its
+  own area, on release 1.1 and on the derivative's tops.
 - ``drain-scaler-tests.rst``: the drain path bench of the two-multiplier
   scaler, its figures on release 1.1 and the derivative, and the planted
   faults that it catches and misses.
