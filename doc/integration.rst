@@ -18,10 +18,10 @@ the block's own orientation (R0). The LEF and the DEF use 1000 database units
 per um. The core, with the standard-cell rows, is inset 1.08 um on every
 side.
 
-The five partitions stand in one row at y = 7.104 um. From west to east they
-are slice 0, slice 1, the slot controller, slice 2 and slice 3, with 10.368 um
-channels between them. The 15 um west strip, the 6 um south strip and the
-10 um north strip hold the top level's own logic. The derivation is in the
+The five partitions stand in one row at y = 8.256 um. From west to east they
+are slice 0, slice 1, the slot controller, slice 2 and slice 3, with 11.664 um
+channels between them. The 15 um west strip, the 7 um south strip and the
+14 um north strip hold the top level's own logic. The derivation is in the
 specification, section Floorplan.
 
 The reserved M7 tracks (below) are counted from the block's origin. The
@@ -34,7 +34,8 @@ Pins
 Signal pins are on M4 along the west edge and on M5 along the south and north
 edges. An M5 pin is 0.024 um wide and reaches 0.084 um into the block, and an
 M4 pin is the same shape turned. Positions are the pin centres in the routed
-layout, and every group keeps its ports in bit order.
+layout of the release 2.0 derivative, and every group keeps its ports in bit
+order. Release 1.1's positions are in that release's copy of this note.
 
 .. list-table::
    :header-rows: 1
@@ -47,40 +48,40 @@ layout, and every group keeps its ports in bit order.
    * - south
      - M5
      - ``s_axis_tdata`` quarter i (bits 128i to 128i+127), under slice i
-     - x 47.196 to 59.388, 179.292 to 191.484, 342.780 to 354.972 and
-       474.876 to 487.068
+     - x 49.692 to 61.884, 181.884 to 194.076, 346.908 to 359.100 and
+       479.100 to 491.292
    * - south
      - M5
      - ``s_axis_tuser``, ``s_axis_tlast``, ``s_axis_tvalid``,
        ``s_axis_tready``, ``clk``, under the slot controller
-     - x 290.364 to 296.796 (``clk`` at 296.796)
+     - x 290.460 to 296.892 (``clk`` at 296.892)
    * - north
      - M5
      - ``m_axis_tdata[127:0]`` over slice 1, one pin to a slot of about
        0.94 um
-     - x 150.492 to 268.572
+     - x 150.492 to 267.228
    * - north
      - M5
      - ``m_axis_tuser``, ``m_axis_tlast``, ``m_axis_tvalid``,
        ``m_axis_tready``, ``evt_data``, ``evt_valid``, ``evt_ready``, over
        the slot controller and its channels
-     - x 270.972 to 311.004
+     - x 269.724 to 312.732
    * - north
      - M5
      - ``m_axis_tdata[255:128]`` over slice 2
-     - x 313.788 to 431.868
+     - x 315.516 to 432.252
    * - west
      - M4
      - ``req_data``, ``req_valid``, ``req_ready``
-     - y 9.180 to 15.420
+     - y 10.332 to 16.572
    * - west
      - M4
      - ``apb_*``, ``pclk``, ``presetn``, ``rst_n``
-     - y 69.180 to 77.148
+     - y 70.332 to 78.300
    * - west
      - M4
      - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
-     - y 209.244 to 217.020
+     - y 205.596 to 213.372
 
 The egress pins are spread along the north edge on purpose. Packed together
 they overflowed the north strip beside them (specification, section Pins).

@@ -1137,7 +1137,7 @@ register.
 In a slice the lanes 0 to 3 macros (bank 0 above bank 1) stack on the west
 edge and the lanes 4 to 7 macros on the east edge, with their pins facing the
 datapath between them. The macro's pins are on its west edge, so the west pair
-is mirrored. Two 84 um macros take 168 um of the 207 um core height, which leaves
+is mirrored. Two 84 um macros take 168 um of the 202.5 um core height, which leaves
 bands for the input queue at the south and the result FIFO at the north.
 
 Pins
