@@ -334,8 +334,9 @@ model file or make target.
      - The margin run cuts two tracks from every gcell edge of the top's own
        area and runs on the base top and both revision tops.
      - ``make margin-bodrum_inr`` and ``make margin-eco-<revision>``: release
-       1.1 overflows (19 layers, 14 edges), the derivative's tops are judged
-       in the margin run record
+       1.1 overflows (19 layers, 14 edges), the derivative's base,
+       ``drain_priority`` and ``min_contributors`` tops have none (margin run
+       record)
    * - DA-5
      - The scaler moves every pop by its latency, so throughput figures can
        move a little without any fault, and equal figures are not a sound

@@ -184,22 +184,48 @@ Result on the derivative
 
 The derivative's floorplan (Floorplan, Derivative outline in the
 specification) widens the channels to 11.664 um and the north and south
-strips to 14 and 7 um. On the base top's clock tree database at commit
-f3faa18 the cut was off on 16,626 edges, and the route had no wire over the
-router's capacity on any layer and no edge over in its congestion report::
+strips to 14 and 7 um. The first derivative build (commit f3faa18, top at
+60% density) was clean on the base top and the ``drain_priority`` top, but
+the ``min_contributors`` top overflowed at the controller's north-west
+corner (10 layers, 9 edges). The derivative layout record gives the four
+placement trials that followed. With the top at 45% and the revision's new
+cells spread before legalization (commit 2bdd84b):
 
-    margin: 0 layer overflows, 0 edge overflows with 2 tracks cut, 104.3 s in all
-    margin: 87 gcell edges over exactly 2 tracks less than before the cut
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
 
-The 87 are single wires on edges that had one or two free tracks before the
-cut, 53 of them on M6 in the north strip where the strip's own M6 straps
-leave a gcell row one or two tracks, and the rest on M2 (27), M3, M5 and M7
-in the strips. An exact cut would close those edges, and the stage's
-blockages could not take their last tracks, which lie beside the straps.
-Closing such edges whole, by one blockage over the gcell row or column, was
-tried once: it also closed the vertical edges just above the slices' north
-pins, whose pre-cut capacity is three or less, and the route then had 269
-edges over there. That attempt was not kept.
+   * - top
+     - layer overflows
+     - edge overflows
+     - edges over an exact cut
+   * - base (clock tree database)
+     - 0
+     - 0
+     - 65
+   * - ``drain_priority`` (ECO database)
+     - 0
+     - 0
+     - 96
+   * - ``min_contributors`` (ECO database)
+     - 0
+     - 0
+     - 98
+
+::
+
+    margin: 0 layer overflows, 0 edge overflows with 2 tracks cut, 80.9 s in all
+    margin: 98 gcell edges over exactly 2 tracks less than before the cut
+
+The edges over an exact cut are single wires on edges that had one or two
+free tracks before the cut, most of them on M6 in the north strip where the
+strip's own M6 straps leave a gcell row one or two tracks, and the rest on
+M2, M3, M5 and M7 in the strips. An exact cut would close those edges, and
+the stage's blockages could not take their last tracks, which lie beside
+the straps. Closing such edges whole, by one blockage over the gcell row or
+column, was tried once on the base top: it also closed the vertical edges
+just above the slices' north pins, whose pre-cut capacity is three or less,
+and the route then had 269 edges over there. That attempt was not kept.
 
 Runtime
 -------

@@ -250,7 +250,9 @@ commit 73ec093, at every stage of every level that repairs hold:
      - 297 (0), 2,656, 19
 
 At the controller's routing stage the script stopped on its own check: the
-repair reported 293 hold buffers and the database holds 290 of them. Where
-the other three went was not traced, and that count was not made.
+repair reported 293 hold buffers and the database holds 290 of them. The
+log shows the other three inserted inside the setup repair, whose later
+steps were taken back (rows marked x), which likely removed them; this was
+not traced further, and that count was not made.
 Hold buffers that only the shift mode's or the functional mode's hold needs
 stay, and none of them lies on a path from ``scan_en``.
