@@ -51,3 +51,8 @@ load_ff = 2.0
 [[goal]]
 figure = "setup_slack_ns"
 min = 0.0543
+
+# Release 2.0 holds each slice to 30,500 placed cells.
+[[goal]]
+figure = "placed_cells"
+max = 30500
