@@ -2,8 +2,8 @@
 # Every level of the base is rebuilt to its GDS and signed off alone, and then each revision's ECOs on the
 # routed base and every level that a revision changes. The two partitions are built side by side, and their
 # runs go on while the top is placed and routed on their routed views. The top's run waits for both. A whole
-# run of a top peaked at 9 GB, so the three tops' runs may go side by side. The project's
-# own checks follow, on the base and on each revision. Each run keeps its exit status, so one failing level
+# run of a top peaked at 9 GB, so the three tops' runs may go side by side. The project's own checks and
+# the margin runs follow, on the base and on each revision. Each run keeps its exit status, so one failing level
 # does not stop the others, and the target fails if any step fails.
 SIGNOFF_PARTITIONS := inr_slice inr_slot_ctrl
 SIGNOFF_LEVELS := $(SIGNOFF_PARTITIONS) bodrum_inr
@@ -12,9 +12,9 @@ SIGNOFF_RUNS := $(SIGNOFF_LEVELS) $(SIGNOFF_REVISION_RUNS)
 SIGNOFF_JOBS ?= 6
 # --record here renews runs/signoff.csv from every run, after a change that moves the recorded figures.
 SIGNOFF_RECORD ?=
-OWN_CHECKS := check-scan check-xprop check-flat-timing check-targets \
+OWN_CHECKS := check-scan check-xprop check-flat-timing check-targets margin-bodrum_inr \
   $(foreach revision,$(ECO_REVISIONS),check-scan-$(revision) check-xprop-$(revision) check-flat-timing-$(revision) \
-  check-targets-$(revision) $(if $(ECO_RETIMED_$(revision)),check-unchanged-$(revision)))
+  check-targets-$(revision) margin-eco-$(revision) $(if $(ECO_RETIMED_$(revision)),check-unchanged-$(revision)))
 
 .PHONY: signoff signoff-layouts signoff-top-layout signoff-runs $(foreach level,$(SIGNOFF_LEVELS),signoff-run-$(level))
 
