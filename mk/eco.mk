@@ -1,10 +1,10 @@
 # REVISION SOURCES AND BENCH
 # A revision is a set of patches in eco/<revision>/, applied to a copy of the sources in
 # build/eco/<revision>/src. The copy is made again only when the sum of the patches and of the
-# copied sources changes. The bench and the slice model then run inside the copy with the rules of
-# tools/sim.mk and mk/model.mk, on the revision's runs as well as the base's.
+# copied sources changes. The bench, the drain path bench and the slice model then run inside the
+# copy with the rules of tools/sim.mk and mk/model.mk, on the revision's runs as well as the base's.
 ECO_BUILD ?= build/eco
-ECO_COPY_DIRS := rtl model tb designs doc constraints
+ECO_COPY_DIRS := rtl model tb tests designs doc constraints
 
 # $(1) is the revision. ECO_RUNS_<revision> names its own bench runs and ECO_MODEL_ARGS_<revision>
 # the model names and planted faults that its slice model adds. ECO_PATCHES_<revision> lists the

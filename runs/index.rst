@@ -493,6 +493,66 @@ fill, in um2. Commits are those whose files built the run.
      - 0
      - 2,370
      - Derivative layout
+   * - slice
+     - sign-off run, derivative
+     - 32b37f1
+     - +89.3
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - 4,854
+     - Derivative sign-off runs
+   * - slot controller
+     - sign-off run, derivative
+     - 32b37f1
+     - +105.1
+     - 0
+     - +5.7
+     - 0
+     - 0
+     - 2,322
+     - Derivative sign-off runs
+   * - top
+     - sign-off run, derivative
+     - 32b37f1
+     - +91.4
+     - 0
+     - +12.2
+     - 0
+     - 0
+     - 2,073
+     - Derivative sign-off runs
+   * - slice, ``drain_priority``
+     - sign-off run, derivative
+     - 32b37f1
+     - +89.0
+     - 0
+     - +7.3
+     - 0
+     - 0
+     - 4,856
+     - Derivative sign-off runs
+   * - top, ``drain_priority``
+     - sign-off run, derivative
+     - 32b37f1
+     - +91.4
+     - 0
+     - +12.2
+     - 0
+     - 0
+     - 2,073
+     - Derivative sign-off runs
+   * - top, ``min_contributors``
+     - sign-off run, derivative
+     - 32b37f1
+     - +90.9
+     - 0
+     - +11.9
+     - 0
+     - 0
+     - 2,111
+     - Derivative sign-off runs
 
 Records
 -------
@@ -522,6 +582,8 @@ Records
   direct FIFO write to the top's placement trials against the margin run.
 - ``margin-run.rst``: the top's global route with two tracks cut from its
   own area, on release 1.1 and on the derivative's tops.
+- ``derivative-signoff.rst``: the derivative's development runs of the
+  sign-off command and our own checks at every level.
 - ``drain-scaler-tests.rst``: the drain path bench of the two-multiplier
   scaler, its figures on release 1.1 and the derivative, and the planted
   faults that it catches and misses.
