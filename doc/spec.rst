@@ -684,8 +684,8 @@ lets hold repair use the kit's hold buffers. Its routed slice holds 29,173
 cells (21,236 from synthesis, the rest clock tree, repair and 6,154 hold
 buffers, most of them on scan inputs and in front of the SRAM inputs), the
 controller 14,926 and the top 16,290, so 147,908 in all, 28% over the
-estimate. The figures are the flow's counts without taps and end caps, on
-the layouts of commit 73ec093's flow.
+estimate. The figures are the sign-off command's placed cells, without taps
+and end caps, on the layouts of commit 32b37f1 (derivative sign-off runs).
 
 The slot count is allowed from 8 to 16. It sizes only the slot controller's
 per-slot tables (bitmaps, row-written bits, tags, deadlines), which hold

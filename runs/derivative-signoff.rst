@@ -159,8 +159,16 @@ slice 29,173 placed cells, channels 11.664 um, no M7 wire on a NIC track, IR
 ``drain_priority`` top equal to the base's DEF. The margin runs are in the
 margin run record.
 
+Hand-off
+--------
+
+``make -j 3 handoff`` on the same layouts wrote 181 files for each of base,
+``drain_priority`` and ``min_contributors`` in 6.4 min, and all 18 handed-off
+SDCs read back clean (``READBACK PASS`` 18 times; the base top's functional
+read-back gave +93.7 ps setup and +11.9 ps hold over ss, tt and ff).
+
 Not run
 -------
 
-- One ``make signoff`` from a clean checkout with the limits beside it.
-- ``make handoff`` on the derivative.
+- One ``make signoff`` from a clean checkout with the limits beside it,
+  which would make this a release.
