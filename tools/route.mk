@@ -66,8 +66,10 @@ $(eval $(call route_rules,bodrum_inr,inr_slice inr_slot_ctrl))
 # ENABLE HOLD BUFFERS
 # The hold buffers that a stage's repair put on paths from scan_en (flow/enable_hold.tcl), from the
 # stage's log and its databases before and after; by default the clock tree stage. Any such buffer fails it.
+# tools/hold_repairs.tcl gives the number of hold buffers that the stage's repairs kept.
 enable-hold-%:
+	kept=$$(tclsh tools/hold_repairs.tcl $(or $(ENABLE_HOLD_LOG),build/$*/5_cts.log)) || exit 1; echo "$$kept"; \
 	env LEVEL=$* THREADS=$(THREADS) ENABLE_HOLD_BEFORE=$(or $(ENABLE_HOLD_BEFORE),build/$*/4_place.odb) \
-	  ENABLE_HOLD_AFTER=$(or $(ENABLE_HOLD_AFTER),build/$*/5_cts.odb) ENABLE_HOLD_LOG=$(or $(ENABLE_HOLD_LOG),build/$*/5_cts.log) \
+	  ENABLE_HOLD_AFTER=$(or $(ENABLE_HOLD_AFTER),build/$*/5_cts.odb) ENABLE_HOLD_KEPT=$$(echo "$$kept" | cut -d' ' -f3) \
 	  taskset -c $(or $(ENABLE_HOLD_CPUS),$(ROUTE_CPUS_$*)) $(LAYPNR) -exit flow/enable_hold.tcl > build/$*/enable_hold.log 2>&1; \
 	  status=$$?; grep '^enable hold\|Error' build/$*/enable_hold.log; test $$status -eq 0
