@@ -3,25 +3,13 @@ source flow/config/$level.tcl
 
 set before_db $::env(ENABLE_HOLD_BEFORE)
 set after_db $::env(ENABLE_HOLD_AFTER)
-set stage_log $::env(ENABLE_HOLD_LOG)
 
 # REPAIR'S OWN COUNT
-# Every hold repair of the stage ends with an RSZ-0032 line, and the sum of
-# those lines is the number of hold buffers that the stage put in.
-set handle [open $stage_log]
-set reported 0
-set repairs 0
-foreach line [split [read $handle] \n] {
-  if {[regexp {RSZ-0032\] Inserted ([0-9]+) hold buffers} $line -> count]} {
-    incr reported $count
-    incr repairs
-  } elseif {[string match *RSZ-0032* $line]} {
-    error "enable hold: unread repair line in $stage_log: $line"
-  }
-}
-close $handle
-if {$repairs == 0} {
-  error "enable hold: $stage_log has no hold repair report"
+# The make include reads the stage's log and passes the hold buffers that the
+# stage's repairs inserted and kept, after any repair that was taken back.
+set reported $::env(ENABLE_HOLD_KEPT)
+if {![string is digit -strict $reported]} {
+  error "enable hold: no count of the repairs' hold buffers"
 }
 
 # NEW INSTANCES
@@ -46,9 +34,9 @@ foreach inst [$block getInsts] {
     dict set hold_names [$inst getName] 1
   }
 }
-puts "enable hold: $added instances added, [llength $hold_buffers] named as hold buffers, $reported reported by $repairs hold repairs"
+puts "enable hold: $added instances added, [llength $hold_buffers] named as hold buffers, $reported kept by the hold repairs"
 if {[llength $hold_buffers] != $reported} {
-  error "enable hold: the database holds [llength $hold_buffers] new hold buffers where the repairs report $reported"
+  error "enable hold: the database holds [llength $hold_buffers] new hold buffers where the repairs kept $reported"
 }
 
 # PATHS FROM SCAN_EN
