@@ -214,14 +214,15 @@ The derivative
 
 The derivative's layouts were built on the new reading throughout, with
 hold repair allowed the kit's hold buffers (derivative layout record). At
-commit 73ec093, at every stage of every level that repairs hold:
+the layouts of commit 32b37f1, which the later commits leave unchanged, at
+every stage of every level that repairs hold:
 
 .. list-table::
    :header-rows: 1
    :widths: 30 22 18 30
 
    * - level, stage
-     - hold buffers (repair's count)
+     - hold buffers kept (repair's count)
      - on enable paths
      - ``scan_en`` tree: buffers (hold), pins, widest net
    * - slice, cts
@@ -237,22 +238,34 @@ commit 73ec093, at every stage of every level that repairs hold:
      - 0
      - 152 (0), 3,053, 45
    * - controller, route
-     - 293 (290 found)
-     - not counted
-     -
+     - 290 (293 inserted, 3 taken back)
+     - 0
+     - 152 (0), 3,053, 45
    * - top, cts
-     - 1,582
+     - 1,760
      - 0
-     - 138 (0), 2,656, 46
+     - 156 (0), 2,656, 43
    * - top, route
-     - 1,948
+     - 1,909
      - 0
-     - 297 (0), 2,656, 19
+     - 326 (0), 2,656, 21
 
-At the controller's routing stage the script stopped on its own check: the
-repair reported 293 hold buffers and the database holds 290 of them. The
-log shows the other three inserted inside the setup repair, whose later
-steps were taken back (rows marked x), which likely removed them; this was
-not traced further, and that count was not made.
+At the controller's routing stage the count first stopped on its own
+check: the repairs reported 293 hold buffers and the database held 290. The
+log shows that the other three were inserted by a hold repair that ran
+inside the setup repair, and that the setup repair was then taken back as a
+whole (its rows marked x), which removed them. The count of kept buffers
+now takes off the buffers of a repair that was taken back
+(``tools/hold_repairs.tcl``), and the check still holds the database to
+that count exactly. With the taken-back line removed from a copy of the
+log, it fails::
+
+    hold repairs: 293 kept of 293 inserted by 2 repairs, 0 taken back
+    enable hold: 291 instances added, 290 named as hold buffers, 293 kept by the hold repairs
+    Error: enable_hold.tcl, 40 enable hold: the database holds 290 new hold buffers where the repairs kept 293
+
+At commit 73ec093, before the top's placement density and the revision
+spreading changed (derivative layout record), the top's stages had 1,582
+and 1,948 hold buffers and none on enable paths.
 Hold buffers that only the shift mode's or the functional mode's hold needs
 stay, and none of them lies on a path from ``scan_en``.
