@@ -1,8 +1,8 @@
 diff --git a/tb/bodrum_inr_tb.sv b/tb/bodrum_inr_tb.sv
-index 6205ed2..e0c0cb9 100644
+index 6205ed2..7ae2aea 100644
 --- a/tb/bodrum_inr_tb.sv
 +++ b/tb/bodrum_inr_tb.sv
-@@ -850,10 +850,315 @@ module bodrum_inr_tb;
+@@ -850,10 +850,420 @@ module bodrum_inr_tb;
      finish_run();
    endtask
  
@@ -69,6 +69,8 @@ index 6205ed2..e0c0cb9 100644
 +    test_drain_wait();
 +    finish_part();
 +    test_drain_wait_bank1();
++    finish_part();
++    test_drain_wait_cells();
 +    finish_run();
 +  endtask
 +
@@ -297,6 +299,109 @@ index 6205ed2..e0c0cb9 100644
 +      fail($sformatf("the longest bank 1 drain wait was %0d cycles, the bound is %0d", longest, BANK1_BOUND));
 +  endtask
 +
++  // Cycles from the port taking the closing beat of a slot of one peer and
++  // two cells to the slot's first egress beat. Every cell has the given
++  // length. With a shift of 0 or more, two cells of a slot of four peers,
++  // whose rows its peer 0 wrote before, go ahead of the closing cell, which
++  // follows them after that many idle cycles, and the slot's other cells
++  // follow it. Row 0 was written by the first cell, so its drain is pending
++  // from 13 cycles after the port took the closing beat, however far the
++  // beats at S0 lag the port.
++  task automatic drain_behind_cells(logic [15:0] tag, int length, int shift, output longint span);
++    localparam int LEAD = 2;
++    logic [15:0] stream_tag;
++    longint      mark;
++    longint      closed;
++    int          closing;
++    int          waited;
++
++    stream_tag = tag + 16'h0100;
++    source.send_request(tag, 8'h01, 2, NEVER_DEADLINE);
++    if (shift >= 0)
++      source.send_request(stream_tag, 8'h0F, 8, NEVER_DEADLINE);
++    wait_open();
++    source.send_cell(tag, 0, 0, length);
++    if (shift >= 0)
++      for (int c = 0; c < 8; c++)
++        source.send_cell(stream_tag, 0, c, length);
++    wait_ingress_idle();
++    wait_cycles(20);
++
++    mark = ingress_beats;
++    closing = length;
++    if (shift >= 0) begin
++      for (int c = 0; c < LEAD; c++)
++        source.send_cell(stream_tag, 1, c, length);
++      closing += LEAD * length;
++    end
++    source.send_cell(tag, 0, 1, length, 0, 1, shift > 0 ? shift : 0);
++    if (shift >= 0)
++      for (int p = 1; p < 4; p++)
++        for (int c = p == 1 ? LEAD : 0; c < 8; c++)
++          source.send_cell(stream_tag, p, c, length);
++
++    waited = 0;
++    while (ingress_beats < mark + closing && waited < 1000) begin
++      @(negedge clk);
++      waited++;
++    end
++    if (ingress_beats < mark + closing)
++      fail($sformatf("the port took no closing beat of tag %h after 1000 cycles", tag));
++    closed = cycle;
++    mark = egress_beats;
++    while (egress_beats == mark && waited < 1000) begin
++      @(negedge clk);
++      waited++;
++    end
++    if (egress_beats == mark)
++      fail($sformatf("no egress beat of tag %h after 1000 cycles", tag));
++    span = cycle - closed;
++    wait_all_done(5000);
++  endtask
++
++  // Two beats read bank 0 in successive cycles only where a three-beat cell
++  // ends and the next begins, so a drain of bank 0 waits at most five cycles
++  // behind cells of three beats and four behind whole cells. The drain's row
++  // 0 is its slot's first egress row, which leaves as many cycles later than
++  // with no other traffic as the drain waited. The shift puts that many idle
++  // cycles before the closing cell. An odd gap costs whole cells a second
++  // cycle at S0, so two shifts meet them at both parities.
++  task automatic drain_wait_behind_cells(logic [15:0] tag, int length, int shifts, int bound, string cells,
++                                         string figure);
++    longint unhindered;
++    longint span;
++    longint delay;
++    longint longest;
++    string  delays;
++
++    drain_behind_cells(tag, length, -1, unhindered);
++    $display("bank 0 drain alone with %s cells: %0d cycles from the closing beat to the first egress beat", cells,
++             unhindered);
++    longest = 0;
++    delays = "";
++    for (int shift = 0; shift < shifts; shift++) begin
++      drain_behind_cells(tag + 16'(shift + 1), length, shift, span);
++      delay = span - unhindered;
++      delays = {delays, $sformatf(" %0d", delay)};
++      if (delay < 0 || delay > bound)
++        fail($sformatf("the bank 0 drain of tag %h waited %0d cycles behind %s cells, bound %0d",
++                       tag + 16'(shift + 1), delay, cells, bound));
++      if (delay > longest)
++        longest = delay;
++    end
++    $display("bank 0 drain waits behind %s cells, shift 0 on:%s", cells, delays);
++    $display("FIGURE %s %0d", figure, longest);
++    if (longest != bound)
++      fail($sformatf("the longest bank 0 drain wait behind %s cells was %0d cycles, the bound is %0d", cells,
++                     longest, bound));
++  endtask
++
++  task automatic test_drain_wait_cells();
++    drain_wait_behind_cells(16'h3900, 3, 6, 5, "three-beat", "drain_wait_three_beat_longest_cycles");
++    finish_part();
++    drain_wait_behind_cells(16'h3B00, 4, 2, 4, "whole", "drain_wait_whole_cell_longest_cycles");
++  endtask
++
    // Rows recur no closer than eight beats, so every beat must be taken in
 -  // its own cycle.
 +  // its own cycle while no drain can be pending. That is judged from the
@@ -320,7 +425,7 @@ index 6205ed2..e0c0cb9 100644
      power_up_reset(16, 6);
      for (int s = 0; s < 6; s++)
        source.send_request(16'h2000 + 16'(s), 8'hFF, 2, NEVER_DEADLINE);
-@@ -875,12 +1180,46 @@ module bodrum_inr_tb;
+@@ -875,12 +1285,46 @@ module bodrum_inr_tb;
      end
  
      measure_start();
@@ -370,7 +475,7 @@ index 6205ed2..e0c0cb9 100644
      finish_run();
    endtask
  
-@@ -1845,6 +2184,7 @@ module bodrum_inr_tb;
+@@ -1845,6 +2289,7 @@ module bodrum_inr_tb;
  
      case (test_name)
        "workload": test_workload();
