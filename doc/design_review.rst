@@ -266,10 +266,14 @@ model file or make target.
        the longest is not eight. An arbiter that holds after four refusals
        fails it with a wait of nine. For the derivative the specification
        also shows that cells of two or more beats wait at most five cycles
-       (four with no three-beat cells), and a directed part drives bank 1 to
-       its bound of four and reads it at the ingress port.
+       (four with no three-beat cells). Directed parts drive bank 1 to its
+       bound of four, read at the ingress port, and bank 0 to five behind
+       three-beat cells and to four behind whole cells, read at the egress
+       port.
      - bench run ``drain_priority`` (``FIGURE drain_wait_longest_cycles``,
-       ``FIGURE drain_wait_bank1_longest_cycles``), drain wait record
+       ``FIGURE drain_wait_bank1_longest_cycles``,
+       ``FIGURE drain_wait_three_beat_longest_cycles``,
+       ``FIGURE drain_wait_whole_cell_longest_cycles``), drain wait record
    * - R-5
      - The holed stream's expected 896 cycles for 768 beats was partly read
        from simulation.

@@ -1627,6 +1627,7 @@ Open points
 - Timing and power figures that rest on the SRAM's typical-only view are
   estimates.
 - The revisions' bound of eight cycles on a pending drain's wait is reached
-  by the bench only with one-beat cells, which are a framing error. Whole
-  cells of two or more beats wait at most five cycles (Drain priority), and
-  no run drives that wait of five.
+  by the bench only with one-beat cells, which are a framing error. Cells of
+  two or more beats wait at most five cycles (Drain priority), and the
+  ``drain_priority`` run reaches five only with three-beat cells, which are
+  a framing error too. Whole cells reach four.
