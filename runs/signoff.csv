@@ -17,6 +17,8 @@ bodrum_inr,timed_endpoints,12869
 bodrum_inr,wire_length_um,207429
 bodrum_inr-drain_priority,bench_drain_wait_bank1_longest_cycles,4
 bodrum_inr-drain_priority,bench_drain_wait_longest_cycles,8
+bodrum_inr-drain_priority,bench_drain_wait_three_beat_longest_cycles,5
+bodrum_inr-drain_priority,bench_drain_wait_whole_cell_longest_cycles,4
 bodrum_inr-drain_priority,bench_eight_peer_beats_per_cycle,0.9549
 bodrum_inr-drain_priority,bench_few_peer_beats_per_cycle,1
 bodrum_inr-drain_priority,bench_fullrate_beats_per_cycle,0.9532
@@ -38,6 +40,8 @@ bodrum_inr-drain_priority,timed_endpoints,12869
 bodrum_inr-drain_priority,wire_length_um,207429
 bodrum_inr-min_contributors,bench_drain_wait_bank1_longest_cycles,4
 bodrum_inr-min_contributors,bench_drain_wait_longest_cycles,8
+bodrum_inr-min_contributors,bench_drain_wait_three_beat_longest_cycles,5
+bodrum_inr-min_contributors,bench_drain_wait_whole_cell_longest_cycles,4
 bodrum_inr-min_contributors,bench_eight_peer_beats_per_cycle,0.9549
 bodrum_inr-min_contributors,bench_few_peer_beats_per_cycle,1
 bodrum_inr-min_contributors,bench_fullrate_beats_per_cycle,0.9532
@@ -75,6 +79,8 @@ inr_slice,timed_endpoints,30398
 inr_slice,wire_length_um,195293
 inr_slice-drain_priority,bench_drain_wait_bank1_longest_cycles,4
 inr_slice-drain_priority,bench_drain_wait_longest_cycles,8
+inr_slice-drain_priority,bench_drain_wait_three_beat_longest_cycles,5
+inr_slice-drain_priority,bench_drain_wait_whole_cell_longest_cycles,4
 inr_slice-drain_priority,bench_eight_peer_beats_per_cycle,0.9549
 inr_slice-drain_priority,bench_few_peer_beats_per_cycle,1
 inr_slice-drain_priority,bench_fullrate_beats_per_cycle,0.9532
