@@ -10,7 +10,7 @@ bodrum_inr,exceptions,24
 bodrum_inr,hold_slack_ns,0.012194
 bodrum_inr,max_delays_ns,11.111
 bodrum_inr,period_ns,1.111
-bodrum_inr,power_mw,150.536
+bodrum_inr,power_mw,152.417
 bodrum_inr,setup_slack_ns,0.091371
 bodrum_inr,synth_cells,6996
 bodrum_inr,timed_endpoints,12869
@@ -33,7 +33,7 @@ bodrum_inr-drain_priority,exceptions,24
 bodrum_inr-drain_priority,hold_slack_ns,0.012194
 bodrum_inr-drain_priority,max_delays_ns,11.111
 bodrum_inr-drain_priority,period_ns,1.111
-bodrum_inr-drain_priority,power_mw,152.023
+bodrum_inr-drain_priority,power_mw,153.904
 bodrum_inr-drain_priority,setup_slack_ns,0.091371
 bodrum_inr-drain_priority,synth_cells,6996
 bodrum_inr-drain_priority,timed_endpoints,12869
@@ -57,7 +57,7 @@ bodrum_inr-min_contributors,exceptions,24
 bodrum_inr-min_contributors,hold_slack_ns,0.011892
 bodrum_inr-min_contributors,max_delays_ns,11.111
 bodrum_inr-min_contributors,period_ns,1.111
-bodrum_inr-min_contributors,power_mw,152.11
+bodrum_inr-min_contributors,power_mw,153.991
 bodrum_inr-min_contributors,setup_slack_ns,0.090899
 bodrum_inr-min_contributors,synth_cells,7174
 bodrum_inr-min_contributors,timed_endpoints,13083
