@@ -4,8 +4,9 @@ Derivative sign-off runs
 These are the development runs of the sign-off command on the release 2.0
 derivative, one configuration at a time with ``--record``, on layouts built
 in the working folder from commit 32b37f1's flow (the layouts are the same at
-3a66239, whose clean clone passed the landing checks in 13 min). They are not one ``make signoff`` from a clean checkout, which is
-still to be run for release 2.0.
+3a66239, whose clean clone passed the landing checks in 13 min). They are
+not one ``make signoff`` from a clean checkout. That run followed at
+ba9d047, on byte-equal layouts (release 2.0 record).
 
 Verdicts
 --------
@@ -76,7 +77,11 @@ die and power, and the eight-peer figures.
      - 896, 8, 4 cycles
 
 Release 1.1's revisions gave 0.954 eight-peer beats per cycle and 155.6 and
-155.7 mW. ``make check-targets-drain_priority`` and ``make
+155.7 mW. The three tops' power figures here are low by the controller's
+1.9 mW: their runs started before the controller's own run had been made
+again, so the power check counted the controller only by its Liberty view
+(its note says so). In the release run, with every partition's run in
+place, the tops gave 152.4, 153.9 and 154.0 mW (release 2.0 record). ``make check-targets-drain_priority`` and ``make
 check-targets-min_contributors`` passed.
 
 Figures

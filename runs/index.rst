@@ -553,6 +553,66 @@ fill, in um2. Commits are those whose files built the run.
      - 0
      - 2,111
      - Derivative sign-off runs
+   * - slot controller
+     - release 2.0, ``make signoff`` from a clean clone
+     - ba9d047
+     - +105.1
+     - 0
+     - +5.7
+     - 0
+     - 0
+     - 2,322
+     - Release 2.0
+   * - slice
+     - release 2.0, ``make signoff`` from a clean clone
+     - ba9d047
+     - +89.3
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - 4,854
+     - Release 2.0
+   * - top
+     - release 2.0, ``make signoff`` from a clean clone
+     - ba9d047
+     - +91.4
+     - 0
+     - +12.2
+     - 0
+     - 0
+     - 2,073
+     - Release 2.0
+   * - slice, ``drain_priority``
+     - release 2.0, ``make signoff`` from a clean clone
+     - ba9d047
+     - +89.0
+     - 0
+     - +7.3
+     - 0
+     - 0
+     - 4,856
+     - Release 2.0
+   * - top, ``drain_priority``
+     - release 2.0, ``make signoff`` from a clean clone
+     - ba9d047
+     - +91.4
+     - 0
+     - +12.2
+     - 0
+     - 0
+     - 2,073
+     - Release 2.0
+   * - top, ``min_contributors``
+     - release 2.0, ``make signoff`` from a clean clone
+     - ba9d047
+     - +90.9
+     - 0
+     - +11.9
+     - 0
+     - 0
+     - 2,111
+     - Release 2.0
 
 Records
 -------
@@ -565,6 +625,9 @@ Records
 - ``own-checks.rst``: the project's own sign-off checks.
 - ``closing-run.rst``: the closing runs of ``make signoff`` from clean clones.
 - ``eco-revisions.rst``: both revisions laid onto the routed base as ECOs.
+- ``release-2.0.rst``: release 2.0, ``make signoff`` of the derivative and
+  both revisions from a clean clone at ba9d047, every configuration signed
+  off, and its hand-off.
 - ``release-1.1.rst``: release 1.1, the same run at ef367fc with every
   configuration signed off and the hand-off constraints read back.
 - ``release.rst``: release 1.0, one ``make signoff`` of the base and both

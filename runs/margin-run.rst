@@ -243,8 +243,10 @@ Still open
   gcells beside power straps, partition edges and the NIC tracks, where the
   tracks that the stage takes to be free differ from those that the router
   counts. Those edges are listed by count only, and the stage prints how
-  many cut edges an exact cut would find over (87 on the derivative's base
-  top, all single wires on edges with at most two free tracks).
+  many cut edges an exact cut would find over (65, 96 and 98 on the
+  derivative's base, ``drain_priority`` and ``min_contributors`` tops, the
+  same in the release 2.0 run, all single wires on edges with at most two
+  free tracks).
 - The margin route keeps the router to its tracks (its own option, set in
   the make include), which the flow's first global route does not, so the
   run is stricter than the flow there too.
