@@ -194,7 +194,10 @@ cells (drain wait record), record their two figures and the tops' power from
 this run in ``runs/signoff.csv``, and change documents. The bench parts are
 in the revision's bench patch, so the next ``make signoff`` runs them in the
 revision's bench check. This run did not. Their bench-only runs on the
-revised slice and both revision tops passed.
+revised slice and both revision tops passed. With the release clone moved
+to c3a7c1a, ``make signoff-layouts eco`` made only the revisions' patched
+source copies again and ran no layout stage, since every stage's content
+stamp was unchanged.
 
 Not covered
 -----------
