@@ -139,6 +139,22 @@ The flat timing of ``drain_priority`` is the whole chip with the revised
 slice, the base controller and the ``drain_priority`` top. Power, drop and
 every SRAM path rest on the SRAM's typical-only view and are estimates.
 
+Layout pictures
+---------------
+
+The pictures were drawn from the development layouts, which are byte-equal
+to this run's (``scripts/layout_image.tcl``): the top, a slice and the
+controller, each routed.
+
+.. image:: derivative_bodrum_inr_routed.png
+   :width: 520
+
+.. image:: derivative_inr_slice_routed.png
+   :width: 260
+
+.. image:: derivative_inr_slot_ctrl_routed.png
+   :width: 60
+
 Against release 1.1
 -------------------
 
