@@ -343,7 +343,8 @@ defined.
      - ID
      - RO
      - 0x4252_0001
-     - design identifier and revision
+     - design identifier and revision. The ``timeout_status`` revision reads
+       0x4252_0002
    * - 0x004
      - TICK_DIV
      - RW
@@ -365,7 +366,8 @@ defined.
      - RW1C
      - 0
      - bit 0: framing_error, sticky, cleared by writing 1; bits 12:8: slots in
-       use (read only)
+       use (read only). Bit 1 reads 0 in the base. In the ``timeout_status``
+       revision bit 1 is timeout_seen (see below)
    * - 0x010
      - DROP_COUNT
      - RO, write clears
@@ -376,6 +378,23 @@ defined.
      - RO, write clears
      - 0
      - framing errors, saturating at 2^32 - 1
+
+The ``timeout_status`` revision is built on ``min_contributors`` and keeps
+its MIN_K register and ``below_min`` flag. In it STATUS bit 1 is
+timeout_seen, so that software can poll one bit for deadline closures
+instead of reading every event:
+
+- It is set in the cycle after a completion event whose ``timeout`` bit is 1
+  is written into the event queue. The write into the queue sets it, not the
+  event's transfer on ``evt_data``, so a full queue or a low ``evt_ready``
+  delays the event but not the bit.
+- It is cleared by a write to STATUS with bit 1 of the write data at 1. Bit 0
+  of the same write clears framing_error as before, and either bit may be
+  written alone.
+- An event write that sets it in the same cycle as a clearing write wins, and
+  the bit stays 1.
+- It is 0 after ``rst_n`` and keeps its value through a ``presetn`` reset.
+- Every other STATUS bit reads as in the base, and ID reads 0x4252_0002.
 
 Resets
 ------
