@@ -49,7 +49,8 @@ foreach entry $density_screens {
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $place_density
 
-# SCAN
+# SPARES AND SCAN
+source flow/spares.tcl
 source flow/scan_stitch.tcl
 global_placement -incremental -timing_driven -density $place_density
 

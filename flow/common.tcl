@@ -88,3 +88,13 @@ proc repair_hold {margin} {
 set site asap7sc7p5t
 set tap_cell TAPCELL_ASAP7_75t_R
 set block_cells {}
+
+# SPARE CELLS
+# The mix of one cluster, derived in the specification from the revisions'
+# patches. The kit has no 2:1 mux, so AO22 stands in for one.
+set spare_gate_cells {}
+foreach cell {INVx1 INVx1 NAND2x1 NOR2x1 AND2x2 AND4x1 AO22x1 AO32x1 OAI22x1 OA332x1 OA332x1 AOI21x1} {
+  lappend spare_gate_cells ${cell}_ASAP7_75t_R
+}
+set spare_flop_cell SDFHx1_ASAP7_75t_R
+set spare_tie_cell TIELOx1_ASAP7_75t_R

@@ -117,6 +117,15 @@ set cell_regions [list \
 # run there by 10 layers and 9 edges. At 45% they spread along the strip.
 set density_screens {}
 set place_density 0.45
+# Spare clusters sit in the three strips, never in the channels, whose
+# tracks the margin run holds. Three along the south strip, five along the
+# north strip with the middle one over the event queue, and two in the west
+# strip beside the APB registers, which also take a flop on pclk.
+set row_top [expr {$row_y + $partition_height}]
+set spare_areas [list \
+  [list [list [lindex $core_box 0] [lindex $core_box 1] [lindex $core_box 2] [expr {$row_y - $macro_halo}]] 3 1 {clk}] \
+  [list [list [lindex $core_box 0] [expr {$row_top + $macro_halo}] [lindex $core_box 2] [lindex $core_box 3]] 5 1 {clk}] \
+  [list [list [lindex $core_box 0] [expr {$row_y - $macro_halo}] [expr {$row_x - $macro_halo}] [expr {$row_top + $macro_halo}]] 1 2 {clk pclk}]]
 # A revision's new cells in the top are spread before they are legalized:
 # left at the mean of their pins, the min_contributors logic and its slew
 # buffers packed at the controller's north-west corner, where the margin

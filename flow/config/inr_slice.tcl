@@ -64,6 +64,10 @@ set sram_m5_pitch 2.16
 
 # PLACEMENT
 set cell_regions {}
+# Spare clusters on a grid of three columns and six rows over the band
+# between the macro columns, which holds the datapath.
+set spare_areas [list [list [list [expr {$west_x + $macro_width + $macro_halo}] [lindex $core_box 1] \
+  [expr {$east_x - $macro_halo}] [lindex $core_box 3]] 3 6 {clk}]]
 set density_screens {}
 set place_density 0.60
 set max_fanout 32

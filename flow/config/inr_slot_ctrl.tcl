@@ -46,6 +46,8 @@ set m6_offset 1.0
 
 # PLACEMENT
 set cell_regions {}
+# Spare clusters in one column of seven over the core
+set spare_areas [list [list $core_box 1 7 {clk}]]
 set density_screens {}
 set place_density 0.70
 set max_fanout 32
