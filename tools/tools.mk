@@ -67,7 +67,7 @@ build/$(1)/3_pdn.odb: build/$(1)/3_pdn.sha256
 	  || { tail -n 40 build/$(1)/3_pdn.log; exit 1; }
 
 build/$(1)/4_place.sha256: build/$(1)/3_pdn.odb $$($(1)_abstracts) content-stamp
-	$$(call write_stamp,$$< $$($(1)_abstracts) flow/4_place.tcl flow/scan_stitch.tcl $$($(1)_config) $$($(1)_constraints),$(LAYPNR) -version)
+	$$(call write_stamp,$$< $$($(1)_abstracts) flow/4_place.tcl flow/spares.tcl flow/scan_stitch.tcl $$($(1)_config) $$($(1)_constraints),$(LAYPNR) -version)
 
 build/$(1)/4_place.odb: build/$(1)/4_place.sha256
 	env LEVEL=$(1) THREADS=$(THREADS) $(LAYPNR) -exit flow/4_place.tcl > build/$(1)/4_place.log 2>&1 \
