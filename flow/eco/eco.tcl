@@ -198,6 +198,8 @@ proc dump_netlist {path} {
   foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
     if {[dict exists $physical [$master getName]]} continue
+    # Spare cells are in neither design, so the plan must neither remove nor reuse them.
+    if {[string match spare_* [$inst getName]]} continue
     puts $handle [join [list inst [$inst getName] [$master getName]] \t]
     foreach iterm [$inst getITerms] {
       set mterm [$iterm getMTerm]
