@@ -53,6 +53,8 @@ set ir_limits {bodrum_inr 1.0 inr_slice 2.0 inr_slot_ctrl 2.0}
 set ir_rail_budget 3.0
 # The derivative holds each slice to 30,500 placed cells.
 set cell_limits {inr_slice 30500}
+# Reach of the spare clusters, Manhattan, as the specification derives it
+set spare_reach_limits {inr_slice 52 inr_slot_ctrl 27 bodrum_inr 165}
 
 # LAYOUT
 if {![file exists $def]} {
@@ -60,6 +62,7 @@ if {![file exists $def]} {
   finish
 }
 set block_cells {}
+source flow/common.tcl
 source flow/config/$level.tcl
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {R L SL} {
@@ -141,7 +144,181 @@ if {[dict exists $cell_limits $level]} {
     [format "%d cells without taps and end caps, at most %d" $logic_cells $limit]
 }
 
+# SPARE CELLS
+# The clusters that flow/spares.tcl placed, held to the count, mix, clocks,
+# chains, ties and reach that the level's settings and the specification
+# give. They count apart from the function's cells.
+set spares {}
+set expected_flops {}
+set expected_clusters 0
+foreach area $spare_areas {
+  lassign $area box columns rows clocks
+  incr expected_clusters [expr {$columns * $rows}]
+  foreach clock $clocks {
+    dict incr expected_flops $clock [expr {$columns * $rows}]
+  }
+}
+foreach inst [$block getInsts] {
+  if {[regexp {^spare_(\d+)_} [$inst getName] -> cluster]} {
+    dict lappend spares $cluster $inst
+  }
+}
+verdict [expr {[dict size $spares] == $expected_clusters}] spare_clusters \
+  "[dict size $spares] clusters, $expected_clusters in the settings"
+
+# The clock port behind a clock pin through buffers and inverters alone, or "" where a gate stands between
+proc ungated_clock {net} {
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {![regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} {
+      return ""
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return ""
+}
+
+set mix [lsort $spare_gate_cells]
+set spare_count 0
+set flop_counts {}
+set faults {}
+set centres {}
+dict for {cluster insts} $spares {
+  set gates {}
+  set tie ""
+  set x 0.0
+  set y 0.0
+  foreach inst $insts {
+    incr spare_count
+    set master [[$inst getMaster] getName]
+    set box [$inst getBBox]
+    set x [expr {$x + [um [expr {([$box xMin] + [$box xMax]) / 2}]]}]
+    set y [expr {$y + [um [expr {([$box yMin] + [$box yMax]) / 2}]]}]
+    if {$master eq $spare_tie_cell} {
+      set tie [[$inst findITerm L] getNet]
+    } elseif {$master eq $spare_flop_cell} {
+    } else {
+      lappend gates $master
+    }
+  }
+  lappend centres [list [expr {$x / [llength $insts]}] [expr {$y / [llength $insts]}] $cluster]
+  if {[lsort $gates] ne $mix} {
+    lappend faults "cluster $cluster holds [lsort $gates]"
+  }
+  if {$tie eq "" || $tie eq "NULL"} {
+    lappend faults "cluster $cluster has no tie net"
+    continue
+  }
+  foreach inst $insts {
+    set master [[$inst getMaster] getName]
+    if {$master eq $spare_tie_cell} continue
+    foreach iterm [$inst getITerms] {
+      set mterm [$iterm getMTerm]
+      if {[$mterm getSigType] in {POWER GROUND}} continue
+      set pin [$mterm getName]
+      set net [$iterm getNet]
+      if {$master eq $spare_flop_cell} {
+        if {$pin eq "D" && $net ne $tie} {
+          lappend faults "[$inst getName]/D is not tied"
+        } elseif {$pin eq "CLK"} {
+          set clock [ungated_clock $net]
+          if {$clock eq ""} {
+            lappend faults "[$inst getName] is not on an ungated leaf"
+          } else {
+            dict incr flop_counts $clock
+          }
+        } elseif {$pin eq "SI" && ($net eq "NULL" || $net eq $tie)} {
+          lappend faults "[$inst getName] is on no chain"
+        } elseif {$pin eq "QN" && ($net eq "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2)} {
+          lappend faults "[$inst getName] drives no chain"
+        }
+      } elseif {[$mterm getIoType] eq "INPUT" && $net ne $tie} {
+        lappend faults "[$inst getName]/$pin is not tied"
+      } elseif {[$mterm getIoType] eq "OUTPUT" && $net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        lappend faults "[$inst getName]/$pin drives a load"
+      }
+    }
+  }
+}
+verdict [expr {[llength $faults] == 0 && $spare_count > 0}] spare_cells \
+  "$spare_count cells, [llength $faults] faults [lrange $faults 0 3]"
+set flops_text {}
+set flops_right [expr {[dict size $flop_counts] == [dict size $expected_flops]}]
+dict for {clock count} $expected_flops {
+  set found [expr {[dict exists $flop_counts $clock] ? [dict get $flop_counts $clock] : 0}]
+  lappend flops_text "$found of $count on $clock"
+  if {$found != $count} {
+    set flops_right 0
+  }
+}
+verdict $flops_right spare_flops "[join $flops_text {, }], each on an ungated leaf"
+set function_cells [expr {$logic_cells - $spare_count}]
+set spare_share [expr {$logic_cells ? 100.0 * $spare_count / $logic_cells : 100.0}]
+verdict [expr {$spare_count > 0 && $spare_share < 1.0}] spare_share \
+  [format "%d spare cells and %d function cells, %.2f%% spare, under 1%%" $spare_count $function_cells $spare_share]
+
+# Reach: every function cell within the stated Manhattan distance of a cluster's centre
+set farthest 0.0
+set farthest_name ""
+if {[llength $centres]} {
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [string match spare_* [$inst getName]]} continue
+    if {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} continue
+    set box [$inst getBBox]
+    set cx [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set cy [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+    set nearest inf
+    foreach centre $centres {
+      set distance [expr {abs($cx - [lindex $centre 0]) + abs($cy - [lindex $centre 1])}]
+      if {$distance < $nearest} {
+        set nearest $distance
+      }
+    }
+    if {$nearest > $farthest} {
+      set farthest $nearest
+      set farthest_name [$inst getName]
+    }
+  }
+}
+set spare_reach [dict get $spare_reach_limits $level]
+verdict [expr {[llength $centres] > 0 && $farthest <= $spare_reach}] spare_reach \
+  [format "every function cell within %.1f um of a cluster (farthest %s), at most %.0f um" $farthest $farthest_name $spare_reach]
+
 if {$level eq "bodrum_inr"} {
+  # SPARES IN THE STRIPS
+  set row_bottom inf
+  set row_top_edge 0
+  set row_west inf
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      set row_bottom [expr {min($row_bottom, [um [$box yMin]])}]
+      set row_top_edge [expr {max($row_top_edge, [um [$box yMax]])}]
+      set row_west [expr {min($row_west, [um [$box xMin]])}]
+    }
+  }
+  set in_channels {}
+  dict for {cluster insts} $spares {
+    foreach inst $insts {
+      set box [$inst getBBox]
+      if {[um [$box yMax]] > $row_bottom && [um [$box yMin]] < $row_top_edge && [um [$box xMax]] > $row_west} {
+        lappend in_channels [$inst getName]
+      }
+    }
+  }
+  verdict [expr {[llength $in_channels] == 0}] spares_in_strips \
+    "[llength $in_channels] spare cells beside the partitions' row outside the west strip [lrange $in_channels 0 3]"
+
   # OUTLINE
   set die [$block getDieArea]
   set aspect [expr {double([$die dx]) / [$die dy]}]
