@@ -1573,6 +1573,103 @@ drain only widens its distance behind the beats of its slot. The drain credit
 loop grows by one cycle, to about ten, which three credits cover at one drain
 every four cycles.
 
+Spare cells
+-----------
+
+Every level keeps clusters of spare cells, so that a fault found after the
+base layers are made can be fixed in metal alone. They serve the block's late
+changes and not its function. Every figure that counts cells (placed cells,
+utilization, the Vt mix) includes them, and the targets check also gives the
+function's cells and the spare cells apart. They stay under 1% of each
+level's cells.
+
+Mix
+~~~
+
+The mix comes from the changes that this block has needed. Mapped onto the
+kit's cells, the two revisions' patches used mostly these (cells added by
+each ECO, release 2.0):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - patch
+     - cells
+   * - ``drain_priority``, slice
+     - 190 OA332x1, 50 INVx1, 39 AND4x1, 32 AO32x1, 30 OA222x2, 22 OR2x2,
+       22 AND5x1, 21 OAI22x1 and 176 others, 4 scan flops
+   * - ``min_contributors``, top
+     - 55 INVx1, 53 SDFHx1, 16 OAI22x1, 9 OA332x1, 7 AO332x1, 7 AND2x2 and
+       39 others
+   * - a sticky status bit with its read (``timeout_status``)
+     - 1 SDFHx1, NOR2, AND4, NAND2, AND2 and 2 OA332
+
+Wide and-or gates, inverters and flops dominate. The kit has no 2:1 mux, so
+AO22 stands in for one. One cluster holds twelve gates: two INVx1, NAND2x1,
+NOR2x1, AND2x2, AND4x1, AO22x1, AO32x1, OAI22x1, two OA332x1 and AOI21x1, all
+RVT to keep their leakage low. It adds one SDFHx1 on each clock of its area
+and one TIELOx1, so 14 cells (15 in the top's west strip). Changes of the
+size of ``drain_priority`` or ``min_contributors`` are far beyond any spare
+budget and stay ECOs with new cells. The spares cover a repair of a few gates
+and a register, such as the sticky bit.
+
+Spare inputs are tied to the cluster's tie cell and outputs are left open.
+A spare flop is a scan flop with D tied low, its clock pin on the clock
+port's net before the tree is built, so that the tree builder gives it an
+ungated leaf, and SE on ``scan_en``. The stitcher takes it into a chain of
+its clock in place order. A flop used by a change is therefore already on
+the tree and on a chain, as new flops must be. Resets are synchronous, so no
+flop needs a reset pin. Every clock of a level has spare flops. In the top
+the west strip also holds one on ``pclk`` per cluster, in the APB side's
+chain, so that a fix on that side never puts a ``pclk`` register on a
+``clk`` leaf or into a ``clk`` chain.
+
+Placement and reach
+~~~~~~~~~~~~~~~~~~~
+
+A stage script places the clusters after the first global placement, before
+stitching. Each cluster goes to the middle of one box of a grid over the
+level's standard-cell area, onto the free sites nearest that point, in two
+neighbouring rows. Free sites are found among the fixed cells (taps, end
+caps, macros, partitions) and the hard blockages, and the clusters are placed
+FIRM, so that the placer and the legalizer work round them. The gates and the
+tie nets are kept from repair. The flops are not, since the tree builder must
+drive them.
+
+The reach is the Manhattan distance from a function cell to the middle of
+the nearest cluster. The targets check measures it on the routed layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 14 40
+
+   * - level
+     - grid
+     - cells
+     - reach
+   * - slice
+     - 3 x 6 over the datapath band between the macro columns (82.2 x 202.5
+       um, boxes 27.4 x 33.75 um)
+     - 252 (0.87%)
+     - 52 um. Inside the band a box gives 13.7 + 16.9 um. The farthest cells
+       are in the input queue band under the macros, up to 19 um west or
+       east of the band, so a core corner is 32.4 + 16.9 um from the nearest
+       cluster, and a cluster lands up to 2 um from its point.
+   * - controller
+     - 1 x 7 over the core (20.3 x 202.5 um, boxes 28.9 um high)
+     - 98 (0.65%)
+     - 27 um: 10.2 + 14.5 um from a core corner, and 2 um for where the
+       cluster lands.
+   * - top
+     - 3 along the south strip, 5 along the north strip (the middle one over
+       the event queue), 1 x 2 in the west strip. None in the channels,
+       whose tracks the routing margin holds.
+     - 142 (0.87%)
+     - 165 um. The top's farthest cells are repeaters in the channels
+       halfway up the row, 111 um below the north strip's clusters and up
+       to 50 um along it.
+
 RTL freeze
 ----------
 
