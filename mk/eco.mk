@@ -95,3 +95,37 @@ eco-sim-min_contributors-unpatched:
 	@grep -E '^(PASS|FAIL) ' $(ECO_UNPATCHED_min_contributors)/sim.txt
 	@test "$$(grep -c '^FAIL ' $(ECO_UNPATCHED_min_contributors)/sim.txt)" -eq $(words $(ECO_RUNS_min_contributors) $(ECO_RUNS_min_contributors)) \
 	  && ! grep -q '^PASS ' $(ECO_UNPATCHED_min_contributors)/sim.txt
+
+# TIMEOUT STATUS
+# Built on min_contributors, so its copy takes drain_priority's and min_contributors' patches before its
+# own, and the bench runs the new runs of all three.
+ECO_RUNS_timeout_status := timeout_status
+ECO_SOURCE_timeout_status ?= $(ECO_BUILD)/timeout_status/src
+ECO_PATCHES_timeout_status = $(ECO_PATCHES_min_contributors) $(sort $(wildcard eco/timeout_status/*.patch))
+
+.PHONY: eco-src-timeout_status eco-sim-timeout_status eco-sim-timeout_status-unpatched
+
+eco-src-timeout_status: $(ECO_SOURCE_timeout_status)/.patched
+
+$(ECO_BUILD)/timeout_status/src.sha256: content-stamp
+	$(call write_stamp,$(sort $(shell find $(ECO_COPY_DIRS) -type f)) $(ECO_PATCHES_timeout_status),patch --version)
+
+$(ECO_SOURCE_timeout_status)/.patched: $(ECO_BUILD)/timeout_status/src.sha256
+	$(call eco_patched_copy,$(ECO_SOURCE_timeout_status),$(ECO_PATCHES_timeout_status))
+	touch $@
+
+eco-sim-timeout_status: $(ECO_SOURCE_timeout_status)/.patched
+	$(MAKE) -C $(ECO_SOURCE_timeout_status) -f $(CURDIR)/tools/sim.mk sim SIM_DIR=$(CURDIR)/$(ECO_BUILD)/timeout_status/sim \
+	  SIM_RUNS="$(SIM_RUNS) $(ECO_RUNS_drain_priority) $(ECO_RUNS_min_contributors) $(ECO_RUNS_timeout_status)"
+
+# The new runs on a copy without this revision's RTL patch, where every one of them must fail from both
+# starts. The drain path bench is left out of that copy's run, since its runs pass there.
+ECO_UNPATCHED_timeout_status := $(ECO_BUILD)/timeout_status/unpatched
+
+eco-sim-timeout_status-unpatched:
+	$(call eco_patched_copy,$(ECO_UNPATCHED_timeout_status)/src,$(filter-out eco/timeout_status/rtl.patch,$(ECO_PATCHES_timeout_status)))
+	-$(MAKE) -C $(ECO_UNPATCHED_timeout_status)/src -f $(CURDIR)/tools/sim.mk sim SIM_DIR=$(CURDIR)/$(ECO_UNPATCHED_timeout_status)/sim \
+	  SIM_RUNS="$(ECO_RUNS_timeout_status)" DRAIN_BENCH= > $(ECO_UNPATCHED_timeout_status)/sim.txt 2>&1
+	@grep -E '^(PASS|FAIL) ' $(ECO_UNPATCHED_timeout_status)/sim.txt
+	@test "$$(grep -c '^FAIL ' $(ECO_UNPATCHED_timeout_status)/sim.txt)" -eq $(words $(ECO_RUNS_timeout_status) $(ECO_RUNS_timeout_status)) \
+	  && ! grep -q '^PASS ' $(ECO_UNPATCHED_timeout_status)/sim.txt
