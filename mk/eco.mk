@@ -91,7 +91,7 @@ ECO_UNPATCHED_min_contributors := $(ECO_BUILD)/min_contributors/unpatched
 eco-sim-min_contributors-unpatched:
 	$(call eco_patched_copy,$(ECO_UNPATCHED_min_contributors)/src,$(filter-out eco/min_contributors/rtl.patch,$(ECO_PATCHES_min_contributors)))
 	-$(MAKE) -C $(ECO_UNPATCHED_min_contributors)/src -f $(CURDIR)/tools/sim.mk sim SIM_DIR=$(CURDIR)/$(ECO_UNPATCHED_min_contributors)/sim \
-	  SIM_RUNS="$(ECO_RUNS_min_contributors)" > $(ECO_UNPATCHED_min_contributors)/sim.txt 2>&1
+	  SIM_RUNS="$(ECO_RUNS_min_contributors)" DRAIN_BENCH= > $(ECO_UNPATCHED_min_contributors)/sim.txt 2>&1
 	@grep -E '^(PASS|FAIL) ' $(ECO_UNPATCHED_min_contributors)/sim.txt
 	@test "$$(grep -c '^FAIL ' $(ECO_UNPATCHED_min_contributors)/sim.txt)" -eq $(words $(ECO_RUNS_min_contributors) $(ECO_RUNS_min_contributors)) \
 	  && ! grep -q '^PASS ' $(ECO_UNPATCHED_min_contributors)/sim.txt

@@ -118,13 +118,15 @@ set cell_regions [list \
 set density_screens {}
 set place_density 0.45
 # Spare clusters sit in the three strips, never in the channels, whose
-# tracks the margin run holds. Three along the south strip, five along the
-# north strip with the middle one over the event queue, and two in the west
-# strip beside the APB registers, which also take a flop on pclk.
+# tracks the margin run holds. Three along the south strip, four along the
+# north strip and two in the west strip beside the APB registers, which also
+# take a flop on pclk. A north cluster in the middle of the strip sat under
+# the egress pins, where the port logic of m_axis_tready spread 34 um wide
+# around it, so the four stay clear of the middle eighth.
 set row_top [expr {$row_y + $partition_height}]
 set spare_areas [list \
   [list [list [lindex $core_box 0] [lindex $core_box 1] [lindex $core_box 2] [expr {$row_y - $macro_halo}]] 3 1 {clk}] \
-  [list [list [lindex $core_box 0] [expr {$row_top + $macro_halo}] [lindex $core_box 2] [lindex $core_box 3]] 5 1 {clk}] \
+  [list [list [lindex $core_box 0] [expr {$row_top + $macro_halo}] [lindex $core_box 2] [lindex $core_box 3]] 4 1 {clk}] \
   [list [list [lindex $core_box 0] [expr {$row_y - $macro_halo}] [expr {$row_x - $macro_halo}] [expr {$row_top + $macro_halo}]] 1 2 {clk pclk}]]
 # A revision's new cells in the top are spread before they are legalized:
 # left at the mean of their pins, the min_contributors logic and its slew
@@ -147,7 +149,10 @@ set port_buffer BUFx2_ASAP7_75t_R        ;# for ports that meet logic directly
 # stand behind the ports after the tree are kept from then on.
 set keep_port_buffers 1
 set cts_detached_masters {}
-set setup_margin 10
+# Repair works on every path under 90 ps, because the top must stay within
+# 10 ps of release 2.0's +91.4 ps at SS in sign-off, and its port paths into
+# the egress clock gate had come out at +64.9 ps.
+set setup_margin 90
 # Scan paths between the branches of two clock gates lost 7 ps of hold from
 # the global routes to the extracted wires.
 set hold_margin 15
