@@ -17,7 +17,12 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch $rail_pitch -offset 0 -f
 add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing $m5_spacing -pitch $m5_pitch -offset $m5_offset
 add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing $m6_spacing -pitch $m6_pitch -offset $m6_offset
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M5}
+# Rail vias, capped where the config asks
+if {[info exists rail_via_columns]} {
+  add_pdn_connect -grid core -layers {M2 M5} -max_columns $rail_via_columns
+} else {
+  add_pdn_connect -grid core -layers {M2 M5}
+}
 add_pdn_connect -grid core -layers {M5 M6}
 if {[info exists m7_width]} {
   add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch -offset $m7_offset \

@@ -82,14 +82,35 @@ lappend pin_groups [list left [expr {$row_y + 132.0}] [expr {$die_height - $top_
 set grid_pin_layers {M7}
 set grid_sram_masters {}
 set rail_pitch 0.54
-set m5_width 0.12
+# The strips' straps sit on the router's gcells, which are 0.57 um from the
+# die origin, so that each takes every track of its gcell column or row and
+# the next ones keep theirs. Straddling two gcells, the old straps (M5 and M6
+# at 5.4 um) left thousands of strip edges with one or two free tracks,
+# which the margin run must close whole. The M5 pair (0.216 um straps, 0.072
+# um apart) fills one column every 9. An M6 pair does not fit in a row, so
+# VDD and VSS straps of 0.544 um fill one row each and alternate every 7
+# rows. Both carry more metal per um than before (M5 0.084 against 0.044,
+# M6 0.136 against 0.107).
+set route_gcell 0.57
+set m5_width 0.216
 set m5_spacing 0.072
-set m5_pitch 5.4
-set m5_offset 1.0
-set m6_width 0.288
-set m6_spacing 0.096
-set m6_pitch 5.4
-set m6_offset 1.0
+set m6_width 0.544
+# Values are rounded to the nanometre, so that no strap drifts off its gcell.
+proc nanometres {value} {
+  return [format %.3f $value]
+}
+proc gcell_center {from} {
+  return [expr {$::route_gcell * (ceil($from / $::route_gcell - 0.5) + 0.5)}]
+}
+set m5_pitch [nanometres [expr {9 * $route_gcell}]]
+set m5_offset [nanometres [expr {[gcell_center [expr {[lindex $core_box 0] + 1.0}]] - ($m5_width + $m5_spacing) / 2 - [lindex $core_box 0]}]]
+set m6_pitch [nanometres [expr {14 * $route_gcell}]]
+set m6_spacing [nanometres [expr {$m6_pitch / 2 - $m6_width}]]
+set m6_offset [nanometres [expr {[gcell_center [expr {[lindex $core_box 1] + 1.0}]] - [lindex $core_box 1]}]]
+# The rail vias keep the three cuts that they had under the 0.12 um straps.
+# Uncapped under the wider pair they took 8 of the 12 M3 tracks of its
+# column, and the margin run overflowed M3 above the controller's pins.
+set rail_via_columns 3
 set m7_width 0.032
 set m7_spacing 0.032
 set m7_pitch [expr {12 * $nic_track_pitch}]
