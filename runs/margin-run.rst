@@ -27,17 +27,27 @@ from the same global route. The stage
    area (78,475 edges on each horizontal layer and 76,924 on each vertical
    one),
 #. blocks tracks along each run of cut edges with routing blockages one
-   wire wide, ending 2 nm inside the run's first and last edge so that no
-   edge beyond them is touched, on tracks that no wire or blockage comes
-   near where it can,
+   wire wide, on tracks that no wire or blockage comes near where it can,
 #. routes again without nets and compares the free capacity of every edge
    of the die with the first route, then corrects the number of blocked
    tracks edge by edge, for five rounds,
+#. closes every cut edge that must end with no free track but still has
+   one, by a single blockage over all tracks of its gcell row or column,
+#. sets the capacity of every other edge still short of the cut directly,
+   by a region adjustment of the router on that edge's gcell,
+#. reads the free capacity once more and fails unless every cut edge has
+   exactly ``max(free - 2, 0)`` tracks left and every other edge is
+   unchanged,
 #. routes the nets with the router held to its tracks, so that it cannot
    give back what the cut takes, and reports every layer and gcell where
-   the wires exceed the free capacity, and every edge over in the router's
-   own congestion report, with the area it lies in and the nearest
-   partition pin.
+   the wires exceed ``max(free - 2, 0)`` on a cut edge or the capacity on
+   any edge, and every edge over in the router's own congestion report,
+   with the area it lies in and the nearest partition pin.
+
+Before the cut the stage counts the cut edges of each layer by area and by
+free tracks (0, 1, 2, 3 or more), and lists every strip edge with one or
+two free tracks together with the straps, vias, pins and blockages beside
+it (``thin.rpt`` in the margin folder).
 
 A cut is exact on an edge when the free capacity falls by two, or to zero
 where fewer than two were free. On M2, M4 and M6 a blockage on a free track
@@ -48,12 +58,50 @@ tracks of M3 were free, but one on M7, whose adjustment is a half, and the
 stage blocks more there. The stage prints the number of edges still off
 after the last round.
 
-The judgment does not rest on the blockages being exact. Every cut edge may
-carry at most its free tracks before the cut less two (none where fewer than
-two were free), and no edge more than the router had after the cut. An edge
-where the blockages took only one track is still held to two less, and an
-edge where they took three was only routed more tightly, so an inexact cut
-can make the run stricter but never looser.
+The rule is exact. Every cut edge may carry at most ``max(free - 2, 0)``
+wires, free being what the router had before the cut, and no edge more than
+the router had after it. The router routes against the same figure, because
+the cut is checked to be exact before the route.
+
+The router counts a blockage on the next edge of its line too when the
+blockage comes within a wire's reach (half a width and the spacing) of that
+edge's gcell center. Blockages that ended 2 nm short of the centers took
+tracks from their neighbours. On release 2.0's base top 2,936 cut edges
+lost more than two, and 1,756 M7 edges over the partitions, outside the
+cut, lost tracks as well.
+The blockages now end that reach and 2 nm short of the centers, and no
+edge loses too much.
+
+Gcell capacity
+~~~~~~~~~~~~~~
+
+The router has no command that sets a gcell edge's capacity, and the
+database's gcell grid can only be read. Its region adjustment
+(``set_global_routing_region_adjustment``) does the job. A probe on release
+2.0's base top applied one adjustment to each of about 8,200 single gcells
+of the strips on every layer, with the region drawn 5 nm inside the gcell, and
+compared the free tracks of routes without nets:
+
+- only the edge stored at that gcell changed (to the east on a horizontal
+  layer, to the north on a vertical one), never a neighbour,
+- the free tracks became ``max(1, floor(capacity * share) - held)``, where
+  ``held`` is what blockages and layer adjustments already took, so the
+  share given is the share kept, and the router never leaves less than one
+  track,
+- on 98% of the gcells that held exactly, on the rest the router counted one
+  or two tracks fewer capacity than the grid reports,
+- a second adjustment on the same gcell took its share again, an adjustment
+  can only take tracks, and it stays in force for every later route.
+
+The stage therefore asks for half a track less than the tracks to be taken,
+so that the rounding is safe where the router counts less, and checks the
+result. Closing an edge whole needs a blockage, and an edge that the
+blockages cut too deep loses its blockages first. To show that the router
+routes against what is set, 20 edges per layer in the middle of the north
+strip were cut by two tracks through adjustments. The router's resource
+table fell by 40 on each of M2 to M6 (20 edges times two) and by 32 on M7,
+where eight edges gave one track, and the route with nets then filled 31 of
+the 120 edges exactly to their new capacity and overflowed none.
 
 Small case
 ~~~~~~~~~~
@@ -227,10 +275,133 @@ column, was tried once on the base top: it also closed the vertical edges
 just above the slices' north pins, whose pre-cut capacity is three or less,
 and the route then had 269 edges over there. That attempt was not kept.
 
+Result on release 2.0 under the exact rule
+------------------------------------------
+
+Run on release 2.0's three tops (read only, the revisions with
+``drain_priority``'s slice views and the base controller), the cut came out
+exact on every edge of the die. About 11,900 edges were still off after
+the five rounds. About 10,880 of them were closed whole by one blockage and
+about 505 set by capacity, in one round.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 36
+
+   * - top
+     - layer overflows
+     - edge overflows
+     - where
+   * - base (clock tree database)
+     - 0
+     - 0
+     -
+   * - ``drain_priority`` (ECO database)
+     - 1
+     - 1
+     - M7 in the south strip at (72.96, 7.41) um, beside ``u_slice0/rst_n``
+   * - ``min_contributors`` (ECO database)
+     - 1
+     - 1
+     - M5 in the north strip at (269.04, 212.61) um, at the mouth of the
+       channel between ``u_slice1`` and the controller
+
+::
+
+    margin: overflow M7 gcells (72.96, 7.41) - (73.53, 8.55) um limit 1 capacity 1 usage 2, south strip,
+      nearest pin u_slice0/rst_n on the south pin edge, 0.3 um
+    margin: overflow M5 gcells (269.04, 212.61) - (269.61, 213.75) um limit 4 capacity 4 usage 5, north strip,
+      nearest pin u_slot_ctrl/scan_out[0] on the north pin edge, 12.7 um
+
+The 65 to 98 single wires that the old count found over an exact cut are
+gone. With those edges closed, the router takes other tracks, and on the
+revisions it ends one wire over elsewhere. The two revisions fail the rule,
+the base passes it.
+
+Strip grid
+----------
+
+The router's gcells are 0.57 um squares from the die origin. The strips'
+straps of release 2.0 (M5 pairs of 0.12 um, M6 pairs of 0.288 um, both at
+5.4 um) fell across gcell boundaries at a different place every time, and
+left strip edges with one or two free tracks on M5 and M6 beside them.
+The grid is now laid on the gcells:
+
+- M5: a pair of 0.216 um straps 0.072 um apart, centered in a gcell column,
+  every 9 columns (5.13 um). Its edges lie 0.033 um inside the column,
+  closer than a wire's reach, so the column closes and the next keeps its
+  tracks. No M5 track can sit in the middle of the gap between the two.
+  That is 0.084 um of metal per um against 0.044.
+- M6: a pair does not fit in a row, so VDD and VSS straps of 0.544 um each
+  fill one row, alternating every 7 rows (7.98 um for each net). That is
+  0.136 um of metal per um against 0.107.
+- The rail vias under M5 are held to three cuts, as under the old straps.
+  Without that cap, a first trial put 6 cuts in each rail via. Its pads
+  took 8 of the 12 M3 tracks of the strap's column, and the margin run had
+  one M3 wire over at (289.56, 213.75) um, above the controller's pins.
+
+The partitions' grid and the top's M7 straps are as before. We ran the
+top's floorplan, grid, placement and clock tree stages with release 2.0's
+partition views, then the margin run on that clock tree database:
+
+::
+
+    margin: blockages taken off 0 edges cut too deep, 8885 edges closed whole, 390402 blockages at 83.4 s
+    margin: capacity round 1, 473 gcell edges adjusted at 85.3 s
+    margin: 0 gcell edges off the exact cut after blockages and capacity at 85.9 s
+    margin: 0 layer overflows, 0 edge overflows with 2 tracks cut, 89.6 s in all
+
+Cut edges of the strips (north, south and west) with one or two free tracks
+before the cut:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - layer
+     - release 2.0 base
+     - trial top
+     - cause on the trial top
+   * - M2
+     - 50
+     - 70
+     - rails with the M1 and M2 vias beside them
+   * - M3
+     - 9
+     - 9
+     - cell pins
+   * - M4
+     - 0
+     - 0
+     -
+   * - M5
+     - 2,038
+     - 22
+     - cell pins and strap ends
+   * - M6
+     - 2,324
+     - 0
+     -
+   * - M7
+     - 17,307
+     - 17,307
+     - the NIC's tracks and the layer's adjustment of a half
+
+In the channels and the east margin, M5 still has 1,790 edges with one free
+track and 358 with two (2,506 and 358 before). They lie in the columns
+that straddle a partition's side, where the partition's blockage leaves
+the track. M3 keeps its 1,074 such edges there, and M6 went from 960 to
+none. All of these close whole under the cut.
+
 Runtime
 -------
 
-With the router at 4 threads on 4 cores, the release 1.1 run took 109 s:
+On release 2.0's tops the exact run took 93 s (base), 102 s
+(``drain_priority``) and 83 s (``min_contributors``), and 90 s on the trial
+top, of which 70 s went to the five rounds and 15 s to closing edges and
+setting capacity. The trial's floorplan, grid, placement and clock tree
+took 10, 3, 28 and 13 s. With the router at 4 threads on 4 cores, the
+release 1.1 run took 109 s:
 8 s to read the design and route without nets, 64 s for the five rounds of
 the cut (about 13 s each), and 35 s for the route and the reports. The
 revision's run took 98 s.
@@ -238,15 +409,20 @@ revision's run took 98 s.
 Still open
 ----------
 
-- The cut is not exact on 3% of the edges. Most of them are on M7, where the
-  adjustment of one half takes a share of what the blockages leave, and on
-  gcells beside power straps, partition edges and the NIC tracks, where the
-  tracks that the stage takes to be free differ from those that the router
-  counts. Those edges are listed by count only, and the stage prints how
-  many cut edges an exact cut would find over (65, 96 and 98 on the
-  derivative's base, ``drain_priority`` and ``min_contributors`` tops, the
-  same in the release 2.0 run, all single wires on edges with at most two
-  free tracks).
+- The trial top's IR drop was not signed off. The router's own analysis at
+  the slow corner on the placed top, with the same default activity on
+  both, gave a worst drop on VDD of 0.72% against 0.33% for release 2.0's
+  clock tree database (VSS 0.54% against 0.31%), still under the limit of
+  1.0%. VDD's M6 straps now come every 7.98 um instead of 5.4 um, which is
+  the likely cause, but this was not traced.
+- The trial top was not routed, timed or signed off, and the new grid has
+  not met the revisions' tops, which are laid out again on it.
+- M2, M3, M5 and M7 keep strip edges with one or two free tracks (table
+  above). The cut closes them exactly, but the straps cannot remove them.
+  On M7 they come from the NIC's tracks, which must stay.
+- The region adjustment's rounding was measured on one die. The stage
+  checks the result instead of trusting it, so a change in the router would
+  fail the run rather than pass it.
 - The margin route keeps the router to its tracks (its own option, set in
   the make include), which the flow's first global route does not, so the
   run is stricter than the flow there too.
