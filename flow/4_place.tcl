@@ -8,16 +8,22 @@ set_dont_use $dont_use_cells
 
 # REGIONS
 # Registers that the plan puts at a given place are held to a small box
-# there, which other cells may share.
+# there, which other cells may share. Entries of one name share one region.
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set region_groups {}
 foreach entry $cell_regions {
   lassign $entry name pattern box
-  set region [odb::dbRegion_create [ord::get_db_block] $name]
-  $region setRegionType INCLUSIVE
-  lassign $box x0 y0 x1 y1
-  odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
-    [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
-  set group [odb::dbGroup_create $region $name]
+  if {[dict exists $region_groups $name]} {
+    set group [dict get $region_groups $name]
+  } else {
+    set region [odb::dbRegion_create [ord::get_db_block] $name]
+    $region setRegionType INCLUSIVE
+    lassign $box x0 y0 x1 y1
+    odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+      [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+    set group [odb::dbGroup_create $region $name]
+    dict set region_groups $name $group
+  }
   set members 0
   foreach inst [[ord::get_db_block] getInsts] {
     # Names from escaped identifiers keep their backslashes in the database.

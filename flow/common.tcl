@@ -80,9 +80,16 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*}
 # buffers on its scan paths, while every other repair keeps to the list.
 set hold_buffer_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
+# A level that sets hold_setup_margin keeps that much setup slack on every
+# path that hold repair buffers, so that a hold buffer lands on the branch
+# that needs it and not on a port net shared with a setup-critical branch.
 proc repair_hold {margin} {
   unset_dont_use [get_lib_cells $::hold_buffer_cells]
-  repair_timing -hold -hold_margin $margin
+  if {[info exists ::hold_setup_margin]} {
+    repair_timing -hold -hold_margin $margin -setup_margin $::hold_setup_margin
+  } else {
+    repair_timing -hold -hold_margin $margin
+  }
   set_dont_use $::dont_use_cells
 }
 set site asap7sc7p5t

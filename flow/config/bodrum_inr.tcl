@@ -126,7 +126,18 @@ set m7_cut_pitch 0.078
 set middle_stage_x [expr {[partition_x u_slice1] - $channel / 2}]
 set last_stage_x [expr {[partition_x u_slot_ctrl] + $ctrl_width / 2}]
 set south_box [list [lindex $core_box 1] [expr {$row_y - 0.5}]]
+# The egress handshake registers sit under the egress pins in the middle of
+# the north strip. Placed 35 um west of m_axis_tready's pin, they drew the
+# enable logic of the egress output gate with them, and that port's path
+# into the gate, which is clocked 235 ps ahead of the port registers, came
+# out at +75.2 ps.
+set egress_x [expr {$die_width / 2}]
+set egress_box [list [expr {$egress_x - 12}] [expr {$row_y + $partition_height + 1.0}] [expr {$egress_x + 12}] [lindex $core_box 3]]
 set cell_regions [list \
+  [list egress_control {u_egress.m_axis_tvalid*} $egress_box] \
+  [list egress_control {u_egress.m_axis_tlast*} $egress_box] \
+  [list egress_control {u_egress.row_valid*} $egress_box] \
+  [list egress_control {u_egress.row_half*} $egress_box] \
   [list reset_stage_2 {u_reset_pipe.stage_rst_n\[1\]*} \
     [list [expr {$middle_stage_x - 10}] [lindex $south_box 0] [expr {$middle_stage_x + 10}] [lindex $south_box 1]]] \
   [list reset_stage_3 {u_reset_pipe.stage_rst_n\[2\]*} \
@@ -177,6 +188,10 @@ set setup_margin 90
 # Scan paths between the branches of two clock gates lost 7 ps of hold from
 # the global routes to the extracted wires.
 set hold_margin 15
+# Hold repair had put a hold buffer (58 ps at SS) on m_axis_tready's port
+# net, in front of the egress clock gate's enable, which then came out at
+# +63.8 ps. Hold buffers keep the setup repair's margin.
+set hold_setup_margin $setup_margin
 
 # ROUTING
 # The NIC's tracks are blocked by obstructions that are narrower than a wire,
