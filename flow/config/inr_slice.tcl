@@ -34,14 +34,17 @@ set macro_places [list \
 # to north, so they enter at the south-west corner and leave at the
 # north-west corner, the side of the top's scan ports.
 set hor_pin_layer M4
-set ver_pin_layer M5
+# Pins alternate between M3 and M5. On M5 alone, the margin run's cut left
+# one track too few at the pin edges where the command word enters a slice
+# and where the records leave the controller.
+set ver_pin_layer {M3 M5}
 set middle [expr {$slice_width / 2}]
 set pin_groups [list \
   [list bottom 1.0 5.0 {scan_in}] \
-  [list bottom 6.0 [expr {$middle - 8.0}] {in_data[0:63]}] \
-  [list bottom [expr {$middle - 7.5}] [expr {$middle + 7.5}] \
+  [list bottom 6.0 [expr {$middle - 12.5}] {in_data[0:63]}] \
+  [list bottom [expr {$middle - 12.0}] [expr {$middle + 12.0}] \
     {in_valid cmd_beat_* cmd_drain_* clk rst_n scan_en in_credit drain_credit}] \
-  [list bottom [expr {$middle + 8.0}] [expr {$slice_width - 6.0}] {in_data[64:127]}] \
+  [list bottom [expr {$middle + 12.5}] [expr {$slice_width - 6.0}] {in_data[64:127]}] \
   [list top 1.0 5.0 {scan_out}] \
   [list top 6.0 [expr {$middle - 3.0}] {res_data[0:63]}] \
   [list top [expr {$middle - 2.5}] [expr {$middle + 2.5}] {res_valid res_pop}] \

@@ -20,7 +20,10 @@ set macro_halo 2.0
 # the 512 result bits towards the egress pins. Records, frees and status
 # meet the event queue and registers in the north strip.
 set hor_pin_layer M4
-set ver_pin_layer M5
+# Pins alternate between M3 and M5. On M5 alone, the margin run's cut left
+# one track too few at the pin edges where the command word enters a slice
+# and where the records leave the controller.
+set ver_pin_layer {M3 M5}
 set pin_groups [list \
   [list bottom 0.3 1.5 {scan_in}] \
   [list bottom 1.6 9.0 {open_* cfg_tick_div}] \
