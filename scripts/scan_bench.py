@@ -19,6 +19,7 @@ KIT_FILES = [
     "asap7sc7p5t_SIMPLE_RVT_TT_201020.v",
 ]
 HELD_HIGH = {"scan_en", "test_mode", "rst_n", "presetn"}
+SPARE_FLOP = re.compile(r"(^|[./])spare_\d+_flop_")
 CLOCKS = {"clk", "pclk"}
 
 
@@ -227,7 +228,8 @@ def bench(arguments):
             handle.write(os.path.abspath(path) + "\n")
         handle.write(os.path.abspath(os.path.join(arguments.out, "scan_tb.sv")) + "\n")
     summary = {str(index): {"clock": chain["clock"], "length": len(chain["flops"]),
-                            "inversions": chain["inversions"], "flops": [name for name, _ in chain["flops"]]}
+                            "inversions": chain["inversions"], "flops": [name for name, _ in chain["flops"]],
+                            "spares": sum(1 for name, _ in chain["flops"] if SPARE_FLOP.search(name))}
                for index, chain in expected.items()}
     with open(os.path.join(arguments.out, "expected.json"), "w") as handle:
         json.dump({"level": arguments.level, "cycles": cycles, "chains": summary}, handle)
@@ -260,7 +262,7 @@ def judge(arguments):
     passed = 0
     failed = 0
     for index, chain in sorted(expected["chains"].items(), key=lambda item: int(item[0])):
-        label = (f"chain {index}: {chain['clock']}, {chain['length']} flops, "
+        label = (f"chain {index}: {chain['clock']}, {chain['length']} flops ({chain['spares']} spare), "
                  f"{'inverting' if chain['inversions'] % 2 else 'non-inverting'} ({chain['inversions']} inversions)")
         if index not in counts and done:
             print(f"PASS {label}")
@@ -279,6 +281,10 @@ def judge(arguments):
     if not done:
         failed += 1
         print(f"FAIL {expected['level']}: the log has no closing line, so the run did not end normally")
+    spares = {}
+    for chain in expected["chains"].values():
+        spares[chain["clock"]] = spares.get(chain["clock"], 0) + chain["spares"]
+    print("spare flops shifted: " + ", ".join(f"{count} on {clock}" for clock, count in sorted(spares.items())))
     print(f"{passed} passed, {failed} failed")
     print("SCAN PASS" if failed == 0 else "SCAN FAIL")
     return 1 if failed else 0
