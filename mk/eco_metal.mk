@@ -1,0 +1,76 @@
+# METAL-ONLY ECO
+# timeout_status is made on min_contributors' routed top in metal alone: the patch connects spare cells,
+# the routing stage routes only the nets it changed on M1 to M4 with every other wire held, and finishing
+# writes the views without fill or placement. Synthesis of the patched RTL, the chains, the scan shift and
+# equivalence come from the templates of tools/eco.mk and mk/eco_flow.mk.
+ECO_PARENT_timeout_status := min_contributors
+ECO_METAL_LEVEL := bodrum_inr
+
+metal_dir := $(call eco_dir,timeout_status,$(ECO_METAL_LEVEL))
+metal_start := $(call eco_dir,min_contributors,$(ECO_METAL_LEVEL))
+metal_blocks := $(call eco_blocks,min_contributors,$(ECO_METAL_LEVEL))
+metal_inputs := flow/eco/spare_common.tcl $(call eco_inputs,$(ECO_METAL_LEVEL),$(metal_blocks))
+metal_env = LEVEL=$(ECO_METAL_LEVEL) ECO_REVISION=timeout_status ECO_DIR=$(metal_dir) ECO_BASE=$(metal_start) \
+  ECO_BLOCKS="$(metal_blocks)" THREADS=$(ECO_THREADS) PYTHON_EXE=$(ECO_PYTHON)
+
+# SYNTHESIS
+# The patched RTL is synthesized as for the other revisions. Its netlist is the reference of sign-off's
+# equivalence and of the own check, and layout never reads it.
+$(eval $(call eco_synth_rules,timeout_status,$(ECO_METAL_LEVEL),$(metal_dir),$(metal_blocks)))
+
+# SPARE PATCH
+$(metal_dir)/2_spare.sha256: $(metal_start)/5_final.odb content-stamp
+	$(call write_stamp,$< flow/eco/spare_patch.tcl $(metal_inputs),$(LAYPNR) -version)
+
+$(metal_dir)/2_spare.odb: $(metal_dir)/2_spare.sha256
+	env $(metal_env) taskset -c $(ECO_CPUS) $(LAYPNR) -exit flow/eco/spare_patch.tcl > $(metal_dir)/2_spare.log 2>&1 \
+	  || { tail -n 40 $(metal_dir)/2_spare.log; exit 1; }
+	@grep '^spare patch:' $(metal_dir)/2_spare.log
+
+$(metal_dir)/2_spare.def $(metal_dir)/spare_patch.nets.txt $(metal_dir)/spare_patch.new.txt: $(metal_dir)/2_spare.odb
+	test -f $@ && touch $@
+
+# ROUTING
+$(metal_dir)/4_route.sha256: $(metal_dir)/2_spare.def $(metal_dir)/spare_patch.nets.txt $(metal_dir)/spare_patch.new.txt content-stamp
+	$(call write_stamp,$(filter-out content-stamp,$^) flow/eco/spare_route.tcl flow/eco/spare_splice.py $(metal_inputs),$(LAYPNR) -version)
+
+$(metal_dir)/4_route.def: $(metal_dir)/4_route.sha256
+	env $(metal_env) taskset -c $(ECO_CPUS) $(LAYPNR) -exit flow/eco/spare_route.tcl > $(metal_dir)/4_route.log 2>&1 \
+	  || { tail -n 40 $(metal_dir)/4_route.log; exit 1; }
+	@grep '^route:\|^splice:' $(metal_dir)/4_route.log
+
+# FINISHING
+$(metal_dir)/5_final.sha256: $(metal_dir)/4_route.def content-stamp
+	$(call write_stamp,$< flow/eco/spare_finish.tcl scripts/merge_gds.py constraints/$(ECO_METAL_LEVEL).shift.sdc \
+	  $(metal_inputs) $(call eco_block_layouts,$(metal_blocks)),$(LAYPNR) -version)
+
+$(metal_dir)/5_final.odb: $(metal_dir)/5_final.sha256
+	env $(metal_env) taskset -c $(ECO_CPUS) $(LAYPNR) -exit flow/eco/spare_finish.tcl > $(metal_dir)/5_finish.log 2>&1 \
+	  || { tail -n 40 $(metal_dir)/5_finish.log; exit 1; }
+	@grep '^finish:\|^merge\|^new path' $(metal_dir)/5_finish.log
+
+$(metal_dir)/5_final.def $(metal_dir)/5_final.gds $(metal_dir)/5_final.v $(metal_dir)/5_final.spef: $(metal_dir)/5_final.odb
+	test -f $@ && touch $@
+
+# COMPARISON
+# The finished DEF against the start: components, pins, special nets and every wire on M5 to M7 and V4 to
+# V6 must be the same, and only the patch's nets may differ below.
+$(metal_dir)/compare.txt: $(metal_start)/5_final.def $(metal_dir)/5_final.def $(metal_dir)/spare_patch.nets.txt flow/eco/spare_compare.py
+	python3 flow/eco/spare_compare.py --start $(metal_start)/5_final.def --final $(metal_dir)/5_final.def \
+	  --nets $(metal_dir)/spare_patch.nets.txt --lengths $$(cat $(metal_dir)/spare_patch.nets.txt) > $@.tmp; \
+	  status=$$?; grep -v '^  changed:' $@.tmp; test $$status -eq 0 && mv $@.tmp $@
+
+# CHAINS, SCAN AND EQUIVALENCE
+$(foreach block,$(ECO_PARTITIONS_$(ECO_METAL_LEVEL)),$(eval $(call eco_chain_rules,$(block),$(ECO_BASE)/$(block)/7_final.def,\
+  $(metal_dir)/base/$(block),)))
+$(eval $(call eco_chain_rules,$(ECO_METAL_LEVEL),$(metal_dir)/5_final.def,$(metal_dir),$(metal_blocks)))
+$(eval $(call eco_scan_rules,timeout_status,$(ECO_METAL_LEVEL),$(metal_dir),$(metal_blocks)))
+$(eval $(call eco_equiv_rules,timeout_status,$(ECO_METAL_LEVEL),$(metal_dir),))
+
+# TARGETS
+$(eval $(call eco_targets,timeout_status,$(ECO_METAL_LEVEL)))
+$(eval $(call eco_check_targets,timeout_status,$(ECO_METAL_LEVEL)))
+eco-timeout_status-$(ECO_METAL_LEVEL): $(metal_dir)/compare.txt
+
+.PHONY: eco-timeout_status
+eco-timeout_status: eco-timeout_status-$(ECO_METAL_LEVEL)
