@@ -74,13 +74,13 @@ $(foreach revision,$(ECO_REVISIONS),$(foreach level,$(filter bodrum_inr,$(ECO_LE
 # DESIGN FILES
 # designs/<level>.<revision>.json is the patched copy's design file with its RTL, bench and model read
 # from the copy. eco-designs writes them again after the patches change.
-ECO_DESIGNS := inr_slice.drain_priority bodrum_inr.drain_priority bodrum_inr.min_contributors
+ECO_DESIGNS := inr_slice.drain_priority bodrum_inr.drain_priority bodrum_inr.min_contributors bodrum_inr.timeout_status
 
-# The bench takes the revision's own runs too, and those of the revision that it is built on.
-eco_runs = $(ECO_RUNS_$(1)) $(foreach parent,$(ECO_PARENT_$(1)),$(ECO_RUNS_$(parent)))
+# The bench takes the revision's own runs too, and those of every revision that it is built on.
+eco_runs = $(ECO_RUNS_$(1)) $(foreach parent,$(ECO_PARENT_$(1)),$(call eco_runs,$(parent)))
 
 .PHONY: eco-designs
-eco-designs: $(foreach revision,$(ECO_REVISIONS),eco-src-$(revision))
+eco-designs: $(foreach design,$(ECO_DESIGNS),eco-src-$(lastword $(subst ., ,$(design))))
 	$(foreach design,$(ECO_DESIGNS),python3 flow/eco/design_json.py \
 	  $(ECO_SOURCE_$(lastword $(subst ., ,$(design))))/designs/$(firstword $(subst ., ,$(design))).json \
 	  designs/$(design).json --source build/eco/$(lastword $(subst ., ,$(design)))/src \
