@@ -104,7 +104,8 @@ endef
 # EQUIVALENCE
 # The finished netlist against the revision's RTL, in the same way as equiv.mk: the reference without the
 # scan outputs, a copy of the netlist with them turned into wires, and the hints of the revision's own
-# synthesis.
+# synthesis. $(5), where given, is a file of instances that the copy renames to their RTL registers' names:
+# a spare flop that took a new register's place is otherwise left without a partner, and the search fails.
 define eco_equiv_rules
 $(3)/equiv/ref.sha256: $$(ECO_SOURCE_$(1))/.patched content-stamp
 	$$(call write_stamp,$$(call eco_files,$(1),$(2)) tools/equiv.mk tools/eco.mk,$$(GATESYN) --version)
@@ -122,9 +123,10 @@ $(3)/equiv/in/stages/hints.lec: $(3)/1_synth.v
 	cp -R $(3)/synth/build/$(2)/1_synth.stages $(3)/equiv/in/stages
 	test -f $$@
 
-$(3)/equiv/in/5_final.v: $(3)/5_final.v tools/equiv/drop_port.py
+$(3)/equiv/in/5_final.v: $(3)/5_final.v tools/equiv/drop_port.py $(5)
 	@mkdir -p $$(@D)
-	python3 tools/equiv/drop_port.py $$< $$@ --top $$(call eco_top,$(1),$(2)) $$(addprefix --port ,$$(EQUIV_SCAN_OUTPUTS))
+	python3 tools/equiv/drop_port.py $$< $$@ --top $$(call eco_top,$(1),$(2)) $$(addprefix --port ,$$(EQUIV_SCAN_OUTPUTS)) \
+	  $(addprefix --map ,$(5))
 
 $(3)/equiv/5_final.yaml: tools/equiv/write_job.py tools/eco.mk $$(call eco_design,$(1),$(2))
 	@mkdir -p $$(@D)

@@ -10,6 +10,7 @@ def main():
     parser.add_argument("output")
     parser.add_argument("--top", required=True)
     parser.add_argument("--port", action="append", required=True)
+    parser.add_argument("--map", help="file of instances to rename, one 'OLD NEW' a line, such as a spare flop that took an RTL register's place")
     args = parser.parse_args()
 
     with open(args.netlist) as source:
@@ -32,6 +33,18 @@ def main():
         body, count = declaration.subn(r"\1wire\2" + port + r"\3", body)
         if count != 1:
             sys.exit(f"drop_port: {count} declarations of {port} in {args.top}, expected one")
+
+    if args.map:
+        with open(args.map) as handle:
+            pairs = [line.split() for line in handle if line.strip()]
+        for pair in pairs:
+            if len(pair) != 2:
+                sys.exit(f"drop_port: unparsed line in {args.map}: {' '.join(pair)}")
+            old, new = pair
+            instance = re.compile(r"^(\s*\w+\s+)\\?" + re.escape(old) + r"(\s+\()", re.M)
+            body, count = instance.subn(lambda found: found.group(1) + "\\" + new + " " + found.group(2), body)
+            if count != 1:
+                sys.exit(f"drop_port: {count} instances {old} in {args.top}, expected one")
 
     ports = ",\n    ".join(names)
     text = text[:match.start(1)] + ports + text[match.end(1):match.end()] + body + text[end:]
