@@ -52,21 +52,6 @@ proc master_is {inst pattern} {
   string match $pattern [[$inst getMaster] getName]
 }
 
-# The true level of a scan flop, which has QN only: an inverter that the base already hangs on QN
-proc true_net {qn} {
-  foreach iterm [$qn getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set inst [$iterm getInst]
-    if {[master_is $inst INVx*] && ![string match spare_* [$inst getName]]} {
-      set net [output_net $inst]
-      if {$net ne "NULL"} {
-        return $net
-      }
-    }
-  }
-  return NULL
-}
-
 proc center {inst} {
   set box [$inst getBBox]
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -76,6 +61,43 @@ proc distance {a b} {
   lassign $a ax ay
   lassign $b bx by
   expr {abs($ax - $bx) + abs($ay - $by)}
+}
+
+# WIRES ABOVE THE PATCH
+# The patch routes on M1 to M4 alone and every net that it taps is routed again, so a tapped net must have
+# no wire above M4: the router drops such wire even where the net only gains a branch. Of a source and its
+# buffered copies, the one that stays low and is nearest the gate that reads it serves.
+set top_level [[[[ord::get_db] getTech] findLayer M4] getRoutingLevel]
+proc runs_high {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return 0
+  }
+  set shape [odb::dbShape]
+  set iterator [odb::dbWireShapeItr]
+  $iterator begin $wire
+  while {[$iterator next $shape]} {
+    if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $::top_level} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc nearest_low {nets target} {
+  set best NULL
+  set best_span inf
+  foreach net $nets {
+    if {[runs_high $net]} continue
+    foreach iterm [$net getITerms] {
+      set span [distance [center [$iterm getInst]] $target]
+      if {$span < $best_span} {
+        set best $net
+        set best_span $span
+      }
+    }
+  }
+  return $best
 }
 
 # SPARES
@@ -190,8 +212,8 @@ foreach inst [list $rec_valid $rec_timeout $decoded $ack $write $select_id $sele
 
 # CLUSTERS
 # Each cluster by the place of its clk flop. The logic and the flop go to the cluster nearest the APB
-# registers that the patch reads. The write of a timed-out record is formed in the cluster that is nearest
-# the event queue's two registers, counting their two nets twice against the one net onward.
+# registers that the patch reads. The write of a timed-out record is formed in the cluster nearest the
+# event queue's two registers, whose QN pins then drive the shortest branches.
 set clusters {}
 foreach inst [$block getInsts] {
   if {[regexp {^(spare_\d+)_flop_clk$} [$inst getName] -> cluster]} {
@@ -225,7 +247,7 @@ set written_cluster ""
 set best inf
 dict for {cluster place} $clusters {
   if {$cluster eq $logic_cluster} continue
-  set cost [expr {2 * [distance $place $queue_place] + [distance $place $logic_place]}]
+  set cost [distance $place $queue_place]
   if {$cost < $best} {
     set best $cost
     set written_cluster $cluster
@@ -260,62 +282,85 @@ set old_rdata_1 [pin_net $rdata_1 D]
 
 # CORE RESET
 # core_rst_n is stage_rst_n[2] OR test_mode, buffered across the die. Any net of its buffer tree carries it,
-# so the one with a sink nearest the register's gate is taken.
-set stage [true_net [pin_net $reset_stage QN]]
-if {$stage eq "NULL"} {
-  error "spare patch: stage_rst_n\[2\] has no inverter on QN"
-}
-set root NULL
-foreach iterm [$stage getITerms] {
-  set inst [$iterm getInst]
-  if {[$iterm isInputSignal] && [master_is $inst OR2x*]} {
-    set root [output_net $inst]
-  }
-}
-if {$root eq "NULL"} {
-  error "spare patch: no OR of stage_rst_n\[2\] and test_mode"
-}
-set target [center [find_inst ${logic_cluster}_ao22x1_1]]
-set reset $root
-set best inf
-set queue [list $root]
-while {[llength $queue] > 0} {
-  set queue [lassign $queue net]
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set inst [$iterm getInst]
-    set span [distance [center $inst] $target]
-    if {$span < $best} {
-      set best $span
-      set reset $net
-    }
-    if {[master_is $inst BUFx*]} {
-      set next [output_net $inst]
-      if {$next ne "NULL"} {
-        lappend queue $next
+# so the one with a sink nearest the register's gate is taken. Repair may have put buffers anywhere on the
+# way, so each step looks through them.
+proc buffered {net} {
+  set nets [list $net]
+  set queue [list $net]
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue current]
+    foreach iterm [$current getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && ([master_is $inst BUFx*] || [master_is $inst HB*])} {
+        set next [output_net $inst]
+        if {$next ne "NULL" && $next ni $nets} {
+          lappend nets $next
+          lappend queue $next
+        }
       }
     }
   }
+  return $nets
 }
 
+proc load_outputs {nets pattern} {
+  set outputs {}
+  foreach net $nets {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [master_is $inst $pattern] && [output_net $inst] ne "NULL"} {
+        lappend outputs [output_net $inst]
+      }
+    }
+  }
+  return [lsort -unique $outputs]
+}
+
+proc source {net target} {
+  set low [nearest_low [buffered $net] $target]
+  if {$low eq "NULL"} {
+    error "spare patch: [$net getName] and its buffered copies all run above M4"
+  }
+  return $low
+}
+
+set stage {}
+foreach net [load_outputs [buffered [pin_net $reset_stage QN]] INVx*] {
+  lappend stage {*}[buffered $net]
+}
+set roots [load_outputs $stage OR2x*]
+if {[llength $roots] != 1} {
+  error "spare patch: [llength $roots] ORs of stage_rst_n\[2\] and test_mode, expected one"
+}
+set root [lindex $roots 0]
+set reset [source $root $logic_place]
+
 # TRUE LEVELS
+# Scan flops have QN only. The true level is an inverter that the base already hangs on QN, else a spare one.
 proc level {inst} {
   set qn [pin_net $inst QN]
-  set net [true_net $qn]
-  if {$net eq "NULL"} {
-    set net [new_net eco_[string map {. _ [ _ ] {}} [lindex [split [$inst getName] \$] 0]]]
-    gate [spare_inverter] $net [list A $qn]
+  foreach net [load_outputs [buffered $qn] INVx*] {
+    set low [nearest_low [buffered $net] $::logic_place]
+    if {$low ne "NULL"} {
+      return $low
+    }
   }
+  set net [new_net eco_[string map {. _ [ _ ] {}} [lindex [split [$inst getName] \$] 0]]]
+  gate [spare_inverter] $net [list A [source $qn $::logic_place]]
   return $net
 }
 set ack_true [level $ack]
 set write_true [level $write]
 set status_true [level $select_status]
 set wdata_1_true [level $wdata_1]
+set decoded_n [source [pin_net $decoded QN] $logic_place]
+set select_id_n [source [pin_net $select_id QN] $logic_place]
+set select_status_n [source [pin_net $select_status QN] $logic_place]
 
 # TIMEOUT WRITTEN
 set written [new_net eco_timeout_written_0]
-gate [spare ${written_cluster}_nor2x1_1] $written [list A [pin_net $rec_valid QN] B [pin_net $rec_timeout QN]]
+gate [spare ${written_cluster}_nor2x1_1] $written [list A [source [pin_net $rec_valid QN] $written_place] \
+  B [source [pin_net $rec_timeout QN] $written_place]]
 set count 0
 set inversions 0
 foreach name $written_repeaters {
@@ -342,7 +387,7 @@ if {$inversions % 2} {
 # execute = decoded & ~access_ack. A NAND2 with both inputs joined gives its complement, which leaves the
 # cluster's inverters for the true levels.
 set execute [new_net eco_execute]
-gate [spare ${logic_cluster}_nor2x1_1] $execute [list A [pin_net $decoded QN] B $ack_true]
+gate [spare ${logic_cluster}_nor2x1_1] $execute [list A $decoded_n B $ack_true]
 set execute_n [new_net eco_execute_n]
 gate [spare ${logic_cluster}_nand2x1_1] $execute_n [list A $execute B $execute]
 
@@ -366,14 +411,14 @@ gate [spare_inverter] $seen [list A $seen_n]
 #   bit 0 = D & (~execute | ~select[0])
 #   bit 1 = (D | execute & (select[0] | select[3])) & (~execute | ~select[3] | seen)
 set read_0 [new_net eco_read_data_0]
-gate [spare ${logic_cluster}_oa332x1_1] $read_0 [list A1 $execute_n A2 [pin_net $select_id QN] B1 $old_rdata_0 C1 $old_rdata_0]
+gate [spare ${logic_cluster}_oa332x1_1] $read_0 [list A1 $execute_n A2 $select_id_n B1 $old_rdata_0 C1 $old_rdata_0]
 connect $rdata_0 D $read_0
 
 set select_any [new_net eco_read_select]
-gate [spare ${logic_cluster}_aoi21x1_1] $select_any [list A1 [pin_net $select_id QN] A2 [pin_net $select_status QN] B $execute_n]
+gate [spare ${logic_cluster}_aoi21x1_1] $select_any [list A1 $select_id_n A2 $select_status_n B $execute_n]
 
 set read_1 [new_net eco_read_data_1]
-gate [spare ${logic_cluster}_oa332x1_2] $read_1 [list A1 $old_rdata_1 A2 $select_any B1 $execute_n B2 [pin_net $select_status QN] \
+gate [spare ${logic_cluster}_oa332x1_2] $read_1 [list A1 $old_rdata_1 A2 $select_any B1 $execute_n B2 $select_status_n \
   B3 $seen C1 $old_rdata_1 C2 $select_any]
 connect $rdata_1 D $read_1
 
@@ -388,6 +433,9 @@ foreach name [lsort [dict keys $changed]] {
 }
 write_names $eco_dir/spare_patch.nets.txt [lsort [dict keys $changed]]
 write_names $eco_dir/spare_patch.new.txt $created
+set handle [open $eco_dir/spare_patch.registers.txt w]
+puts $handle "[$flop getName] u_apb_regs.timeout_seen"
+close $handle
 set handle [open $eco_dir/spare_patch.spares.txt w]
 dict for {name master} $used {
   puts $handle "$name\t$master"
