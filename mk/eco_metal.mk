@@ -27,7 +27,8 @@ $(metal_dir)/2_spare.odb: $(metal_dir)/2_spare.sha256
 	  || { tail -n 40 $(metal_dir)/2_spare.log; exit 1; }
 	@grep '^spare patch:' $(metal_dir)/2_spare.log
 
-$(metal_dir)/2_spare.def $(metal_dir)/spare_patch.nets.txt $(metal_dir)/spare_patch.new.txt: $(metal_dir)/2_spare.odb
+$(metal_dir)/2_spare.def $(metal_dir)/spare_patch.nets.txt $(metal_dir)/spare_patch.new.txt \
+  $(metal_dir)/spare_patch.registers.txt: $(metal_dir)/2_spare.odb
 	test -f $@ && touch $@
 
 # ROUTING
@@ -65,7 +66,13 @@ $(foreach block,$(ECO_PARTITIONS_$(ECO_METAL_LEVEL)),$(eval $(call eco_chain_rul
   $(metal_dir)/base/$(block),)))
 $(eval $(call eco_chain_rules,$(ECO_METAL_LEVEL),$(metal_dir)/5_final.def,$(metal_dir),$(metal_blocks)))
 $(eval $(call eco_scan_rules,timeout_status,$(ECO_METAL_LEVEL),$(metal_dir),$(metal_blocks)))
-$(eval $(call eco_equiv_rules,timeout_status,$(ECO_METAL_LEVEL),$(metal_dir),))
+$(eval $(call eco_equiv_rules,timeout_status,$(ECO_METAL_LEVEL),$(metal_dir),,$(metal_dir)/equiv/map.txt))
+
+# The spare flop keeps its own name in the layout, so the checker's copy of the netlist gives it the name
+# of the register that synthesis made for timeout_seen.
+$(metal_dir)/equiv/map.txt: $(metal_dir)/spare_patch.registers.txt $(metal_dir)/1_synth.v flow/eco/spare_map.py
+	@mkdir -p $(@D)
+	python3 flow/eco/spare_map.py --registers $< --netlist $(metal_dir)/1_synth.v --out $@
 
 # TARGETS
 $(eval $(call eco_targets,timeout_status,$(ECO_METAL_LEVEL)))
