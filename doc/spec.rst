@@ -1573,6 +1573,118 @@ drain only widens its distance behind the beats of its slot. The drain credit
 loop grows by one cycle, to about ten, which three credits cover at one drain
 every four cycles.
 
+Timeout status
+~~~~~~~~~~~~~~
+
+STATUS bit 1 becomes ``timeout_seen``, and ID reads 0x4252_0002. The event
+queue drives ``timeout_written = rec_valid_q & rec_q.timeout`` to the
+register file, in the cycle in which a record with its timeout bit enters the
+queue. The bit is set by that pulse, cleared by a write of 1 to STATUS bit 1,
+and reset by ``rst_n``. A set in the cycle of the clearing write wins. Both
+read changes sit behind the unchanged read chain: ID forces bits 1:0 to
+``10``, and STATUS takes bit 1 from the new register. The revision is built on
+``min_contributors`` and is made in metal alone, on spare cells of that
+revision's routed top.
+
+Synthesis merges the load enable of ``access_rdata`` into its D logic, so
+that D already equals ``execute ? read_value : access_rdata``. The new bits
+are therefore formed behind the old D nets (``D0``, ``D1``), with
+``execute = decoded & ~access_ack``:
+
+- bit 0 = ``D0 & (~execute | ~select[0])``
+- bit 1 = ``(D1 | execute & (select[0] | select[3])) & (~execute | ~select[3] | timeout_seen)``
+- next ``timeout_seen`` = ``rst_n & (timeout_written | timeout_seen & ~clear)``, with
+  ``clear = execute & write_q & select[3] & wdata_q[1]``
+
+Each form equals the patched RTL's next state in every state of its inputs,
+not only in those that the one-hot select reaches. Scan flops have QN only,
+so a true level is taken from an inverter that the base already hangs on QN,
+else from a spare inverter. The core reset is any net of the buffer tree
+behind ``stage_rst_n[2] | test_mode``. Every net that the patch taps is routed
+again on M1 to M4, and the router drops any wire of it above M4, so a source
+is the buffered copy nearest its gate that has no wire on M5 or above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 36 16
+
+   * - spare cell
+     - function
+     - input nets
+     - output
+   * - NOR2x1 (queue)
+     - ``timeout_written``
+     - QN of ``rec_valid_q`` and ``rec_q[28]``
+     - written_0
+   * - AND2x2 of each cluster on the way
+     - repeater, inputs joined
+     - the stage before
+     - written_1 onward
+   * - NOR2x1
+     - ``execute``
+     - QN of ``decoded``, true ``access_ack``
+     - execute
+   * - NAND2x1
+     - ``~execute``, inputs joined
+     - execute
+     - execute_n
+   * - INVx1
+     - true ``write_q``, where the base has none
+     - QN of ``write_q``
+     - write
+   * - AND4x1
+     - ``clear``
+     - execute, true ``write_q``, ``select[3]``, ``wdata_q[1]``
+     - clear
+   * - OAI22x1
+     - ``timeout_seen & ~clear``, pairs joined
+     - flop QN, clear
+     - hold
+   * - AO22x1
+     - next state
+     - core reset with written and with hold
+     - next
+   * - SDFHx1 (clk)
+     - ``timeout_seen``
+     - next
+     - QN, still on its chain
+   * - INVx1
+     - true ``timeout_seen``
+     - flop QN
+     - seen
+   * - OA332x1
+     - bit 0
+     - execute_n, QN of ``select[0]``; D0
+     - D of ``access_rdata[0]``
+   * - AOI21x1
+     - ``execute & (select[0] | select[3])``
+     - QN of ``select[0]`` and ``select[3]``, execute_n
+     - select
+   * - OA332x1
+     - bit 1
+     - D1, select; execute_n, QN of ``select[3]``, seen
+     - D of ``access_rdata[1]``
+
+The flop and every gate of the register file go to the west-strip cluster
+nearest the APB registers, so the register's own loop and the read paths stay
+within a few microns, and the flop hangs on an ungated ``clk`` leaf that
+already reaches that corner. It keeps its place in the scan chain, now
+carrying ``timeout_seen``. The NOR2 goes to the cluster nearest the event
+queue's two registers, to keep the branches on their QN pins short, and the
+pulse then crosses the north and west strips, about 440 um. The kit's x1
+cells cannot drive such lengths at SS. A NOR2 alone missed setup by 154 ps,
+and inverters every 110 um by 260 ps, with transitions over the limit. The
+AND2x2 of the queue's cluster and of every cluster in the box between the two
+ends repeat it, nearest first, in steps of 100 to 140 um.
+
+The new paths are those from ``rec_valid_q`` and ``rec_q[28]`` through the
+repeaters to the flop (the only long one), the flop's loop through its clear
+and hold, the APB handshake registers and selects into both read bits, and
+the flop into bit 1. The patch changes no cell, and routes only the nets
+whose pins it changed, on M1 to M4, with every other wire held. The
+run record Timeout status as a metal-only ECO gives the spares, nets, lengths
+and slacks of the development build.
+
 Spare cells
 -----------
 
