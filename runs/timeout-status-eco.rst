@@ -1,0 +1,231 @@
+Timeout status as a metal-only ECO
+==================================
+
+The timeout_status revision is laid onto min_contributors' routed top in metal alone
+(``make eco-timeout_status``, ``mk/eco_metal.mk``). The patch stage wires spare cells into
+the new logic, the routing stage routes only the nets whose pins it changed, on M2 to M4
+with every other net held as special wiring, and finishing writes the DEF, GDS, netlist and
+SPEF from the spliced DEF without fill or placement. The gates are derived in the
+specification, section Timeout status.
+
+We ran it on a development copy of min_contributors' top as ``make eco`` wrote it at
+08:47, with the drain_priority slice and the base controller that it was built on. That
+top still has the first spare grid: three clusters in the south strip, five in the north
+strip (05 over the event queue) and two in the west strip (08 beside the APB registers, 09
+above it). The stages ran from make with the start database and the partition views
+taken as they were (``-o``).
+
+Spares and nets
+---------------
+
+Sixteen spares were used: the flop and eleven gates of cluster 08, the NOR2 of cluster
+05, and the AND2x2 of clusters 05, 04, 03 and 09 as repeaters::
+
+    spare patch: logic in spare_08, timeout_written from spare_05 through spare_05_and2x2_1 spare_04_and2x2_1 spare_03_and2x2_1 spare_09_and2x2_1
+    spare patch: 16 spares used, 33 nets changed
+    spare_patch: 0 cells added, 0 removed, 0 moved, 0 resized, moved and resized 0.00% of 16721
+
+The base already hangs inverters on the QN of ``access_ack``, ``select[3]`` and
+``wdata_q[1]``, so only ``write_q`` took a spare inverter. The core reset is tapped at
+``net2599``, the buffer of the reset tree that also serves ``framing_error``, and
+``decoded`` at its slew buffer's output ``net7212``.
+
+The 33 changed nets as routed, from the comparison of the finished DEF (lengths in um):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 54
+
+   * - net
+     - length
+     - layers and vias
+   * - ``eco_timeout_written_0`` (NOR2 to AND2x2, cluster 05)
+     - 0.2
+     - M2 0.2; V1 3
+   * - ``eco_timeout_written_1`` (05 to 04)
+     - 128.2
+     - M2 1.3, M3 14.1, M4 112.8; V1 3, V2 10, V3 82
+   * - ``eco_timeout_written_2`` (04 to 03)
+     - 115.5
+     - M2 0.1, M3 1.4, M4 114.0; V1 3, V2 2, V3 12
+   * - ``eco_timeout_written_3`` (03 to 09)
+     - 107.9
+     - M2 0.1, M3 58.6, M4 49.1; V1 3, V2 2, V3 2
+   * - ``eco_timeout_written`` (09 to 08)
+     - 106.8
+     - M2 0.2, M3 103.0, M4 3.7; V1 2, V2 6, V3 6
+   * - ``eco_execute``, ``eco_execute_n``
+     - 1.0, 1.4
+     - M2 to M4
+   * - ``eco_timeout_clear``, ``eco_timeout_hold``, ``eco_timeout_next``
+     - 2.9, 1.3, 0.9
+     - M2 to M4
+   * - ``eco_timeout_seen``, ``eco_read_select``
+     - 0.2, 0.4
+     - M2, M3
+   * - ``eco_read_data_0``, ``eco_read_data_1``
+     - 8.3, 9.0
+     - M2 to M4
+   * - ``eco_u_apb_regs_write_q`` (spare inverter)
+     - 1.3
+     - M4 1.3
+   * - old D nets of ``access_rdata[0]``, ``[1]``
+     - 8.1, 8.4
+     - M2 to M4
+   * - QN of ``rec_valid_q`` (``_02625_``), ``rec_q[28]`` (``_01178_``)
+     - 33.5, 46.7
+     - M2 to M4
+   * - QN of ``select[0]``, ``select[3]``, ``write_q`` and the flop's QN
+     - 13.8, 9.3, 7.8, 2.4
+     - M2 to M4
+   * - true ``access_ack``, ``select[3]``, ``wdata_q[1]``; ``net7212``
+     - 11.2, 9.4, 12.7; 14.6
+     - M2 to M4
+   * - core reset ``net2599``
+     - 14.0
+     - M2 1.1, M3 8.8, M4 4.1; V1 17, V2 17, V3 18
+   * - tie nets of clusters 03, 04, 05, 08, 09
+     - 3.9 to 5.7
+     - M2 to M4
+
+No net of the patch uses M1 for more than pin access, and none has wire or a via above
+M4.
+
+New paths
+---------
+
+Worst path through each new net, flow timing on the extracted finished top:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - through
+     - setup at SS
+     - hold at FF
+     - endpoint
+   * - ``timeout_written`` chain
+     - +80.8 ps
+     - +259.6 ps
+     - flop D
+   * - ``eco_timeout_next``
+     - +80.8 ps
+     - +49.8 ps
+     - flop D
+   * - ``eco_timeout_clear``, ``eco_u_apb_regs_write_q``
+     - +716.6 ps
+     - +79.7 ps
+     - flop D
+   * - ``eco_timeout_hold``
+     - +716.6 ps
+     - +49.8 ps
+     - flop D
+   * - ``eco_execute``, ``eco_execute_n``
+     - +682.6 ps
+     - +74.6 ps
+     - ``access_rdata[1]``
+   * - ``eco_read_select``
+     - +682.6 ps
+     - +60.3 ps
+     - ``access_rdata[1]``
+   * - ``eco_timeout_seen``
+     - +835.5 ps
+     - +64.5 ps
+     - ``access_rdata[1]``
+   * - ``eco_read_data_0``
+     - +492.4 ps
+     - +63.9 ps
+     - ``access_rdata[0]``
+   * - ``eco_read_data_1``
+     - +475.6 ps
+     - +60.3 ps
+     - ``access_rdata[1]``
+
+The whole top reads setup +66.7 ps at SS and hold +8.0 ps at FF, against +67.3 and +8.0 ps
+on min_contributors' top, with no transition, load or fanout over its limit.
+
+The repeaters came from two failed trials on the base top of the same grid. A NOR2x1 that
+drove the whole 440 um missed setup at SS by 154 ps, with 606 ps from the NOR2's output to the AO22's.
+Inverters of clusters 04, 03 and 09 in steps of about 110 um missed by 260 ps, and three
+of their inputs were over the 320 ps transition limit (513 ps at the first). The x1 cells
+cannot drive such steps at SS. The AND2x2, the strongest cell of a cluster, can.
+
+Checks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - check
+     - result
+   * - router, scratch session and the spliced DEF
+     - 0 violations, 0 violations
+   * - own comparison (``flow/eco/spare_compare.py``)
+     - PASS: 723,554 components, 1,171 pins, special nets and vias unchanged; 0 nets
+       changed on M5 to M7 and V4 to V6; 33 nets changed below, all of the patch
+   * - sign-off frozen
+     - PASS, 11 of 11 items (base_layers, pins, pin_order, outline, ports, M5, M6, M7,
+       V4, V5, V6 with 0 changes); cells added, removed, resized, moved 0; nets rerouted 33
+   * - sign-off equiv against the patched synthesis
+     - PASS, 6 of 6 items; 2,715 of 2,715 registers' next states
+   * - sign-off slack
+     - PASS, 39 of 39 items; setup +63.4 ps, hold +10.2 ps
+   * - own equivalence against the patched RTL
+     - equivalent, 6 s
+   * - scan shift
+     - 40 chains pass
+
+The sign-off lines (``--only frozen,equiv,slack -j 3``)::
+
+    PASS  frozen       11 of 11 items passed, 234 s
+    PASS  equiv        6 of 6 items passed, 275 s
+    PASS  slack        39 of 39 items passed, 418 s
+
+The comparison was seen to fail on a copy of the finished DEF with one spare inverter
+moved by one site and one M5 segment moved by 36 nm (``compare: FAIL (components differ;
+wiring changed on held layers)``). The own equivalence first ended undecided after 330 s
+(exit 2): the spare flop keeps its name, and the checker found no partner for it. The
+checker's copy of the netlist now renames it to the register that synthesis made for
+``timeout_seen`` (``spare_08_flop_clk u_apb_regs.timeout_seen$_DFFE_PP_``), and the proof
+then took 6 s. The renaming step fails on a register that synthesis did not make and on a
+spare that the netlist lacks.
+
+On the rebuilt top
+------------------
+
+Since the development copy was made, the top's north strip takes four clusters clear of its
+middle eighth, so the numbers change (west strip 07 and 08, north strip 03 to 06). The
+stages find registers, clusters and the reset by query, and we ran them unchanged on the
+rebuilt base top of 09:07 as a stand-in. Three causes came out, of which two are mended:
+
+- Tapping a net with wire on M5 loses that wire. Routing every tapped net again on M2 to
+  M4 stopped on the reset net ``net8464``, and keeping such nets' wires for the router to
+  add a branch failed the comparison, because the router dropped their M5 segments. A
+  source is now the nearest of its buffered copies with no wire above M4.
+- The queue's cluster was chosen by a weighted distance, which took cluster 04, 98 um from
+  the event queue. The router left 57 violations there, 56 of them shorts on M4 in the north strip, and the QN
+  of ``rec_q[28]`` reached 435 ps of transition. The cluster nearest the two registers
+  (05, 61 um) routes clean.
+- Not mended: no net of the reset tree near the APB registers stays below M5 there, so
+  the reset is tapped at the tree's root beside the controller. That branch is 302 um
+  long and the AO22's reset pins see 719 ps of transition against 320.
+
+With the first two mended the rebuilt top patches, routes with 0 violations, passes the
+comparison, and reads setup +46.9 ps at SS on the ``timeout_written`` path. The reset
+branch must be cured before a sign-off of the rebuilt top, for example by a repeater on it
+or by a reset tap kept below M5 beside the west-strip clusters.
+
+Not run
+-------
+
+- Sign-off checks other than frozen, equiv and slack, and so no SIGNOFF PASS. electrical
+  would catch the reset branch of the rebuilt top. drc, lvs and antenna were not run on
+  the spliced layout.
+- The revision's bench (``make eco-sim-timeout_status``), whose ``timeout_status`` run is
+  not yet in the patches, and the gate-level and mutant runs.
+- The revision is not in ``ECO_REVISIONS``, so the own checks and hand-off views that
+  ``mk/signoff.mk`` and ``mk/handoff.mk`` build for each revision (X propagation, flat
+  timing, targets, the margin run, hand-off) do not cover it yet.
+- The reach of the new logic from the spare clusters was not held to the specification's
+  figure.
