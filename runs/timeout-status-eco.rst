@@ -208,13 +208,17 @@ rebuilt base top of 09:07 as a stand-in. Three causes came out, of which two are
   of ``rec_q[28]`` reached 435 ps of transition. The cluster nearest the two registers
   (05, 61 um) routes clean.
 - Not mended: no net of the reset tree near the APB registers stays below M5 there, so
-  the reset is tapped at the tree's root beside the controller. That branch is 302 um
-  long and the AO22's reset pins see 719 ps of transition against 320.
+  the reset is tapped at the tree's root net ``_03304_`` beside the controller. Routed
+  again with the branch, that net is 302 um long, and the transition reaches 719 ps at
+  the AO22's reset pins and 358 to 410 ps at the root's own four loads, against 320.
 
-With the first two mended the rebuilt top patches, routes with 0 violations, passes the
-comparison, and reads setup +46.9 ps at SS on the ``timeout_written`` path. The reset
-branch must be cured before a sign-off of the rebuilt top, for example by a repeater on it
-or by a reset tap kept below M5 beside the west-strip clusters.
+With the first two mended the rebuilt base top patches, routes with 0 violations, passes
+the comparison, and reads setup +46.9 ps at SS on the ``timeout_written`` path, but with
+those six transitions over the limit. The reset tap must be cured before a sign-off of the
+rebuilt top, for example by repeating it through the spare AND2x2 of the south and west
+strips, or by a reset copy kept below M5 beside the west-strip clusters. This trial ran on
+the base top, since min_contributors had not yet been laid out on the new grid, and a
+later rerun was void because the partitions' views were rebuilt under it.
 
 Not run
 -------
