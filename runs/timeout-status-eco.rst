@@ -18,7 +18,7 @@ taken as they were (``-o``).
 Spares and nets
 ---------------
 
-Sixteen spares were used: the flop and eleven gates of cluster 08, the NOR2 of cluster
+Sixteen spares were used: the flop and ten gates of cluster 08, the NOR2 of cluster
 05, and the AND2x2 of clusters 05, 04, 03 and 09 as repeaters::
 
     spare patch: logic in spare_08, timeout_written from spare_05 through spare_05_and2x2_1 spare_04_and2x2_1 spare_03_and2x2_1 spare_09_and2x2_1
