@@ -9,49 +9,15 @@ ECO_METAL_LEVEL := bodrum_inr
 metal_dir := $(call eco_dir,timeout_status,$(ECO_METAL_LEVEL))
 metal_start := $(call eco_dir,min_contributors,$(ECO_METAL_LEVEL))
 metal_blocks := $(call eco_blocks,min_contributors,$(ECO_METAL_LEVEL))
-metal_inputs := flow/eco/spare_common.tcl $(call eco_inputs,$(ECO_METAL_LEVEL),$(metal_blocks))
-metal_env = LEVEL=$(ECO_METAL_LEVEL) ECO_REVISION=timeout_status ECO_DIR=$(metal_dir) ECO_BASE=$(metal_start) \
-  ECO_BLOCKS="$(metal_blocks)" THREADS=$(ECO_THREADS) PYTHON_EXE=$(ECO_PYTHON)
 
 # SYNTHESIS
 # The patched RTL is synthesized as for the other revisions. Its netlist is the reference of sign-off's
 # equivalence and of the own check, and layout never reads it.
 $(eval $(call eco_synth_rules,timeout_status,$(ECO_METAL_LEVEL),$(metal_dir),$(metal_blocks)))
 
-# SPARE PATCH
-$(metal_dir)/2_spare.sha256: $(metal_start)/5_final.odb content-stamp
-	$(call write_stamp,$< flow/eco/spare_patch.tcl $(metal_inputs),$(LAYPNR) -version)
-
-$(metal_dir)/2_spare.odb: $(metal_dir)/2_spare.sha256
-	env $(metal_env) taskset -c $(ECO_CPUS) $(LAYPNR) -exit flow/eco/spare_patch.tcl > $(metal_dir)/2_spare.log 2>&1 \
-	  || { tail -n 40 $(metal_dir)/2_spare.log; exit 1; }
-	@grep '^spare patch:' $(metal_dir)/2_spare.log
-
-$(metal_dir)/2_spare.def $(metal_dir)/spare_patch.nets.txt $(metal_dir)/spare_patch.new.txt \
-  $(metal_dir)/spare_patch.registers.txt: $(metal_dir)/2_spare.odb
-	test -f $@ && touch $@
-
-# ROUTING
-$(metal_dir)/4_route.sha256: $(metal_dir)/2_spare.def $(metal_dir)/spare_patch.nets.txt $(metal_dir)/spare_patch.new.txt content-stamp
-	$(call write_stamp,$(filter-out content-stamp,$^) flow/eco/spare_route.tcl flow/eco/spare_splice.py $(metal_inputs),$(LAYPNR) -version)
-
-$(metal_dir)/4_route.def: $(metal_dir)/4_route.sha256
-	env $(metal_env) taskset -c $(ECO_CPUS) $(LAYPNR) -exit flow/eco/spare_route.tcl > $(metal_dir)/4_route.log 2>&1 \
-	  || { tail -n 40 $(metal_dir)/4_route.log; exit 1; }
-	@grep '^route:\|^splice:' $(metal_dir)/4_route.log
-
-# FINISHING
-$(metal_dir)/5_final.sha256: $(metal_dir)/4_route.def content-stamp
-	$(call write_stamp,$< flow/eco/spare_finish.tcl scripts/merge_gds.py constraints/$(ECO_METAL_LEVEL).shift.sdc \
-	  $(metal_inputs) $(call eco_block_layouts,$(metal_blocks)),$(LAYPNR) -version)
-
-$(metal_dir)/5_final.odb: $(metal_dir)/5_final.sha256
-	env $(metal_env) taskset -c $(ECO_CPUS) $(LAYPNR) -exit flow/eco/spare_finish.tcl > $(metal_dir)/5_finish.log 2>&1 \
-	  || { tail -n 40 $(metal_dir)/5_finish.log; exit 1; }
-	@grep '^finish:\|^merge\|^new path' $(metal_dir)/5_finish.log
-
-$(metal_dir)/5_final.def $(metal_dir)/5_final.gds $(metal_dir)/5_final.v $(metal_dir)/5_final.spef: $(metal_dir)/5_final.odb
-	test -f $@ && touch $@
+# LAYOUT STAGES
+# The spare patch, the routing of the changed nets alone and the finishing, from tools/eco_metal.mk
+$(eval $(call eco_metal_rules,timeout_status,$(ECO_METAL_LEVEL),$(metal_dir),$(metal_blocks),$(metal_start)))
 
 # COMPARISON
 # The finished DEF against the start: components, pins, special nets and every wire on M5 to M7 and V4 to
