@@ -217,8 +217,25 @@ the comparison, and reads setup +46.9 ps at SS on the ``timeout_written`` path, 
 those six transitions over the limit. The reset tap must be cured before a sign-off of the
 rebuilt top, for example by repeating it through the spare AND2x2 of the south and west
 strips, or by a reset copy kept below M5 beside the west-strip clusters. This trial ran on
-the base top, since min_contributors had not yet been laid out on the new grid, and a
-later rerun was void because the partitions' views were rebuilt under it.
+the base top of 09:07, since min_contributors had not yet been laid out on the new grid,
+and a later rerun was void because the partitions' views were rebuilt under it.
+
+A last trial ran on the base top of 09:47 with copies of the partition views that it was
+built on. There a reset copy below M5 lies beside the APB registers (``net2546``), so the
+reset branch is short, and routing (0 violations) and the comparison pass. The pulse does
+not meet timing, however. The north strip's clusters now sit 142 um apart, and the chain
+reads::
+
+    finish: ss setup WNS -52.1 TNS -52.1, hold WNS 16.5 TNS 0.0 ps
+    new path: eco_timeout_written      ss max slack -52.1 ps from u_event_queue.rec_q[28]$_DFF_P_/QN to spare_07_flop_clk/D
+    spare_04_and2x2_1/A                   320.00  359.83  -39.83 (VIOLATED)
+
+The steps from cluster 05 to 04 and from 04 to 03 are routed at 152.8 and 145.7 um,
+nearly all on M4, which is more than an AND2x2 drives at SS within the transition limit.
+No cell of the present mix can span them. A stronger buffer in each cluster's mix, or a
+fifth cluster in the north strip's middle eighth, would be needed before timeout_status can
+be signed off on the rebuilt top. This is a limit of the spare grid, not of the patch,
+which found the new clusters, tap and route by query unchanged.
 
 Not run
 -------
