@@ -1675,7 +1675,9 @@ pulse then crosses the north and west strips, about 440 um. The kit's x1
 cells cannot drive such lengths at SS. A NOR2 alone missed setup by 154 ps,
 and inverters every 110 um by 260 ps, with transitions over the limit. The
 AND2x2 of the queue's cluster and of every cluster in the box between the two
-ends repeat it, nearest first, in steps of 100 to 140 um.
+ends repeat it, nearest first, in steps of 100 to 130 um. Steps of 150 um,
+as the grid of four north-strip clusters gives, are beyond what an AND2x2
+drives within the transition limit at SS.
 
 The new paths are those from ``rec_valid_q`` and ``rec_q[28]`` through the
 repeaters to the flop (the only long one), the flop's loop through its clear
