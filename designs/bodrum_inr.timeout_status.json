@@ -70,8 +70,7 @@
       "+test=resets_dr6",
       "+test=numbers",
       "+test=timeout_status",
-      "+test=min_contributors",
-      "+test=drain_priority"
+      "+test=min_contributors"
     ]
   },
   "spec": "doc/spec.rst",

@@ -28,9 +28,10 @@ ci-early: build/inr_slice/4_place.def synth-inr_slot_ctrl synth-bodrum_inr
 ci-floorplan: build/inr_slice/4_place.def
 	LEVEL=inr_slice openroad -exit scripts/check_floorplan.tcl
 
-REVISION_CONFIGS := inr_slice.drain_priority bodrum_inr.drain_priority bodrum_inr.min_contributors
+REVISION_CONFIGS := inr_slice.drain_priority bodrum_inr.drain_priority bodrum_inr.min_contributors \
+  bodrum_inr.timeout_status
 
-ci-revisions: eco-src-drain_priority eco-src-min_contributors
+ci-revisions: eco-src-drain_priority eco-src-min_contributors eco-src-timeout_status
 	@for config in $(REVISION_CONFIGS); do \
 	  signoff run signoff/$$config.toml --only lock,design,bench -j $(THREADS) --out build/ci/$$config || exit 1; \
 	done

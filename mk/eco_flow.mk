@@ -2,7 +2,7 @@
 # Each revision is laid onto the base's routed databases, level by level: synthesis of the patched RTL, the
 # functional patch, placement of the new cells, repair and routing, finishing and, for a partition, its
 # views. The base's own stages and folders stay as they are.
-ECO_REVISIONS := drain_priority min_contributors
+ECO_REVISIONS := drain_priority min_contributors timeout_status
 ECO_BUILD ?= build/eco
 ECO_BASE ?= build
 ECO_THREADS ?= 4
@@ -17,8 +17,17 @@ ECO_RETIMED_drain_priority := bodrum_inr
 ECO_LEVELS_min_contributors := bodrum_inr
 ECO_RETIMED_min_contributors :=
 
-# The revision that a revision is built on. Its revised partitions are the ones that the top then reads.
+# timeout_status is made in metal alone on min_contributors' top, by the stages of mk/eco_metal.mk.
+ECO_LEVELS_timeout_status :=
+ECO_RETIMED_timeout_status :=
+ECO_METAL_timeout_status := bodrum_inr
+
+# The revision that a revision is built on. Its revised partitions are the ones that the top then reads,
+# and a level that none of a revision's line changes comes from the base.
 ECO_PARENT_min_contributors := drain_priority
+ECO_PARENT_timeout_status := min_contributors
+eco_lineage = $(1) $(foreach parent,$(ECO_PARENT_$(1)),$(call eco_lineage,$(parent)))
+eco_owned = $(ECO_LEVELS_$(1)) $(ECO_RETIMED_$(1)) $(ECO_METAL_$(1))
 
 ECO_PARTITIONS_bodrum_inr := inr_slice inr_slot_ctrl
 
@@ -35,7 +44,7 @@ eco_files = $(if $(wildcard designs/$(2).$(1).json),$(patsubst build/eco/$(1)/sr
 # PARTITION VIEWS
 # At the top, a partition that the revision or the one it is built on patches comes from that revision's
 # folder, any other from the base. Each entry is NAME=FOLDER.
-eco_block_dir = $(or $(firstword $(foreach revision,$(1) $(ECO_PARENT_$(1)),\
+eco_block_dir = $(or $(firstword $(foreach revision,$(call eco_lineage,$(1)),\
   $(if $(filter $(2),$(ECO_LEVELS_$(revision))),$(call eco_dir,$(revision),$(2))))),$(ECO_BASE)/$(2))
 eco_blocks = $(foreach block,$(ECO_PARTITIONS_$(2)),$(block)=$(call eco_block_dir,$(1),$(block)))
 eco_entry_name = $(firstword $(subst =, ,$(1)))
@@ -76,15 +85,19 @@ $(foreach revision,$(ECO_REVISIONS),$(foreach level,$(filter bodrum_inr,$(ECO_LE
 # from the copy. eco-designs writes them again after the patches change.
 ECO_DESIGNS := inr_slice.drain_priority bodrum_inr.drain_priority bodrum_inr.min_contributors bodrum_inr.timeout_status
 
-# The bench takes the revision's own runs too, and those of every revision that it is built on.
+# The bench takes the revision's own runs too, and those of every revision that it is built on. The sign-off
+# command allows twelve runs, so timeout_status, which changes no slice, leaves out drain_priority's run,
+# which the drain_priority and min_contributors configurations keep.
 eco_runs = $(ECO_RUNS_$(1)) $(foreach parent,$(ECO_PARENT_$(1)),$(call eco_runs,$(parent)))
+ECO_BENCH_RUNS_timeout_status := timeout_status min_contributors
+eco_bench_runs = $(or $(ECO_BENCH_RUNS_$(1)),$(call eco_runs,$(1)))
 
 .PHONY: eco-designs
 eco-designs: $(foreach design,$(ECO_DESIGNS),eco-src-$(lastword $(subst ., ,$(design))))
 	$(foreach design,$(ECO_DESIGNS),python3 flow/eco/design_json.py \
 	  $(ECO_SOURCE_$(lastword $(subst ., ,$(design))))/designs/$(firstword $(subst ., ,$(design))).json \
 	  designs/$(design).json --source build/eco/$(lastword $(subst ., ,$(design)))/src \
-	  $(addprefix --run ,$(call eco_runs,$(lastword $(subst ., ,$(design))))) &&) true
+	  $(addprefix --run ,$(call eco_bench_runs,$(lastword $(subst ., ,$(design))))) &&) true
 
 # RULES
 $(foreach revision,$(ECO_REVISIONS),$(foreach level,$(ECO_LEVELS_$(revision)),$(eval \
@@ -101,10 +114,10 @@ $(foreach revision,$(ECO_REVISIONS),$(foreach level,$(ECO_RETIMED_$(revision)),$
   $(eval $(call eco_scan_rules,$(revision),$(level),$(call eco_dir,$(revision),$(level)),$(call eco_blocks,$(revision),$(level))))))
 
 # LEVELS OF A REVISION
-# A level of a revision comes from the revision's own ECO folder, from that of the revision it is built on,
-# or from the base.
-revision_source = $(firstword $(foreach revision,$(1) $(ECO_PARENT_$(1)),\
-  $(if $(filter $(2),$(ECO_LEVELS_$(revision)) $(ECO_RETIMED_$(revision))),$(revision))))
+# A level of a revision comes from the revision's own ECO folder, from that of the nearest revision in its
+# line that changes it, or from the base.
+revision_source = $(firstword $(foreach revision,$(call eco_lineage,$(1)),\
+  $(if $(filter $(2),$(call eco_owned,$(revision))),$(revision))))
 revision_layout = $(if $(call revision_source,$(1),$(2)),$(call eco_dir,$(call revision_source,$(1),$(2)),$(2))/5_final.def,build/$(2)/7_final.def)
 revision_run = $(2)$(addprefix .,$(call revision_source,$(1),$(2)))
 revision_runs = $(foreach level,$(LEVELS),$(level)=$(call revision_run,$(1),$(level)))

@@ -3,12 +3,13 @@
 # the routing stage routes only the nets it changed on M1 to M4 with every other wire held, and finishing
 # writes the views without fill or placement. Synthesis of the patched RTL, the chains, the scan shift and
 # equivalence come from the templates of tools/eco.mk and mk/eco_flow.mk.
-ECO_PARENT_timeout_status := min_contributors
 ECO_METAL_LEVEL := bodrum_inr
 
 metal_dir := $(call eco_dir,timeout_status,$(ECO_METAL_LEVEL))
 metal_start := $(call eco_dir,min_contributors,$(ECO_METAL_LEVEL))
 metal_blocks := $(call eco_blocks,min_contributors,$(ECO_METAL_LEVEL))
+# The spares that the patch used, which the targets check takes as used rather than free
+ECO_SPARES_USED_timeout_status := $(metal_dir)/spare_patch.spares.txt
 
 # SYNTHESIS
 # The patched RTL is synthesized as for the other revisions. Its netlist is the reference of sign-off's

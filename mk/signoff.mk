@@ -7,7 +7,8 @@
 # does not stop the others, and the target fails if any step fails.
 SIGNOFF_PARTITIONS := inr_slice inr_slot_ctrl
 SIGNOFF_LEVELS := $(SIGNOFF_PARTITIONS) bodrum_inr
-SIGNOFF_REVISION_RUNS := inr_slice.drain_priority bodrum_inr.drain_priority bodrum_inr.min_contributors
+SIGNOFF_REVISION_RUNS := inr_slice.drain_priority bodrum_inr.drain_priority bodrum_inr.min_contributors \
+  bodrum_inr.timeout_status
 SIGNOFF_RUNS := $(SIGNOFF_LEVELS) $(SIGNOFF_REVISION_RUNS)
 SIGNOFF_JOBS ?= 6
 # --record here renews runs/signoff.csv from every run, after a change that moves the recorded figures.
@@ -38,27 +39,31 @@ signoff-run-bodrum_inr: signoff-top-layout | signoff-run-inr_slice signoff-run-i
 signoff-run-inr_slice.drain_priority: signoff-eco-drain_priority-inr_slice
 signoff-run-bodrum_inr.drain_priority: signoff-eco-drain_priority-bodrum_inr | signoff-run-inr_slice.drain_priority
 signoff-run-bodrum_inr.min_contributors: signoff-eco-min_contributors-bodrum_inr | signoff-run-inr_slice.drain_priority
+signoff-run-bodrum_inr.timeout_status: signoff-eco-timeout_status-bodrum_inr | signoff-run-inr_slice.drain_priority
 
 # ECOS
 # Each ECO starts once the routed base that it patches is finished, in a make of its own, so that no two
 # makes build the base's stages at once.
-.PHONY: signoff-eco-drain_priority-inr_slice signoff-eco-drain_priority-bodrum_inr signoff-eco-min_contributors-bodrum_inr
+.PHONY: signoff-eco-drain_priority-inr_slice signoff-eco-drain_priority-bodrum_inr signoff-eco-min_contributors-bodrum_inr \
+  signoff-eco-timeout_status-bodrum_inr
 signoff-eco-drain_priority-inr_slice: finish-inr_slice
 	$(MAKE) eco-drain_priority-inr_slice
 signoff-eco-drain_priority-bodrum_inr signoff-eco-min_contributors-bodrum_inr: signoff-top-layout signoff-eco-drain_priority-inr_slice
 	$(MAKE) $(patsubst signoff-%,%,$@)
+signoff-eco-timeout_status-bodrum_inr: signoff-eco-min_contributors-bodrum_inr
+	$(MAKE) eco-timeout_status-bodrum_inr
 
 # REVISION CHECKS
 # The own checks of a revision take each level's layout and sign-off run as revision_layouts and
 # revision_runs in mk/eco_flow.mk give them.
 define revision_check_rules
 .PHONY: check-scan-$(1) check-targets-$(1)
-check-scan-$(1): $(foreach level,$(ECO_LEVELS_$(1)) $(ECO_RETIMED_$(1)),eco-scan-$(1)-$(level))
+check-scan-$(1): $(foreach level,$(call eco_owned,$(1)),eco-scan-$(1)-$(level))
 
 check-targets-$(1):
 	@mkdir -p build/checks/$(1)
 	@status=0; for level in $(SIGNOFF_LEVELS); do echo "== $$$$level"; \
-	  LEVEL=$$$$level LAYOUTS="$(call revision_layouts,$(1))" RUNS="$(call revision_runs,$(1))" \
+	  LEVEL=$$$$level LAYOUTS="$(call revision_layouts,$(1))" RUNS="$(call revision_runs,$(1))" SPARES_USED="$(ECO_SPARES_USED_$(1))" \
 	    openroad -no_init -exit scripts/check_targets.tcl > build/checks/$(1)/targets.$$$$level.log 2>&1 || status=1; \
 	  grep -E '^(PASS|FAIL) |passed, |^TARGETS' build/checks/$(1)/targets.$$$$level.log; \
 	  grep -q '^TARGETS PASS$$$$' build/checks/$(1)/targets.$$$$level.log || status=1; \

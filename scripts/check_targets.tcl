@@ -187,6 +187,24 @@ proc ungated_clock {net} {
   return ""
 }
 
+# A metal-only revision names the spares that it used, as NAME and master per line. Those are checked to
+# be spares of the settings and are left out of the tie and open-output rules.
+set used_spares {}
+if {[info exists ::env(SPARES_USED)] && $::env(SPARES_USED) ne ""} {
+  set handle [open $::env(SPARES_USED)]
+  foreach line [split [read $handle] \n] {
+    if {[string trim $line] eq ""} continue
+    lassign [split $line \t] name master
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [[$inst getMaster] getName] ne $master} {
+      verdict 0 spares_used "$name ($master) named as used is no spare of this layout"
+      continue
+    }
+    dict set used_spares $name 1
+  }
+  close $handle
+}
+
 set mix [lsort $spare_gate_cells]
 set spare_count 0
 set flop_counts {}
@@ -221,6 +239,17 @@ dict for {cluster insts} $spares {
   foreach inst $insts {
     set master [[$inst getMaster] getName]
     if {$master eq $spare_tie_cell} continue
+    if {[dict exists $used_spares [$inst getName]]} {
+      if {$master eq $spare_flop_cell} {
+        set clock [ungated_clock [[$inst findITerm CLK] getNet]]
+        if {$clock eq ""} {
+          lappend faults "[$inst getName] is not on an ungated leaf"
+        } else {
+          dict incr flop_counts $clock
+        }
+      }
+      continue
+    }
     foreach iterm [$inst getITerms] {
       set mterm [$iterm getMTerm]
       if {[$mterm getSigType] in {POWER GROUND}} continue
@@ -250,7 +279,7 @@ dict for {cluster insts} $spares {
   }
 }
 verdict [expr {[llength $faults] == 0 && $spare_count > 0}] spare_cells \
-  "$spare_count cells, [llength $faults] faults [lrange $faults 0 3]"
+  "$spare_count cells, [dict size $used_spares] used by the revision, [llength $faults] faults [lrange $faults 0 3]"
 set flops_text {}
 set flops_right [expr {[dict size $flop_counts] == [dict size $expected_flops]}]
 dict for {clock count} $expected_flops {
