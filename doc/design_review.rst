@@ -6,8 +6,10 @@ concrete cases through it. Each finding below was shown with a failing case,
 and the plan was changed. The second group (SR) comes from a second reading of
 the plan, and PM-1 from the slot protocol model. The C group comes from a
 reading of the first routed and signed-off layouts, and the R group from a
-reading of release 1.0, and the DA group from an independent reading of the
-derivative's plan against release 1.1. Section names refer to
+reading of release 1.0, the DA group from an independent reading of the
+derivative's plan against release 1.1, and the DS group from an independent
+reading of the release 2.1 plan (spare cells and a metal-only revision)
+against release 2.0. Section names refer to
 the specification. Tests are named by their testbench run (``+test=`` name),
 model file or make target.
 
@@ -350,3 +352,44 @@ model file or make target.
        release 1.1's, each change explained.
      - the locked bench's ``FIGURE`` lines on the base and both revisions
        (runs table)
+   * - DS-1
+     - Thousands of cut edges start with fewer than two free tracks, so the
+       margin run's "exactly two fewer" cannot be made there. Judged against
+       an exact cut, the three release 2.0 tops had 65, 96 and 98 edges
+       over, single wires mostly on M6 beside the north strip's own straps.
+     - high
+     - Every cut edge is judged against max(free - 2, 0). Blockages stop
+       short of the next gcell, edges that must close get one blockage over
+       all their tracks, and the rest have their gcell capacity set, so the
+       cut is exact on every edge or the run fails. The strips' M5 and M6
+       straps sit on the router's gcells and close whole columns and rows.
+     - ``make margin-bodrum_inr`` and ``make margin-eco-<revision>``:
+       release 2.0's base top clean and each revision one edge over under
+       the rule; the release 2.1 tops (margin run record)
+   * - DS-2
+     - About 1,480 cells with tied inputs and open outputs, and a revision
+       whose only purpose was to prove them, read as cells that serve no
+       function.
+     - medium
+     - The spares serve the block's late changes, stay under 1% of each
+       level's cells and are counted apart in every figure. The revision
+       has a function of its own: software polls one bit for deadline
+       closures.
+     - specification, Spare cells; the targets check's ``spare_share``
+       line (function cells and spare cells) at every level
+   * - DS-3
+     - The cluster mix named a 2:1 mux, which the kit lacks, and simple
+       gates that the revisions' patches hardly used.
+     - low
+     - The mix is derived from the cells that both patches and the sticky
+       bit map onto, with AO22 for a mux.
+     - specification, Spare cells (Mix); the ``timeout_status`` revision,
+       built from the clusters' cells alone (its ECO record)
+   * - DS-4
+     - No spare flop on ``pclk``: a late fix on the APB side would need a
+       ``pclk`` register on a ``clk`` leaf and in a ``clk`` chain.
+     - low
+     - Every clock of a level has spare flops on its own ungated leaves and
+       chains, with one ``pclk`` flop in each west strip cluster.
+     - the targets check's ``spare_flops`` line (each on an ungated leaf of
+       its clock) and the scan shift check's spare flops per clock

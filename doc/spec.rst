@@ -1121,8 +1121,23 @@ Routing margin
 The margin run (``make margin-bodrum_inr`` and ``make
 margin-eco-<revision>``) global-routes the top with two tracks taken from
 every gcell edge of its own area: both strips, the west strip, the east
-margin and every channel. It must be free of overflow on the base top and on
-both revision tops. The method and its results are in the margin run record.
+margin and every channel. Each such edge may carry at most max(free - 2, 0)
+wires, where free is what the router had on it before the cut, and no edge
+may carry more than its capacity. The cut is made exact on every edge, by
+blockages and, where they cannot, by the edge's gcell capacity, and the run
+fails if it is not. It must pass on the base top and on every revision top.
+The method and its results are in the margin run record.
+
+The strips' own straps are laid on the router's 0.57 um gcells, so that each
+takes a whole gcell column (M5, a pair of 0.216 um straps every nine
+columns) or row (M6, 0.544 um straps, VDD and VSS alternating every seven
+rows) and leaves its neighbours whole. Straps that straddled two gcells left
+thousands of strip edges with one or two free tracks.
+
+The partitions' north and south pins alternate between M3 and M5, and the
+slice's middle pin group (command word, clock, reset, scan enable and
+credits) spans 24 um. With every pin on M5 the cut left one track too few
+below a slice's command pins and beside the controller's record pins.
 
 Partitions
 ~~~~~~~~~~
@@ -1720,10 +1735,15 @@ each ECO, release 2.0):
      - 1 SDFHx1, NOR2, AND4, NAND2, AND2 and 2 OA332
 
 Wide and-or gates, inverters and flops dominate. The kit has no 2:1 mux, so
-AO22 stands in for one. One cluster holds twelve gates: two INVx1, NAND2x1,
-NOR2x1, AND2x2, AND4x1, AO22x1, AO32x1, OAI22x1, two OA332x1 and AOI21x1, all
-RVT to keep their leakage low. It adds one SDFHx1 on each clock of its area
-and one TIELOx1, so 14 cells (15 in the top's west strip). Changes of the
+AO22 stands in for one. The sticky bit's set comes from the event queue over
+the controller and meets the APB registers in the west strip, about 440 um
+away, which no x1 gate drives at SS: a NOR2 over the whole length missed
+setup by 154 ps, and x1 inverters every 110 um by 260 ps. Each cluster
+therefore also holds a BUFx4f, so that a net can be repeated from cluster to
+cluster. One cluster holds thirteen gates: two INVx1, NAND2x1, NOR2x1,
+AND2x2, AND4x1, AO22x1, AO32x1, OAI22x1, two OA332x1, AOI21x1 and BUFx4f,
+all RVT to keep their leakage low. It adds one SDFHx1 on each clock of its
+area and one TIELOx1, so 15 cells (16 in the top's west strip). Changes of the
 size of ``drain_priority`` or ``min_contributors`` are far beyond any spare
 budget and stay ECOs with new cells. The spares cover a repair of a few gates
 and a register, such as the sticky bit.
@@ -1765,24 +1785,25 @@ the nearest cluster. The targets check measures it on the routed layout.
    * - slice
      - 3 x 6 over the datapath band between the macro columns (82.2 x 202.5
        um, boxes 27.4 x 33.75 um)
-     - 252 (0.87%)
+     - 270 (0.92%)
      - 52 um. Inside the band a box gives 13.7 + 16.9 um. The farthest cells
        are in the input queue band under the macros, up to 19 um west or
        east of the band, so a core corner is 32.4 + 16.9 um from the nearest
        cluster, and a cluster lands up to 2 um from its point.
    * - controller
      - 1 x 7 over the core (20.3 x 202.5 um, boxes 28.9 um high)
-     - 98 (0.65%)
+     - 105 (0.70%)
      - 27 um: 10.2 + 14.5 um from a core corner, and 2 um for where the
        cluster lands.
    * - top
-     - 3 along the south strip, 5 along the north strip (the middle one over
-       the event queue), 1 x 2 in the west strip. None in the channels,
-       whose tracks the routing margin holds.
-     - 142 (0.87%)
+     - 3 along the south strip, 4 along the north strip (at one, three, five
+       and seven eighths of its length, clear of the middle eighth under the
+       egress pins), 1 x 2 in the west strip. None in the channels, whose
+       tracks the routing margin holds.
+     - 137 (0.80%)
      - 165 um. The top's farthest cells are repeaters in the channels
-       halfway up the row, 111 um below the north strip's clusters and up
-       to 50 um along it.
+       halfway up the row, about 106 um from the strips' clusters across
+       and up to 50 um along.
 
 RTL freeze
 ----------

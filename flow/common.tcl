@@ -98,9 +98,10 @@ set block_cells {}
 
 # SPARE CELLS
 # The mix of one cluster, derived in the specification from the revisions'
-# patches. The kit has no 2:1 mux, so AO22 stands in for one.
+# patches. The kit has no 2:1 mux, so AO22 stands in for one. The buffer
+# repeats a net from cluster to cluster, which the x1 gates cannot drive.
 set spare_gate_cells {}
-foreach cell {INVx1 INVx1 NAND2x1 NOR2x1 AND2x2 AND4x1 AO22x1 AO32x1 OAI22x1 OA332x1 OA332x1 AOI21x1} {
+foreach cell {INVx1 INVx1 NAND2x1 NOR2x1 AND2x2 AND4x1 AO22x1 AO32x1 OAI22x1 OA332x1 OA332x1 AOI21x1 BUFx4f} {
   lappend spare_gate_cells ${cell}_ASAP7_75t_R
 }
 set spare_flop_cell SDFHx1_ASAP7_75t_R

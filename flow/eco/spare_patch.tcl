@@ -257,8 +257,8 @@ set written_place [dict get $clusters $written_cluster]
 
 # The kit's x1 cells are too weak to drive the strips' lengths at the slow corner: a NOR2 driving all
 # 440 um missed setup by 154 ps, and inverters in steps of 110 um by 260 ps, each with a transition over
-# the limit. So the AND2x2 of the written cluster, inputs joined, drives the net onward, and that of every
-# cluster inside the box between the two ends repeats it, nearest first.
+# the limit. So the buffer of the written cluster drives the net onward, and that of every cluster inside
+# the box between the two ends repeats it, nearest first.
 lassign $written_place wx wy
 lassign $logic_place lx ly
 set steps {}
@@ -269,9 +269,9 @@ dict for {cluster place} $clusters {
     lappend steps [list $cluster [distance $place $written_place]]
   }
 }
-set written_repeaters [list ${written_cluster}_and2x2_1]
+set written_repeaters [list ${written_cluster}_bufx4f_1]
 foreach step [lsort -integer -index 1 $steps] {
-  lappend written_repeaters [lindex $step 0]_and2x2_1
+  lappend written_repeaters [lindex $step 0]_bufx4f_1
 }
 puts "spare patch: logic in $logic_cluster, timeout_written from $written_cluster through [join $written_repeaters { }]"
 
