@@ -345,7 +345,8 @@ proc level {inst} {
       return $low
     }
   }
-  set net [new_net eco_[string map {. _ [ _ ] {}} [lindex [split [$inst getName] \$] 0]]]
+  # Names from escaped identifiers keep their backslashes in the database, which no net name should carry.
+  set net [new_net eco_[string map [list \\ {} . _ \[ _ \] {}] [lindex [split [$inst getName] \$] 0]]]
   gate [spare_inverter] $net [list A [source $qn $::logic_place]]
   return $net
 }
