@@ -1,5 +1,5 @@
 diff --git a/tb/bodrum_inr_tb.sv b/tb/bodrum_inr_tb.sv
-index 05ec5c8..ed63593 100644
+index 05ec5c8..b31b1fa 100644
 --- a/tb/bodrum_inr_tb.sv
 +++ b/tb/bodrum_inr_tb.sv
 @@ -88,7 +88,7 @@ module bodrum_inr_tb;
@@ -60,48 +60,16 @@ index 05ec5c8..ed63593 100644
      expect_write(ADDR_STATUS, 32'h0000_0001);
      model.status_framing = 0;
      expect_write(ADDR_DROP_COUNT, 32'h0);
-@@ -2021,6 +2029,339 @@ module bodrum_inr_tb;
+@@ -2021,6 +2029,294 @@ module bodrum_inr_tb;
      finish_run();
    endtask
  
 +  // TIMEOUT STATUS
 +
-+  // Edges at which the event queue takes a record with timeout set, and at
-+  // which a write to STATUS with bit 1 set takes effect. The sweep below
-+  // places the two against each other; the results are judged at the port.
-+  longint       probe_edge;
-+  int           timeout_writes;
-+  longint       timeout_write_edge;
-+  int           timeout_clears;
-+  longint       timeout_clear_edge;
-+
-+  always @(posedge clk) begin
-+    probe_edge++;
-+    if (dut.u_event_queue.rec_valid_q === 1'b1 && dut.u_event_queue.rec_q.timeout === 1'b1) begin
-+      timeout_writes++;
-+      timeout_write_edge = probe_edge;
-+    end
-+    if (dut.u_apb_regs.write_select[int'(ADDR_STATUS[11:2])] === 1'b1 && dut.u_apb_regs.wdata_q[1] === 1'b1) begin
-+      timeout_clears++;
-+      timeout_clear_edge = probe_edge;
-+    end
-+  end
-+
 +  // Only while no record with timeout set is on its way to the queue.
 +  task automatic clear_timeout_seen();
 +    expect_write(ADDR_STATUS, 32'h0000_0002);
 +    status_timeout = 0;
-+  endtask
-+
-+  task automatic wait_timeout_write(int count, int limit);
-+    int waited;
-+    waited = 0;
-+    while (timeout_writes < count && waited < limit) begin
-+      @(negedge clk);
-+      waited++;
-+    end
-+    if (timeout_writes < count)
-+      fail($sformatf("no timeout record reached the event queue within %0d cycles", limit));
 +  endtask
 +
 +  // A slot of two peers that hears from peer 0 alone and closes on its
@@ -141,7 +109,6 @@ index 05ec5c8..ed63593 100644
 +  // against both bits.
 +  task automatic test_timeout_status();
 +    inr_slot     held;
-+    int          writes;
 +    longint      egress_before;
 +    longint      events_before;
 +    int          waited;
@@ -163,14 +130,14 @@ index 05ec5c8..ed63593 100644
 +    // bit must be 1 before the event can reach evt_data.
 +    egress_mode = READY_NEVER;
 +    event_mode = READY_NEVER;
-+    writes = timeout_writes;
 +    egress_before = egress_beats;
 +    events_before = events_seen;
 +    source.send_request(16'h7200, 8'h03, 1, 8);
 +    wait_open();
 +    held = newest_slot(16'h7200);
 +    source.send_cell(16'h7200, 0, 0);
-+    wait_timeout_write(writes + 1, 2000);
++    wait_ingress_idle();
++    wait_until(held.close_max() + MARGIN);
 +    expect_read(ADDR_STATUS, status_word(1));
 +    if (egress_beats != egress_before || evt_valid !== 1'b0)
 +      fail("the timeout slot's rows or event left while m_axis_tready was 0");
@@ -279,17 +246,17 @@ index 05ec5c8..ed63593 100644
 +  endtask
 +
 +  // A timeout slot closes behind 44 rows of two complete slots with egress
-+  // stalled, so its record waits until three rows have left. Its write into
-+  // the event queue then follows the resumption of egress by a fixed number
-+  // of cycles. The clearing write starts LEAD pclk edges after a reference
-+  // edge and egress resumes delay clk edges after the same one. The offset
-+  // is the timeout write's edge less the clear's edge.
-+  task automatic clear_against_timeout(logic [15:0] tag, int delay, output longint offset);
-+    localparam int LEAD = 4;
-+    inr_slot held;
-+    int      writes;
-+    int      clears;
-+    bit      expected;
++  // stalled, so its record waits until three rows have left and is then
++  // written a fixed number of cycles after egress resumes. Counted from one
++  // pclk edge, the clearing write is issued after LEAD more pclk edges and
++  // egress resumes after delay clk edges. seen is STATUS bit 1 once all has
++  // drained.
++  task automatic clear_against_timeout(logic [15:0] tag, int delay, output bit seen);
++    localparam int LEAD = 3;
++    inr_slot     held;
++    longint      egress_before;
++    logic [31:0] value;
++    bit          error;
 +
 +    egress_mode = READY_NEVER;
 +    source.send_request(tag, 8'h01, 8, NEVER_DEADLINE);
@@ -301,119 +268,102 @@ index 05ec5c8..ed63593 100644
 +      source.send_cell(tag + 16'h0100, 0, c);
 +    wait_ingress_idle();
 +    wait_cycles(20);
-+    writes = timeout_writes;
 +    source.send_request(tag + 16'h0200, 8'h03, 1, 2);
 +    wait_open();
 +    held = newest_slot(tag + 16'h0200);
++    egress_before = egress_beats;
 +    wait_until(held.close_max() + MARGIN);
-+    if (timeout_writes != writes)
-+      fail($sformatf("the record of tag %h did not wait for egress", held.tag));
 +    expect_read(ADDR_STATUS, status_word(0));
++    if (held.evented || egress_beats != egress_before)
++      fail($sformatf("rows or the event of tag %h left while m_axis_tready was 0", held.tag));
 +
-+    clears = timeout_clears;
++    // Both branches and the write begin 1 ns after a pclk edge, so that no
++    // wait for pclk starts on an edge.
++    @(posedge pclk);
++    #1;
 +    fork
 +      begin
-+        @(posedge pclk);
 +        repeat (LEAD)
 +          @(posedge pclk);
++        #1;
 +        expect_write(ADDR_STATUS, 32'h0000_0002);
 +      end
 +      begin
-+        @(posedge pclk);
 +        repeat (delay)
 +          @(posedge clk);
 +        @(negedge clk);
 +        egress_mode = READY_ALWAYS;
 +      end
 +    join
-+    wait_timeout_write(writes + 1, 2000);
-+    if (timeout_clears != clears + 1 || timeout_writes != writes + 1) begin
-+      fail($sformatf("%0d timeout writes and %0d clears in the trial of tag %h, expected one each",
-+                     timeout_writes - writes, timeout_clears - clears, tag));
-+      offset = -99;
-+    end
-+    else
-+      offset = timeout_write_edge - timeout_clear_edge;
 +
-+    // A set in the cycle of the clear, or after it, leaves the bit at 1.
 +    wait_all_done(3000);
 +    if (held.complete)
 +      fail($sformatf("slot of tag %h was not judged as timed out", held.tag));
-+    expected = offset >= 0;
-+    status_timeout = expected;
-+    expect_read(ADDR_STATUS, status_word(expected));
-+    if (expected)
++    apb_read(ADDR_STATUS, value, error);
++    if (error || (value & 32'hFFFF_FFFD) !== (status_word(0) & 32'hFFFF_FFFD))
++      fail($sformatf("read of STATUS gave PSLVERR %b and %h, expected %h apart from bit 1",
++                     error, value, status_word(0)));
++    seen = value[1];
++    status_timeout = seen;
++    if (seen) begin
 +      clear_timeout_seen();
++      expect_read(ADDR_STATUS, status_word(0));
++    end
 +  endtask
 +
-+  // Sweeps the clear from two cycles before the timeout write to two after
-+  // it. The first trial finds the offset for its delay, and each later one
-+  // aims at an offset not yet met; pclk drifts against clk, so a trial can
-+  // land one cycle off its aim.
++  // Moves the resumption of egress one clk cycle at a time over 32 cycles,
++  // so that the timeout record is written from well before the clearing
++  // write takes effect to well after it. The clear lands about one pclk cycle
++  // later in the simulator than in Verilator, and the window holds the step
++  // with about ten cycles to spare in both. Bit 1 must read 0 in the early
++  // trials and 1 from some trial on, with both present and no 0 after a 1.
++  // The ports show neither cycle, so this checks the order and that the bit
++  // holds, but not which trial put the two in the same cycle. That a set in
++  // the cycle of a clear wins rests on the register file's formal proof.
 +  task automatic test_timeout_clear_race();
-+    localparam int SPAN = 2;
-+    localparam int TRIALS = 14;
-+    bit     met [2*SPAN+1];
-+    int     delay;
-+    int     aim;
-+    int     trial;
-+    longint offset;
-+    string  offsets;
++    localparam int FIRST_DELAY = 14;
++    localparam int TRIALS = 32;
++    bit    seen;
++    int    ones;
++    int    step;
++    string outcomes;
 +
 +    power_up_reset(16, 6);
 +    apb_checks_on = 1;
 +    set_tick_div(15);
-+    foreach (met[i])
-+      met[i] = 0;
-+    offsets = "";
-+    delay = 36;
-+    aim = 0;
-+    for (trial = 0; trial < TRIALS; trial++) begin
-+      if (trial > 0) begin
-+        aim = SPAN + 1;
-+        for (int i = 2 * SPAN; i >= 0; i--)
-+          if (!met[i])
-+            aim = i - SPAN;
-+        if (aim > SPAN)
-+          break;
-+        delay += aim - int'(offset);
-+      end
-+      if (delay < 0) begin
-+        fail($sformatf("offset %0d needs egress to resume before the reference edge", aim));
-+        break;
-+      end
-+      clear_against_timeout(16'h7500 + 16'(trial), delay, offset);
-+      offsets = {offsets, $sformatf(" %0d", offset)};
-+      if (offset >= -SPAN && offset <= SPAN)
-+        met[offset + SPAN] = 1;
-+      else if (offset == -99)
-+        break;
++    ones = 0;
++    step = -1;
++    outcomes = "";
++    for (int trial = 0; trial < TRIALS; trial++) begin
++      clear_against_timeout(16'h7500 + 16'(trial), FIRST_DELAY + trial, seen);
++      outcomes = {outcomes, seen ? "1" : "0"};
++      if (seen && ones == 0)
++        step = FIRST_DELAY + trial;
++      if (seen)
++        ones++;
++      else if (ones > 0)
++        fail($sformatf("bit 1 read 0 with egress resumed after %0d cycles, but 1 after %0d", FIRST_DELAY + trial, step));
 +    end
-+    $display("timeout write less clear, by trial:%s", offsets);
-+    $display("FIGURE timeout_clear_trials %0d", trial);
-+    foreach (met[i])
-+      if (!met[i])
-+        fail($sformatf("no trial put the timeout write %0d cycles from the clearing write", i - SPAN));
++    $display("timeout_seen after the clear, egress resumed after %0d to %0d cycles: %s",
++             FIRST_DELAY, FIRST_DELAY + TRIALS - 1, outcomes);
++    if (ones == 0 || ones == TRIALS)
++      fail($sformatf("bit 1 read %0d in every trial, so the sweep missed the timeout write", ones > 0));
++    $display("FIGURE timeout_clear_step %0d", step);
 +    finish_run();
 +  endtask
 +
    // Each reset alone in mid-traffic, both together, all at their minimum
    // lengths, and a transfer on every port in the first cycle after each.
    task automatic test_resets();
-@@ -2452,6 +2793,12 @@ module bodrum_inr_tb;
+@@ -2452,6 +2748,7 @@ module bodrum_inr_tb;
      apb_reset_edges = 0;
      checks_on = 0;
      apb_checks_on = 0;
 +    status_timeout = 0;
-+    probe_edge = 0;
-+    timeout_writes = 0;
-+    timeout_write_edge = -1;
-+    timeout_clears = 0;
-+    timeout_clear_edge = -1;
      drain_slot = null;
      drain_beat = 0;
      drained_queue.delete();
-@@ -2514,6 +2861,10 @@ module bodrum_inr_tb;
+@@ -2514,6 +2811,10 @@ module bodrum_inr_tb;
          test_min_contributors();
          test_min_contributors_sr6();
        end
