@@ -37,3 +37,26 @@ $(FORMAL_PASSES): $(FORMAL_DIR)/%.pass:
 
 $(FORMAL_FAILS): $(FORMAL_DIR)/%.fail:
 	sh formal/run.sh $* fail $(FORMAL_DIR) $(FORMAL_HARD_LIMIT_S)
+
+# TIMEOUT STATUS
+# The bench sees STATUS bit 1 only at the APB port, where no trial can be told to put the timeout
+# record's write and the clearing write in the same clk cycle. timeout_seen proves by PDR, on the
+# patched register file with every input free, that such a set wins, and with the reset, the set
+# alone, the clear alone and the hold the bit's whole next state. timeout_seen_queue proves on the
+# patched event queue that timeout_written is high in exactly the cycles whose edge stores a record
+# with timeout set. Their twins, the clear in front of the set and timeout_written a cycle late,
+# must each fail on those assertions alone. The four jobs take about 8 s.
+prove-mutants: prove-timeout-status
+
+TIMEOUT_STATUS_PASSES := $(FORMAL_DIR)/timeout_seen.pass $(FORMAL_DIR)/timeout_seen_queue.pass
+TIMEOUT_STATUS_FAILS := $(FORMAL_DIR)/timeout_seen_clear_wins.fail $(FORMAL_DIR)/timeout_seen_queue_late.fail
+
+.PHONY: prove-timeout-status $(TIMEOUT_STATUS_PASSES) $(TIMEOUT_STATUS_FAILS)
+
+prove-timeout-status: $(TIMEOUT_STATUS_PASSES) $(TIMEOUT_STATUS_FAILS)
+
+$(TIMEOUT_STATUS_PASSES): $(FORMAL_DIR)/%.pass: eco-src-timeout_status
+	sh formal/timeout_seen.sh $* pass $(FORMAL_DIR) $(FORMAL_HARD_LIMIT_S)
+
+$(TIMEOUT_STATUS_FAILS): $(FORMAL_DIR)/%.fail: eco-src-timeout_status
+	sh formal/timeout_seen.sh $* fail $(FORMAL_DIR) $(FORMAL_HARD_LIMIT_S)
