@@ -237,6 +237,103 @@ fifth cluster in the north strip's middle eighth, would be needed before timeout
 be signed off on the rebuilt top. This is a limit of the spare grid, not of the patch,
 which found the new clusters, tap and route by query unchanged.
 
+Bench and proof
+---------------
+
+The bench run ``timeout_status`` reads STATUS and ID at the APB port alone, since the
+sign-off design check forbids a bench that reaches inside ``dut``. It checks the reset
+value after ``rst_n`` and after a second core reset taken while the bit is 1, that
+``presetn`` keeps the bit, the set by a timeout record with egress and events held (the bit
+reads 1 while the event waits on ``evt_data``), no set by complete slots, clears by bit 1
+alone with framing_error cleared by bit 0 alone, the slot count and the other registers
+unchanged, and ID 0x4252_0002.
+
+In the sweep, a timeout slot closes behind 44 rows of two complete slots with egress
+stalled, so its record is written a fixed number of cycles after egress resumes. The
+clearing write is issued at a fixed pclk edge, and egress resumes 14 to 45 clk cycles
+after the same reference, one cycle per trial. Each trial reads STATUS once all has
+drained. Bit 1 must read 0 in the early trials and 1 from some trial on, with both
+present and no 0 after a 1. In Verilator the step lies at 25 cycles, and in the simulator
+at 34, because the clear takes effect about one pclk cycle later there::
+
+    timeout_seen after the clear, egress resumed after 14 to 45 cycles: 00000000000111111111111111111111
+
+The ports show neither the record's write nor the clear's cycle, so the run checks the
+order and that the bit holds, but it cannot tell which trial put the two in the same
+cycle. The same-cycle rule therefore rests on the proof. ``make prove-timeout-status``
+(a prerequisite of ``prove-mutants``) runs four ABC PDR jobs on the patched copy, with
+every input free and counterexamples replayed on z3:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - job
+     - checks
+     - verdict
+   * - ``timeout_seen``
+     - ``inr_apb_regs``: after a cycle with ``rst_n`` low the bit is 0, with a set and a
+       clear it is 1, with a set alone 1, with a clear alone 0, else it holds
+     - proved (PDR 0.03 s)
+   * - ``timeout_seen_clear_wins``
+     - the same, with the clear in front of the set
+     - fails on ``set_wins``
+   * - ``timeout_seen_queue``
+     - ``inr_event_queue``: ``timeout_written`` is high in exactly the cycles whose edge
+       stores a record with timeout set
+     - proved (PDR 0.11 s)
+   * - ``timeout_seen_queue_late``
+     - the same, with ``timeout_written`` a cycle late
+     - fails on ``not_written``
+
+The whole target takes about 8 s. The hand mutants of the RTL patch were run on the new
+run in the simulator from zero and random starts, and on the proofs. The first three
+only move the step by a cycle from the patched RTL's 34 (25 in Verilator), which the
+bench cannot judge:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 25 35
+
+   * - mutant
+     - bench run
+     - proof
+   * - clear wins over set
+     - passes (step at 35, Verilator 26)
+     - fails, ``set_wins``
+   * - set one cycle late
+     - passes (step at 33, Verilator 24)
+     - fails, ``not_written``
+   * - set one cycle early
+     - passes (step at 35, Verilator 26)
+     - fails, ``not_written``
+   * - not sticky; any STATUS write clears; set on the event's transfer; reset value 1;
+       set by every record; set on the port register's load; cleared by bit 0; set by
+       complete records
+     - fails
+     - fails
+   * - ID unchanged; bit 1 read from bit 0; framing_error cleared by bit 1; bit 1 in
+       every register
+     - fails
+     - passes (outside the proof)
+
+What was run on the revised patch:
+
+- ``make eco-sim-timeout_status`` in Verilator: every base run, the drain path bench,
+  ``drain_priority``, ``min_contributors`` and ``timeout_status`` pass from zero and
+  random starts (8.4 s for the zero start).
+- ``signoff run signoff/bodrum_inr.timeout_status.toml --only lock,design,bench -j 3``::
+
+      PASS  lock         2 of 2 items passed, 0 s
+      PASS  design       14 of 14 items passed, 10 s
+      PASS  bench        16 of 16 items passed, 104 s
+
+- ``make eco-sim-timeout_status-unpatched``: ``timeout_status`` fails from both starts
+  without the RTL patch.
+- ``make prove-timeout-status`` and ``make prove-mutants`` (all 13 jobs, 1 min 52 s).
+- The hand mutants in the simulator, the first three also in Verilator. The proofs cover
+  neither the read path nor framing_error, and the mutants were not run at gate level.
+
 Not run
 -------
 
