@@ -126,13 +126,15 @@ set m7_cut_pitch 0.078
 set middle_stage_x [expr {[partition_x u_slice1] - $channel / 2}]
 set last_stage_x [expr {[partition_x u_slot_ctrl] + $ctrl_width / 2}]
 set south_box [list [lindex $core_box 1] [expr {$row_y - 0.5}]]
-# The egress handshake registers sit under the egress pins in the middle of
-# the north strip. Placed 35 um west of m_axis_tready's pin, they drew the
-# enable logic of the egress output gate with them, and that port's path
-# into the gate, which is clocked 235 ps ahead of the port registers, came
-# out at +75.2 ps.
-set egress_x [expr {$die_width / 2}]
-set egress_box [list [expr {$egress_x - 12}] [expr {$row_y + $partition_height + 1.0}] [expr {$egress_x + 12}] [lindex $core_box 3]]
+# The egress handshake registers sit under the egress pins, over the
+# controller. Placed 35 um west of m_axis_tready's pin, they drew the enable
+# logic of the egress output gate with them, and that port's path into the
+# gate, which is clocked 235 ps ahead of the port registers, came out at
+# +75.2 ps. Their box keeps clear of the mouth of the channel west of the
+# controller, where the routing stage's buffers around a box centred on the
+# die left the margin run 73 edges over.
+set egress_x [expr {[partition_x u_slot_ctrl] + 4.0}]
+set egress_box [list $egress_x [expr {$row_y + $partition_height + 1.0}] [expr {$egress_x + 16.0}] [lindex $core_box 3]]
 set cell_regions [list \
   [list egress_control {u_egress.m_axis_tvalid*} $egress_box] \
   [list egress_control {u_egress.m_axis_tlast*} $egress_box] \
@@ -181,17 +183,15 @@ set port_buffer BUFx2_ASAP7_75t_R        ;# for ports that meet logic directly
 # stand behind the ports after the tree are kept from then on.
 set keep_port_buffers 1
 set cts_detached_masters {}
-# Repair works on every path under 90 ps, because the top must stay within
-# 10 ps of release 2.0's +91.4 ps at SS in sign-off, and its port paths into
-# the egress clock gate had come out at +64.9 ps.
-set setup_margin 90
+set setup_margin 10
 # Scan paths between the branches of two clock gates lost 7 ps of hold from
 # the global routes to the extracted wires.
 set hold_margin 15
 # Hold repair had put a hold buffer (58 ps at SS) on m_axis_tready's port
 # net, in front of the egress clock gate's enable, which then came out at
-# +63.8 ps. Hold buffers keep the setup repair's margin.
-set hold_setup_margin $setup_margin
+# +63.8 ps. Hold buffers keep 90 ps of setup slack, so they go on the
+# branches that need them.
+set hold_setup_margin 90
 
 # ROUTING
 # The NIC's tracks are blocked by obstructions that are narrower than a wire,

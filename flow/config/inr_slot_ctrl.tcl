@@ -24,14 +24,18 @@ set hor_pin_layer M4
 # one track too few at the pin edges where the command word enters a slice
 # and where the records leave the controller.
 set ver_pin_layer {M3 M5}
+# The scan outputs leave from the middle of the north edge. At its west
+# corner, beside the mouth of the channel, they left the margin run one
+# track over there.
 set pin_groups [list \
   [list bottom 0.3 1.5 {scan_in}] \
   [list bottom 1.6 9.0 {open_* cfg_tick_div}] \
   [list bottom 9.1 9.6 {clk rst_n scan_en}] \
   [list bottom 9.7 12.9 {desc_*}] \
   [list bottom 13.0 [expr {$ctrl_width - 0.3}] {cmd_beat_* cmd_drain_* drain_credit}] \
-  [list top 0.3 1.5 {scan_out}] \
-  [list top 1.6 [expr {$ctrl_width - 0.3}] {free_* rec_* stat_*}]]
+  [list top 0.3 13.0 {rec_*}] \
+  [list top 13.1 14.3 {scan_out}] \
+  [list top 14.4 [expr {$ctrl_width - 0.3}] {free_* stat_*}]]
 
 # POWER GRID
 # M5 and M6 straps carry the supply out of the partition and are its pins.
