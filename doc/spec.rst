@@ -1631,8 +1631,8 @@ is the buffered copy nearest its gate that has no wire on M5 or above.
      - ``timeout_written``
      - QN of ``rec_valid_q`` and ``rec_q[28]``
      - written_0
-   * - AND2x2 of each cluster on the way
-     - repeater, inputs joined
+   * - BUFx4f of each cluster on the way
+     - repeater
      - the stage before
      - written_1 onward
    * - NOR2x1
@@ -1688,11 +1688,10 @@ carrying ``timeout_seen``. The NOR2 goes to the cluster nearest the event
 queue's two registers, to keep the branches on their QN pins short, and the
 pulse then crosses the north and west strips, about 440 um. The kit's x1
 cells cannot drive such lengths at SS. A NOR2 alone missed setup by 154 ps,
-and inverters every 110 um by 260 ps, with transitions over the limit. The
-AND2x2 of the queue's cluster and of every cluster in the box between the two
-ends repeat it, nearest first, in steps of 100 to 130 um. Steps of 150 um,
-as the grid of four north-strip clusters gives, are beyond what an AND2x2
-drives within the transition limit at SS.
+and inverters every 110 um by 260 ps, with transitions over the limit, and
+the AND2x2 of each cluster missed by 52 ps over the 142 um steps of the north
+strip's four clusters. The BUFx4f of the queue's cluster and of every cluster
+in the box between the two ends repeat it, nearest first.
 
 The new paths are those from ``rec_valid_q`` and ``rec_q[28]`` through the
 repeaters to the flop (the only long one), the flop's loop through its clear
@@ -1700,7 +1699,7 @@ and hold, the APB handshake registers and selects into both read bits, and
 the flop into bit 1. The patch changes no cell, and routes only the nets
 whose pins it changed, on M1 to M4, with every other wire held. The
 run record Timeout status as a metal-only ECO gives the spares, nets, lengths
-and slacks of the development build.
+and slacks.
 
 Spare cells
 -----------

@@ -650,5 +650,10 @@ Records
 - ``drain-scaler-tests.rst``: the drain path bench of the two-multiplier
   scaler, its figures on release 1.1 and the derivative, and the planted
   faults that it catches and misses.
+- ``spare-layout.rst``: release 2.1's base with spare cells, from the first
+  build to the top's setup, the pin layers for the exact margin rule and the
+  repeaters in the spare mix.
+- ``timeout-status-eco.rst``: the ``timeout_status`` revision in metal
+  alone, its spares, nets, paths, bench and proofs.
 - ``signoff.csv``: figures recorded by the sign-off command for its record
   check.

@@ -65,18 +65,18 @@ bodrum_inr-min_contributors,wire_length_um,211810
 inr_slice,bench_eight_peer_beats_per_cycle,1
 inr_slice,bench_few_peer_beats_per_cycle,1
 inr_slice,bench_fullrate_beats_per_cycle,1
-inr_slice,cell_area_um2,4853.67
+inr_slice,cell_area_um2,4885.58
 inr_slice,core_area_um2,24177.3
 inr_slice,die_area_um2,24667.3
 inr_slice,excepted_endpoints,0
 inr_slice,exceptions,2
-inr_slice,hold_slack_ns,0.007971
+inr_slice,hold_slack_ns,0.012599
 inr_slice,period_ns,1.111
-inr_slice,power_mw,36.3144
-inr_slice,setup_slack_ns,0.089327
+inr_slice,power_mw,36.3013
+inr_slice,setup_slack_ns,0.133155
 inr_slice,synth_cells,21236
-inr_slice,timed_endpoints,30398
-inr_slice,wire_length_um,195293
+inr_slice,timed_endpoints,30434
+inr_slice,wire_length_um,198421
 inr_slice-drain_priority,bench_drain_wait_bank1_longest_cycles,4
 inr_slice-drain_priority,bench_drain_wait_longest_cycles,8
 inr_slice-drain_priority,bench_drain_wait_three_beat_longest_cycles,5
@@ -87,31 +87,31 @@ inr_slice-drain_priority,bench_fullrate_beats_per_cycle,0.9532
 inr_slice-drain_priority,bench_fullrate_closing_beats_per_cycle,0.9459
 inr_slice-drain_priority,bench_fullrate_quiet_cycles,63
 inr_slice-drain_priority,bench_holed_stream_cycles,896
-inr_slice-drain_priority,cell_area_um2,4856.01
+inr_slice-drain_priority,cell_area_um2,4889.3
 inr_slice-drain_priority,core_area_um2,24177.3
 inr_slice-drain_priority,die_area_um2,24667.3
 inr_slice-drain_priority,eco_changed_cells_pct,0
 inr_slice-drain_priority,excepted_endpoints,0
 inr_slice-drain_priority,exceptions,2
-inr_slice-drain_priority,hold_slack_ns,0.007324
+inr_slice-drain_priority,hold_slack_ns,0.012991
 inr_slice-drain_priority,period_ns,1.111
-inr_slice-drain_priority,power_mw,36.6888
-inr_slice-drain_priority,setup_slack_ns,0.08898
+inr_slice-drain_priority,power_mw,36.6849
+inr_slice-drain_priority,setup_slack_ns,0.133177
 inr_slice-drain_priority,synth_cells,21204
-inr_slice-drain_priority,timed_endpoints,30414
-inr_slice-drain_priority,wire_length_um,198432
+inr_slice-drain_priority,timed_endpoints,30450
+inr_slice-drain_priority,wire_length_um,202542
 inr_slot_ctrl,bench_eight_peer_beats_per_cycle,1
 inr_slot_ctrl,bench_few_peer_beats_per_cycle,1
 inr_slot_ctrl,bench_fullrate_beats_per_cycle,1
-inr_slot_ctrl,cell_area_um2,2321.89
+inr_slot_ctrl,cell_area_um2,2335.79
 inr_slot_ctrl,core_area_um2,4111.56
 inr_slot_ctrl,die_area_um2,4332.24
 inr_slot_ctrl,excepted_endpoints,0
 inr_slot_ctrl,exceptions,2
-inr_slot_ctrl,hold_slack_ns,0.005718
+inr_slot_ctrl,hold_slack_ns,0.011677
 inr_slot_ctrl,period_ns,1.111
-inr_slot_ctrl,power_mw,1.88137
-inr_slot_ctrl,setup_slack_ns,0.105089
+inr_slot_ctrl,power_mw,1.89367
+inr_slot_ctrl,setup_slack_ns,0.209572
 inr_slot_ctrl,synth_cells,13252
-inr_slot_ctrl,timed_endpoints,12294
-inr_slot_ctrl,wire_length_um,122610
+inr_slot_ctrl,timed_endpoints,12308
+inr_slot_ctrl,wire_length_um,118836

@@ -8,7 +8,92 @@ with every other net held as special wiring, and finishing writes the DEF, GDS, 
 SPEF from the spliced DEF without fill or placement. The gates are derived in the
 specification, section Timeout status.
 
-We ran it on a development copy of min_contributors' top as ``make eco`` wrote it at
+Release 2.1 build
+-----------------
+
+On the release 2.1 base (spare clusters with a BUFx4f each, built from commit 649caa8 with
+the ECO route fix that followed it) ``make eco`` built the revision on the min_contributors top. Sixteen spares were
+used, all named in ``spare_patch.spares.txt`` of the ECO folder::
+
+    spare patch: logic in spare_07, timeout_written from spare_05 through spare_05_bufx4f_1 spare_04_bufx4f_1 spare_03_bufx4f_1 spare_08_bufx4f_1
+    spare patch: 16 spares used, 33 nets changed
+    route: 16716 nets held with 287954 shapes, 33 nets to route
+    route: 0 violations after routing
+    finish: 0 cells added, 0 removed, 0 moved, 0 resized, moved and resized 0.00% of 15445
+    compare: PASS
+
+The flop and eleven gates of cluster 07 (west strip, beside the APB registers) hold the
+register, its clear and the two read bits. The NOR2 of cluster 05 (north strip, 61 um
+from the event queue's registers) forms ``timeout_written``, which the BUFx4f of
+clusters 05, 04, 03 (north strip) and 08 (west strip) carry to cluster 07. The long nets,
+from the finished DEF's comparison (lengths in um; every net of the patch stays on M2 to
+M4, with vias V1 to V3 only):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 48
+
+   * - net
+     - length
+     - layers
+   * - ``eco_timeout_written_1`` (05 to 04)
+     - 158.7
+     - M2 3.4, M3 15.9, M4 139.4
+   * - ``eco_timeout_written_2`` (04 to 03)
+     - 143.8
+     - M3 1.0, M4 142.7
+   * - ``eco_timeout_written_3`` (03 to 08)
+     - 122.7
+     - M3 58.5, M4 64.2
+   * - ``eco_timeout_written`` (08 to 07)
+     - 106.9
+     - M2 0.1, M3 103.3, M4 3.4
+   * - QN of ``rec_q[28]`` (``_01178_``), a reset copy (``net6245``)
+     - 73.1, 68.1
+     - M2 to M4
+   * - the other 27 nets
+     - 0.4 to 32.7
+     - M2 to M4
+
+Worst path through the new nets, flow timing on the extracted finished top:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 18 18 20
+
+   * - through
+     - setup at SS
+     - hold at FF
+     - endpoint
+   * - ``timeout_written`` chain, next state
+     - +200.9 ps
+     - +50.5 ps
+     - flop D
+   * - clear and hold
+     - +687.6 ps
+     - +50.5 ps
+     - flop D
+   * - ``execute``, read select
+     - +696.0 ps
+     - +45.9 ps
+     - ``access_rdata[1]``
+   * - ``timeout_seen``
+     - +838.0 ps
+     - +62.7 ps
+     - ``access_rdata[1]``
+   * - read bit 0, read bit 1
+     - +485.2, +461.4 ps
+     - +64.2, +45.9 ps
+     - ``access_rdata[0]``, ``[1]``
+
+The whole top reads setup +91.3 ps at SS and hold +5.3 ps at SS and +2.7 ps at FF in the
+flow, as min_contributors' top did before the patch. The sign-off runs of this build are
+in the runs table. The sections below record the development builds that led here.
+
+Development builds
+------------------
+
+We first ran it on a development copy of min_contributors' top as ``make eco`` wrote it at
 08:47, with the drain_priority slice and the base controller that it was built on. That
 top still has the first spare grid: three clusters in the south strip, five in the north
 strip (05 over the event queue) and two in the west strip (08 beside the APB registers, 09
@@ -16,7 +101,7 @@ above it). The stages ran from make with the start database and the partition vi
 taken as they were (``-o``).
 
 Spares and nets
----------------
+~~~~~~~~~~~~~~~
 
 Sixteen spares were used: the flop and ten gates of cluster 08, the NOR2 of cluster
 05, and the AND2x2 of clusters 05, 04, 03 and 09 as repeaters::
@@ -92,7 +177,7 @@ No net of the patch uses M1 for more than pin access, and none has wire or a via
 M4.
 
 New paths
----------
+~~~~~~~~~
 
 Worst path through each new net, flow timing on the extracted finished top:
 
@@ -151,7 +236,7 @@ of their inputs were over the 320 ps transition limit (513 ps at the first). The
 cannot drive such steps at SS. The AND2x2, the strongest cell of a cluster, can.
 
 Checks
-------
+~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -192,7 +277,7 @@ then took 6 s. The renaming step fails on a register that synthesis did not make
 spare that the netlist lacks.
 
 On the rebuilt top
-------------------
+~~~~~~~~~~~~~~~~~~
 
 Since the development copy was made, the top's north strip takes four clusters clear of its
 middle eighth, so the numbers change (west strip 07 and 08, north strip 03 to 06). The
@@ -337,13 +422,5 @@ What was run on the revised patch:
 Not run
 -------
 
-- Sign-off checks other than frozen, equiv and slack, and so no SIGNOFF PASS. electrical
-  would catch the reset branch of the rebuilt top. drc, lvs and antenna were not run on
-  the spliced layout.
-- The revision's bench (``make eco-sim-timeout_status``), whose ``timeout_status`` run is
-  not yet in the patches, and the gate-level and mutant runs.
-- The revision is not in ``ECO_REVISIONS``, so the own checks and hand-off views that
-  ``mk/signoff.mk`` and ``mk/handoff.mk`` build for each revision (X propagation, flat
-  timing, targets, the margin run, hand-off) do not cover it yet.
-- The reach of the new logic from the spare clusters was not held to the specification's
-  figure.
+- Gate-level runs of the bench's mutants; the hand mutants ran on RTL only.
+- The proofs cover neither the read path nor framing_error, which the bench covers.

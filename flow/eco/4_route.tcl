@@ -104,6 +104,16 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_hold $hold_margin
+# Where the level keeps setup slack from hold repair, a path with less than
+# that slack can be left short of the hold margin (RSZ-0064), and routing the
+# patch took 15.4 ps of hold from the global route's estimate on the
+# min_contributors top (a scan path into the event queue, -0.4 ps at SS). A
+# second pass without the guard repairs to 10 ps more than the margin.
+if {[info exists hold_setup_margin]} {
+  unset_dont_use [get_lib_cells $hold_buffer_cells]
+  repair_timing -hold -hold_margin [expr {$hold_margin + 10}]
+  set_dont_use $dont_use_cells
+}
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
