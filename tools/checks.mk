@@ -71,7 +71,7 @@ check-xprop-$(1): $$(ECO_SOURCE_$(1))/.patched
 	@mkdir -p $(CHECK_DIR)/$(1)/xprop
 	taskset -c $(CHECK_CPUS) poppy sim --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS) --seed 1 --top xprop_tb \
 	  -v $(CHECK_KIT)/asap7sc7p5t_SEQ_RVT_TT_220101.v -v $(CHECK_KIT)/asap7sc7p5t_INVBUF_RVT_TT_201020.v \
-	  tb/fakeram_256x128.sv $(2) tests/cases/xprop_tb.sv > $(CHECK_DIR)/$(1)/xprop/rtl.log 2>&1; \
+	  tb/fakeram_256x128.sv $(2) $$(ECO_SOURCE_$(1))/tests/cases/xprop_tb.sv > $(CHECK_DIR)/$(1)/xprop/rtl.log 2>&1; \
 	  status=$$$$?; grep -E '^(PASS|FAIL|XPROP)|passed, ' $(CHECK_DIR)/$(1)/xprop/rtl.log; \
 	  test $$$$status -eq 0 && test "$$$$(grep -c '^XPROP PASS$$$$' $(CHECK_DIR)/$(1)/xprop/rtl.log)" -eq 1 \
 	  && ! grep -q '^FAIL' $(CHECK_DIR)/$(1)/xprop/rtl.log
