@@ -393,6 +393,49 @@ that straddle a partition's side, where the partition's blockage leaves
 the track. M3 keeps its 1,074 such edges there, and M6 went from 960 to
 none. All of these close whole under the cut.
 
+Result on release 2.1
+---------------------
+
+The release 2.1 base carries the strip grid above, spare clusters in the
+three strips, and partition pins on M3 and M5. Its builds met the rule in
+three steps (``runs/spare-layout.rst``): with every partition pin on M5 the
+base top's clock tree database had two edges over at partition pin edges;
+with the pins on M3 and M5 it was clean, but the routed base top (the
+``drain_priority`` top, which keeps every base cell) had 116 layers and 73
+edges over at the mouth of the channel west of the controller, where the
+routing stage buffered the nets around the egress handshake registers' box;
+with that box moved over the controller and the controller's scan outputs
+moved from its north-west corner to the middle of its north edge, the routed
+base top is clean too. The last build gave:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 24 46
+
+   * - top
+     - edges over the exact cut
+     - where
+   * - base (clock tree database)
+     - 0
+     -
+   * - ``drain_priority`` (routed)
+     - 0
+     -
+   * - ``min_contributors`` (routed)
+     - 4 (4 layer overflows)
+     - three on M3 in the gcell column at x 264 um of the north strip, one
+       of the strip's M5 strap columns, whose rail vias leave M3 four or
+       five tracks; one at the controller's north-west corner
+   * - ``timeout_status`` (routed)
+     - 8 (8 layer overflows)
+     - all on M3 in the same strap column
+
+The two revision tops stay open (``signoff/pending``). Their overflows sit
+in one gcell column, whose M3 is the scarcest vertical capacity of the
+north strip there. Which of the revision's nets crowd it was not traced.
+Moving the strap columns off that column, or capping the strips' rail vias
+at two cuts, are the next steps to try.
+
 Runtime
 -------
 
