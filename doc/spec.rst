@@ -1218,11 +1218,12 @@ measured on the final routed layout.
 Revisions
 ---------
 
-Two revisions ship as late changes on the signed-off base: its RTL and
+The revisions ship as late changes on the signed-off base: its RTL and
 scripts stay as they are, each revision is a set of patches in ``eco/`` that
-make applies to a copy, and its layout is an ECO on the base's routed
-database. ``min_contributors`` is built on ``drain_priority``, so the shipped
-design carries both. Neither adds a partition pin. Under ``drain_priority``
+make applies to a copy, and its layout is an ECO on a routed database.
+``min_contributors`` is built on ``drain_priority``, so the shipped design
+carries both, and ``timeout_status`` (release 2.1) is built on
+``min_contributors`` in metal alone. Neither adds a partition pin. Under ``drain_priority``
 the top keeps every cell of the base. Its database is timed again on the
 revised slice's views, written out as the revision's own and signed off with
 the revised slice's GDS merged in.
