@@ -613,6 +613,36 @@ fill, in um2. Commits are those whose files built the run.
      - 0
      - 2,111
      - Release 2.0
+   * - slice
+     - release 2.1 development, whole sign-off run (PASS)
+     - 1de3500
+     - +133.2
+     - 0
+     - +12.6
+     - 0
+     - 0
+     - 4,886
+     - Release 2.1 base layout with spare cells
+   * - slot controller
+     - release 2.1 development, whole sign-off run (PASS)
+     - 1de3500
+     - +209.6
+     - 0
+     - +11.7
+     - 0
+     - 0
+     - 2,336
+     - Release 2.1 base layout with spare cells
+   * - slice, ``drain_priority``
+     - release 2.1 development, whole sign-off run (PASS)
+     - 1de3500
+     - +133.2
+     - 0
+     - +13.0
+     - 0
+     - 0
+     - 4,889
+     - Release 2.1 base layout with spare cells
 
 Records
 -------
