@@ -44,7 +44,8 @@ $(metal_dir)/equiv/map.txt: $(metal_dir)/spare_patch.registers.txt $(metal_dir)/
 # TARGETS
 $(eval $(call eco_targets,timeout_status,$(ECO_METAL_LEVEL)))
 $(eval $(call eco_check_targets,timeout_status,$(ECO_METAL_LEVEL)))
-eco-timeout_status-$(ECO_METAL_LEVEL): $(metal_dir)/compare.txt
+# The patched synthesis is the sign-off reference (files.synth), which no layout stage reads.
+eco-timeout_status-$(ECO_METAL_LEVEL): $(metal_dir)/compare.txt $(metal_dir)/1_synth.v
 
 .PHONY: eco-timeout_status
 eco-timeout_status: eco-timeout_status-$(ECO_METAL_LEVEL)
