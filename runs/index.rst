@@ -643,6 +643,36 @@ fill, in um2. Commits are those whose files built the run.
      - 0
      - 4,889
      - Release 2.1 base layout with spare cells
+   * - top, ``drain_priority``
+     - release 2.1 development, whole sign-off run (PASS)
+     - 1de3500
+     - +99.1
+     - 0
+     - +9.2
+     - 0
+     - 0
+     - 2,028
+     - Release 2.1 base layout with spare cells
+   * - top, ``min_contributors``
+     - release 2.1 development, whole sign-off run (PASS)
+     - 1de3500
+     - +95.2
+     - 0
+     - +4.6
+     - 0
+     - 0
+     - 2,067
+     - Release 2.1 base layout with spare cells
+   * - top, ``timeout_status``
+     - release 2.1 development, whole sign-off run (FAIL: no synthesis reference; size and equiv then PASS)
+     - 1de3500
+     - +95.5
+     - 0
+     - +5.9
+     - 0
+     - 0
+     - 2,067
+     - Timeout status as a metal-only ECO
 
 Records
 -------
