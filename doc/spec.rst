@@ -882,6 +882,16 @@ Port budgets
 
 Every top port is driven by or captured in a register of the top.
 
+The budgets count from the mean clock arrival at the registers. The top's own
+sign-off sees only the top's registers, because the partitions are abstracts
+there, while flat timing across the hierarchy counts every register of the
+engine. Four fifths of them lie in the partitions, whose trees end about
+20 ps later than the top's at FF, so the flat reference is later too (18.4 ps
+at FF on the layouts of commit 1de3500). Inputs gain hold and lose setup by as
+much, and their setup has hundreds of picoseconds to spare. Outputs lose hold,
+so the top's hold repair holds its ``clk`` output ports against a reference
+20 ps after its own, and both views pass.
+
 Partition ports are registered inside the partition, and the top drives or
 takes each from a register of its own. A path between partitions is therefore
 one register to register path that crosses the channel once, and we give each
@@ -1132,7 +1142,16 @@ The strips' own straps are laid on the router's 0.57 um gcells, so that each
 takes a whole gcell column (M5, a pair of 0.216 um straps every nine
 columns) or row (M6, 0.544 um straps, VDD and VSS alternating every seven
 rows) and leaves its neighbours whole. Straps that straddled two gcells left
-thousands of strip edges with one or two free tracks.
+thousands of strip edges with one or two free tracks. The rail vias up to the
+M5 pair have two cuts, so that a strap column keeps M3 tracks for the nets
+that cross it.
+
+The two channels beside the controller are kept clear of cells for 20 um
+below the north strip. The event queue otherwise fills their ends, and its
+wires climb into the strip through the gcell column at the controller's
+corner, which is half over the controller. The egress handshake registers'
+region takes only the strip's top six rows, since the placer keeps every
+other cell out of a region.
 
 The partitions' north and south pins alternate between M3 and M5, and the
 slice's middle pin group (command word, clock, reset, scan enable and

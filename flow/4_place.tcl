@@ -41,15 +41,21 @@ foreach entry $cell_regions {
 # DENSITY SCREENS
 # Partial blockages cap the cell density in a box, so that logic that would
 # pack there spreads along the strip and leaves its routing room. They are
-# soft, so that the taps and end caps already in the box stay legal.
+# soft, so that the taps and end caps already in the box stay legal. A
+# screen at 0% keeps every later cell out too: it is a hard blockage, which
+# the legalizer of every later stage and of the revisions also obeys.
 foreach entry $density_screens {
   lassign $entry box percent
   lassign $box x0 y0 x1 y1
   set screen [odb::dbBlockage_create [ord::get_db_block] [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
     [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]]
-  $screen setMaxDensity $percent
-  $screen setSoft
-  puts "place: density screen at $box, at most $percent%"
+  if {$percent > 0} {
+    $screen setMaxDensity $percent
+    $screen setSoft
+    puts "place: density screen at $box, at most $percent%"
+  } else {
+    puts "place: placement blockage at $box"
+  }
 }
 
 # GLOBAL PLACEMENT

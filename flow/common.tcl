@@ -83,12 +83,23 @@ set hold_buffer_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t
 # A level that sets hold_setup_margin keeps that much setup slack on every
 # path that hold repair buffers, so that a hold buffer lands on the branch
 # that needs it and not on a port net shared with a setup-critical branch.
+#
+# A level that sets port_hold_offset repairs the hold of its output ports
+# against a reference that much later than the one its constraints measure
+# (::core, the registers' mean clock arrival), and sets the budget back after.
 proc repair_hold {margin} {
   unset_dont_use [get_lib_cells $::hold_buffer_cells]
+  if {[info exists ::port_hold_offset]} {
+    set ports [get_ports $::port_hold_ports]
+    set_output_delay {*}$::core -min [expr {-$::port_hold_offset}] $ports
+  }
   if {[info exists ::hold_setup_margin]} {
     repair_timing -hold -hold_margin $margin -setup_margin $::hold_setup_margin
   } else {
     repair_timing -hold -hold_margin $margin
+  }
+  if {[info exists ::port_hold_offset]} {
+    set_output_delay {*}$::core -min 0 $ports
   }
   set_dont_use $::dont_use_cells
 }

@@ -1,6 +1,8 @@
-# Usage: MODE=func [REPORTS=build/signoff] [RUNS="LEVEL=RUN ..."] [PLACED=1] [THREADS=4]
+# Usage: MODE=func CORNER=ss [REPORTS=build/signoff] [RUNS="LEVEL=RUN ..."] [PLACED=1] [THREADS=4]
 #        <router> -exit scripts/flat_timing.tcl
 # A revision names the sign-off run folder of each level, and then only those runs' netlists count.
+# Each corner is timed in a session of its own, as sign-off does: with both loaded, the reference pin of
+# the port budgets is the register nearest the mean at both corners, not at the one being judged.
 set mode $::env(MODE)
 set reports [expr {[info exists ::env(REPORTS)] ? $::env(REPORTS) : "build/signoff"}]
 set runs {}
@@ -11,7 +13,7 @@ set placed [expr {[info exists ::env(PLACED)] && $::env(PLACED)}]
 set platform $::env(FLOW_HOME)/platforms/asap7
 set top bodrum_inr
 set partitions {u_slice0 inr_slice u_slice1 inr_slice u_slice2 inr_slice u_slice3 inr_slice u_slot_ctrl inr_slot_ctrl}
-set corners {ss SS ff FF}
+set corners [dict create $::env(CORNER) [dict get {ss SS ff FF} $::env(CORNER)]]
 set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
 
 set passed 0
@@ -34,7 +36,7 @@ proc finish {} {
 # SOURCES
 # A whole sign-off run leaves the final netlist and each corner's extraction.
 # Before that, the routed database's netlist and the router's extraction
-# stand in, one extraction for both corners. PLACED=1 takes the placed
+# stand in, one extraction for either corner. PLACED=1 takes the placed
 # netlist without parasitics, for a trial, and fails the parasitics item.
 proc sources {level} {
   set run $::reports/[expr {[dict exists $::runs $level] ? [dict get $::runs $level] : $level}]
@@ -50,10 +52,10 @@ proc sources {level} {
   }
   if {[file exists build/$level/7_final.v]} {
     set spef [expr {[file exists build/$level/7_final.spef] ? "build/$level/7_final.spef" : ""}]
-    return [list build/$level/7_final.v [list ss $spef ff $spef]]
+    return [list build/$level/7_final.v [list $::env(CORNER) $spef]]
   }
   if {$::placed && [file exists build/checks/$level/4_place.v]} {
-    return [list build/checks/$level/4_place.v {ss {} ff {}}]
+    return [list build/checks/$level/4_place.v [list $::env(CORNER) {}]]
   }
   return {}
 }
@@ -78,16 +80,15 @@ if {[dict size $netlists] != [llength $levels]} {
 
 # LIBRARIES
 # Partitions are linked from their netlists, so their own views stay out.
-define_corners {*}[dict keys $corners]
 foreach {corner name} $corners {
   set dir $platform/lib/NLDM
   foreach vt {RVT LVT SLVT} {
     foreach {group release} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
-      read_liberty -corner $corner $dir/asap7sc7p5t_${group}_${vt}_${name}_nldm_${release}.lib.gz
+      read_liberty $dir/asap7sc7p5t_${group}_${vt}_${name}_nldm_${release}.lib.gz
     }
-    read_liberty -corner $corner $dir/asap7sc7p5t_SEQ_${vt}_${name}_nldm_220123.lib
+    read_liberty $dir/asap7sc7p5t_SEQ_${vt}_${name}_nldm_220123.lib
   }
-  read_liberty -corner $corner $dir/fakeram_256x128.lib
+  read_liberty $dir/fakeram_256x128.lib
 }
 
 # DESIGN
@@ -109,12 +110,12 @@ set_propagated_clock [all_clocks]
 foreach {corner name} $corners {
   set spef [dict get [lindex [dict get $netlists $top] 1] $corner]
   if {$spef ne ""} {
-    read_spef -corner $corner $spef
+    read_spef $spef
   }
   foreach {instance level} $partitions {
     set spef [dict get [lindex [dict get $netlists $level] 1] $corner]
     if {$spef ne ""} {
-      read_spef -corner $corner -path $instance $spef
+      read_spef -path $instance $spef
     }
   }
 }
@@ -129,7 +130,7 @@ proc path_ends {path} {
 }
 foreach {corner name} $corners {
   foreach {check kind} {setup max hold min} {
-    set paths [find_timing_paths -path_delay $kind -corner $corner -group_path_count 1 -sort_by_slack]
+    set paths [find_timing_paths -path_delay $kind -group_path_count 1 -sort_by_slack]
     if {[llength $paths] == 0} {
       verdict 0 $check/$mode/$name "no constrained path"
       continue
@@ -139,7 +140,7 @@ foreach {corner name} $corners {
     verdict [expr {$slack >= 0}] $check/$mode/$name [format "%.1f ps, %s" $slack [path_ends $path]]
 
     set crossing ""
-    foreach path [find_timing_paths -path_delay $kind -corner $corner -group_path_count 2000 -sort_by_slack] {
+    foreach path [find_timing_paths -path_delay $kind -group_path_count 2000 -sort_by_slack] {
       set from [get_full_name [get_property $path startpoint]]
       set to [get_full_name [get_property $path endpoint]]
       set from_block [lindex [split $from /] 0]

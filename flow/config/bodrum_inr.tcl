@@ -107,10 +107,12 @@ set m5_offset [nanometres [expr {[gcell_center [expr {[lindex $core_box 0] + 1.0
 set m6_pitch [nanometres [expr {14 * $route_gcell}]]
 set m6_spacing [nanometres [expr {$m6_pitch / 2 - $m6_width}]]
 set m6_offset [nanometres [expr {[gcell_center [expr {[lindex $core_box 1] + 1.0}]] - [lindex $core_box 1]}]]
-# The rail vias keep the three cuts that they had under the 0.12 um straps.
-# Uncapped under the wider pair they took 8 of the 12 M3 tracks of its
-# column, and the margin run overflowed M3 above the controller's pins.
-set rail_via_columns 3
+# The rail vias are capped at two cuts. Uncapped under the wider pair they
+# took 8 of the 12 M3 tracks of its column, and the margin run overflowed M3
+# above the controller's pins. With three cuts, as under the old 0.12 um
+# straps, the column over the controller's west edge kept 4 to 5 tracks
+# after the cut, and the revisions' tops overflowed it by one.
+set rail_via_columns 2
 set m7_width 0.032
 set m7_spacing 0.032
 set m7_pitch [expr {12 * $nic_track_pitch}]
@@ -132,9 +134,13 @@ set south_box [list [lindex $core_box 1] [expr {$row_y - 0.5}]]
 # gate, which is clocked 235 ps ahead of the port registers, came out at
 # +75.2 ps. Their box keeps clear of the mouth of the channel west of the
 # controller, where the routing stage's buffers around a box centred on the
-# die left the margin run 73 edges over.
+# die left the margin run 73 edges over. The placer keeps every other cell
+# out of a region, so the box takes only the strip's top six rows. Over the
+# strip's whole height it held seven cells in 219 um2, and the event queue
+# was pushed into the mouth of the channel west of the controller, where the
+# margin run then overflowed M3 and M5 by one track.
 set egress_x [expr {[partition_x u_slot_ctrl] + 4.0}]
-set egress_box [list $egress_x [expr {$row_y + $partition_height + 1.0}] [expr {$egress_x + 16.0}] [lindex $core_box 3]]
+set egress_box [list $egress_x [expr {[lindex $core_box 3] - 6 * $row_height}] [expr {$egress_x + 16.0}] [lindex $core_box 3]]
 set cell_regions [list \
   [list egress_control {u_egress.m_axis_tvalid*} $egress_box] \
   [list egress_control {u_egress.m_axis_tlast*} $egress_box] \
@@ -149,8 +155,19 @@ set cell_regions [list \
 # controller to 60% of the strip, where the controller's records and every
 # egress bit meet, and the min_contributors top then overflowed the margin
 # run there by 10 layers and 9 edges. At 45% they spread along the strip.
-set density_screens {}
 set place_density 0.45
+# The event queue then filled the top 20 um of the channels beside the
+# controller, and its wires up into the strip crossed the channel's mouth in
+# the gcell column at the controller's north-west corner, which the margin
+# run overflowed by one to three tracks. Those channel ends are kept clear
+# between the end caps of their rows, which stand about 1 um inside the
+# channel's edges.
+set ctrl_x [partition_x u_slot_ctrl]
+set mouth_bottom [expr {$row_y + $partition_height - 20.0}]
+set mouth_top [expr {$row_y + $partition_height}]
+set density_screens [list \
+  [list [list [expr {$ctrl_x - $channel + 1.3}] $mouth_bottom [expr {$ctrl_x - 1.3}] $mouth_top] 0] \
+  [list [list [expr {$ctrl_x + $ctrl_width + 1.3}] $mouth_bottom [expr {$ctrl_x + $ctrl_width + $channel - 1.3}] $mouth_top] 0]]
 # Spare clusters sit in the three strips, never in the channels, whose
 # tracks the margin run holds. Three along the south strip, four along the
 # north strip and two in the west strip beside the APB registers, which also
@@ -192,6 +209,17 @@ set hold_margin 15
 # +63.8 ps. Hold buffers keep 90 ps of setup slack, so they go on the
 # branches that need them.
 set hold_setup_margin 90
+# The port budgets count from the mean clock arrival at the registers. The
+# top's own layout sees only its own registers, but four fifths of the
+# engine's registers lie in the partitions, whose trees end about 20 ps
+# later at FF. Flat timing of the 1de3500 layouts put that mean 18.4 ps
+# after the top's, and m_axis_tuser[11] missed hold there by 9.2 ps while the
+# top alone passed it by 9.2 ps. Output hold is repaired against the later
+# reference, and the other budgets are far from binding. With 20 ps the
+# flat reference came 25 ps late on the next layout, and the extracted
+# wires took 8 ps more than the repair had counted, which left +2.1 ps.
+set port_hold_offset 30
+set port_hold_ports {s_axis_tready req_ready m_axis_tdata* m_axis_tuser* m_axis_tlast m_axis_tvalid evt_data* evt_valid}
 
 # ROUTING
 # The NIC's tracks are blocked by obstructions that are narrower than a wire,
