@@ -50,16 +50,16 @@ check-xprop:
 	  && ! grep -q '^FAIL' $(CHECK_XPROP_DIR)/rtl.log
 
 # FLAT TIMING
-# One session a mode; each prints its own items and verdict.
+# One session a mode and corner; each prints its own items and verdict.
 .PHONY: check-flat-timing
 check-flat-timing:
 	@mkdir -p $(CHECK_DIR)
-	@status=0; for mode in func shift; do \
-	  MODE=$$mode THREADS=$(CHECK_THREADS) taskset -c $(CHECK_CPUS) $(LAYPNR) -exit scripts/flat_timing.tcl \
-	    > $(CHECK_DIR)/flat_timing.$$mode.log 2>&1 || status=1; \
-	  grep -E '^(PASS|FAIL|INFO) |passed, |^FLAT TIMING' $(CHECK_DIR)/flat_timing.$$mode.log; \
-	  grep -q '^FLAT TIMING PASS$$' $(CHECK_DIR)/flat_timing.$$mode.log || status=1; \
-	done; exit $$status
+	@status=0; for mode in func shift; do for corner in ss ff; do \
+	  MODE=$$mode CORNER=$$corner THREADS=$(CHECK_THREADS) taskset -c $(CHECK_CPUS) $(LAYPNR) -exit scripts/flat_timing.tcl \
+	    > $(CHECK_DIR)/flat_timing.$$mode.$$corner.log 2>&1 || status=1; \
+	  grep -E '^(PASS|FAIL|INFO) |passed, |^FLAT TIMING' $(CHECK_DIR)/flat_timing.$$mode.$$corner.log; \
+	  grep -q '^FLAT TIMING PASS$$' $(CHECK_DIR)/flat_timing.$$mode.$$corner.log || status=1; \
+	done; done; exit $$status
 
 # REVISIONS
 # The same two checks on a revision: its patched RTL from unknown state, and flat timing on the netlists of
@@ -78,10 +78,10 @@ check-xprop-$(1): $$(ECO_SOURCE_$(1))/.patched
 
 check-flat-timing-$(1):
 	@mkdir -p $(CHECK_DIR)/$(1)
-	@status=0; for mode in func shift; do \
-	  MODE=$$$$mode RUNS="$(3)" THREADS=$(CHECK_THREADS) taskset -c $(CHECK_CPUS) $(LAYPNR) -exit scripts/flat_timing.tcl \
-	    > $(CHECK_DIR)/$(1)/flat_timing.$$$$mode.log 2>&1 || status=1; \
-	  grep -E '^(PASS|FAIL|INFO) |passed, |^FLAT TIMING' $(CHECK_DIR)/$(1)/flat_timing.$$$$mode.log; \
-	  grep -q '^FLAT TIMING PASS$$$$' $(CHECK_DIR)/$(1)/flat_timing.$$$$mode.log || status=1; \
-	done; exit $$$$status
+	@status=0; for mode in func shift; do for corner in ss ff; do \
+	  MODE=$$$$mode CORNER=$$$$corner RUNS="$(3)" THREADS=$(CHECK_THREADS) taskset -c $(CHECK_CPUS) $(LAYPNR) -exit scripts/flat_timing.tcl \
+	    > $(CHECK_DIR)/$(1)/flat_timing.$$$$mode.$$$$corner.log 2>&1 || status=1; \
+	  grep -E '^(PASS|FAIL|INFO) |passed, |^FLAT TIMING' $(CHECK_DIR)/$(1)/flat_timing.$$$$mode.$$$$corner.log; \
+	  grep -q '^FLAT TIMING PASS$$$$' $(CHECK_DIR)/$(1)/flat_timing.$$$$mode.$$$$corner.log || status=1; \
+	done; done; exit $$$$status
 endef
