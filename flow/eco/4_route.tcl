@@ -37,6 +37,11 @@ proc destroy_wires {names} {
 # The nets whose pins the patch changed lose their old wires, and the incremental global route gives
 # them new routes, which the repair below reads.
 set touched [read_names $eco_dir/2_patch.touched.txt]
+foreach name [read_names $eco_dir/3_place.touched.txt] {
+  if {$name ni $touched} {
+    lappend touched $name
+  }
+}
 global_route -start_incremental
 puts "route: [destroy_wires $touched] wires of patched nets removed"
 global_route -end_incremental
