@@ -55,7 +55,8 @@ signoff-eco-timeout_status-bodrum_inr: signoff-eco-min_contributors-bodrum_inr
 
 # REVISION CHECKS
 # The own checks of a revision take each level's layout and sign-off run as revision_layouts and
-# revision_runs in mk/eco_flow.mk give them.
+# revision_runs in mk/eco_flow.mk give them. The spares that a metal-only revision uses belong to the
+# level that it patches, and the other levels are held to no spare used.
 define revision_check_rules
 .PHONY: check-scan-$(1) check-targets-$(1)
 check-scan-$(1): $(foreach level,$(call eco_owned,$(1)),eco-scan-$(1)-$(level))
@@ -63,7 +64,8 @@ check-scan-$(1): $(foreach level,$(call eco_owned,$(1)),eco-scan-$(1)-$(level))
 check-targets-$(1):
 	@mkdir -p build/checks/$(1)
 	@status=0; for level in $(SIGNOFF_LEVELS); do echo "== $$$$level"; \
-	  LEVEL=$$$$level LAYOUTS="$(call revision_layouts,$(1))" RUNS="$(call revision_runs,$(1))" SPARES_USED="$(ECO_SPARES_USED_$(1))" \
+	  LEVEL=$$$$level LAYOUTS="$(call revision_layouts,$(1))" RUNS="$(call revision_runs,$(1))" \
+	    SPARES_USED="$$$$(test $$$$level = '$(ECO_METAL_$(1))' && echo '$(ECO_SPARES_USED_$(1))')" \
 	    openroad -no_init -exit scripts/check_targets.tcl > build/checks/$(1)/targets.$$$$level.log 2>&1 || status=1; \
 	  grep -E '^(PASS|FAIL) |passed, |^TARGETS' build/checks/$(1)/targets.$$$$level.log; \
 	  grep -q '^TARGETS PASS$$$$' build/checks/$(1)/targets.$$$$level.log || status=1; \
