@@ -673,6 +673,76 @@ fill, in um2. Commits are those whose files built the run.
      - 0
      - 2,067
      - Timeout status as a metal-only ECO
+   * - slice
+     - release 2.1, ``make signoff`` of a fresh clone (SIGNOFF PASS)
+     - 8a8cee6
+     - +133.2
+     - 0
+     - +12.6
+     - 0
+     - 0
+     - 4,886
+     - Release 2.1 runs
+   * - slot controller
+     - release 2.1, ``make signoff`` of a fresh clone (SIGNOFF PASS)
+     - 8a8cee6
+     - +209.6
+     - 0
+     - +11.7
+     - 0
+     - 0
+     - 2,336
+     - Release 2.1 runs
+   * - slice, ``drain_priority``
+     - release 2.1, ``make signoff`` of a fresh clone (SIGNOFF PASS)
+     - 8a8cee6
+     - +133.2
+     - 0
+     - +13.0
+     - 0
+     - 0
+     - 4,889
+     - Release 2.1 runs
+   * - top, ``min_contributors``
+     - release 2.1, ``make signoff`` of a fresh clone (FAIL: clock slew at TT, 74.4 ps)
+     - 8a8cee6
+     -
+     -
+     -
+     - 0
+     - 0
+     - 2,135
+     - Release 2.1 runs
+   * - top
+     - release 2.1, whole sign-off run (SIGNOFF PASS)
+     - 2cff06d
+     - +93.7
+     - 0
+     - +11.1
+     - 0
+     - 0
+     - 2,091
+     - Release 2.1 runs
+   * - top, ``min_contributors``
+     - release 2.1, whole sign-off run (SIGNOFF PASS)
+     - 2cff06d
+     - +92.8
+     - 0
+     - +11.3
+     - 0
+     - 0
+     - 2,135
+     - Release 2.1 runs
+   * - top, ``timeout_status``
+     - release 2.1, whole sign-off run (SIGNOFF PASS)
+     - 2cff06d
+     - +94.0
+     - 0
+     - +11.2
+     - 0
+     - 0
+     - 2,135
+     - Release 2.1 runs
 
 Records
 -------
@@ -715,5 +785,11 @@ Records
   repeaters in the spare mix.
 - ``timeout-status-eco.rst``: the ``timeout_status`` revision in metal
   alone, its spares, nets, paths, bench and proofs.
+- ``release-2.1.rst``: release 2.1's runs of ``make signoff`` and of the
+  tops after the ECO clock fix, with the spare maps and the
+  ``timeout_status`` route; not signed off.
+- ``flat-port-hold.rst``: the flat hold miss on the egress ports, the
+  partitions' later registers as the port budgets' reference, and the top's
+  output hold repaired against it.
 - ``signoff.csv``: figures recorded by the sign-off command for its record
   check.

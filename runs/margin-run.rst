@@ -430,11 +430,85 @@ base top is clean too. The last build gave:
      - 8 (8 layer overflows)
      - all on M3 in the same strap column
 
-The two revision tops stay open (``signoff/pending``). Their overflows sit
-in one gcell column, whose M3 is the scarcest vertical capacity of the
-north strip there. Which of the revision's nets crowd it was not traced.
-Moving the strap columns off that column, or capping the strips' rail vias
-at two cuts, are the next steps to try.
+Closing the revision tops
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The next builds (commit f90c8be) changed the top in four steps, each judged
+by the margin run on all four tops:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - change
+     - base
+     - ``drain_priority``
+     - ``min_contributors``
+     - ``timeout_status``
+   * - 1de3500
+     - 0
+     - 0
+     - 4 layers, 4 edges
+     - 8 layers, 8 edges
+   * - rail vias at two cuts, output hold offset 20 ps
+     - 1 layer, 1 edge
+     - 0
+     - 3 layers, 2 edges
+     - 3 layers, 2 edges
+   * - egress region on the strip's top six rows
+     - 1 layer, 1 edge
+     - 0
+     - 2 layers, 1 edge
+     - 3 layers, 2 edges
+   * - channel ends beside the controller at 0% (soft)
+     - 0
+     - 0
+     - 2 layers, 1 edge
+     - 3 layers, 2 edges
+   * - the same as a placement blockage
+     - 0
+     - 0
+     - 1 layer, 1 edge
+     - 0
+   * - output hold offset 30 ps (``runs/flat-port-hold.rst``)
+     - 0
+     - 0
+     - 3 router marks
+     - 0
+   * - new flops on the nearest leaf after the ECO spread (2cff06d)
+     - 0
+     - 0
+     - 2 router marks
+     - 0
+
+- Two cuts in the rail vias freed the M3 column at x 264 um. Every overflow
+  left then sat at one gcell, (280.44, 212.61) um, which is half over the
+  controller's north-west corner, so its M3 and M5 keep only 7 and 4 free
+  tracks before the cut.
+- The egress handshake registers' region had spanned the strip's height
+  over the controller. The placer keeps every other cell out of a region, so
+  it held 7 cells in 219 um2, and the event queue spread into the channel
+  west of the controller instead. Cut to six rows, the region frees that area,
+  and the channel then held 33 to 58% of cells in its top 10 um.
+- A soft screen at 0% kept the global placer out of the channel ends, but the
+  legalizer still put later cells there (two AND gates and the routing
+  stage's slew buffers, 10 to 13 um below the strip). As a placement blockage
+  between the rows' end caps it holds every stage and the revisions' ECOs.
+- The last change moved the ``min_contributors`` top's remaining marks to
+  x 269 um, over slice 1's north-east corner, where 77 of the revision's 133
+  north-strip cells gather beside the event queue. The exact per-layer
+  judgement finds no edge over there, but the router marks two edges with
+  usage equal to capacity and one below it, and the run counts every mark.
+
+Two trials spread the revision's new cells at a lower density than the
+placement's 45% before legalizing them. At 30% the ``min_contributors`` top
+was clean, but cells moved up to 205 um from their first places and one net
+that ``timeout_status`` changes (the ID bit's read data) was routed on M5,
+which the metal-only revision may not touch, so its stage stopped. At 38%
+the ``min_contributors`` top had 12 router marks and ``timeout_status`` one
+M7 edge over. The spread stays at the placement's density.
+``min_contributors`` stays open in ``signoff/pending`` with two router
+marks and no layer over the exact cut (release 2.1 record).
 
 Runtime
 -------

@@ -104,7 +104,9 @@ Flat timing
 The top's final netlist is linked with the partitions' netlists, each level's extraction is read at
 its instances, and the top's SDC is applied to the whole chip, with the doubled derate on the SRAM
 that only has a typical view. The check takes a whole sign-off run's ``layout/final.v`` and
-``parasitics/<corner>.spef``, else ``7_final.v`` and ``7_final.spef``.
+``parasitics/<corner>.spef``, else ``7_final.v`` and ``7_final.spef``. Each mode and corner is
+timed in a session of its own, as sign-off times them, since the constraints pick the port budgets'
+reference register for the corners that are loaded (``runs/flat-port-hold.rst``).
 
 Only the slot controller is routed, so the check fails on the missing netlists of the slices and
 the top. A trial with the placed netlists and no extraction for them (``PLACED=1``) ran in 19 s and
