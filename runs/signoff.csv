@@ -2,19 +2,19 @@ name,figure,value
 bodrum_inr,bench_eight_peer_beats_per_cycle,1
 bodrum_inr,bench_few_peer_beats_per_cycle,1
 bodrum_inr,bench_fullrate_beats_per_cycle,1
-bodrum_inr,cell_area_um2,2073.01
+bodrum_inr,cell_area_um2,2090.84
 bodrum_inr,core_area_um2,129017
 bodrum_inr,die_area_um2,130748
 bodrum_inr,excepted_endpoints,340
 bodrum_inr,exceptions,24
-bodrum_inr,hold_slack_ns,0.012194
+bodrum_inr,hold_slack_ns,0.011134
 bodrum_inr,max_delays_ns,11.111
 bodrum_inr,period_ns,1.111
-bodrum_inr,power_mw,152.417
-bodrum_inr,setup_slack_ns,0.091371
+bodrum_inr,power_mw,152.611
+bodrum_inr,setup_slack_ns,0.093686
 bodrum_inr,synth_cells,6996
-bodrum_inr,timed_endpoints,12869
-bodrum_inr,wire_length_um,207429
+bodrum_inr,timed_endpoints,12891
+bodrum_inr,wire_length_um,211587
 bodrum_inr-drain_priority,bench_drain_wait_bank1_longest_cycles,4
 bodrum_inr-drain_priority,bench_drain_wait_longest_cycles,8
 bodrum_inr-drain_priority,bench_drain_wait_three_beat_longest_cycles,5
@@ -48,39 +48,39 @@ bodrum_inr-min_contributors,bench_fullrate_beats_per_cycle,0.9532
 bodrum_inr-min_contributors,bench_fullrate_closing_beats_per_cycle,0.9459
 bodrum_inr-min_contributors,bench_fullrate_quiet_cycles,63
 bodrum_inr-min_contributors,bench_holed_stream_cycles,896
-bodrum_inr-min_contributors,cell_area_um2,2066.89
+bodrum_inr-min_contributors,cell_area_um2,2135.12
 bodrum_inr-min_contributors,core_area_um2,129017
 bodrum_inr-min_contributors,die_area_um2,130748
 bodrum_inr-min_contributors,eco_changed_cells_pct,0
 bodrum_inr-min_contributors,excepted_endpoints,340
 bodrum_inr-min_contributors,exceptions,24
-bodrum_inr-min_contributors,hold_slack_ns,0.00456
+bodrum_inr-min_contributors,hold_slack_ns,0.011318
 bodrum_inr-min_contributors,max_delays_ns,11.111
 bodrum_inr-min_contributors,period_ns,1.111
-bodrum_inr-min_contributors,power_mw,154.007
-bodrum_inr-min_contributors,setup_slack_ns,0.095245
+bodrum_inr-min_contributors,power_mw,154.221
+bodrum_inr-min_contributors,setup_slack_ns,0.092839
 bodrum_inr-min_contributors,synth_cells,7174
 bodrum_inr-min_contributors,timed_endpoints,13105
-bodrum_inr-min_contributors,wire_length_um,215805
+bodrum_inr-min_contributors,wire_length_um,216529
 bodrum_inr-timeout_status,bench_eight_peer_beats_per_cycle,0.9549
 bodrum_inr-timeout_status,bench_few_peer_beats_per_cycle,1
 bodrum_inr-timeout_status,bench_fullrate_beats_per_cycle,0.9532
 bodrum_inr-timeout_status,bench_fullrate_closing_beats_per_cycle,0.9459
 bodrum_inr-timeout_status,bench_fullrate_quiet_cycles,63
 bodrum_inr-timeout_status,bench_timeout_clear_step,25
-bodrum_inr-timeout_status,cell_area_um2,2066.89
+bodrum_inr-timeout_status,cell_area_um2,2135.12
 bodrum_inr-timeout_status,core_area_um2,129017
 bodrum_inr-timeout_status,die_area_um2,130748
 bodrum_inr-timeout_status,eco_changed_cells_pct,0
 bodrum_inr-timeout_status,excepted_endpoints,340
 bodrum_inr-timeout_status,exceptions,24
-bodrum_inr-timeout_status,hold_slack_ns,0.005879
+bodrum_inr-timeout_status,hold_slack_ns,0.011239
 bodrum_inr-timeout_status,max_delays_ns,11.111
 bodrum_inr-timeout_status,period_ns,1.111
-bodrum_inr-timeout_status,power_mw,154.008
-bodrum_inr-timeout_status,setup_slack_ns,0.095538
+bodrum_inr-timeout_status,power_mw,154.222
+bodrum_inr-timeout_status,setup_slack_ns,0.093995
 bodrum_inr-timeout_status,timed_endpoints,13107
-bodrum_inr-timeout_status,wire_length_um,216549
+bodrum_inr-timeout_status,wire_length_um,217267
 inr_slice,bench_eight_peer_beats_per_cycle,1
 inr_slice,bench_few_peer_beats_per_cycle,1
 inr_slice,bench_fullrate_beats_per_cycle,1
