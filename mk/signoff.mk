@@ -2,7 +2,8 @@
 # Every level of the base is rebuilt to its GDS and signed off alone, and then each revision's ECOs on the
 # routed base and every level that a revision changes. The two partitions are built side by side, and their
 # runs go on while the top is placed and routed on their routed views. The top's run waits for both. A whole
-# run of a top peaked at 9 GB, so the three tops' runs may go side by side. The project's own checks and
+# run of a top holds 5 to 7 GB in its main process and more in its simulator builds, and four side by side
+# ran a 48 GB machine out of memory, so at most three runs go at once. The project's own checks and
 # the margin runs follow, on the base and on each revision. Each run keeps its exit status, so one failing level
 # does not stop the others, and the target fails if any step fails.
 SIGNOFF_PARTITIONS := inr_slice inr_slot_ctrl
@@ -10,7 +11,8 @@ SIGNOFF_LEVELS := $(SIGNOFF_PARTITIONS) bodrum_inr
 SIGNOFF_REVISION_RUNS := inr_slice.drain_priority bodrum_inr.drain_priority bodrum_inr.min_contributors \
   bodrum_inr.timeout_status
 SIGNOFF_RUNS := $(SIGNOFF_LEVELS) $(SIGNOFF_REVISION_RUNS)
-SIGNOFF_JOBS ?= 6
+SIGNOFF_JOBS ?= 5
+SIGNOFF_PARALLEL ?= 3
 # --record here renews runs/signoff.csv from every run, after a change that moves the recorded figures.
 SIGNOFF_RECORD ?=
 OWN_CHECKS := check-scan check-xprop check-flat-timing check-targets margin-bodrum_inr \
@@ -102,7 +104,7 @@ signoff-runs: $(foreach level,$(SIGNOFF_RUNS),signoff-run-$(level))
 signoff:
 	@rm -f $(foreach level,$(SIGNOFF_RUNS),build/signoff/$(level).exit)
 	@status=0; \
-	$(MAKE) -j 5 signoff-runs || status=1; \
+	$(MAKE) -j $(SIGNOFF_PARALLEL) signoff-runs || status=1; \
 	for level in $(SIGNOFF_RUNS); do \
 	  test "$$(cat build/signoff/$$level.exit 2>/dev/null)" = 0 || { echo "signoff of $$level failed"; status=1; }; \
 	done; \
