@@ -52,6 +52,18 @@ foreach net [$block getNets] {
 }
 puts "margin: [file tail $margin_db], $unwired routed nets cleared"
 
+# OLD MARKERS
+# A database keeps the congestion markers of the last global route that left
+# any, and the router writes those again into a later route's report when
+# that route leaves none. The ECO's own route of min_contributors had left
+# two, which the margin run then counted as its own. They go before the route.
+set old_markers 0
+foreach category [$block getMarkerCategories] {
+  incr old_markers [$category getMarkerCount]
+  odb::dbMarkerCategory_destroy $category
+}
+puts "margin: $old_markers markers of earlier runs removed"
+
 # LAYERS
 # As the routing stage sets them
 set bottom_layer M2

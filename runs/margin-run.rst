@@ -507,8 +507,45 @@ that ``timeout_status`` changes (the ID bit's read data) was routed on M5,
 which the metal-only revision may not touch, so its stage stopped. At 38%
 the ``min_contributors`` top had 12 router marks and ``timeout_status`` one
 M7 edge over. The spread stays at the placement's density.
-``min_contributors`` stays open in ``signoff/pending`` with two router
-marks and no layer over the exact cut (release 2.1 record).
+
+A fourth trial (after 982d892, not committed) kept the revision's new cells
+out of the strip's lowest 4 um within 3 um of both slice corners beside the
+controller while they were placed, and a fifth legalized them with one free
+site on either side. The marks moved to x 274 um (three) with the first and
+stayed at x 269 to 270 um (two) with the second, and the ``timeout_status``
+stage stopped after the first on ``eco_min_contributors_net147``, which the
+rerouted revision had taken up to M5.
+
+Stale router markers
+~~~~~~~~~~~~~~~~~~~~
+
+The fifth trial's marks were printed as capacity 3, usage 3 and capacity 6,
+usage 5, neither of them over, and the router's own summary of the margin
+route ends with no overflow on any layer. The router's log says why: this
+route stored no congestion markers, and the two in its report are from an
+earlier global route (the lines are in the tools' notes, section Log
+excerpts).
+
+The database keeps the markers of the last global route that left any, here
+the ``min_contributors`` ECO's own incremental route, and the router writes
+them again into the report of a later route that leaves none. The release
+2.1 run at 2cff06d has the same lines, so the two marks at x 269 um that the
+margin run had counted on the ``min_contributors`` top since the 30 ps
+offset were the ECO route's, not the margin route's. Which of the earlier
+trials' marks were stale as well cannot be told now, since their logs were
+not kept; their per-layer figures are our own count and stand.
+
+The margin script now removes every marker category from the database
+before it routes, and prints how many it removed. On the release 2.1
+layout of the ``min_contributors`` top (982d892, DEF sha256 e13cce4a...)::
+
+    margin: 2 markers of earlier runs removed
+    margin: 0 layer overflows, 0 edge overflows with 2 tracks cut, 54.7 s in all
+
+The changed script was seen to fail on a route that ends over capacity: with
+the router's congestion iterations set to none (``MARGIN_ROUTE_ARGS``), the
+same layout gave 523 layer overflows and 465 edge overflows, each of the
+465 markers read from this route's report.
 
 Runtime
 -------
