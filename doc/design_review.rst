@@ -365,9 +365,8 @@ model file or make target.
        straps sit on the router's gcells and close whole columns and rows.
      - ``make margin-bodrum_inr`` and ``make margin-eco-<revision>``:
        release 2.0's base top clean and each revision one edge over under
-       the rule; the release 2.1 base, ``drain_priority`` and
-       ``timeout_status`` tops clean, ``min_contributors`` with no layer
-       over but router marks, which stay open (margin run record)
+       the rule; the release 2.1 base top and all three revision tops
+       clean in the release run (margin run record, Release 2.1 runs)
    * - DS-2
      - About 1,480 cells with tied inputs and open outputs, and a revision
        whose only purpose was to prove them, read as cells that serve no

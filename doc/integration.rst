@@ -296,7 +296,7 @@ Hand-off views
 
 ``make handoff`` writes the views of the base design and of each revision
 into ``build/handoff/<revision>`` (``base``, ``drain_priority``,
-``min_contributors``). One revision alone is ``make handoff-<revision>``. A
+``min_contributors``, ``timeout_status``). One revision alone is ``make handoff-<revision>``. A
 revision takes each level from where it was last changed:
 
 .. list-table::
@@ -319,8 +319,13 @@ revision takes each level from where it was last changed:
      - ``drain_priority``'s ECO
      - base
      - its ECO
+   * - ``timeout_status``
+     - ``drain_priority``'s ECO
+     - base
+     - its metal-only ECO on ``min_contributors``'s top
 
-The shipped design is ``min_contributors``, which carries both revisions.
+The shipped design is ``timeout_status``, which carries all three
+revisions.
 
 .. list-table::
    :header-rows: 1

@@ -1135,7 +1135,10 @@ margin and every channel. Each such edge may carry at most max(free - 2, 0)
 wires, where free is what the router had on it before the cut, and no edge
 may carry more than its capacity. The cut is made exact on every edge, by
 blockages and, where they cannot, by the edge's gcell capacity, and the run
-fails if it is not. It must pass on the base top and on every revision top.
+fails if it is not. Congestion markers that an earlier route stored in the
+database are removed before the route, since the router would otherwise
+report them as its own. The run must pass on the base top and on every
+revision top.
 The method and its results are in the margin run record.
 
 The strips' own straps are laid on the router's 0.57 um gcells, so that each

@@ -743,6 +743,106 @@ fill, in um2. Commits are those whose files built the run.
      - 0
      - 2,135
      - Release 2.1 runs
+   * - top, ``min_contributors``
+     - ECO trial: new cells kept out of the slice corners (margin run FAIL, 3 marks)
+     - 982d892 and a trial change
+     - +88.0
+     - 0
+     - +11.0
+     - 0
+     - 0
+     - -
+     - Margin run
+   * - top, ``min_contributors``
+     - ECO trial: new cells legalized with one free site a side (margin run FAIL, 2 stale marks)
+     - 982d892 and a trial change
+     - +86.8
+     - 0
+     - +10.9
+     - 0
+     - 0
+     - -
+     - Margin run
+   * - all seven configurations
+     - release 2.1, ``make signoff`` of a fresh clone (SIGNOFF PASS at seven; margin run of ``min_contributors`` FAIL on stale marks)
+     - 982d892
+     - as a97ef6a
+     - 0
+     - as a97ef6a
+     - 0
+     - 0
+     - as a97ef6a
+     - Release 2.1 runs
+   * - slot controller
+     - release 2.1, ``make signoff`` of a fresh clone (SIGNOFF PASS)
+     - a97ef6a
+     - +209.6
+     - 0
+     - +11.7
+     - 0
+     - 0
+     - 2,336
+     - Release 2.1 runs
+   * - slice
+     - release 2.1, ``make signoff`` of a fresh clone (SIGNOFF PASS)
+     - a97ef6a
+     - +133.2
+     - 0
+     - +12.6
+     - 0
+     - 0
+     - 4,886
+     - Release 2.1 runs
+   * - top
+     - release 2.1, ``make signoff`` of a fresh clone (SIGNOFF PASS)
+     - a97ef6a
+     - +93.7
+     - 0
+     - +11.1
+     - 0
+     - 0
+     - 2,091
+     - Release 2.1 runs
+   * - slice, ``drain_priority``
+     - release 2.1, ``make signoff`` of a fresh clone (SIGNOFF PASS)
+     - a97ef6a
+     - +133.2
+     - 0
+     - +13.0
+     - 0
+     - 0
+     - 4,889
+     - Release 2.1 runs
+   * - top, ``drain_priority``
+     - release 2.1, ``make signoff`` of a fresh clone (SIGNOFF PASS)
+     - a97ef6a
+     - +93.7
+     - 0
+     - +11.1
+     - 0
+     - 0
+     - 2,091
+     - Release 2.1 runs
+   * - top, ``min_contributors``
+     - release 2.1, ``make signoff`` of a fresh clone (SIGNOFF PASS)
+     - a97ef6a
+     - +92.8
+     - 0
+     - +11.3
+     - 0
+     - 0
+     - 2,135
+     - Release 2.1 runs
+   * - top, ``timeout_status``
+     - release 2.1, ``make signoff`` of a fresh clone (SIGNOFF PASS)
+     - a97ef6a
+     - +94.0
+     - 0
+     - +11.2
+     - 0
+     - 0
+     - 2,135
+     - Release 2.1 runs
 
 Records
 -------
@@ -785,9 +885,10 @@ Records
   repeaters in the spare mix.
 - ``timeout-status-eco.rst``: the ``timeout_status`` revision in metal
   alone, its spares, nets, paths, bench and proofs.
-- ``release-2.1.rst``: release 2.1's runs of ``make signoff`` and of the
-  tops after the ECO clock fix, with the spare maps and the
-  ``timeout_status`` route; not signed off.
+- ``release-2.1.rst``: release 2.1, ``make signoff`` from a fresh clone of
+  a97ef6a with every configuration signed off, the earlier runs that found
+  the ECO clock slew fault and the stale router markers, the spare maps and
+  the ``timeout_status`` route.
 - ``flat-port-hold.rst``: the flat hold miss on the egress ports, the
   partitions' later registers as the port budgets' reference, and the top's
   output hold repaired against it.

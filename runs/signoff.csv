@@ -25,19 +25,19 @@ bodrum_inr-drain_priority,bench_fullrate_beats_per_cycle,0.9532
 bodrum_inr-drain_priority,bench_fullrate_closing_beats_per_cycle,0.9459
 bodrum_inr-drain_priority,bench_fullrate_quiet_cycles,63
 bodrum_inr-drain_priority,bench_holed_stream_cycles,896
-bodrum_inr-drain_priority,cell_area_um2,2028.38
+bodrum_inr-drain_priority,cell_area_um2,2090.84
 bodrum_inr-drain_priority,core_area_um2,129017
 bodrum_inr-drain_priority,die_area_um2,130748
 bodrum_inr-drain_priority,excepted_endpoints,340
 bodrum_inr-drain_priority,exceptions,24
-bodrum_inr-drain_priority,hold_slack_ns,0.009191
+bodrum_inr-drain_priority,hold_slack_ns,0.011134
 bodrum_inr-drain_priority,max_delays_ns,11.111
 bodrum_inr-drain_priority,period_ns,1.111
-bodrum_inr-drain_priority,power_mw,153.906
-bodrum_inr-drain_priority,setup_slack_ns,0.099062
+bodrum_inr-drain_priority,power_mw,154.133
+bodrum_inr-drain_priority,setup_slack_ns,0.093686
 bodrum_inr-drain_priority,synth_cells,6996
 bodrum_inr-drain_priority,timed_endpoints,12891
-bodrum_inr-drain_priority,wire_length_um,210572
+bodrum_inr-drain_priority,wire_length_um,211587
 bodrum_inr-min_contributors,bench_drain_wait_bank1_longest_cycles,4
 bodrum_inr-min_contributors,bench_drain_wait_longest_cycles,8
 bodrum_inr-min_contributors,bench_drain_wait_three_beat_longest_cycles,5
@@ -79,6 +79,7 @@ bodrum_inr-timeout_status,max_delays_ns,11.111
 bodrum_inr-timeout_status,period_ns,1.111
 bodrum_inr-timeout_status,power_mw,154.222
 bodrum_inr-timeout_status,setup_slack_ns,0.093995
+bodrum_inr-timeout_status,synth_cells,7191
 bodrum_inr-timeout_status,timed_endpoints,13107
 bodrum_inr-timeout_status,wire_length_um,217267
 inr_slice,bench_eight_peer_beats_per_cycle,1
