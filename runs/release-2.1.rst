@@ -200,6 +200,13 @@ is under the top's share of 1.0% and was not reduced. At 1de3500 the top
 had 0.28%, before the strips' rail vias went from three cuts to two for the
 margin run.
 
+Layout picture
+--------------
+
+The README's picture (``runs/release21_bodrum_inr_routed.png``) is the
+routed base top, drawn by ``scripts/layout_image.tcl`` and reduced by
+pngquant, from the clone at 982d892, whose layouts equal this run's.
+
 Spare cells and the ``timeout_status`` route
 --------------------------------------------
 
