@@ -234,7 +234,11 @@ event has been transferred. Slots drain in the order in which they close.
 
 ``s_axis_tready`` is 1 whenever each slice's input queue has room. It stays 1
 with a continuous stream whose rows do not recur within six cycles, so the
-engine takes one beat per cycle.
+engine takes one beat per cycle, except that in the ``drain_priority``
+revision and the revisions built on it a drain that holds its bank can refuse
+beats, at a cost of at most two beat cycles for each forced pair of drains and
+32 cycles for each slot of eight peers and eight cells (specification,
+Revisions, Drain priority).
 
 Number format
 -------------
@@ -301,8 +305,8 @@ Where requests meet
    * - a request whose tag equals that of a slot in use
      - not an error for the engine: the request waits at the head of the
        queue, blocking later requests, until the older slot is freed. The
-       scheduler must not reuse a tag before the completion event of its
-       previous slot.
+       engine takes at most four more requests behind it. The scheduler must
+       not reuse a tag before the completion event of its previous slot.
    * - all 16 slots in use or reserved
      - ``req_ready`` is 0
    * - a request with an empty peer mask (n = 0)
@@ -344,13 +348,16 @@ defined.
      - RO
      - 0x4252_0001
      - design identifier and revision. The ``timeout_status`` revision reads
-       0x4252_0002
+       0x4252_0002. Writes are ignored and complete without an error.
    * - 0x004
      - TICK_DIV
      - RW
      - 899
      - bits 15:0: the deadline timer ticks once every TICK_DIV + 1 cycles of
-       ``clk`` (1 us at reset)
+       ``clk`` (1 us at reset). A write acts on the tick period in progress,
+       which ends when the prescaler's count reaches the new value, or at the
+       second ``clk`` edge after the register takes the write if the count is
+       already past it.
    * - 0x008
      - MIN_K
      - RO
@@ -366,7 +373,8 @@ defined.
      - RW1C
      - 0
      - bit 0: framing_error, sticky, cleared by writing 1; bits 12:8: slots in
-       use (read only). Bit 1 reads 0 in the base. In the ``timeout_status``
+       use (read only). A framing error in the cycle of a clearing write leaves
+       bit 0 set. Bit 1 reads 0 in the base. In the ``timeout_status``
        revision bit 1 is timeout_seen (see below)
    * - 0x010
      - DROP_COUNT
@@ -412,11 +420,15 @@ core leaves reset.
   partition has left it.
 - A core reset discards every slot, queued request, partial sum, result and
   event. The APB registers in the ``clk`` domain return to their reset values.
-- An APB access whose acknowledge the core raised before its reset began
-  may still complete during the reset, with the read data taken before it.
-- While ``presetn`` is low, ``apb_pready`` is 0 and the core runs on. An
-  access that the core had already received when ``presetn`` fell is
-  completed in the core (a write lands) but is not acknowledged.
+- An APB access whose acknowledge the core raised up to the first ``clk``
+  edge after ``rst_n`` fell may still complete during the reset, with read
+  data taken before the registers return to their reset values at the fourth
+  such edge.
+- ``apb_pready`` is 0 from the first ``pclk`` edge after ``presetn`` falls,
+  and an access whose ``apb_pready`` was already 1 completes at that edge.
+  The core runs on. An access that the core had already received when
+  ``presetn`` fell is completed in the core (a write lands) but is not
+  acknowledged.
 - In scan shift (``test_mode`` = 1) both resets are held inactive inside the
   design.
 

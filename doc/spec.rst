@@ -772,8 +772,9 @@ low before it leaves reset, so it does not repeat the access.
 APB reset alone
 ~~~~~~~~~~~~~~~
 
-While ``presetn`` is low, ``apb_pready`` is 0, the request falls at the first
-``pclk`` edge and the core runs on. An access that the core has already taken
+``apb_pready`` and the request are 0 from the first ``pclk`` edge after
+``presetn`` falls, and an access whose ``apb_pready`` was already 1 completes
+at that edge. The core runs on. An access that the core has already taken
 completes in the core (a write lands), and the core's acknowledge falls once
 it sees the request low. The slave leaves reset waiting for the acknowledge to
 be low, so a stale acknowledge can never complete a new access.
