@@ -9,6 +9,7 @@
     "build/eco/min_contributors/src/rtl/inr_result_fifo.sv",
     "build/eco/min_contributors/src/rtl/inr_drain_queue.sv",
     "build/eco/min_contributors/src/rtl/inr_bank_arbiter.sv",
+    "build/eco/min_contributors/src/rtl/inr_credit_pacer.sv",
     "build/eco/min_contributors/src/rtl/inr_slice_input_queue.sv",
     "build/eco/min_contributors/src/rtl/inr_slice.sv",
     "build/eco/min_contributors/src/rtl/inr_slot_entry.sv",

@@ -9,6 +9,7 @@
     "build/eco/drain_priority/src/rtl/inr_result_fifo.sv",
     "build/eco/drain_priority/src/rtl/inr_drain_queue.sv",
     "build/eco/drain_priority/src/rtl/inr_bank_arbiter.sv",
+    "build/eco/drain_priority/src/rtl/inr_credit_pacer.sv",
     "build/eco/drain_priority/src/rtl/inr_slice_input_queue.sv",
     "build/eco/drain_priority/src/rtl/inr_slice.sv"
   ],

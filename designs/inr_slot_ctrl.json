@@ -33,6 +33,7 @@
       "rtl/inr_result_fifo.sv",
       "rtl/inr_drain_queue.sv",
       "rtl/inr_bank_arbiter.sv",
+      "rtl/inr_credit_pacer.sv",
       "rtl/inr_slice_input_queue.sv",
       "rtl/inr_slice.sv",
       "rtl/inr_sync.sv",

@@ -185,6 +185,10 @@ module inr_slice (
   logic [1:0] beat_read;
   logic [1:0] drain_read;
   logic       result_taken;
+  logic       drain_ready;
+  logic       pipe_busy;
+
+  assign pipe_busy = s1_valid | s2_valid | s3_valid | s4_valid;
 
   inr_bank_arbiter u_bank_arbiter (
     .clk           (clk),
@@ -194,12 +198,14 @@ module inr_slice (
     .head_init     (head_init),
     .head_bank     (head_row[0]),
     .head_stall    (head_stall),
+    .pipe_busy     (pipe_busy),
     .drain_valid   (drain_head_valid),
     .drain_bank    (drain_head_row[0]),
     .drain_blocked (drain_blocked),
     .s4_valid      (s4_valid),
     .s4_bank       (s4_row[0]),
     .result_pop    (result_taken),
+    .drain_ready   (drain_ready),
     .beat_issue    (beat_issue),
     .beat_discard  (beat_discard),
     .drain_issue   (drain_issue),
@@ -394,12 +400,21 @@ module inr_slice (
   assign result_taken = pop_request & res_valid;
 
   // CREDITS
+  inr_credit_pacer u_credit_pacer (
+    .clk           (clk),
+    .rst_n         (reset_n),
+    .departure     (queue_pop),
+    .beat_issue    (beat_issue),
+    .drain_pending (drain_head_valid),
+    .drain_ready   (drain_ready),
+    .drain_issue   (drain_issue),
+    .in_credit     (in_credit)
+  );
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      in_credit <= 1'b0;
       drain_credit <= 1'b0;
     end else begin
-      in_credit <= queue_pop;
       drain_credit <= drain_issue;
     end
   end

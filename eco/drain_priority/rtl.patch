@@ -1,23 +1,20 @@
 diff --git a/rtl/inr_bank_arbiter.sv b/rtl/inr_bank_arbiter.sv
-index 04365bf..d22d425 100644
 --- a/rtl/inr_bank_arbiter.sv
 +++ b/rtl/inr_bank_arbiter.sv
-@@ -59,10 +59,44 @@ module inr_bank_arbiter (
+@@ -84,10 +84,42 @@
      end
    end
  
 +  // DRAIN PRIORITY
 +  // Each bank counts the cycles in which it refused a pending drain, and
 +  // after three it refuses read beats until the drain issues. A drain is
-+  // pending only with room for two rows. The drain behind a forced one then
-+  // takes the other bank in the next cycle, which the refused beat leaves
-+  // idle when its retry meets its own write.
-+  logic            result_pair;
++  // pending only with room for two rows. The refused beat then waits one more
++  // cycle for its bank's step, which leaves the other bank idle for the drain
++  // behind the forced one.
 +  logic [1:0]      drain_waiting;
 +  logic [1:0][1:0] drain_phase;
 +  logic [1:0]      drain_priority;
 +
-+  assign result_pair = result_credits > 4'd1;
 +  assign drain_priority[0] = &drain_phase[0];
 +  assign drain_priority[1] = &drain_phase[1];
 +
@@ -44,24 +41,25 @@ index 04365bf..d22d425 100644
 +  assign beat_refused[0] = write_due[0] | drain_priority[0] & ~head_init;
 +  assign beat_refused[1] = write_due[1] | drain_priority[1] & ~head_init;
    assign beat_discard = head_valid & ~head_enable;
--  assign beat_issue = head_valid & head_enable & ~head_stall & ~write_due[head_bank];
-+  assign beat_issue = head_valid & head_enable & ~head_stall & ~beat_refused[head_bank];
+-  assign beat_issue = head_valid & head_enable & ~head_stall & ~write_due[head_bank] & beat_in_step;
++  assign beat_issue = head_valid & head_enable & ~head_stall & ~beat_refused[head_bank] & beat_in_step;
    assign beat_read[0] = beat_issue & ~head_init & ~head_bank;
    assign beat_read[1] = beat_issue & ~head_init & head_bank;
  
-@@ -73,5 +107,32 @@ module inr_bank_arbiter (
+@@ -99,5 +131,33 @@
    assign drain_read[0] = drain_eligible & ~drain_bank & ~write_due[0] & ~beat_read[0];
    assign drain_read[1] = drain_eligible & drain_bank & ~write_due[1] & ~beat_read[1];
    assign drain_issue = |drain_read;
-+  assign drain_waiting[0] = drain_eligible & result_pair & ~drain_bank & ~drain_read[0];
-+  assign drain_waiting[1] = drain_eligible & result_pair & drain_bank & ~drain_read[1];
++  assign drain_waiting[0] = drain_ready & ~drain_bank & ~drain_read[0];
++  assign drain_waiting[1] = drain_ready & drain_bank & ~drain_read[1];
 +
 +  // DRAIN WAIT BOUND
-+  // A pending drain is refused three times before its bank holds, and the
-+  // held bank still takes the writes of up to five beats issued before that,
-+  // so no drain waits more than eight cycles. From a random start rst_n can
-+  // be high before any reset, so the check is armed by the first cycle in
-+  // reset. Only the check reads these flops, so synthesis removes them.
++  // A pending drain is refused three times before its bank holds. Beats read
++  // a bank at most every other cycle, so the held bank takes one more write
++  // at most, and no drain waits more than four cycles. From a random start
++  // rst_n can be high before any reset, so the check is armed by the first
++  // cycle in reset. Only the check reads these flops, so synthesis removes
++  // them.
 +  logic            wait_check_armed = 1'b0;
 +  logic [1:0][3:0] drain_wait;
 +
@@ -77,8 +75,8 @@ index 04365bf..d22d425 100644
 +  end
 +
 +  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !wait_check_armed)
-+    !(drain_waiting[0] && drain_wait[0] >= 4'd8));
++    !(drain_waiting[0] && drain_wait[0] >= 4'd4));
 +  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !wait_check_armed)
-+    !(drain_waiting[1] && drain_wait[1] >= 4'd8));
++    !(drain_waiting[1] && drain_wait[1] >= 4'd4));
  
  endmodule

@@ -1,0 +1,62 @@
+// Ingress credit return, paced so that waiting drains find idle bank cycles.
+module inr_credit_pacer (
+  input  logic clk,
+  input  logic rst_n,
+
+  input  logic departure,        // an input queue entry leaves
+  input  logic beat_issue,
+  input  logic drain_pending,    // the drain queue is not empty
+  input  logic drain_ready,      // the head drain could issue in an idle bank cycle
+  input  logic drain_issue,
+
+  output logic in_credit
+);
+
+  // DRAIN LAG
+  // Eight peers need one drain for every eight beats. The lag counts beats
+  // issued while the head drain is ready and waits, less eight for each drain
+  // that issues. A drain that waits for result room waits for egress, which
+  // no idle bank cycle would help, so those beats are not counted. Pacing
+  // starts at 192, three quarters of a slot of eight peers, because drains
+  // that wait for the init beats of a later slot catch up without it.
+  localparam logic [7:0] LAG_LIMIT = 8'd192;
+
+  logic [7:0] drain_lag;
+  logic       pace;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !drain_pending) begin
+      drain_lag <= 8'd0;
+    end else if (drain_issue) begin
+      drain_lag <= drain_lag > 8'd8 ? drain_lag - 8'd8 : 8'd0;
+    end else if (drain_ready && beat_issue && drain_lag != 8'd255) begin
+      drain_lag <= drain_lag + 8'd1;
+    end
+  end
+
+  assign pace = drain_ready & drain_lag >= LAG_LIMIT;
+
+  // CREDIT DEBT
+  // While the drains lag, credits of leaving entries are held back. Once the
+  // six spare entries of the credit loop are used up, each further credit
+  // held is one cycle without a beat at the port, which reaches the bank
+  // arbiter as an idle bank cycle for a drain. Held credits return in cycles
+  // without a departure.
+  logic [3:0] credit_debt;
+  logic       withhold;
+  logic       repay;
+
+  assign withhold = departure & pace & credit_debt != 4'd8;
+  assign repay = ~departure & ~pace & credit_debt != 4'd0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      credit_debt <= 4'd0;
+      in_credit <= 1'b0;
+    end else begin
+      credit_debt <= credit_debt + 4'(withhold) - 4'(repay);
+      in_credit <= departure & ~withhold | repay;
+    end
+  end
+
+endmodule
