@@ -9,7 +9,7 @@ RTL_TOP_inr_slice := inr_slice
 RTL_TOP_inr_slot_ctrl := inr_slot_ctrl
 RTL_TOP_bodrum_inr := bodrum_inr
 RTL_PARTITION_FILES := rtl/inr_clock_gate.sv
-RTL_FILES_inr_slice := $(RTL_PARTITION_FILES) rtl/inr_slice.sv rtl/inr_slice_input_queue.sv rtl/inr_bank_arbiter.sv \
+RTL_FILES_inr_slice := $(RTL_PARTITION_FILES) rtl/inr_slice.sv rtl/inr_slice_input_queue.sv rtl/inr_bank_arbiter.sv rtl/inr_credit_pacer.sv \
   rtl/inr_sram_256x128.sv rtl/inr_fp32_add.sv rtl/inr_drain_queue.sv rtl/inr_scale_factor.sv rtl/inr_bf16_scale.sv \
   rtl/inr_result_fifo.sv
 RTL_FILES_inr_slot_ctrl := $(RTL_PARTITION_FILES) rtl/inr_slot_ctrl.sv rtl/inr_slot_match.sv rtl/inr_slot_open.sv \
