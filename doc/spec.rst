@@ -762,11 +762,13 @@ written by an init beat.
 The ``pclk`` side runs on. An access that has raised its request waits,
 because the core's acknowledge is held low. When the core leaves reset it sees
 the request still high, performs the access on the reset values and
-acknowledges it. If the core had already acknowledged the access before the
-reset, the ``pclk`` side can still take that acknowledge from its
+acknowledges it. The core runs on behind its reset synchronizer and
+pipeline, so its acknowledge can still rise at the first ``clk`` edge after
+``rst_n`` falls, and the registers take their reset values at the fourth. If
+the acknowledge rose by then, the ``pclk`` side can still take it from its
 synchronizer. It then completes the access with the data read before the
-reset, up to four ``pclk`` edges after the reset began, and lowers the
-request. The minimum length below makes sure that the core sees the request
+registers were reset, up to four ``pclk`` edges after the reset began, and
+lowers the request. The minimum length below makes sure that the core sees the request
 low before it leaves reset, so it does not repeat the access.
 
 APB reset alone
