@@ -119,9 +119,10 @@ Input queue
 The input queue has 16 entries. An entry is written when the slice's quarter
 of a beat arrives, and the beat command fills it in when it arrives a few
 cycles later. The head leaves when its beat issues at S0. A disabled beat
-(enable 0) leaves without arbitration. Every departure pulses ``in_credit``,
-which the top counts as one more free entry. The depth is derived under Sizes
-and budgets.
+(enable 0) leaves without arbitration, but it still takes its cycle at S0.
+Each departure returns a credit on ``in_credit``, which the top counts as one
+more free entry, unless the ingress pacer holds it back (see Ingress pacing).
+The depth is derived under Sizes and budgets.
 
 Read-modify-write pipeline
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -165,37 +166,76 @@ Bank parity
 ~~~~~~~~~~~
 
 A beat needs one read and one write, so two banks serve one beat per cycle
-only if every cycle has a read on one bank and a write on the other. A read on
-bank b is refused in a cycle where a write of bank b is due. Whole cells
-alternate banks (beats 0 to 3 are banks 0, 1, 0, 1), and a beat read on bank b
-in cycle t writes bank b in cycle t + 5, when the stream is reading bank
-1 - b. Because the read-to-write distance is odd, an alternating stream
-never meets its own writes. An even distance would put every write on the
-bank being read.
+only if every cycle has a read on one bank and a write on the other. Whole
+cells alternate banks (beats 0 to 3 are banks 0, 1, 0, 1), and a beat read on
+bank b in cycle t writes bank b in cycle t + 5. Because that distance is odd,
+a stream that alternates banks in every cycle is reading bank 1 - b when the
+write falls due, and never meets its own writes. An even distance would put
+every write on the bank being read.
 
-After a bubble of one cycle the next beat is one cycle late and meets the
-write of the beat five cycles ahead of it on its own bank. It is refused once,
-so an odd gap costs one extra cycle and an even gap costs nothing.
+The bank arbiter holds the stream to that alternation. Its register
+``step_bank`` names the bank that is in step in the current cycle. It toggles
+every cycle, and after an issue it names the bank other than the issued
+beat's. The head beat issues only when its bank is in step, or when the
+pipeline is empty (no beat in S1 to S4 and no write due), in which case the
+stream starts afresh on the head's bank.
+
+A beat issued in cycle t keeps the pipeline from being empty up to cycle
+t + 5, so the stream cannot start afresh in between, and ``step_bank`` names
+the other bank in t + 5, when the beat's write is due. Every beat in flight
+was issued in step, so no write is ever due on the bank in step, and a beat
+in step never meets a write. The arbiter's check of the due write therefore
+never refuses a beat. Two rules follow:
+
+- While the pipeline is busy, beats issue on a bank at most every other cycle.
+- A beat that arrives one cycle out of step waits exactly one cycle, and the
+  stream is in step again. This happens after a one-cycle bubble at the
+  port, after a three-beat cell (its beat 2 and the next cell's beat 0 are
+  both on bank 0), after a dropped one-beat cell, after a stall of odd length
+  and, under the drain priority revision, after a hold.
+
+An odd gap therefore costs one issue cycle, once, whatever came before it,
+and an even gap costs nothing. The cycle in which a beat waits leaves the
+other bank's read slot idle, and a drain can take it. The spare entries of
+the input queue hide the lost issue cycle at the port, which the bench checks
+with two streams:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - stream
+     - beats
+     - cycles at the port
+   * - four slots of seven peers, C = 8, a one-cycle bubble after beat 1
+     - 896
+     - 897
+   * - a three-beat first cell, then whole cells
+     - 895
+     - 895
 
 Init beats
 ~~~~~~~~~~
 
 An init beat takes +0.0 as its operand and does not enable the SRAM for a
-read, but it is arbitrated as a read and is refused when its bank's write
-falls due. If it were allowed to issue in its bank's write cycle, the stream
-behind it would shift by one cycle onto the wrong parity and every following
-beat would be refused once. The SRAM cycle that the init beat leaves idle
-goes to a drain.
+read. It is still arbitrated as a read and issues only in its bank's step, so
+the beats behind it stay in step with the writes already in flight. The SRAM
+cycle that the init beat leaves idle goes to a drain.
 
 Bank arbiter
 ~~~~~~~~~~~~
 
 Each cycle the arbiter looks at both banks. A due write always has its bank.
-The head beat (enabled, command present, no stall) gets its bank if no write
-of that bank is due. The head drain then gets its bank if that bank has no
-write due and no SRAM read by a beat, under the conditions below. An init
-beat reads nothing, so a drain can use the SRAM in an init beat's cycle. The
-drain never delays a beat in the base design.
+The head beat (enabled, command present, no stall) issues when its bank is in
+step or the pipeline is empty (see Bank parity) and no write of its bank is
+due. The head drain then gets its bank if that bank has no write due and no
+SRAM read by a beat, under the conditions listed under Drain queue. An init
+beat reads nothing, so a drain can use the SRAM in an init beat's cycle.
+
+In the base design a drain never delays a beat, so drains issue only in the
+bank cycles that beats leave idle. The arbiter gives the ingress pacer
+``drain_ready``, which is 1 when the head drain is valid and unblocked and
+the result FIFO has room for two rows.
 
 Drain queue
 ~~~~~~~~~~~
@@ -223,6 +263,58 @@ beats that issue once every four cycles, and a slot of eight cells closes. Its
 32 drain fields arrive one a cycle, and only the eight or so that ride beside
 a newly accepted beat would share its entry. The queue would then need about
 16 + 24 = 40 entries.
+
+Ingress pacing
+~~~~~~~~~~~~~~
+
+Eight-peer traffic needs one drain for every eight beats. Drains issue only in
+idle bank cycles and only with room in the result FIFO, which the top pops at
+most once every four cycles. When the peers send their cells peer by peer
+(each peer's eight cells together), a slot's 32 init beats come in one burst,
+and the FIFO takes only about 8 to 16 drains during it. The other drains
+would wait for a stall in which all 16 slots are closed, and would then issue
+at one every four cycles. The credit pacer (``inr_credit_pacer``) makes idle
+bank cycles for them by holding back input queue credits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 74
+
+   * - register
+     - bits
+     - update
+   * - drain lag
+     - 8
+     - +1 for each beat that issues while the head drain is ready and does
+       not issue, -8 for each drain that issues (not below 0), saturating at
+       255, cleared while the drain queue is empty
+   * - credit debt
+     - 4
+     - +1 for each credit held back, -1 for each held credit returned, at
+       most 8
+   * - ``in_credit``
+     - 1
+     - a departure whose credit is not held back, or a held credit returned
+
+The slice paces while the lag is at least 192 and the head drain is ready.
+While it paces, the credit of every leaving entry is held back until the debt
+reaches eight. The first six held credits use up the spare entries of the
+credit loop (see Ingress credit loop and input queue). Each further one is a
+cycle in which the port takes no beat, and it reaches the bank arbiter as
+idle bank cycles for drains. Held credits are returned one per cycle, in
+cycles without a departure while the slice does not pace.
+
+A drain without room for two rows in the result FIFO waits for egress, which
+no idle bank cycle helps, so the lag does not count the beats that pass it.
+The limit of 192 is three quarters of the beats of a slot of eight peers.
+Under a random interleave of cells, drains that wait for the init beats of a
+later slot catch up without pacing, and pacing them would only cost port
+cycles.
+
+The pacer changes nothing but ``in_credit``. Bank arbitration is the same
+with and without pacing, so the base still drains only in idle bank cycles.
+Like every other decision in the slice, pacing depends only on the command
+words and ``res_pop``, so the four slices stay in lockstep.
 
 Drain path and result FIFO
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -517,8 +609,10 @@ min(1, D / L) beats per cycle.
      -
 
 L is 10 cycles, so 16 credits give one beat per cycle and leave six spare
-entries. The spare entries absorb refusals, stalls and odd gaps without
-lowering ``s_axis_tready``. The 8-entry queue of the first plan gave
+entries. The spare entries absorb stalls, the cycles in which a beat waits
+for its step (see Bank parity), holds under the drain priority revision and
+the first six credits held by the ingress pacer, without lowering
+``s_axis_tready``. The 8-entry queue of the first plan gave
 8 / 11 = 0.73 beats per cycle with a loop that waited for beat 3.
 
 Drain queue and drain credit
@@ -619,12 +713,21 @@ With eight peers each row receives eight beats and one drain.
 
 Eight beats at full rate give 16 bank cycles, and the row needs exactly 16
 SRAM operations. The drain fits only because the init beat keeps its read
-slot but leaves the SRAM idle. The four init beats of a slot's first cell run
-on banks 0, 1, 0, 1, like the rows of a slot being drained, so one cell of
-inits can carry up to four drains (three when the head drain is on the other
-bank). Drains that miss these cycles wait for an ingress gap. A two-cycle gap
-leaves both banks idle in the gap and again five cycles later, when no write
-falls due, so it gives four drain cycles.
+slot but leaves the SRAM idle, so whether drains keep up depends on where the
+init beats fall in the stream:
+
+- Under a random interleave the init beats are spread over the slot, and
+  drains that miss those of their own slot take those of a later one.
+- In cell-major order (every peer's cell c before any cell c + 1) the first
+  copy of each cell brings four init beats on banks 0, 1, 0, 1, like the rows
+  of a slot being drained, so every 32 beats carry up to four drains (three
+  when the head drain is on the other bank).
+- In peer-major order (each peer's eight cells together) the 32 init beats
+  come in one burst, and the ingress pacer makes the idle cycles for the
+  drains that the burst cannot carry.
+
+A two-cycle gap at S0 leaves each bank idle once in the gap and again five
+cycles later, when no write falls due, so it gives four drain cycles.
 
 Against the 0.85 floor, for a slot of eight peers and eight cells (256 beats,
 32 rows):
@@ -645,13 +748,15 @@ Against the 0.85 floor, for a slot of eight peers and eight cells (256 beats,
    * - row recurrence
      - 0
      - cells are four beats, copies recur at four and forward
-   * - drains
-     - 0 to 16
-     - 0 when init cycles carry them, 16 if every drain waits for a
-       two-cycle gap
-   * - odd gaps after source bubbles
-     - 1 per lone bubble
-     - hidden while the queue has spare entries
+   * - odd gaps
+     - 1 issue cycle each
+     - hidden while the input queue has spare entries
+   * - drains, random interleave and cell-major order
+     - 0
+     - init cycles carry them
+   * - drains, peer-major order
+     - 8 or more
+     - at least 16 drains in paced two-cycle gaps
    * - egress back-pressure
      - 0 while slots are free
      - closed slots wait, ingress goes on
@@ -659,16 +764,37 @@ Against the 0.85 floor, for a slot of eight peers and eight cells (256 beats,
      - 301
      - 256 / 0.85
 
-In the worst case drains take 16 of the 45 cycles of loss that the floor
-allows per slot, 256 / 272 = 0.94 beats per cycle. The remaining 29 cycles
-cover odd gaps from the source, and slots that wait for a free slot when
-egress has been held back until all 16 are closed. The first plan, in which
-drains took issue cycles and cost two each, gave 256 / 320 = 0.80.
+In peer-major order the burst can carry at most 16 drains: eight for the
+free entries of the result FIFO and one for each pop in its 32 cycles. At
+least 16 drains are left for pacing. Every two credits held beyond the spare
+entries give a two-cycle gap and four drain cycles, so pacing costs at least
+8 port cycles per slot, and peer-major order runs at 256 / 264 = 0.97 at
+best. The measured figure is lower than this bound, because the lag limit
+lets the backlog grow before pacing starts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - eight peers, order of cells
+     - beats per cycle
+   * - random interleave
+     - 0.9974
+   * - cell-major
+     - 1.0000
+   * - peer-major
+     - 0.91
+
+The bench prints the rate of each order, and the eight-peer figure that
+sign-off reads is the least of the three. At 0.91, peer-major order takes
+about 25 of the 45 cycles of loss that the floor allows per slot. The rest
+covers odd gaps from the source beyond the spare entries, and slots that wait
+for a free slot when egress has been held back until all 16 are closed.
 
 With fewer peers the margin shrinks, because each row still needs one drain
 cycle and two egress beats. The pop rate limits n peers to n / 4 beats per
-cycle (0.5 with two peers, 0.75 with three). Only eight-peer traffic has a
-throughput target.
+cycle (0.25 with one peer, which the bench measures, 0.5 with two and 0.75
+with three). Only eight-peer traffic has a throughput target.
 
 Cell count and slot count
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1256,140 +1382,127 @@ the revised slice's GDS merged in.
 Drain priority
 ~~~~~~~~~~~~~~
 
-The bank arbiter of each slice keeps a 2-bit phase count per bank of the
-cycles in which that bank refused the pending drain. A drain is pending when
-it is at the head of the drain queue, no beat of its row is queued or in
-flight, and the result FIFO has room for two rows. After three refusals the
-bank holds for the drain. It refuses every beat that reads it, but not an
-init beat, until the drain issues. The refused beat's retry meets its own
-write in the next cycle, which leaves the other bank idle, and the next drain
-takes it. Forced drains therefore come in pairs on adjacent cycles, one on
-each bank, and the room for two rows lets the second follow.
+The bank arbiter of each slice keeps a 2-bit count per bank of the cycles in
+which that bank refused the pending drain. A drain is pending when it is at
+the head of the drain queue, no beat of its row is queued or in flight, and
+the result FIFO has room for two rows (``drain_ready``). After three refusals
+the bank holds for the drain. It refuses every beat that reads it, but not an
+init beat, until the drain issues. The refused beat then waits one more cycle
+for its bank's step (see Bank parity), which leaves the other bank idle, and
+the next drain takes it. Forced drains therefore come in pairs on adjacent
+cycles, one on each bank, and the room for two rows lets the second follow.
+A hold that refuses a beat costs exactly two beat cycles, whatever the stream
+did before.
 
-While ingress carries whole four-beat cells no bank has writes due in two
-successive cycles, so a pending drain waits at most four cycles. In general
-it waits at most eight, and more than four only on bank 0. Let the drain
-become pending in cycle 0. It is refused in cycles 0 to 2, and its bank
-holds from cycle 3. From then on no beat reads the bank, and an init beat
-issues only in a cycle without a write due, in which the drain issues as
-well. A write due in cycle 3 or later therefore belongs to a beat issued
-five cycles earlier, in cycles -2 to 2. The drain issues in the first cycle
-from 3 on without a write due, so it waits 3 + r cycles, where r is the
-number of successive cycles from cycle -2 on in which a beat issued on its
-bank, and at most eight. The table shows the case that reaches eight, with
-beats A to E reading bank 0 in five successive cycles and beat F behind
-them.
+A pending drain waits at most four cycles, on either bank. Let it become
+pending on bank b in cycle 0. It is refused in cycles 0 to 2, and bank b
+holds from cycle 3, so from then on no beat reads bank b. A write of bank b
+can be due only in a cycle in which ``step_bank`` names the other bank. If
+one is due in cycle 3, the stream cannot start afresh in that cycle, so
+``step_bank`` names bank b in cycle 4 and no write of bank b is due then. The
+held bank therefore takes at most one more write, and the drain issues in
+cycle 3 or 4. Nothing else stops it there, because its row takes no new beat
+and only a drain issue takes a result credit. An assertion in the arbiter
+holds the bound of four. The worst case is a drain that becomes pending under
+an unbroken stream, in a cycle in which a beat reads its bank:
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 24 20 12 30
+   :widths: 10 50 14 26
 
    * - cycle
-     - bank 0 read
-     - bank 0 write due
-     - phase
-     - drain
-   * - -2, -1
-     - A, B
-     -
-     -
-     - not pending
-   * - 0, 1, 2
-     - C, D, E
-     -
-     - 0, 1, 2
-     - refused by the read
-   * - 3 to 7
-     - none (F refused)
-     - A to E
+     - bank b
+     - count
+     - drain on bank b
+   * - 0
+     - read by a beat
+     - 0
+     - refused
+   * - 1
+     - write due
+     - 1
+     - refused
+   * - 2
+     - read by a beat
+     - 2
+     - refused
+   * - 3
+     - write due
      - 3
-     - refused by the write
-   * - 8
-     - none (F refused)
-     -
+     - refused, the bank holds
+   * - 4
+     - read by the drain, and the head beat of bank b refused by the hold
      - 3
      - issues
+   * - 5
+     - write due, and the refused beat waits for its step
+     - 0
+     - the next drain takes the other bank
+   * - 6
+     - read by the refused beat
+     - 0
+     -
 
-Five reads of a bank in a row need five cycles before them in which no beat
-issued on that bank, or a write would refuse one of them. Beat b of a cell
-is on bank b mod 2, and a discarded beat takes its cycle at S0 without a
-bank. Beat 0 of every cell is on bank 0, so one-beat cells, cut short by
-TLAST (a framing error, but their beats are summed), give the case.
+A drain that becomes pending one cycle later, in cycle 1, holds from cycle 4
+and issues at once, after three cycles.
 
-Cells of two or more beats cannot give it. In such a cell beat 0 is
-followed by beat 1, so two beats of bank 0 issue in successive cycles only
-where a three-beat cell ends and the next cell begins, and two beats of
-bank 1 never do, because the beat after beat 1 or 3 is beat 2 or the next
-cell's beat 0. That bounds r at 2 on bank 0, and the wait at five cycles,
-or four when no cell has three beats. Three-beat cells are framing errors
-as well, so under well-formed traffic the longest wait is four on either
-bank. On bank 1 r is at most 1 whatever the cells, so a drain of bank 1
-waits at most four cycles. An assertion in the arbiter holds the bound of
-eight.
+- A hold costs two beat cycles for a forced pair. Those two cycles issue no
+  beat, so five and six cycles later neither bank has a write due from them
+  and both are free for two more drains. A forced drain therefore costs half
+  to one beat cycle. That is at most 32 cycles for a slot of eight peers and
+  eight cells, and 256 / 288 = 0.889 beats per cycle while slots close, above
+  the 0.85 floor.
+- Because a ready drain waits at most four cycles, the drain lag of the
+  ingress pacer never exceeds four, and the pacer holds back no credit under
+  the revision.
+- The revision adds four flops per slice. Its bench run ``drain_priority``
+  measures 0.933 beats per cycle under eight-peer traffic with slots closing
+  (``FIGURE eight_peer_beats_per_cycle``), and ``workload`` measures 0.955.
+  Under the revision ``fullrate_dr1`` checks one beat per cycle only where no
+  drain is pending, and at least 256 / 288 while slots close.
 
-A drain of bank 1 reaches four in one way only. The write due in cycle 3
-needs a beat of bank 1 in cycle -2, so none issued in cycles -3 and -1. The
-refusal in cycle 2 then needs a read in cycle 2, the refusal in cycle 1 the
-write of a beat from cycle -4, and the refusal in cycle 0 a read in cycle
-0. Beats of bank 1 therefore issued in cycles -4, -2, 0 and 2 and in none
-between. The ways in which the drain could have become pending in cycle 0
-are then these:
+The run ``drain_priority`` measures the wait behind four kinds of stream. In
+the first, a slot of one peer and one cell closes, and its row 0 is its first
+drain, on bank 0. One-beat cells of a slot whose rows are already written
+follow the closing cell after a gap. They all read bank 0, at most every
+other cycle, and their writes fall in the cycles between, so while they run
+bank 0 is busy in every cycle and the drain waits for its hold. The slot's
+first egress beat leaves as many cycles later than with no other traffic as
+the drain waited, so the wait is read at the ports, as the netlist runs
+need. The gap grows one
+cycle a trial until the drain issues before the stream reaches its bank. For
+short gaps the stream keeps the closing cell's step, so those trials wait
+alike, four cycles here and three under ``min_contributors``, whose drain
+stage delays the drain by a cycle. The run prints the longest wait as
+``FIGURE drain_wait_longest_cycles`` and fails on a wait above four.
 
-- Behind a drain of bank 0 that issued in cycle -1 without a hold. Bank 0
-  would be idle in cycle -1, between beats of bank 1 in cycles -2 and 0.
-  The entry after a beat of bank 1 is beat 2, the next cell's beat 0 or a
-  discarded beat, and after discarded beats the next enabled one is again
-  a beat 0. So a beat of bank 0 must issue in cycle -1, and it leaves the
-  SRAM idle only as an init beat whose row was not written while the row
-  of the beat after it was, which cells written in beat order never leave.
-- Behind a forced drain of bank 0 in cycle -1. That beat of bank 0 is then
-  refused by the hold and is still at the head in cycle 0.
-- When the last beat of its row leaves S4. That beat's write is due in
-  cycle 0, so the beat issued in cycle -5, and cycle -4 has no beat of
-  bank 1.
-- On arrival at an empty drain queue. A drain of bank 1 is never its
-  slot's first, and the controller runs out of drain credits only with more
-  than 20 drains still queued, so its field never finds the queue empty.
-- When the result FIFO gains room for a second row.
+A drain of bank 1 is never its slot's first, so the rows ahead of it reach
+egress first and hide its wait there. The run reads it at the ingress port
+instead. With egress held, a slot of one peer and three cells closes. Its row
+0 is popped into the egress row register and eight more rows issue, so row 9,
+on bank 1, waits at the head with no result credit. One-beat cells of one row
+of another slot then fill the input queue, since they issue once every four
+cycles, and behind them come whole cells whose rows are already written.
+These keep each bank read or written in every cycle, and the port takes a
+beat only when the input queue has issued one. When egress resumes, the
+second row's pop gives row 9 one credit and the third row's pop a second one.
+The credit count rises in the cycle in which the third row's first beat is at
+the egress port, and row 9 is pending from then. It is refused until its bank
+holds and waits three or four cycles, by the parity of that cycle against the
+stream. In the cycle in which it issues, the held bank refuses the head beat,
+and the port refuses a beat three cycles later, when the missing
+``in_credit`` has passed the top's credit register and ``s_axis_tready``.
+The run reads the wait as the cycles from that egress beat to the refused
+ingress beat, less three. Two trials, one cycle apart, give 4 and 3. The run
+fails on a wait other than three or four, and on a longest wait other than
+four, which it prints as ``FIGURE drain_wait_bank1_longest_cycles``.
 
-Only the last is possible. Six rows have then issued and not been popped,
-and they leave at egress before the drain's own row, so a wait of four on
-bank 1 is hidden at the egress port. It shows at the ingress port instead
-(see below).
-
-The run ``drain_priority`` reaches the bound. A slot of one peer and one
-cell closes, and its row 0 is its first drain, on bank 0. One-beat cells of
-a slot whose rows are already written follow the closing cell after a gap,
-and their first five beats read bank 0 in a row. The slot's first egress
-beat leaves as many cycles later than with no other traffic as the drain
-waited, so the wait is read at the ports, as the netlist runs need. The gap
-grows one cycle a trial until the drain issues before the stream reaches its
-bank. The waits are 4, 6, 6, 8, 8, 3, 3 and 0 cycles, and 3, 5, 5, 7, 7, 8,
-3, 3 and 0 under ``min_contributors``, whose drain stage delays the drain by
-a cycle. The run prints the longest as
-``FIGURE drain_wait_longest_cycles`` and fails on a wait above eight or on a
-longest wait other than eight.
-
-The same run reaches bank 1's bound of four. With egress held, a slot of
-one peer and three cells closes. Its row 0 is popped into the egress row
-register and eight more rows issue, so row 9, on bank 1, waits at the head
-with no result credit. One-beat cells of one row of another slot then fill
-the input queue, since they issue once every four cycles, and behind them
-come whole cells whose rows are already written. These read a bank in every
-cycle, one bank in turn, so each bank is read or written in every cycle,
-and the port takes a beat only when the input queue has issued one. When
-egress resumes, the second row's pop gives row 9 one credit and the third
-row's pop a second one. The credit count rises in the cycle in which the
-third row's first beat is at the egress port, and row 9 is pending from
-then. It is refused until its bank holds and waits three or four cycles,
-by the parity of that cycle against the stream. In the cycle in which it
-issues, the held bank refuses the head beat, and the port refuses a beat
-three cycles later, when the missing ``in_credit`` has passed the top's
-credit register and ``s_axis_tready``. The run reads the wait as the cycles
-from that egress beat to the refused ingress beat, less three. Two trials,
-one cycle apart, give 4 and 3. The run fails on a wait other than three or
-four, and on a longest wait other than four, which it prints as
-``FIGURE drain_wait_bank1_longest_cycles``.
+Two more parts put a drain of bank 0 behind cells of three beats and behind
+whole cells, with a few idle cycles before the closing cell so that the drain
+meets the stream at both parities. Each prints its longest wait
+(``FIGURE drain_wait_three_beat_longest_cycles`` and
+``FIGURE drain_wait_whole_cell_longest_cycles``) and fails on a wait above
+four or on a longest wait other than four.
 
 The same run checks a stream with holes, in which no hold may meet a beat.
 It has four rounds, and each sends eight whole cells of peer 0 of a slot of
@@ -1417,7 +1530,7 @@ that reads in cycle t writes in cycle t + 5:
      - write
      - free
    * - 2
-     - A1 refused
+     - A1 waits for its step
      - free
      - write
    * - 3
@@ -1449,11 +1562,12 @@ that reads in cycle t writes in cycle t + 5:
      - write
      - read
 
-A1 meets the write of the previous B1. A1 to A3 and B0 then issue one cycle
-after the port could deliver them and the rest on time, so the input queue
-holds at most one beat more than at full rate and the port takes every beat
-as it is offered. A round takes 64 + 32 x 5 = 224 cycles and the four
-rounds 896 (``FIGURE holed_stream_cycles``), which the run checks exactly.
+After the hole A1 arrives out of step and waits one cycle. A1 to A3 and B0
+then issue one cycle after the port could deliver them, and B's hole brings
+the stream back to the port, so B1 to B3 issue on time. The input queue
+holds at most one beat more than at full rate, and the port takes every beat
+as it is offered. A round takes 64 + 32 x 5 = 224 cycles and the four rounds
+896 (``FIGURE holed_stream_cycles``), which the run checks exactly.
 
 Each bank is free in two cycles of the ten, five apart, and never both in
 one cycle. A hold in a free cycle refuses nothing, so a hold meets a beat
@@ -1538,52 +1652,42 @@ makes it pending from cycle 7, and it issues at once. Were it pending from
 cycle 3, B0 would be refused and the cells behind it would fall behind the
 port, so the count rests on this alignment as well.
 
-Release 2.0 lengthens the drain path after issue. A drain's row reaches
-``res_valid`` 9 cycles after issue instead of 4, and its freed credit
-reaches the arbiter 12 cycles after issue instead of 7 (see Drain path and
-result FIFO, and Result FIFO). Drain issue, the
-drain queue, the drain credit loop and the arbiter are unchanged. Every
-figure above rests on what happens up to a drain's issue, on the arbiter's
-result credits and on egress pops read at the port, so the checked figures
-stay as they are. The wait part reads each wait against its own reference
-span, and the longer path adds the same five cycles to both. In the holed
-stream the later pops only delay drains that are already queued.
+Every figure of the run rests on what happens up to a drain's issue, on the
+arbiter's result credits and on egress pops read at the port. A drain's row
+reaches ``res_valid`` 9 cycles after issue, and its freed credit reaches the
+arbiter 12 cycles after issue (see Drain path and result FIFO, and Result
+FIFO). The wait parts read each wait against a reference span of their own,
+a drain alone, to which the path after issue adds the same cycles. In the
+holed stream the pops only delay drains that are already queued.
 
 .. list-table::
    :header-rows: 1
-   :widths: 52 24 24
+   :widths: 46 27 27
 
    * - figure
-     - release 1.1
-     - release 2.0
-   * - drain issue to ``res_valid``
-     - 4 cycles
-     - 9 cycles
-   * - drain issue to the freed credit at the arbiter
-     - 7 cycles
-     - 12 cycles
-   * - closing beat to the slot's first egress beat, drained alone
-     - 21 cycles
-     - 26 cycles
-   * - drain waits behind one-beat cells
-     - 4, 6, 6, 8, 8, 3, 3, 0
-     - the same
-   * - drain waits of bank 1 behind whole cells
-     - 4, 3
-     - the same
+     - ``drain_priority``
+     - ``min_contributors``
+   * - eight-peer rate with slots closing
+     - 0.9326
+     - 0.9326
    * - holed stream
      - 896 cycles
      - 896 cycles
-
-- A forced pair costs two beat cycles, and five cycles later both banks are
-  free for two more drains, so a forced drain costs half to one beat cycle.
-  That is at most 32 cycles for a slot of eight peers and eight cells, and
-  256 / 288 = 0.889 beats per cycle while slots close, above the 0.85 floor.
-- The revision adds four flops per slice. Its bench run ``drain_priority``
-  measures 0.933 beats per cycle under eight-peer traffic with slots closing
-  (``FIGURE eight_peer_beats_per_cycle``), and ``workload`` measures 0.958.
-  Under the revision ``fullrate_dr1`` checks one beat per cycle only where no
-  drain is pending, and at least 256 / 288 while slots close.
+   * - closing beat to the slot's first egress beat, drained alone
+     - 26 cycles
+     - 27 cycles
+   * - drain waits behind one-beat cells, gap 0 on
+     - 4, 4, 4, 1, 1, 0
+     - 3, 3, 3, 0
+   * - drain waits of bank 1 behind whole cells
+     - 4, 3
+     - 4, 3
+   * - drain waits of bank 0 behind three-beat cells
+     - 3, 4, 3, 4, 3, 4
+     - 4, 3, 4, 3, 4, 3
+   * - drain waits of bank 0 behind whole cells
+     - 4, 3
+     - 3, 4
 
 Minimum contributors
 ~~~~~~~~~~~~~~~~~~~~
