@@ -232,13 +232,16 @@ summed), rounded to BF16. The slot's completion event follows on ``evt_data``
 after its last egress beat, and the slot is free for a new request once the
 event has been transferred. Slots drain in the order in which they close.
 
-``s_axis_tready`` is 1 whenever each slice's input queue has room. It stays 1
-with a continuous stream whose rows do not recur within six cycles, so the
-engine takes one beat per cycle, except that in the ``drain_priority``
-revision and the revisions built on it a drain that holds its bank can refuse
-beats, at a cost of at most two beat cycles for each forced pair of drains and
-32 cycles for each slot of eight peers and eight cells (specification,
-Revisions, Drain priority).
+``s_axis_tready`` is 1 whenever the input queues have room for the beats that
+are not yet counted back. It stays 1 with a continuous stream whose rows do
+not recur within six cycles, so the engine takes one beat per cycle, with two
+exceptions. While the drains lag the ingress by 192 beats or more, each slice
+holds back up to eight credits, and the port then refuses beats in up to two
+cycles at a time so that the drains find idle bank cycles (specification,
+Slice, Ingress pacing). In the ``drain_priority`` revision and the revisions
+built on it a drain that holds its bank can refuse beats, at a cost of at most
+two beat cycles for each forced pair of drains and 32 cycles for each slot of
+eight peers and eight cells (specification, Revisions, Drain priority).
 
 Number format
 -------------
