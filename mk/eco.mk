@@ -46,7 +46,7 @@ endef
 
 # DRAIN PRIORITY
 ECO_RUNS_drain_priority := drain_priority
-ECO_MODEL_ARGS_drain_priority := MODEL_NAMES=slice_pipeline MODEL_MUTANTS_slice_pipeline="1 2 3 4 5 6"
+ECO_MODEL_ARGS_drain_priority := MODEL_NAMES=slice_pipeline MODEL_MUTANTS_slice_pipeline="1 2 3 4 5 6 7"
 
 $(eval $(call eco_revision_rules,drain_priority))
 

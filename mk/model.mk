@@ -4,7 +4,7 @@ MODEL_DIR := build/model
 MODEL_THREADS ?= 2
 MODEL_TIME_LIMIT ?= 300
 MODEL_NAMES := slice_pipeline slot_protocol
-MODEL_MUTANTS_slice_pipeline := 1 2 3 4
+MODEL_MUTANTS_slice_pipeline := 1 2 3 4 5
 MODEL_MUTANTS_slot_protocol := 1 2 3 4
 
 .PHONY: model model-mutants

@@ -7,6 +7,7 @@ const
   FIFO_DEPTH : 2;            -- result FIFO
   DRAIN_STAGES : 2;          -- read, then scale and round into the FIFO
   MAX_BEATS : 2;             -- enabled beats of one row between two drains
+  MAX_DEBT : 2;              -- input credits the pacer may hold back
   MUTANT : 0;                -- 0 is the design, see the mutant table in the note
 
 -- TYPES
@@ -23,6 +24,7 @@ type
   drain_stage_index_t : 1 .. DRAIN_STAGES;
   fifo_index_t : 0 .. FIFO_DEPTH - 1;
   fifo_count_t : 0 .. FIFO_DEPTH;
+  debt_t : 0 .. MAX_DEBT;
 
   -- beat input: 0 none, 1 disabled, 2 + r enabled beat of row r
   beat_choice_t : 0 .. ROWS + 1;
@@ -70,9 +72,11 @@ var
   drain_stage : array [drain_stage_index_t] of drain_stage_t;
   fifo : array [fifo_index_t] of row_t;
   fifo_count : fifo_count_t;
+  step_bank : bank_t;                         -- bank in step with the stream
 
   -- environment: credits and what it has sent per row
   in_credits : queue_count_t;
+  credit_debt : debt_t;                       -- held back by the pacer
   drain_credits : drain_count_t;
   sent : array [row_t] of count_t;
   row_state : array [row_t] of row_state_t;
@@ -137,9 +141,22 @@ begin
   return n;
 end;
 
+-- The head drain is unblocked and has room for two rows.
+function drain_ready() : boolean;
+var
+  row : row_t;
+begin
+  if drain_count = 0 then
+    return false;
+  end;
+  row := drain_queue[0].row;
+  return !row_queued(row) & !row_in_flight(row)
+         & fifo_count + drains_in_flight() + 2 <= FIFO_DEPTH;
+end;
+
 -- ONE CLOCK CYCLE
 
-procedure cycle(beat_in : beat_choice_t; drain_in : drain_choice_t; pop : boolean);
+procedure cycle(beat_in : beat_choice_t; drain_in : drain_choice_t; pop : boolean; pace : boolean);
 var
   write_due : array [bank_t] of boolean;
   accesses : array [bank_t] of 0 .. 3;
@@ -152,6 +169,8 @@ var
   new_drain : drain_stage_t;
   head_row : row_t;
   b : bank_t;
+  pipe_empty : boolean;
+  in_step : boolean;
 begin
   -- write due
   for x : bank_t do
@@ -161,6 +180,14 @@ begin
   if stage[5].valid then
     write_due[bank_of(stage[5].row)] := true;
     accesses[bank_of(stage[5].row)] := 1;
+  end;
+
+  -- bank step
+  pipe_empty := true;
+  for s : stage_index_t do
+    if stage[s].valid then
+      pipe_empty := false;
+    end;
   end;
 
   -- S0 beat arbitration
@@ -173,7 +200,17 @@ begin
     else
       head_row := queue[0].row;
       b := bank_of(head_row);
-      if !write_due[b] & !beat_waits(head_row) then
+      -- Every beat in flight keeps the bank alternation, so a beat in step
+      -- never meets a due write. A late one would, and its refusal would shift
+      -- the stream again.
+      in_step := b = step_bank | pipe_empty;
+      if in_step & write_due[b] then
+        error "a due write refused a beat in step";
+      end;
+      if MUTANT = 5 then
+        in_step := true;
+      end;
+      if !write_due[b] & !beat_waits(head_row) & in_step then
         leave := true;
         issued.valid := true;
         issued.row := head_row;
@@ -248,7 +285,14 @@ begin
   end;
   stage[1] := issued;
 
-  -- input queue pop and in_credit
+  -- next step bank
+  if issued.valid then
+    step_bank := 1 - bank_of(issued.row);
+  else
+    step_bank := 1 - step_bank;
+  end;
+
+  -- input queue pop
   if leave then
     for i : queue_index_t do
       if i + 1 < queue_count then
@@ -258,6 +302,17 @@ begin
       end;
     end;
     queue_count := queue_count - 1;
+  end;
+
+  -- in_credit through the pacer
+  if leave then
+    if pace & credit_debt < MAX_DEBT then
+      credit_debt := credit_debt + 1;
+    else
+      in_credits := in_credits + 1;
+    end;
+  elsif !pace & credit_debt > 0 then
+    credit_debt := credit_debt - 1;
     in_credits := in_credits + 1;
   end;
 
@@ -353,7 +408,9 @@ begin
   end;
   undefine fifo;
   fifo_count := 0;
+  step_bank := 0;
   in_credits := QUEUE_DEPTH;
+  credit_debt := 0;
   drain_credits := DRAIN_DEPTH;
   for r : row_t do
     sent[r] := 0;
@@ -363,28 +420,34 @@ end;
 
 -- CLOCK
 
-ruleset beat_in : beat_choice_t; drain_in : drain_choice_t; pop : boolean do
+-- The pacer holds credits back from a drain lag of 192 beats, which the model
+-- does not count. The environment chooses the cycles that pace, among those in
+-- which the head drain is ready.
+
+ruleset beat_in : beat_choice_t; drain_in : drain_choice_t; pop : boolean; pace : boolean do
   rule "cycle"
     (beat_in = 0 | in_credits > 0)
     & (beat_in < 2 | (row_state[beat_in - 2] = ROW_OPEN & sent[beat_in - 2] < MAX_BEATS))
     & (drain_in = 0 | (drain_credits > 0 & row_state[drain_in - 1] = ROW_OPEN))
     & (!pop | fifo_count > 0)
+    & (!pace | drain_ready())
   ==>
   begin
-    cycle(beat_in, drain_in, pop);
+    cycle(beat_in, drain_in, pop, pace);
   end;
 end;
 
 -- PROPERTIES
 
 invariant "credits match the input queue"
-  in_credits + queue_count = QUEUE_DEPTH;
+  in_credits + credit_debt + queue_count = QUEUE_DEPTH;
 
 invariant "credits match the drain queue"
   drain_credits + drain_count = DRAIN_DEPTH;
 
 liveness "the pipeline empties"
   queue_count = 0
+  & credit_debt = 0
   & drain_count = 0
   & fifo_count = 0
   & !stage[1].valid & !stage[2].valid & !stage[3].valid & !stage[4].valid & !stage[5].valid

@@ -1,32 +1,32 @@
 diff --git a/model/slice_pipeline.m b/model/slice_pipeline.m
-index ea48e67..d8c6425 100644
+index 79cd7a2..2d1d2ee 100644
 --- a/model/slice_pipeline.m
 +++ b/model/slice_pipeline.m
-@@ -7,6 +7,7 @@ const
-   FIFO_DEPTH : 2;            -- result FIFO
+@@ -8,6 +8,7 @@ const
    DRAIN_STAGES : 2;          -- read, then scale and round into the FIFO
    MAX_BEATS : 2;             -- enabled beats of one row between two drains
+   MAX_DEBT : 2;              -- input credits the pacer may hold back
 +  HOLD_PHASE : 1;            -- refusals before a bank holds for its drain, see below
    MUTANT : 0;                -- 0 is the design, see the mutant table in the note
  
  -- TYPES
-@@ -23,6 +24,7 @@ type
-   drain_stage_index_t : 1 .. DRAIN_STAGES;
+@@ -25,6 +26,7 @@ type
    fifo_index_t : 0 .. FIFO_DEPTH - 1;
    fifo_count_t : 0 .. FIFO_DEPTH;
+   debt_t : 0 .. MAX_DEBT;
 +  phase_t : 0 .. HOLD_PHASE;
  
    -- beat input: 0 none, 1 disabled, 2 + r enabled beat of row r
    beat_choice_t : 0 .. ROWS + 1;
-@@ -70,6 +72,7 @@ var
-   drain_stage : array [drain_stage_index_t] of drain_stage_t;
+@@ -73,6 +75,7 @@ var
    fifo : array [fifo_index_t] of row_t;
    fifo_count : fifo_count_t;
+   step_bank : bank_t;                         -- bank in step with the stream
 +  phase : array [bank_t] of phase_t;          -- drain priority
  
    -- environment: credits and what it has sent per row
    in_credits : queue_count_t;
-@@ -124,6 +127,17 @@ begin
+@@ -128,6 +131,17 @@ begin
    return false;
  end;
  
@@ -35,7 +35,7 @@ index ea48e67..d8c6425 100644
 +-- give in a row, so the model holds after one.
 +function bank_held(b : bank_t; init : boolean) : boolean;
 +begin
-+  if MUTANT = 5 then
++  if MUTANT = 6 then
 +    return false;
 +  end;
 +  return phase[b] = HOLD_PHASE & !init;
@@ -44,7 +44,7 @@ index ea48e67..d8c6425 100644
  function drains_in_flight() : fifo_count_t;
  var
    n : fifo_count_t;
-@@ -147,6 +161,9 @@ var
+@@ -164,6 +178,9 @@ var
    issued : stage_t;
    operand : count_t;
    drain_go : boolean;
@@ -54,38 +54,27 @@ index ea48e67..d8c6425 100644
    drain_row : row_t;
    drain_bank : bank_t;
    new_drain : drain_stage_t;
-@@ -173,7 +190,7 @@ begin
-     else
-       head_row := queue[0].row;
-       b := bank_of(head_row);
--      if !write_due[b] & !beat_waits(head_row) then
-+      if !write_due[b] & !beat_waits(head_row) & !bank_held(b, queue[0].init) then
+@@ -210,7 +227,7 @@ begin
+       if MUTANT = 5 then
+         in_step := true;
+       end;
+-      if !write_due[b] & !beat_waits(head_row) & in_step then
++      if !write_due[b] & !beat_waits(head_row) & !bank_held(b, queue[0].init) & in_step then
          leave := true;
          issued.valid := true;
          issued.row := head_row;
-@@ -192,15 +209,46 @@ begin
+@@ -229,6 +246,7 @@ begin
  
    -- S0 drain arbitration
    drain_go := false;
-+  drain_pending := false;
++  drain_pending := drain_ready();
    if drain_count > 0 then
      drain_row := drain_queue[0].row;
      drain_bank := bank_of(drain_row);
--    if accesses[drain_bank] = 0
--       & fifo_count + drains_in_flight() < FIFO_DEPTH
--       & !row_queued(drain_row)
--       & !row_in_flight(drain_row) then
--      drain_go := true;
--      accesses[drain_bank] := 1;
-+    if !row_queued(drain_row) & !row_in_flight(drain_row) then
-+      drain_pending := fifo_count + drains_in_flight() + 2 <= FIFO_DEPTH;
-+      if accesses[drain_bank] = 0 & fifo_count + drains_in_flight() < FIFO_DEPTH then
-+        drain_go := true;
-+        accesses[drain_bank] := 1;
-+      end;
-+    end;
-+  end;
-+
+@@ -241,6 +259,36 @@ begin
+     end;
+   end;
+ 
 +  -- drain priority: a bank holds only for a pending drain on it, and without a
 +  -- write it gives that drain the cycle
 +  for x : bank_t do
@@ -111,18 +100,21 @@ index ea48e67..d8c6425 100644
 +      if phase[x] < HOLD_PHASE then
 +        phase[x] := phase[x] + 1;
 +      end;
-+    elsif MUTANT != 6 then
++    elsif MUTANT != 7 then
 +      phase[x] := 0;
-     end;
++    end;
++  end;
++
+   for x : bank_t do
+     assert accesses[x] <= 1 "two accesses to one bank in a cycle";
    end;
- 
-@@ -353,6 +401,9 @@ begin
-   end;
+@@ -409,6 +457,9 @@ begin
    undefine fifo;
    fifo_count := 0;
+   step_bank := 0;
 +  for x : bank_t do
 +    phase[x] := 0;
 +  end;
    in_credits := QUEUE_DEPTH;
+   credit_debt := 0;
    drain_credits := DRAIN_DEPTH;
-   for r : row_t do
