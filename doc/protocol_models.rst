@@ -22,6 +22,14 @@ Slice pipeline
 ``model/slice_pipeline.m`` steps the slice one clock cycle per rule. The
 environment chooses, each cycle, a beat field (none, disabled, or an enabled
 beat of a row), a drain field and a result pop, within the credits it holds.
+In a cycle in which the head drain is ready it also chooses whether the
+ingress pacer holds credits back.
+
+The arbiter keeps ``step_bank`` as the RTL does. A head beat issues only on
+the bank in step, or afresh on its own bank when S1 to S5 are empty. While
+the environment paces, the credit of a leaving entry is held back, up to two
+credits. A held credit is returned in a cycle with no departure and no
+pacing, one per cycle.
 
 .. list-table::
    :header-rows: 1
@@ -39,6 +47,10 @@ beat of a row), a drain field and a result pop, within the credits it holds.
    * - drain queue and credits
      - 32
      - 2
+   * - input credits held by the pacer
+     - up to 8, while the drain lag is 192 or more and the head drain is
+       ready
+     - up to 2, in any cycle in which the head drain is ready
    * - result FIFO
      - 8 entries
      - 2 entries
@@ -63,13 +75,21 @@ arrived. The model checks that:
 - every drain read of a row that a beat wrote sees all of that row's beats,
 - each drain issues exactly once, and each result belongs to a drained row,
 - no bank sees two accesses in one cycle (write, beat read, drain read),
-- the input and drain queues never overflow with the credits returned, and
+- a beat in step never meets a due write (the run stops with "a due write
+  refused a beat in step"),
+- the input and drain queues never overflow, and the free input credits, the
+  credits held by the pacer and the queued entries add up to the queue
+  depth, and
 - from every reachable state, a state with every queue, stage and FIFO empty
-  can be reached (the pipeline never deadlocks once the environment stops
-  sending).
+  and no credit held can be reached (the pipeline never deadlocks once the
+  environment stops sending, and the pacer returns every credit it holds).
 
-The run finds no error: 515,859 states and 2,735,818 rules in 50 s on two
+The run finds no error: 534,898 states and 3,145,182 rules in 33 s on two
 threads.
+
+Only the step check catches an arbiter without the step rule. With the check
+taken out, planted fault 5 (see Planted faults) passes every other property,
+with no error in 787,354 states and 4,507,250 rules (51 s).
 
 Decisions we had to make where the plan leaves room:
 
@@ -85,8 +105,28 @@ Decisions we had to make where the plan leaves room:
 - The forward flag is decided at S0 from the beat in S4, and S1 takes the S5
   write register. Distance 5 never matches, because it is the write-due
   cycle of the same bank and the read is refused.
-- Credits return in the cycle the entry leaves. The real loop is longer,
-  which only keeps the queues emptier.
+- A credit that the pacer does not hold returns in the cycle its entry
+  leaves, and a held credit in the cycle the pacer returns it. The real loop
+  is longer, which only keeps the queues emptier.
+
+Drain priority revision
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The ``drain_priority`` revision patches the slice model with the bank hold.
+A bank counts the cycles in which it refused the pending drain
+(``drain_ready``, as the pacer uses it), then holds for that drain and
+refuses every beat that reads it, but not an init beat, until the drain
+issues. The design holds after three refusals, but with a count of three no
+bank of the model ever holds, so the model holds after one. Besides the
+checks above, the model checks that:
+
+- a bank holds only while the pending drain is on that bank, and
+- a held bank with no write due issues its pending drain.
+
+``make eco-model-drain_priority`` runs the patched model and planted faults
+1 to 7. The model finds no error in 539,990 states and 3,195,362 rules (40 s
+on two threads). The step check passes there too, so a beat that a hold
+refuses never meets a due write when it issues later.
 
 Slot protocol
 -------------
@@ -150,7 +190,7 @@ checks:
   request has produced its event can be reached.
 
 With the fix below the run finds no error: 6,695,108 states and 31,287,392
-rules in 149 s on two threads, most of it in the liveness pass.
+rules in 76 s on two threads, half of it in the liveness pass.
 
 Modelling decisions:
 
@@ -199,8 +239,11 @@ the fault shows only at one slot. The decision belongs in the specification
 Planted faults
 --------------
 
-Each row is a run of ``make model-mutants``, which sets ``MUTANT`` in a copy
-of the model. Every one failed with the message shown.
+Each row is a run of ``make model-mutants``, or of
+``make eco-model-drain_priority`` for slice 6 and 7, which sets ``MUTANT`` in
+a copy of the model. Every one failed with the message shown. On two threads the
+search order is not fixed, so the states and steps of a failing run differ
+from run to run.
 
 .. list-table::
    :header-rows: 1
@@ -213,27 +256,39 @@ of the model. Every one failed with the message shown.
    * - slice 1
      - no forward at distance 4
      - beat read a row that no beat of this slot wrote
-     - 1,465 states, 8 steps
+     - 17,668 states, 8 steps
    * - slice 2
      - no stall at distance 1 to 3
      - beat read a row that no beat of this slot wrote
-     - 1,820 states, 6 steps
+     - 3,980 states, 5 steps
    * - slice 3
      - drain ignores beats in the input queue
      - drain read a row that no beat wrote
-     - 389 states, 4 steps
+     - 798 states, 5 steps
    * - slice 4
      - drain ignores beats in S1 to S5
      - drain read a row that no beat wrote
-     - 974 states, 5 steps
+     - 2,207 states, 5 steps
+   * - slice 5
+     - beat issues out of step whenever no write is due
+     - a due write refused a beat in step
+     - 20,158 states, 9 steps
+   * - slice 6
+     - (revision) a held bank still lets beats read it
+     - a held bank refused its pending drain
+     - 61,010 states, 10 steps
+   * - slice 7
+     - (revision) a hold stays after its drain issues
+     - a bank holds with no pending drain on it
+     - 114,926 states, 16 steps
    * - slot 1
      - open without the free slot check (one slot)
      - no free slot for the pending request
-     - 810 states, 18 steps
+     - 980 states, 18 steps
    * - slot 2
      - open without the tag check
      - invariant "one slot in use per tag" failed
-     - 44,043 states, 18 steps
+     - 59,667 states, 19 steps
    * - slot 3
      - init taken from the cell's first row, not per row
      - beat added to a stale row
@@ -241,7 +296,7 @@ of the model. Every one failed with the message shown.
    * - slot 4
      - close at expiry with a cell in progress
      - beat command after its slot closed
-     - 891 states, 10 steps
+     - 1,051 states, 6 steps
 
 Testbench cases
 ---------------
@@ -258,6 +313,14 @@ Each counterexample is a case for the top-level testbench:
   last beat (slice 3).
 - Drain behind writes in flight: a slot whose deadline expires in the cycle
   after its last beat issues (slice 4).
+- Out of step: a beat on bank 0, a beat on bank 1 four cycles later, and a
+  beat on bank 0 right behind it (slice 5). The bank 1 beat must wait one
+  cycle for its step, as a beat does after a one-cycle bubble at the port or
+  a three-beat cell, and no write may refuse a beat.
+- Drain priority revision: a drain refused by beats of its own bank until
+  the bank holds, with more beats of that bank queued (slice 6). The drain
+  must issue within four cycles, and the beats of that bank must issue again
+  once it has (slice 7).
 - Late free: a request accepted in the cycle after an event with every slot
   in use, so that the free and the new request race (slot 1). The request
   must open only after the slot is free.
@@ -281,12 +344,16 @@ Runs
      - time (2 threads)
    * - slice pipeline
      - no error
-     - 515,859
-     - 50 s
+     - 534,898
+     - 33 s
+   * - slice pipeline, drain priority revision
+     - no error
+     - 539,990
+     - 40 s
    * - slot protocol
      - no error
      - 6,695,108
-     - 149 s
+     - 76 s
 
 What the models leave out
 -------------------------
@@ -303,8 +370,17 @@ What the models leave out
 - Slice pipeline: more than three rows, queues at their real depths, data
   values (the count stands for the FP32 sum, so rounding and order of
   addition are not checked), and the lockstep of the four slices.
-- Both: resets, APB, scan and throughput. Throughput is the testbench's
-  ``FIGURE eight_peer_beats_per_cycle``.
+- Ingress pacer: the model has no drain lag count and no limit of 192, and
+  may pace in any cycle in which the head drain is ready. It holds at most
+  two credits (eight in the design), and a returned credit reaches the
+  environment in the same cycle. The revision's model still lets the pacer
+  hold credits, although the design never paces under the revision.
+- Drain priority revision: the bound of four cycles on a pending drain's
+  wait is checked by the bank arbiter's assertion in the revision's bench
+  runs, not by the model.
+- Both: resets, APB and scan. Neither model measures throughput, which is the
+  testbench's ``FIGURE eight_peer_beats_per_cycle``. The slice model checks
+  one rule that throughput rests on, that a beat in step never meets a write.
 - The liveness property is that an idle state can be reached from every
   state. It shows that nothing deadlocks, but not that every path completes
   under a fair environment.
