@@ -14,12 +14,13 @@ module inr_credit_pacer (
 
   // DRAIN LAG
   // Eight peers need one drain for every eight beats. The lag counts beats
-  // issued while the head drain is ready and waits, less eight for each drain
-  // that issues. A drain that waits for result room waits for egress, which
-  // no idle bank cycle would help, so those beats are not counted. Pacing
-  // starts at 192, three quarters of a slot of eight peers, because drains
-  // that wait for the init beats of a later slot catch up without it.
-  localparam logic [7:0] LAG_LIMIT = 8'd192;
+  // issued while the head drain is ready and waits, less six for each drain
+  // that issues, so that paced drains run ahead of the ingress and work off
+  // what built up before pacing began. A drain that waits for result room
+  // waits for egress, which no idle bank cycle would help, so those beats are
+  // not counted. Pacing starts at 240, close to a slot of eight peers, because
+  // drains that wait for the init beats of a later slot catch up without it.
+  localparam logic [7:0] LAG_LIMIT = 8'd240;
 
   logic [7:0] drain_lag;
   logic       pace;
@@ -28,7 +29,7 @@ module inr_credit_pacer (
     if (!rst_n || !drain_pending) begin
       drain_lag <= 8'd0;
     end else if (drain_issue) begin
-      drain_lag <= drain_lag > 8'd8 ? drain_lag - 8'd8 : 8'd0;
+      drain_lag <= drain_lag > 8'd6 ? drain_lag - 8'd6 : 8'd0;
     end else if (drain_ready && beat_issue && drain_lag != 8'd255) begin
       drain_lag <= drain_lag + 8'd1;
     end
@@ -38,10 +39,10 @@ module inr_credit_pacer (
 
   // CREDIT DEBT
   // While the drains lag, credits of leaving entries are held back. Once the
-  // six spare entries of the credit loop are used up, each further credit
-  // held is one cycle without a beat at the port, which reaches the bank
-  // arbiter as an idle bank cycle for a drain. Held credits return in cycles
-  // without a departure.
+  // spare entries of the credit loop (six in a steady stream) are used up,
+  // each further credit held is one cycle without a beat at the port, which
+  // reaches the bank arbiter as an idle bank cycle for a drain. Held credits
+  // return in cycles without a departure.
   logic [3:0] credit_debt;
   logic       withhold;
   logic       repay;
