@@ -233,12 +233,15 @@ after its last egress beat, and the slot is free for a new request once the
 event has been transferred. Slots drain in the order in which they close.
 
 ``s_axis_tready`` is 1 whenever the input queues have room for the beats that
-are not yet counted back. It stays 1 with a continuous stream whose rows do
-not recur within six cycles, so the engine takes one beat per cycle, with two
-exceptions. While the drains lag the ingress by 192 beats or more, each slice
-holds back up to eight credits, and the port then refuses beats in up to two
-cycles at a time so that the drains find idle bank cycles (specification,
-Slice, Ingress pacing). In the ``drain_priority`` revision and the revisions
+are not yet counted back. It stays 1 with a continuous stream of whole cells
+whose rows do not recur within six cycles, so the engine takes one beat per
+cycle, with two exceptions. While the drains lag the ingress by 240 beats or
+more, each slice holds back up to eight credits, and the port then refuses
+beats so that the drains find idle bank cycles, in two cycles at a time and
+never more than eight in a row (specification, Slice, Ingress pacing). A cell
+cut short by TLAST, and a dropped cell of an odd number of beats, costs one
+issue cycle, and the input queues hide six such cycles between pauses of the
+source. In the ``drain_priority`` revision and the revisions
 built on it a drain that holds its bank can refuse beats, at a cost of at most
 two beat cycles for each forced pair of drains and 32 cycles for each slot of
 eight peers and eight cells (specification, Revisions, Drain priority).

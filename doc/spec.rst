@@ -207,7 +207,9 @@ with two streams:
    * - stream
      - beats
      - cycles at the port
-   * - four slots of seven peers, C = 8, a one-cycle bubble after beat 1
+   * - four slots of mask 0xFF and C = 8, peers 0 to 6 each sending their
+       eight cells together, so that no slot closes; a one-cycle bubble
+       after beat 1
      - 896
      - 897
    * - a three-beat first cell, then whole cells
@@ -286,7 +288,7 @@ bank cycles for them by holding back input queue credits.
    * - drain lag
      - 8
      - +1 for each beat that issues while the head drain is ready and does
-       not issue, -8 for each drain that issues (not below 0), saturating at
+       not issue, -6 for each drain that issues (not below 0), saturating at
        255, cleared while the drain queue is empty
    * - credit debt
      - 4
@@ -296,20 +298,27 @@ bank cycles for them by holding back input queue credits.
      - 1
      - a departure whose credit is not held back, or a held credit returned
 
-The slice paces while the lag is at least 192 and the head drain is ready.
+The slice paces while the lag is at least 240 and the head drain is ready.
 While it paces, the credit of every leaving entry is held back until the debt
-reaches eight. The first six held credits use up the spare entries of the
-credit loop (see Ingress credit loop and input queue). Each further one is a
-cycle in which the port takes no beat, and it reaches the bank arbiter as
-idle bank cycles for drains. Held credits are returned one per cycle, in
-cycles without a departure while the slice does not pace.
+reaches eight. The first held credits use up the spare entries of the credit
+loop, six in a steady stream (see Ingress credit loop and input queue). Each
+further one is a cycle in which the port takes no beat, and it reaches the
+bank arbiter as idle bank cycles for drains. A stream that has lost issue
+cycles to odd gaps since the source last paused has fewer spare entries, so
+the port refuses beats in at most eight cycles in a row, and in two when the
+spare entries are whole. Held credits are returned one per cycle, in cycles
+without a departure while the slice does not pace.
 
 A drain without room for two rows in the result FIFO waits for egress, which
 no idle bank cycle helps, so the lag does not count the beats that pass it.
-The limit of 192 is three quarters of the beats of a slot of eight peers.
-Under a random interleave of cells, drains that wait for the init beats of a
-later slot catch up without pacing, and pacing them would only cost port
-cycles.
+A drain pays off six beats of lag rather than the eight that eight-peer
+traffic needs, so paced drains run ahead of the ingress by a third and work
+off the drains that waited before pacing began. Counting eight would only
+hold the backlog where it stood when pacing began, and in a long peer-major
+stream the closed slots behind it would take up all 16 slots. The limit of 240 is close to the
+256 beats of a slot of eight peers. Under a random interleave of cells, drains
+that wait for the init beats of a later slot mostly catch up without pacing,
+and pacing them only costs port cycles.
 
 The pacer changes nothing but ``in_credit``. Bank arbitration is the same
 with and without pacing, so the base still drains only in idle bank cycles.
