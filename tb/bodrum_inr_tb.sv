@@ -805,7 +805,9 @@ module bodrum_inr_tb;
   // are spread at random over the time of three slots, so slots overlap and
   // rows recur at mixed distances. A slot is requested twelve chunks before
   // its first cell is queued, and the queue is kept two chunks deep, so the
-  // source never runs dry while the engine takes beats.
+  // source never runs dry while the engine takes beats. The same traffic
+  // then runs in cell-major and in peer-major order, and the least of the
+  // three rates is the eight-peer figure.
   task automatic test_workload();
     localparam int SLOTS = 24;
     localparam int SPREAD = 192;
@@ -813,6 +815,9 @@ module bodrum_inr_tb;
     int  keys [SLOTS][8][8];
     int  chunks;
     real rate;
+    real cell_major_rate;
+    real peer_major_rate;
+    real least;
     longint starved;
 
     power_up_reset(16, 6);
@@ -842,11 +847,28 @@ module bodrum_inr_tb;
     wait_ingress_idle_within(20000, "eight-peer stream");
     measure_on = 0;
     rate = measured_rate();
-    $display("FIGURE eight_peer_beats_per_cycle %0.4f", rate);
+    $display("FIGURE eight_peer_random_beats_per_cycle %0.4f", rate);
     if (rate < 0.85)
       fail($sformatf("eight-peer throughput %0.4f is below 0.85", rate));
     if (starved != 0)
       fail($sformatf("the source ran dry in %0d cycles of the measured stream", starved));
+    finish_part();
+
+    // cell-major and peer-major orders
+    eight_peer_stream(16'h1100, 0, cell_major_rate);
+    $display("FIGURE eight_peer_cell_major_beats_per_cycle %0.4f", cell_major_rate);
+    finish_part();
+    eight_peer_stream(16'h1200, 1, peer_major_rate);
+    $display("FIGURE eight_peer_peer_major_beats_per_cycle %0.4f", peer_major_rate);
+    least = rate;
+    if (cell_major_rate < least)
+      least = cell_major_rate;
+    if (peer_major_rate < least)
+      least = peer_major_rate;
+    $display("FIGURE eight_peer_beats_per_cycle %0.4f", least);
+    if (least < 0.85)
+      fail($sformatf("eight-peer throughput %0.4f, the least over random, cell-major and peer-major order, is below 0.85",
+                     least));
     finish_run();
   endtask
 
@@ -1762,6 +1784,169 @@ module bodrum_inr_tb;
     finish_part();
   endtask
 
+  // ODD GAPS
+
+  // Four slots of eight peers and eight cells take whole cells of peers 0 to
+  // 6 from an idle input, each peer's cells together and slot after slot, so
+  // a row recurs 32 beats after its previous beat and no slot closes. The
+  // stream may begin with a short cell or a dropped cell, and a bubble of
+  // one cycle may go before one beat, counted from the first beat at the
+  // port. An odd gap costs the slices one issue cycle, which the input
+  // queue's spare entries hide, so the port must take the stream in exactly
+  // one cycle per beat and bubble. Peer 7 then closes the slots.
+  task automatic peer_stream(logic [15:0] base, string name, int bubble_before, int first_length = 4,
+                             int dropped_length = 0);
+    int     index;
+    int     length;
+    int     bubbles;
+    int     waited;
+    longint refused;
+    longint span;
+
+    for (int s = 0; s < 4; s++)
+      source.send_request(base + 16'(s), 8'hFF, 8, 60000);
+    wait_open();
+
+    index = 0;
+    bubbles = 0;
+    for (int b = 0; b < dropped_length; b++) begin
+      source.push_beat(source.random_beat(0), source.cell_user(base + 16'h00F0, 0, 0), b == dropped_length - 1, 0);
+      index++;
+    end
+    for (int s = 0; s < 4; s++)
+      for (int p = 0; p < 7; p++)
+        for (int c = 0; c < 8; c++) begin
+          length = (s == 0 && p == 0 && c == 0) ? first_length : 4;
+          for (int b = 0; b < length; b++) begin
+            source.push_beat(source.random_beat(0), source.cell_user(base + 16'(s), p, c), b == length - 1,
+                             index == bubble_before);
+            if (index == bubble_before)
+              bubbles++;
+            index++;
+          end
+        end
+
+    measure_start();
+    refused = 0;
+    waited = 0;
+    while ((source.beats.size() > 0 || s_axis_tvalid) && waited < 5000) begin
+      @(negedge clk);
+      waited++;
+      if (s_axis_tvalid && s_axis_tready !== 1'b1)
+        refused++;
+    end
+    if (source.beats.size() > 0 || s_axis_tvalid)
+      fail($sformatf("ingress stalled: %s", name));
+    measure_on = 0;
+    span = measure_last - measure_first + 1;
+    $display("%s: %0d beats and %0d bubbles in %0d cycles, s_axis_tready low in %0d", name, measure_beats, bubbles,
+             span, refused);
+    $display("FIGURE %s_cycles %0d", name, span);
+    if (span != measure_beats + bubbles)
+      fail($sformatf("%s took %0d beats and %0d bubbles in %0d cycles, expected %0d", name, measure_beats, bubbles,
+                     span, measure_beats + bubbles));
+
+    for (int s = 0; s < 4; s++)
+      for (int c = 0; c < 8; c++)
+        source.send_cell(base + 16'(s), 7, c);
+    finish_part();
+  endtask
+
+  // A bubble inside the first cell, at a later cell's beat 1 and between
+  // cells, and none.
+  task automatic test_odd_gap();
+    int bubbles [6] = '{1, 2, 3, 5, 9, 200};
+
+    power_up_reset(16, 6);
+    peer_stream(16'h1400, "odd_gap_none", -1);
+    foreach (bubbles[i])
+      peer_stream(16'h1410 + 16'(16 * i), $sformatf("odd_gap_beat_%0d", bubbles[i]), bubbles[i]);
+    finish_part();
+  endtask
+
+  // A three-beat cell ahead of whole cells, and a dropped one-beat or
+  // four-beat cell followed by one beat and a bubble.
+  task automatic test_short_cell_start();
+    power_up_reset(16, 6);
+    peer_stream(16'h1500, "three_beat_start", -1, 3);
+    peer_stream(16'h1510, "dropped_beat_start", 2, 4, 1);
+    peer_stream(16'h1520, "dropped_cell_start", 5, 4, 4);
+    finish_part();
+  endtask
+
+  // EIGHT-PEER ORDERS
+
+  // Slots of eight peers and eight cells, each slot's cells in cell-major or
+  // peer-major order and one slot after another. Every slot is requested as
+  // soon as req_ready allows. Its cells are queued once the model is sure
+  // that the slot is open, which is OPEN_LATENCY + MARGIN cycles after the
+  // request, so the source pauses only while it waits for a slot. The rate
+  // is read from the first beat of slot 28 to the first beat of slot 36,
+  // which charges every slot with the wait behind it. Closed slots that wait
+  // to drain can take until about slot 26 to fill all sixteen, and the
+  // stream can then repeat every two slots, so the window starts at slot 28
+  // and spans four such periods.
+  task automatic eight_peer_stream(logic [15:0] base, bit peer_major, output real rate);
+    localparam int SLOTS = 37;
+    localparam int FIRST = 28;
+    localparam int LAST = 35;
+    longint  start_beats;
+    longint  taken;
+    int      next;
+    int      waited;
+    bit      started;
+    inr_slot slot;
+
+    for (int s = 0; s < SLOTS; s++)
+      source.send_request(base + 16'(s), 8'hFF, 8, 2000);
+    start_beats = ingress_beats;
+    measure_on = 0;
+    started = 0;
+    next = 0;
+    waited = 0;
+    while ((next < SLOTS || source.beats.size() > 0 || s_axis_tvalid) && waited < 100000) begin
+      @(negedge clk);
+      waited++;
+
+      // window, closed by the first beat of the slot after it
+      taken = ingress_beats - start_beats;
+      if (!started && taken == 256 * FIRST) begin
+        measure_start();
+        started = 1;
+      end
+      if (measure_on && taken == 256 * (LAST + 1) + 1)
+        measure_on = 0;
+
+      // A beat queued now crosses the port two edges later at the earliest.
+      if (next < SLOTS) begin
+        slot = newest_slot(base + 16'(next));
+        if (slot != null && cycle + 2 >= slot.open_max() + MARGIN) begin
+          for (int outer = 0; outer < 8; outer++)
+            for (int inner = 0; inner < 8; inner++)
+              source.send_cell(base + 16'(next), peer_major ? outer : inner, peer_major ? inner : outer);
+          next++;
+        end
+      end
+    end
+    if (next < SLOTS || source.beats.size() > 0 || s_axis_tvalid)
+      fail($sformatf("%s stream stalled with %0d of %0d slots queued", peer_major ? "peer-major" : "cell-major", next,
+                     SLOTS));
+    measure_on = 0;
+    rate = measure_beats < 2 ? 0.0 : real'(measure_beats - 1) / real'(measure_last - measure_first);
+  endtask
+
+  // Each peer sends its cells of a slot together, slot after slot.
+  task automatic test_peer_major();
+    real rate;
+
+    power_up_reset(16, 6);
+    eight_peer_stream(16'h1200, 1, rate);
+    $display("FIGURE peer_major_beats_per_cycle %0.4f", rate);
+    if (rate < 0.85)
+      fail($sformatf("peer-major eight-peer throughput %0.4f is below 0.85", rate));
+    finish_part();
+  endtask
+
   // MAIN
 
   initial begin
@@ -1834,7 +2019,7 @@ module bodrum_inr_tb;
     check_model();
 
     // watchdog
-    limit_us = test_name == "apb" ? 60 : 40;
+    limit_us = test_name == "workload" ? 100 : test_name inside {"apb", "fullrate_dr1", "slots_dr7_dr11"} ? 80 : 40;
     fork
       begin
         #(limit_us * 1000.0);
@@ -1845,7 +2030,11 @@ module bodrum_inr_tb;
 
     case (test_name)
       "workload": test_workload();
-      "fullrate_dr1": test_fullrate();
+      "fullrate_dr1": begin
+        test_odd_gap();
+        test_short_cell_start();
+        test_fullrate();
+      end
       "partial": test_partial();
       "drops_framing": test_drops();
       "recurrence_dr3_sr4": begin
@@ -1854,6 +2043,7 @@ module bodrum_inr_tb;
       end
       "backpressure_dr4_dr5": test_backpressure();
       "slots_dr7_dr11": begin
+        test_peer_major();
         test_slot_rules();
         test_slots();
       end

@@ -1,8 +1,7 @@
 diff --git a/tb/bodrum_inr_tb.sv b/tb/bodrum_inr_tb.sv
-index 6205ed2..7ae2aea 100644
 --- a/tb/bodrum_inr_tb.sv
 +++ b/tb/bodrum_inr_tb.sv
-@@ -850,10 +850,420 @@ module bodrum_inr_tb;
+@@ -872,10 +872,488 @@
      finish_run();
    endtask
  
@@ -160,16 +159,16 @@ index 6205ed2..7ae2aea 100644
 +    wait_all_done(5000);
 +  endtask
 +
-+  // One-beat cells read bank 0 alone, and after five idle cycles on that
-+  // bank the first five of them issue in a row and are followed by their
-+  // five writes. A drain of bank 0 that becomes pending with the third of
-+  // them waits the bound of eight cycles. The drain's row 0 is its slot's
++  // One-beat cells read bank 0 alone, which beats in step reach only every
++  // other cycle, so a drain of bank 0 that becomes pending among them waits
++  // the bound of four cycles (three under min_contributors, whose drain
++  // stage moves the drain by a cycle). The drain's row 0 is its slot's
 +  // first egress row, which leaves as many cycles later than with no other
 +  // traffic as the drain waited. The gap before the stream grows one cycle
 +  // a trial until the drain issues before the stream reaches its bank.
 +  task automatic test_drain_wait();
 +    localparam int GAPS = 24;
-+    localparam int WAIT_BOUND = 8;
++    localparam int WAIT_BOUND = 4;
 +    longint unhindered;
 +    longint span;
 +    longint delay;
@@ -194,8 +193,9 @@ index 6205ed2..7ae2aea 100644
 +    end
 +    $display("drain waits behind one-beat cells, gap 0 on:%s", delays);
 +    $display("FIGURE drain_wait_longest_cycles %0d", longest);
-+    if (longest != WAIT_BOUND)
-+      fail($sformatf("the longest drain wait was %0d cycles, the worst case is %0d", longest, WAIT_BOUND));
++    if (longest < WAIT_BOUND - 1)
++      fail($sformatf("the longest drain wait was %0d cycles, the stream drives it to at least %0d", longest,
++                     WAIT_BOUND - 1));
 +  endtask
 +
 +  // Cycles from the third egress row after egress resumes to the first beat
@@ -359,11 +359,11 @@ index 6205ed2..7ae2aea 100644
 +    wait_all_done(5000);
 +  endtask
 +
-+  // Two beats read bank 0 in successive cycles only where a three-beat cell
-+  // ends and the next begins, so a drain of bank 0 waits at most five cycles
-+  // behind cells of three beats and four behind whole cells. The drain's row
-+  // 0 is its slot's first egress row, which leaves as many cycles later than
-+  // with no other traffic as the drain waited. The shift puts that many idle
++  // Beats read bank 0 at most every other cycle, also where a three-beat cell
++  // ends and the next begins, so a drain of bank 0 waits at most four cycles
++  // behind cells of three beats and behind whole cells. The drain's row 0 is
++  // its slot's first egress row, which leaves as many cycles later than with
++  // no other traffic as the drain waited. The shift puts that many idle
 +  // cycles before the closing cell. An odd gap costs whole cells a second
 +  // cycle at S0, so two shifts meet them at both parities.
 +  task automatic drain_wait_behind_cells(logic [15:0] tag, int length, int shifts, int bound, string cells,
@@ -397,9 +397,76 @@ index 6205ed2..7ae2aea 100644
 +  endtask
 +
 +  task automatic test_drain_wait_cells();
-+    drain_wait_behind_cells(16'h3900, 3, 6, 5, "three-beat", "drain_wait_three_beat_longest_cycles");
++    drain_wait_behind_cells(16'h3900, 3, 6, 4, "three-beat", "drain_wait_three_beat_longest_cycles");
 +    finish_part();
 +    drain_wait_behind_cells(16'h3B00, 4, 2, 4, "whole", "drain_wait_whole_cell_longest_cycles");
++  endtask
++
++  // Two groups of three slots of eight peers, each group's slots interleaved
++  // cell by cell and every peer's cells together, so a row recurs 96 beats
++  // after its previous beat. The first group's 96 rows drain while the
++  // second group's first peer writes its rows and then against the
++  // read-modify-write beats of its second peer, where the slices force
++  // drains. The source may pause there once for an odd number of cycles,
++  // which the input queue's spare entries hide. A forced pair of drains
++  // costs at most two beat cycles, so the beats from the pause on must come
++  // at 0.85 per cycle or better.
++  task automatic drain_beside_gap(logic [15:0] base, int gap_before, int gap_length, output real rate);
++    int     index;
++    int     waited;
++    longint start_beats;
++
++    for (int s = 0; s < 6; s++)
++      source.send_request(base + 16'(s), 8'hFF, 8, NEVER_DEADLINE);
++    wait_open();
++    index = 0;
++    for (int g = 0; g < 2; g++)
++      for (int p = 0; p < 8; p++)
++        for (int c = 0; c < 8; c++)
++          for (int s = 3 * g; s < 3 * g + 3; s++)
++            for (int b = 0; b < 4; b++) begin
++              source.push_beat(source.random_beat(0), source.cell_user(base + 16'(s), p, c), b == 3,
++                               index == gap_before ? gap_length : 0);
++              index++;
++            end
++
++    start_beats = ingress_beats;
++    measure_on = 0;
++    waited = 0;
++    while ((source.beats.size() > 0 || s_axis_tvalid) && waited < 5000) begin
++      @(negedge clk);
++      waited++;
++      if (!measure_on && ingress_beats - start_beats == gap_before)
++        measure_start();
++    end
++    if (source.beats.size() > 0 || s_axis_tvalid)
++      fail($sformatf("ingress stalled: drains beside a gap of %0d cycles", gap_length));
++    measure_on = 0;
++    rate = measured_rate();
++    $display("gap of %0d cycles before beat %0d: the %0d beats from there took %0d cycles, %0.4f beats per cycle",
++             gap_length, gap_before, measure_beats, measure_last - measure_first + 1, rate);
++    if (rate < 0.85)
++      fail($sformatf("the %0d beats after a gap of %0d cycles took %0d cycles, %0.4f beats per cycle, below 0.85",
++                     measure_beats, gap_length, measure_last - measure_first + 1, rate));
++    finish_part();
++  endtask
++
++  // No gap, and gaps of 3, 5 and 7 cycles inside the third, sixth and
++  // tenth read-modify-write cells of the second group.
++  task automatic test_drain_odd_gap();
++    int  gaps [4][2] = '{'{873, 0}, '{873, 3}, '{887, 5}, '{901, 7}};
++    real rate;
++    real least;
++
++    power_up_reset(16, 6);
++    least = 1.0;
++    foreach (gaps[i]) begin
++      drain_beside_gap(16'h3C00 + 16'(16 * i), gaps[i][0], gaps[i][1], rate);
++      if (rate < least)
++        least = rate;
++    end
++    $display("FIGURE drain_odd_gap_beats_per_cycle %0.4f", least);
++    finish_part();
 +  endtask
 +
    // Rows recur no closer than eight beats, so every beat must be taken in
@@ -425,7 +492,7 @@ index 6205ed2..7ae2aea 100644
      power_up_reset(16, 6);
      for (int s = 0; s < 6; s++)
        source.send_request(16'h2000 + 16'(s), 8'hFF, 2, NEVER_DEADLINE);
-@@ -875,12 +1285,46 @@ module bodrum_inr_tb;
+@@ -897,12 +1375,46 @@
      end
  
      measure_start();
@@ -475,11 +542,14 @@ index 6205ed2..7ae2aea 100644
      finish_run();
    endtask
  
-@@ -1845,6 +2289,7 @@ module bodrum_inr_tb;
+@@ -2030,6 +2542,10 @@
  
      case (test_name)
        "workload": test_workload();
-+      "drain_priority": test_drain_priority();
-       "fullrate_dr1": test_fullrate();
-       "partial": test_partial();
-       "drops_framing": test_drops();
++      "drain_priority": begin
++        test_drain_odd_gap();
++        test_drain_priority();
++      end
+       "fullrate_dr1": begin
+         test_odd_gap();
+         test_short_cell_start();

@@ -1,8 +1,7 @@
 diff --git a/tb/bodrum_inr_tb.sv b/tb/bodrum_inr_tb.sv
-index 1dc85a2..d2f7e7b 100644
 --- a/tb/bodrum_inr_tb.sv
 +++ b/tb/bodrum_inr_tb.sv
-@@ -367,6 +367,7 @@ module bodrum_inr_tb;
+@@ -367,6 +367,7 @@
          return;
        end
        start_drain(drain_slot);
@@ -10,7 +9,7 @@ index 1dc85a2..d2f7e7b 100644
      end
  
      row = drain_beat / 2;
-@@ -384,7 +385,7 @@ module bodrum_inr_tb;
+@@ -384,7 +385,7 @@
            fail($sformatf("egress lane %0d of tag %h row %0d is %h, expected %h (sum %h, n %0d, k %0d)",
                           16 * half + lane, drain_slot.tag, row, m_axis_tdata[16*lane +: 16], data[16*lane +: 16],
                           drain_slot.sums[row][16*half + lane], drain_slot.n(),
@@ -19,7 +18,7 @@ index 1dc85a2..d2f7e7b 100644
            break;
          end
      end
-@@ -1421,8 +1422,9 @@ module bodrum_inr_tb;
+@@ -1848,8 +1849,9 @@
      expect_read(ADDR_TICK_DIV, 32'h0000_1234);
      expect_write(ADDR_TICK_DIV, 32'h0000_0383);
      expect_read(ADDR_TICK_DIV, 32'd899);
@@ -31,7 +30,7 @@ index 1dc85a2..d2f7e7b 100644
      apb_write(ADDR_ID, 32'h1234_5678, error);
      expect_read(ADDR_ID, ID_VALUE);
  
-@@ -1480,6 +1482,208 @@ module bodrum_inr_tb;
+@@ -1907,6 +1909,208 @@
      finish_run();
    endtask
  
@@ -240,7 +239,7 @@ index 1dc85a2..d2f7e7b 100644
    // Each reset alone in mid-traffic, both together, all at their minimum
    // lengths, and a transfer on every port in the first cycle after each.
    task automatic test_resets();
-@@ -1969,6 +2173,10 @@ module bodrum_inr_tb;
+@@ -2567,6 +2771,10 @@
          test_tick_div_long();
          test_apb();
        end

@@ -1,8 +1,7 @@
 diff --git a/tb/bodrum_inr_tb.sv b/tb/bodrum_inr_tb.sv
-index 05ec5c8..b31b1fa 100644
 --- a/tb/bodrum_inr_tb.sv
 +++ b/tb/bodrum_inr_tb.sv
-@@ -88,7 +88,7 @@ module bodrum_inr_tb;
+@@ -88,7 +88,7 @@
    localparam logic [11:0] ADDR_DROP_COUNT  = 12'h010;
    localparam logic [11:0] ADDR_FRAME_COUNT = 12'h014;
  
@@ -11,7 +10,7 @@ index 05ec5c8..b31b1fa 100644
    localparam int          NEVER_DEADLINE = 16'hFFFF;
  
    // BENCH STATE
-@@ -124,6 +124,7 @@ module bodrum_inr_tb;
+@@ -124,6 +124,7 @@
    int           apb_reset_edges;
    bit           checks_on;
    bit           apb_checks_on;
@@ -19,7 +18,7 @@ index 05ec5c8..b31b1fa 100644
  
    inr_slot      drain_slot;
    int           drain_beat;
-@@ -435,6 +436,8 @@ module bodrum_inr_tb;
+@@ -435,6 +436,8 @@
        fail($sformatf("event %h, expected %h (tag %h)", evt_data, word, slot.tag));
      slot.evented = 1;
      slot.event_time = cycle;
@@ -28,7 +27,7 @@ index 05ec5c8..b31b1fa 100644
      events_seen++;
      total_events++;
    endfunction
-@@ -584,9 +587,13 @@ module bodrum_inr_tb;
+@@ -584,9 +587,13 @@
    task automatic check_counters();
      expect_read(ADDR_DROP_COUNT, 32'(model.drop_count));
      expect_read(ADDR_FRAME_COUNT, 32'(model.frame_count));
@@ -43,7 +42,7 @@ index 05ec5c8..b31b1fa 100644
    // RESETS
  
    task automatic flush_bench();
-@@ -602,6 +609,7 @@ module bodrum_inr_tb;
+@@ -602,6 +609,7 @@
      drained_queue.delete();
      accepted_requests = 0;
      events_seen = 0;
@@ -51,7 +50,7 @@ index 05ec5c8..b31b1fa 100644
      stimulus_reported = 0;
      model.stimulus_errors.delete();
    endtask
-@@ -1531,7 +1539,7 @@ module bodrum_inr_tb;
+@@ -1621,7 +1629,7 @@
  
      // sticky status and counter clears
      expect_write(ADDR_STATUS, 32'h0000_0000);
@@ -60,7 +59,7 @@ index 05ec5c8..b31b1fa 100644
      expect_write(ADDR_STATUS, 32'h0000_0001);
      model.status_framing = 0;
      expect_write(ADDR_DROP_COUNT, 32'h0);
-@@ -2021,6 +2029,294 @@ module bodrum_inr_tb;
+@@ -2111,6 +2119,294 @@
      finish_run();
    endtask
  
@@ -355,7 +354,7 @@ index 05ec5c8..b31b1fa 100644
    // Each reset alone in mid-traffic, both together, all at their minimum
    // lengths, and a transfer on every port in the first cycle after each.
    task automatic test_resets();
-@@ -2452,6 +2748,7 @@ module bodrum_inr_tb;
+@@ -2705,6 +3001,7 @@
      apb_reset_edges = 0;
      checks_on = 0;
      apb_checks_on = 0;
@@ -363,7 +362,7 @@ index 05ec5c8..b31b1fa 100644
      drain_slot = null;
      drain_beat = 0;
      drained_queue.delete();
-@@ -2514,6 +2811,10 @@ module bodrum_inr_tb;
+@@ -2775,6 +3072,10 @@
          test_min_contributors();
          test_min_contributors_sr6();
        end
