@@ -152,7 +152,9 @@ reason = "reserved bits of the cell descriptor and the slot request, the APB byt
 # DERIVATIVE TARGETS
 # Release 2.0 fits its routing margin into release 1.1's die, takes no more
 # total power, and keeps the eight-peer figure within 0.02 of release 1.1's
-# 1.00.
+# 1.00. That figure was measured on the random interleave, which the workload
+# run still prints on its own; the run's main figure is the least of three
+# arrival orders and is held to the 0.85 floor.
 [[goal]]
 figure = "die_area_um2"
 max = 130748
@@ -162,5 +164,5 @@ figure = "power_mw"
 max = 154.9
 
 [[goal]]
-figure = "bench_eight_peer_beats_per_cycle"
+figure = "bench_eight_peer_random_beats_per_cycle"
 min = 0.98
