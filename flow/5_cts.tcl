@@ -77,6 +77,25 @@ foreach clock [get_clocks *] {
   }
 }
 
+# PARTITION CLOCK PINS
+# The tree gives each partition's clock pin a leaf buffer of its own just
+# below the pin, and the net between them takes the tree's double-spacing
+# rule, three vertical tracks where it crosses into the pin column. Below a
+# partition's pin edge that column has one to three tracks free, and the
+# top's global route and its margin run overflowed there. The run is about
+# 2 um long, too short for coupling to matter, so the rule comes off.
+set plain 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $plain_clock_masters} continue
+  set net [[$inst findITerm clk] getNet]
+  if {[llength [$net getITerms]] != 2 || [$net getNonDefaultRule] eq "NULL"} {
+    error "cts: the clock net [$net getName] of [$inst getName] is not a single run with a rule"
+  }
+  $net setNonDefaultRule NULL
+  incr plain
+}
+puts "cts: $plain partition clock nets without the tree's spacing rule"
+
 # A net of the register tree counts if buffers and inverters alone lead up
 # to the port, so that no gate stands between it and the SRAM.
 proc ungated {net} {

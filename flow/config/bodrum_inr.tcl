@@ -200,6 +200,7 @@ set port_buffer BUFx2_ASAP7_75t_R        ;# for ports that meet logic directly
 # stand behind the ports after the tree are kept from then on.
 set keep_port_buffers 1
 set cts_detached_masters {}
+set plain_clock_masters {inr_slice inr_slot_ctrl}
 set setup_margin 10
 # Scan paths between the branches of two clock gates lost 7 ps of hold from
 # the global routes to the extracted wires.

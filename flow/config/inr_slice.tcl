@@ -86,6 +86,7 @@ set cts_root_buffer BUFx12f_ASAP7_75t_R
 set cts_max_skew 30
 set port_buffer BUFx2_ASAP7_75t_R        ;# for ports that meet logic directly
 set cts_detached_masters {fakeram_256x128}
+set plain_clock_masters {}
 # Repair works on every path under 90 ps, not only on misses, because the
 # slice must stay within 10 ps of release 2.0's +89.3 ps at SS in sign-off.
 set setup_margin 90
