@@ -316,13 +316,24 @@ proc load_outputs {nets pattern} {
   return [lsort -unique $outputs]
 }
 
+# Where a source and its copies all run high, an inverter that the base hangs on them gives the other
+# level, and a spare inverter turns that back.
 proc source {net target} {
   set low [nearest_low [buffered $net] $target]
-  if {$low eq "NULL"} {
-    error "spare patch: [$net getName] and its buffered copies all run above M4"
+  if {$low ne "NULL"} {
+    return $low
   }
-  return $low
+  foreach inverse [load_outputs [buffered $net] INVx*] {
+    set low [nearest_low [buffered $inverse] $target]
+    if {$low ne "NULL"} {
+      set copy [new_net eco_level_[incr ::level_copies]]
+      gate [spare_inverter] $copy [list A $low]
+      return $copy
+    }
+  }
+  error "spare patch: [$net getName] and its buffered and inverted copies all run above M4"
 }
+set level_copies 0
 
 set stage {}
 foreach net [load_outputs [buffered [pin_net $reset_stage QN]] INVx*] {
