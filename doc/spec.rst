@@ -778,8 +778,9 @@ free entries of the result FIFO and one for each pop in its 32 cycles. At
 least 16 drains are left for pacing. Every two credits held beyond the spare
 entries give a two-cycle gap and four drain cycles, so pacing costs at least
 8 port cycles per slot, and peer-major order runs at 256 / 264 = 0.97 at
-best. The measured figure is lower than this bound, because the lag limit
-lets the backlog grow before pacing starts.
+best. The bench measures 0.96, because pacing starts only once the lag has
+reached its limit, and a paced pause can find the result FIFO without room
+for all four drain cycles.
 
 .. list-table::
    :header-rows: 1
@@ -788,15 +789,15 @@ lets the backlog grow before pacing starts.
    * - eight peers, order of cells
      - beats per cycle
    * - random interleave
-     - 0.9974
+     - 0.9881
    * - cell-major
      - 1.0000
    * - peer-major
-     - 0.91
+     - 0.9606
 
 The bench prints the rate of each order, and the eight-peer figure that
-sign-off reads is the least of the three. At 0.91, peer-major order takes
-about 25 of the 45 cycles of loss that the floor allows per slot. The rest
+sign-off reads is the least of the three. At 0.96, peer-major order takes
+about 11 of the 45 cycles of loss that the floor allows per slot. The rest
 covers odd gaps from the source beyond the spare entries, and slots that wait
 for a free slot when egress has been held back until all 16 are closed.
 
@@ -1756,7 +1757,10 @@ so a true level is taken from an inverter that the base already hangs on QN,
 else from a spare inverter. The core reset is any net of the buffer tree
 behind ``stage_rst_n[2] | test_mode``. Every net that the patch taps is routed
 again on M1 to M4, and the router drops any wire of it above M4, so a source
-is the buffered copy nearest its gate that has no wire on M5 or above.
+is the buffered copy nearest its gate that has no wire on M5 or above. Where
+every copy runs higher, the source is the output of an inverter that the base
+already hangs on it, turned back by a spare inverter. On the shipped layout
+that holds for QN of ``select[0]``, which the base routes on M5.
 
 .. list-table::
    :header-rows: 1
@@ -1806,6 +1810,10 @@ is the buffered copy nearest its gate that has no wire on M5 or above.
      - true ``timeout_seen``
      - flop QN
      - seen
+   * - INVx1
+     - QN of ``select[0]``, turned back
+     - the output of the base's inverter on it
+     - level_1
    * - OA332x1
      - bit 0
      - execute_n, QN of ``select[0]``; D0
@@ -1996,8 +2004,13 @@ Open points
   register (Drain path and result FIFO).
 - Timing and power figures that rest on the SRAM's typical-only view are
   estimates.
-- The revisions' bound of eight cycles on a pending drain's wait is reached
-  by the bench only with one-beat cells, which are a framing error. Cells of
-  two or more beats wait at most five cycles (Drain priority), and the
-  ``drain_priority`` run reaches five only with three-beat cells, which are
-  a framing error too. Whole cells reach four.
+- The bench measures peer-major order over eight slots once the base's
+  backlog of drains has settled (slots 28 to 35). A longer stream of 204
+  slots, outside the bench, held 0.96 over slots 150 to 200. The bench does
+  not measure a stream after egress has been held back until every slot is
+  closed.
+- The revisions' test of the hold stream found the stall of the earlier
+  arbiter only with odd source pauses of 3, 5 or 7 cycles inside the second of
+  two groups of interleaved slots, whose windows are one or two cycles wide.
+  A change of drain timing could move them and let that part pass with a like
+  fault present.
