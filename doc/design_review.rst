@@ -9,7 +9,8 @@ reading of the first routed and signed-off layouts, and the R group from a
 reading of release 1.0, the DA group from an independent reading of the
 derivative's plan against release 1.1, and the DS group from an independent
 reading of the release 2.1 plan (spare cells and a metal-only revision)
-against release 2.0. Section names refer to
+against release 2.0, and the DT group from an independent reading of the
+bank step rule and the ingress pacing of release 2.2. Section names refer to
 the specification. Tests are named by their testbench run (``+test=`` name),
 model file or make target.
 
@@ -261,17 +262,15 @@ model file or make target.
      - The arbiter asserts that a pending drain waits at most eight cycles,
        but no bench run waited more than four.
      - low
-     - The specification derives the worst case (five reads of bank 0 in a
-       row, which only one-beat cells give, then three refusals and five
-       writes due) as eight cycles. A part of the ``drain_priority`` run drives
-       the wait to eight, reads it at the ports and fails above eight or if
-       the longest is not eight. An arbiter that holds after four refusals
-       fails it with a wait of nine. For the derivative the specification
-       also shows that cells of two or more beats wait at most five cycles
-       (four with no three-beat cells). Directed parts drive bank 1 to its
-       bound of four, read at the ingress port, and bank 0 to five behind
-       three-beat cells and to four behind whole cells, read at the egress
-       port.
+     - The specification derives the worst case as four cycles on either
+       bank, because beats in step read a bank at most every other cycle, so
+       a held bank takes one more write at most. The arbiter asserts four. A
+       part of the ``drain_priority`` run drives a drain behind one-beat
+       cells to four (three under ``min_contributors``, whose drain stage
+       moves the drain by a cycle), reads it at the ports and fails above
+       four or below three. Directed parts drive bank 1 to four, read at the
+       ingress port, and bank 0 to four behind three-beat cells and behind
+       whole cells, read at the egress port.
      - bench run ``drain_priority`` (``FIGURE drain_wait_longest_cycles``,
        ``FIGURE drain_wait_bank1_longest_cycles``,
        ``FIGURE drain_wait_three_beat_longest_cycles``,
@@ -394,3 +393,49 @@ model file or make target.
        chains, with one ``pclk`` flop in each west strip cluster.
      - the targets check's ``spare_flops`` line (each on an ungated leaf of
        its clock) and the scan shift check's spare flops per clock
+   * - DT-1
+     - The pacer's lag counted eight beats per drain and left out beats that
+       pass a drain without result room, so pacing only held a backlog where
+       it stood. Eight peers in peer-major order over 200 slots fell to about
+       0.80 beats per cycle once the closed slots took up all 16.
+     - high
+     - Each drain pays off six beats of lag, so paced drains run ahead of the
+       ingress and work the backlog off, and pacing starts at 240.
+     - bench runs ``slots_dr7_dr11`` and ``workload`` (peer-major order,
+       0.96); a 204-slot stream outside the bench held 0.96 over slots 150
+       to 200 (release 2.2 record)
+   * - DT-2
+     - Pacing lowers ``s_axis_tready`` in a stream whose rows never recur, so
+       under peer-major order the base no longer takes one beat in every
+       cycle.
+     - high
+     - None in the design: without holding a bank the base can drain a slot
+       of eight peers sent peer by peer only in cycles that the ingress leaves
+       idle. The interface note states when the port refuses and for how
+       long, and the specification derives the cost per slot.
+     - interface note, Normal operation; specification, Ingress pacing and
+       Throughput
+   * - DT-3
+     - A stream that lost issue cycles to odd gaps has fewer than six spare
+       entries, so pacing refuses beats in more than two cycles in a row (a
+       one-cycle source gap gave three).
+     - medium
+     - The documents give the true bound, eight cycles in a row.
+     - interface note, Normal operation; specification, Ingress pacing
+   * - DT-4
+     - The bank parity table's odd-gap stream did not say that no slot of it
+       closes, without which pacing would add cycles.
+     - low
+     - The table names the peers and the mask.
+     - bench run ``fullrate_dr1`` (``FIGURE odd_gap_beat_1_cycles`` and
+       the others, 896 and 897)
+   * - DT-5
+     - A cell cut short by TLAST, or a dropped cell of an odd number of
+       beats, costs one issue cycle, which the promise of one beat per cycle
+       left out. Seven such cells between pauses of the source lower
+       ``s_axis_tready``.
+     - low
+     - The interface note states the cost and the six cycles that the input
+       queues hide.
+     - bench run ``fullrate_dr1`` (``FIGURE three_beat_start_cycles``,
+       ``FIGURE dropped_beat_start_cycles``)
