@@ -763,6 +763,57 @@ module bodrum_inr_tb;
 
   // TESTS
 
+  // A drain that waits with room for one result row does not pace the
+  // ingress, because the lag counts only beats that pass a drain with room
+  // for two (specification, Ingress pacing). A slot of one peer closes behind
+  // a held egress, so its drains wait with no room. One egress row then
+  // frees one entry while 448 read-modify-write beats of two slots stream at
+  // one a cycle and leave no bank idle, so the drain waits with room for one
+  // row throughout, and the port must take every beat in its own cycle.
+  task automatic test_pacing_one_row();
+    longint mark;
+    longint span;
+
+    power_up_reset(16, 6);
+    source.send_request(16'h7A00, 8'h01, 8, NEVER_DEADLINE);
+    source.send_request(16'h7A01, 8'hFF, 8, NEVER_DEADLINE);
+    source.send_request(16'h7A02, 8'hFF, 8, NEVER_DEADLINE);
+    wait_open();
+    for (int s = 1; s < 3; s++)
+      for (int c = 0; c < 8; c++)
+        source.send_cell(16'h7A00 + 16'(s), 0, c);
+    wait_ingress_idle();
+
+    egress_mode = READY_NEVER;
+    for (int c = 0; c < 8; c++)
+      source.send_cell(16'h7A00, 0, c);
+    wait_ingress_idle();
+    wait_cycles(100);
+
+    measure_start();
+    for (int p = 1; p < 8; p++)
+      for (int s = 1; s < 3; s++)
+        for (int c = 0; c < 8; c++)
+          source.send_cell(16'h7A00 + 16'(s), p, c);
+    while (measure_beats < 32)
+      @(negedge clk);
+    mark = egress_beats;
+    egress_mode = READY_ALWAYS;
+    while (egress_beats < mark + 1)
+      @(negedge clk);
+    egress_mode = READY_NEVER;
+    wait_ingress_idle_within(2000, "stream behind a drain with room for one row");
+    measure_on = 0;
+    span = measure_last - measure_first + 1;
+    $display("FIGURE one_row_room_cycles %0d", span);
+    if (egress_beats != mark + 2)
+      fail($sformatf("%0d egress beats left while one row was let out", egress_beats - mark));
+    if (measure_beats != 448 || span != 448)
+      fail($sformatf("%0d beats behind a drain with room for one row took %0d cycles", measure_beats, span));
+    finish_part();
+  endtask
+
+
   // Newest slot of a tag, for waits on its event.
   function automatic inr_slot newest_slot(logic [15:0] tag);
     for (int i = model.slots.size() - 1; i >= 0; i--)
@@ -2031,6 +2082,7 @@ module bodrum_inr_tb;
     case (test_name)
       "workload": test_workload();
       "fullrate_dr1": begin
+        test_pacing_one_row();
         test_odd_gap();
         test_short_cell_start();
         test_fullrate();

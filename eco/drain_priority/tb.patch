@@ -1,7 +1,7 @@
 diff --git a/tb/bodrum_inr_tb.sv b/tb/bodrum_inr_tb.sv
 --- a/tb/bodrum_inr_tb.sv
 +++ b/tb/bodrum_inr_tb.sv
-@@ -872,10 +872,488 @@
+@@ -923,10 +923,488 @@
      finish_run();
    endtask
  
@@ -492,7 +492,7 @@ diff --git a/tb/bodrum_inr_tb.sv b/tb/bodrum_inr_tb.sv
      power_up_reset(16, 6);
      for (int s = 0; s < 6; s++)
        source.send_request(16'h2000 + 16'(s), 8'hFF, 2, NEVER_DEADLINE);
-@@ -897,12 +1375,46 @@
+@@ -948,12 +1426,46 @@
      end
  
      measure_start();
@@ -542,7 +542,7 @@ diff --git a/tb/bodrum_inr_tb.sv b/tb/bodrum_inr_tb.sv
      finish_run();
    endtask
  
-@@ -2030,6 +2542,10 @@
+@@ -2081,6 +2593,10 @@
  
      case (test_name)
        "workload": test_workload();
@@ -551,5 +551,5 @@ diff --git a/tb/bodrum_inr_tb.sv b/tb/bodrum_inr_tb.sv
 +        test_drain_priority();
 +      end
        "fullrate_dr1": begin
+         test_pacing_one_row();
          test_odd_gap();
-         test_short_cell_start();

@@ -18,7 +18,7 @@ diff --git a/tb/bodrum_inr_tb.sv b/tb/bodrum_inr_tb.sv
            break;
          end
      end
-@@ -1848,8 +1849,9 @@
+@@ -1899,8 +1900,9 @@
      expect_read(ADDR_TICK_DIV, 32'h0000_1234);
      expect_write(ADDR_TICK_DIV, 32'h0000_0383);
      expect_read(ADDR_TICK_DIV, 32'd899);
@@ -30,7 +30,7 @@ diff --git a/tb/bodrum_inr_tb.sv b/tb/bodrum_inr_tb.sv
      apb_write(ADDR_ID, 32'h1234_5678, error);
      expect_read(ADDR_ID, ID_VALUE);
  
-@@ -1907,6 +1909,208 @@
+@@ -1958,6 +1960,208 @@
      finish_run();
    endtask
  
@@ -239,7 +239,7 @@ diff --git a/tb/bodrum_inr_tb.sv b/tb/bodrum_inr_tb.sv
    // Each reset alone in mid-traffic, both together, all at their minimum
    // lengths, and a transfer on every port in the first cycle after each.
    task automatic test_resets();
-@@ -2567,6 +2771,10 @@
+@@ -2619,6 +2823,10 @@
          test_tick_div_long();
          test_apb();
        end

@@ -50,7 +50,7 @@ diff --git a/tb/bodrum_inr_tb.sv b/tb/bodrum_inr_tb.sv
      stimulus_reported = 0;
      model.stimulus_errors.delete();
    endtask
-@@ -1621,7 +1629,7 @@
+@@ -1672,7 +1680,7 @@
  
      // sticky status and counter clears
      expect_write(ADDR_STATUS, 32'h0000_0000);
@@ -59,7 +59,7 @@ diff --git a/tb/bodrum_inr_tb.sv b/tb/bodrum_inr_tb.sv
      expect_write(ADDR_STATUS, 32'h0000_0001);
      model.status_framing = 0;
      expect_write(ADDR_DROP_COUNT, 32'h0);
-@@ -2111,6 +2119,294 @@
+@@ -2162,6 +2170,294 @@
      finish_run();
    endtask
  
@@ -354,7 +354,7 @@ diff --git a/tb/bodrum_inr_tb.sv b/tb/bodrum_inr_tb.sv
    // Each reset alone in mid-traffic, both together, all at their minimum
    // lengths, and a transfer on every port in the first cycle after each.
    task automatic test_resets();
-@@ -2705,6 +3001,7 @@
+@@ -2756,6 +3052,7 @@
      apb_reset_edges = 0;
      checks_on = 0;
      apb_checks_on = 0;
@@ -362,7 +362,7 @@ diff --git a/tb/bodrum_inr_tb.sv b/tb/bodrum_inr_tb.sv
      drain_slot = null;
      drain_beat = 0;
      drained_queue.delete();
-@@ -2775,6 +3072,10 @@
+@@ -2827,6 +3124,10 @@
          test_min_contributors();
          test_min_contributors_sr6();
        end
