@@ -21,10 +21,11 @@ FORMAL_FAILS := $(foreach task,$(FORMAL_REFUTED),$(FORMAL_DIR)/$(task).fail)
 # same check must find a counterexample for neg_i2 (25 -> 24 for a total of 4, which a subtraction
 # makes), or the target fails.
 #
-# The slice's survivor 25 in rtl/inr_drain_queue.sv (entry 1, row bit 1, stuck at 0) is proved by
+# The slice's drain queue survivor in rtl/inr_drain_queue.sv (entry 1, row bit 1, stuck at 0; number 25
+# of the check's draw until the credit pacer joined the slice, 23 since) is proved by
 # k-induction on z3 to leave every valid head of the drain queue unchanged, when row[1:0] of each
 # push counts the pushes since reset. It must fail for neg_row0 (row bit 0 of entry 1 stuck at 0)
-# and for m25_free (survivor 25 with the rows left free). stream proves by PDR that the slot
+# and for m25_free (that survivor with the rows left free). stream proves by PDR that the slot
 # controller's drain sequencer, the command register and the reset pipeline give every slice such a
 # stream, and stream_min_contributors the same with the min_contributors revision's command
 # register; stream_dropped, which loses one row of each slot, must fail.
