@@ -219,33 +219,52 @@ Test
 ----
 
 Every flop except those of the reset synchronizers is a scan flop, on 40
-chains. Chains never mix clocks. The lengths below are those of the routed
-layout, counted from ``scan_in`` to ``scan_out``.
+chains. Chains never mix clocks. The table gives the flops on each chain of
+the routed layout of release 2.2, counted from ``scan_in`` to ``scan_out`` by
+the scan chain walk of ``make check-scan`` and of each revision's ECO, spare
+flops included. Chain 8i + k of the top runs through chain k of slice i, and
+chains 32 to 35 through the slot controller's.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 30 12 34
+   :widths: 16 18 8 20 18 20
 
    * - chains
-     - flops
+     - flops of
      - clock
-     - lengths
-   * - 8i to 8i+7
-     - slice i, 6,379 each
+     - base
+     - ``drain_priority``
+     - ``min_contributors``, ``timeout_status``
+   * - 8i to 8i + 7
+     - slice i
      - ``clk``
-     - 797 or 798
+     - 906, 907, 906, 907, 907, 906, 907, 907 (7,253 a slice)
+     - as the base, but chain 8i + 3 holds 911 (7,257 a slice)
+     - as ``drain_priority``
    * - 32 to 35
-     - slot controller, 3,005
+     - slot controller
      - ``clk``
-     - 751, 751, 751, 752
+     - 753 each (3,012)
+     - as the base
+     - as the base
    * - 36 to 38
      - top level
      - ``clk``
-     - 860, 860, 861
+     - 863, 863, 864
+     - as the base
+     - 866, 913, 864
    * - 39
      - top level, the APB side
      - ``pclk``
-     - 66
+     - 68
+     - 68
+     - 68
+   * - all 40
+     -
+     -
+     - 34,682
+     - 34,698
+     - 34,751
 
 The flops are QN flops, and some chains pass inverters, so a bit can arrive
 at ``scan_out`` inverted. The order and the inversions of every chain can be
