@@ -166,3 +166,12 @@ max = 154.9
 [[goal]]
 figure = "bench_eight_peer_random_beats_per_cycle"
 min = 0.98
+
+# POWER
+# The activity is the workload run's up to the end of its random interleave
+# and that stream's drain: the stimulus of the power figures of the earlier
+# releases, which the power target was set against. The cell-major and
+# peer-major parts that follow it in the same run measure throughput only.
+[power]
+workload = "test=workload"
+to_ns = "workload_random_end_ns"

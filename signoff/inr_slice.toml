@@ -56,3 +56,12 @@ min = 0.0543
 [[goal]]
 figure = "placed_cells"
 max = 30500
+
+# POWER
+# The activity is the workload run's up to the end of its random interleave
+# and that stream's drain: the stimulus of the power figures of the earlier
+# releases, which the top's power target was set against. The cell-major and
+# peer-major parts that follow it in the same run measure throughput only.
+[power]
+workload = "test=workload"
+to_ns = "workload_random_end_ns"

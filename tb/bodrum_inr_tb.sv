@@ -904,6 +904,9 @@ module bodrum_inr_tb;
     if (starved != 0)
       fail($sformatf("the source ran dry in %0d cycles of the measured stream", starved));
     finish_part();
+    // Power is read over the random interleave and its drain alone, the
+    // stimulus of the earlier releases' power figures.
+    $display("FIGURE workload_random_end_ns %0.0f", $realtime);
 
     // cell-major and peer-major orders
     eight_peer_stream(16'h1100, 0, cell_major_rate);
