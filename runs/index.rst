@@ -843,6 +843,116 @@ fill, in um2. Commits are those whose files built the run.
      - 0
      - 2,135
      - Release 2.1 runs
+   * - top
+     - release 2.2 development, route (FAIL: 1 gcell edge over its adjusted capacity after repair, below slice 0's control pins)
+     - d6eb061
+     -
+     -
+     -
+     - 1
+     -
+     -
+     - Release 2.2 runs
+   * - top
+     - release 2.2 development, ``clk`` of each slice alone on M5 (routed; margin run FAIL, 4 layers and 4 edges over)
+     - d6eb061
+     -
+     -
+     -
+     - 0
+     -
+     -
+     - Release 2.2 runs
+   * - top
+     - release 2.2 development, partition clock nets without the spacing rule (routed; margin runs 0)
+     - 0f79763
+     - +94.5
+     - 0
+     - +7.6
+     - 0
+     -
+     -
+     - Release 2.2 runs
+   * - top, ``timeout_status``
+     - release 2.2 development, metal-only patch (FAIL: a tapped net above M4; passes from d00671c)
+     - 0f79763
+     -
+     -
+     -
+     -
+     -
+     -
+     - Release 2.2 runs
+   * - slice
+     - release 2.2, ``make signoff`` of a fresh clone, second run (SIGNOFF PASS)
+     - 0c24af9
+     - +119.1
+     - 0
+     - +12.3
+     - 0
+     - 0
+     - 4,875
+     - Release 2.2 runs
+   * - slot controller
+     - release 2.2, ``make signoff`` of a fresh clone, second run (SIGNOFF PASS)
+     - 0c24af9
+     - +209.6
+     - 0
+     - +11.7
+     - 0
+     - 0
+     - 2,336
+     - Release 2.2 runs
+   * - slice, ``drain_priority``
+     - release 2.2, ``make signoff`` of a fresh clone, second run (SIGNOFF PASS)
+     - 0c24af9
+     - +119.5
+     - 0
+     - +12.3
+     - 0
+     - 0
+     - 4,884
+     - Release 2.2 runs
+   * - top
+     - release 2.2, ``make signoff`` of a fresh clone, second run (SIGNOFF OPEN: power 155.65 mW; targets FAIL: spare reach)
+     - 0c24af9
+     - +95.4
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - 2,141
+     - Release 2.2 runs
+   * - top, ``drain_priority``
+     - release 2.2, ``make signoff`` of a fresh clone, second run (SIGNOFF PASS)
+     - 0c24af9
+     - +95.4
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - 2,141
+     - Release 2.2 runs
+   * - top, ``min_contributors``
+     - release 2.2, ``make signoff`` of a fresh clone, second run (SIGNOFF PASS)
+     - 0c24af9
+     - +96.4
+     - 0
+     - +7.7
+     - 0
+     - 0
+     - 2,181
+     - Release 2.2 runs
+   * - top, ``timeout_status``
+     - release 2.2, ``make signoff`` of a fresh clone, second run (SIGNOFF PASS)
+     - 0c24af9
+     - +95.3
+     - 0
+     - +7.8
+     - 0
+     - 0
+     - 2,181
+     - Release 2.2 runs
 
 Records
 -------
@@ -892,5 +1002,9 @@ Records
 - ``flat-port-hold.rst``: the flat hold miss on the egress ports, the
   partitions' later registers as the port budgets' reference, and the top's
   output hold repaired against it.
+- ``release-2.2.rst``: release 2.2, the bank step rule and the credit
+  pacer, their tests and the pacer's rule, the top's route at the slices'
+  clock pins, the metal-only patch's inverted source, and ``make signoff``
+  from a fresh clone with the power and spare reach that stay open.
 - ``signoff.csv``: figures recorded by the sign-off command for its record
   check.
