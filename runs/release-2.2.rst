@@ -78,7 +78,9 @@ check of each top:
   the reach of the strips' clusters (165 um, specification, Spare cells). It
   stands in ``signoff/pending`` and was not moved in this release.
 
-``make enable-hold-<level>`` was not run on this release's databases.
+``make enable-hold-<level>``, run by hand on the clone's databases after the
+second run, found no hold buffer on a path from ``scan_en`` at the clock
+tree and routing stages of all three levels.
 
 Hand-off
 --------
