@@ -993,6 +993,16 @@ late derate. The SRAM has only a typical Liberty view, so it takes 10%, and
 every figure that rests on it is an estimate. Setup is closed at SS (0.63 V,
 100 C), hold at SS and FF.
 
+The SRAMs are clocked ahead of the registers around them. Each SRAM has a
+clock buffer of its own beside the leaf buffer of the nearest ungated
+register net, fed from the tree four buffers above that leaf. Its edge then
+comes 10 to 30 ps ahead of the write register's at FF. Every SRAM input needs
+50 ps of hold, and clocked level with the write register the 512 write data
+bits of a slice took 865 hold buffers, which toggle with the sums. The read
+path from the SRAM into the read register gains the same time. The SRAM's
+inputs come from registers beside it with several hundred picoseconds of
+setup to spare.
+
 Port budgets
 ~~~~~~~~~~~~
 
@@ -1947,9 +1957,13 @@ the nearest cluster. The targets check measures it on the routed layout.
        egress pins), 1 x 2 in the west strip. None in the channels, whose
        tracks the routing margin holds.
      - 137 (0.80%)
-     - 165 um. The top's farthest cells are repeaters in the channels
-       halfway up the row, about 106 um from the strips' clusters across
-       and up to 50 um along.
+     - 165 um. Halfway up the row, the east half of the channel between
+       slices 0 and 1 lies up to 168 um from every cluster, and the east
+       margin beside slice 3 up to 191 um. Placement blockages keep cells
+       out of every stretch of the top's own area beyond 160 um, the reach
+       less 5 um for where a cluster lands and for a cell's width. Elsewhere
+       the farthest cells are repeaters in the channels halfway up the row,
+       about 106 um from the strips' clusters across and up to 52 um along.
 
 RTL freeze
 ----------

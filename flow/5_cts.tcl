@@ -117,10 +117,11 @@ proc ungated {net} {
 }
 
 # Each SRAM gets a buffer of its own beside the leaf buffer of the nearest
-# ungated register net, fed from the same parent net. The registers next to
-# the macros' pin faces are mostly gated, and an SRAM hung straight on a
-# register net 61 um away slowed that net's edges past the 60 ps the clock
-# pins are allowed.
+# ungated register net. The registers next to the macros' pin faces are
+# mostly gated, and an SRAM hung straight on a register net 61 um away slowed
+# that net's edges past the 60 ps the clock pins are allowed. The buffer is
+# fed sram_clock_levels buffers above the leaf, so that the SRAM's edge comes
+# ahead of the registers that drive its inputs (see the slice's settings).
 set leaf_buffers {}
 foreach inst [$block getInsts] {
   if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} continue
@@ -147,11 +148,20 @@ foreach pin $detached {
     error "cts: no ungated register net for [[$pin getInst] getName]"
   }
   lassign [$best getAvgXY] found x y
-  $pin connect [[[$best getInst] findITerm A] getNet]
+  set source_net [[[$best getInst] findITerm A] getNet]
+  for {set step 0} {$step < $sram_clock_levels} {incr step} {
+    set driver [$source_net getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+      error "cts: no buffer $step levels above [[$best getInst] getName] for [[$pin getInst] getName]"
+    }
+    set source_net [[[$driver getInst] findITerm A] getNet]
+  }
+  $pin connect $source_net
   set name "[[$pin getInst] getName]/[[$pin getMTerm] getName]"
   insert_buffer -buffer_cell $cts_root_buffer -load_pins [get_pins $name] \
     -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name sram_clock -net_name sram_clock
-  puts [format "cts: %s fed beside %s, %.1f um away" $name [[$best getInst] getName] [expr {$nearest / double($dbu)}]]
+  puts [format "cts: %s fed beside %s, %.1f um away, from %s" $name [[$best getInst] getName] \
+    [expr {$nearest / double($dbu)}] [$source_net getName]]
 }
 
 # PORT BUDGETS

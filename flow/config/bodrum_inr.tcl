@@ -179,6 +179,63 @@ set spare_areas [list \
   [list [list [lindex $core_box 0] [lindex $core_box 1] [lindex $core_box 2] [expr {$row_y - $macro_halo}]] 3 1 {clk}] \
   [list [list [lindex $core_box 0] [expr {$row_top + $macro_halo}] [lindex $core_box 2] [lindex $core_box 3]] 4 1 {clk}] \
   [list [list [lindex $core_box 0] [expr {$row_y - $macro_halo}] [expr {$row_x - $macro_halo}] [expr {$row_top + $macro_halo}]] 1 2 {clk pclk}]]
+# Every function cell must lie within the spare reach of a cluster's middle
+# (specification, Spare cells). Halfway up the row, the east half of the
+# channel between slices 0 and 1 and the east margin lie beyond it, and in
+# release 2.2 the repair placed a scan_en repeater there, 166.8 um from the
+# nearest cluster. Each such stretch of the top's own area beside the
+# partitions is kept clear, less 5 um for where a cluster lands and for the
+# cell's width, between the end caps of its rows.
+set spare_reach 165
+set reach_allowance 5
+set cluster_points {}
+foreach area $spare_areas {
+  lassign $area box columns rows
+  lassign $box x0 y0 x1 y1
+  for {set row 0} {$row < $rows} {incr row} {
+    for {set column 0} {$column < $columns} {incr column} {
+      lappend cluster_points [list [expr {$x0 + ($column + 0.5) * ($x1 - $x0) / $columns}] \
+        [expr {$y0 + ($row + 0.5) * ($y1 - $y0) / $rows}]]
+    }
+  }
+}
+set gaps {}
+foreach name [lrange $partition_order 0 end-1] next [lrange $partition_order 1 end] {
+  set width [expr {$name eq "u_slot_ctrl" ? $ctrl_width : $slice_width}]
+  lappend gaps [list [expr {[partition_x $name] + $width + 1.3}] [expr {[partition_x $next] - 1.3}]]
+}
+lappend gaps [list [expr {$row_end + 1.3}] [expr {[lindex $core_box 2] - 1.3}]]
+foreach gap $gaps {
+  lassign $gap gap_x0 gap_x1
+  set far_rows {}
+  set core_rows [expr {round(([lindex $core_box 3] - [lindex $core_box 1]) / $row_height)}]
+  for {set index 0} {$index < $core_rows} {incr index} {
+    set y [expr {[lindex $core_box 1] + $index * $row_height}]
+    if {$y + $row_height < $row_y || $y > $row_top} continue
+    set worst 0.0
+    for {set x $gap_x0} {$x <= $gap_x1 + 0.25} {set x [expr {$x + 0.5}]} {
+      foreach row_edge [list $y [expr {$y + $row_height}]] {
+        set nearest inf
+        foreach point $cluster_points {
+          set distance [expr {abs(min($x, $gap_x1) - [lindex $point 0]) + abs($row_edge - [lindex $point 1])}]
+          set nearest [expr {min($nearest, $distance)}]
+        }
+        set worst [expr {max($worst, $nearest)}]
+      }
+    }
+    if {$worst > $spare_reach - $reach_allowance} {
+      lappend far_rows $y
+    }
+  }
+  if {[llength $far_rows]} {
+    set far_bottom [format %.3f [lindex $far_rows 0]]
+    set far_top [format %.3f [expr {[lindex $far_rows end] + $row_height}]]
+    if {[llength $far_rows] != round(($far_top - $far_bottom) / $row_height)} {
+      error "config: the stretch beyond the spare reach between x $gap_x0 and $gap_x1 is not one piece"
+    }
+    lappend density_screens [list [list [format %.3f $gap_x0] $far_bottom [format %.3f $gap_x1] $far_top] 0]
+  }
+}
 # A revision's new cells in the top are spread before they are legalized:
 # left at the mean of their pins, the min_contributors logic and its slew
 # buffers packed at the controller's north-west corner, where the margin
@@ -200,6 +257,7 @@ set port_buffer BUFx2_ASAP7_75t_R        ;# for ports that meet logic directly
 # stand behind the ports after the tree are kept from then on.
 set keep_port_buffers 1
 set cts_detached_masters {}
+set sram_clock_levels 0
 set plain_clock_masters {inr_slice inr_slot_ctrl}
 set setup_margin 10
 # Scan paths between the branches of two clock gates lost 7 ps of hold from

@@ -86,6 +86,14 @@ set cts_root_buffer BUFx12f_ASAP7_75t_R
 set cts_max_skew 30
 set port_buffer BUFx2_ASAP7_75t_R        ;# for ports that meet logic directly
 set cts_detached_masters {fakeram_256x128}
+# Every SRAM input needs 50 ps of hold. Clocked level with the write register
+# that drives it, the write data took 865 hold buffers, which toggle with the
+# sums and drew 0.53 mW of the slice's 37.05 mW in release 2.2. Fed two
+# buffers above the leaf, the SRAM's edge comes about 40 ps ahead at FF, which
+# covers that hold, and the read path from the SRAM gains the same. Its own
+# inputs come from registers beside it with several hundred picoseconds of
+# setup to spare.
+set sram_clock_levels 4
 set plain_clock_masters {}
 # Repair works on every path under 90 ps, not only on misses, because the
 # slice must stay within 10 ps of release 2.0's +89.3 ps at SS in sign-off.

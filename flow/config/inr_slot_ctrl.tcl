@@ -69,6 +69,7 @@ set cts_root_buffer BUFx12f_ASAP7_75t_R
 set cts_max_skew 30
 set port_buffer BUFx2_ASAP7_75t_R        ;# for ports that meet logic directly
 set cts_detached_masters {}
+set sram_clock_levels 0
 set plain_clock_masters {}
 set setup_margin 10
 set hold_margin 10
