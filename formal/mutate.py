@@ -20,6 +20,13 @@ The drain queue's mutants (rtl/inr_drain_queue.sv) hold one bit of entry 1's
 17-bit register {row, n, k} at 0 on pin Q. Only the read multiplexer takes Q,
 so the mutant keeps the register and clears the bit where it is read.
 
+The credit pacer's mutants (rtl/inr_credit_pacer.sv) come from three draws of
+the sign-off mutation check, the slice's, the drain_priority slice's and the
+revision tops', and keep their numbers in those draws. They change the else
+value of the lag's payoff, the ~pace term of repay and the !rst_n term of the
+lag's clear. pacer_m22_free is the last one again, proved without the slice's
+reset rules.
+
 Each patch must match exactly once, or the script fails: if the RTL changes,
 the proof stops instead of checking something else.
 """
@@ -28,6 +35,9 @@ import sys
 LOOP_IF = "      if (total[i]) begin\n"
 LOOP_SET = "        leading_zeros = 5'(27 - i);\n"
 ENTRY_READ = "    assign entries[i] = entry;\n"
+LAG_PAYOFF = "      drain_lag <= drain_lag > 8'd6 ? drain_lag - 8'd6 : 8'd0;\n"
+REPAY = "  assign repay = ~departure & ~pace & credit_debt != 4'd0;\n"
+LAG_CLEAR = "    if (!rst_n || !drain_pending) begin\n"
 
 MUTANTS = {
     # Survivor 90: bit 0 of the constant B = 2'b01 of the i = 0 mux inverted.
@@ -61,6 +71,22 @@ MUTANTS = {
     "neg_row0": ("inr_drain_queue", ENTRY_READ,
                  "    assign entries[i] = (i == 1) ? {entry[16:9], 1'b0, entry[7:0]} : entry;"
                  "  // MUTANT neg_row0\n"),
+    # Slice draw, survivor 109: bit 3 of pin A (the else value 8'd0) of the
+    # payoff's $mux inverted, so a drain that issues at a lag of 6 or less
+    # leaves a lag of 8.
+    "pacer_m109": ("inr_credit_pacer", LAG_PAYOFF,
+                   "      drain_lag <= drain_lag > 8'd6 ? drain_lag - 8'd6 : 8'd8;"
+                   "  // MUTANT 109\n"),
+    # drain_priority slice draw, survivor 9: pace stuck at 1 in ~pace, so
+    # repay is never asserted and held credits never return.
+    "pacer_m9": ("inr_credit_pacer", REPAY,
+                 "  assign repay = ~departure & ~1'b1 & credit_debt != 4'd0;  // MUTANT 9\n"),
+    # Revision tops' draw, survivor 22: !rst_n stuck at 0 in the lag's clear,
+    # so only an empty drain queue clears the lag.
+    "pacer_m22": ("inr_credit_pacer", LAG_CLEAR,
+                  "    if (1'b0 || !drain_pending) begin  // MUTANT 22\n"),
+    "pacer_m22_free": ("inr_credit_pacer", LAG_CLEAR,
+                       "    if (1'b0 || !drain_pending) begin  // MUTANT 22\n"),
 }
 
 
