@@ -277,7 +277,12 @@ set hold_setup_margin 90
 # reference, and the other budgets are far from binding. With 20 ps the
 # flat reference came 25 ps late on the next layout, and the extracted
 # wires took 8 ps more than the repair had counted, which left +2.1 ps.
-set port_hold_offset 30
+# Since the slices' SRAMs hang higher on their trees, their registers end
+# later against the top's, and with 30 ps evt_data[7] missed flat hold at FF
+# by 12.1 ps on the sign-off extraction (1.6 ps on the router's). With 47 ps
+# the router's extraction gives the event port +24.7 ps. A trial at 55 ps
+# left the top's setup at SS 21 ps lower at the clock tree stage.
+set port_hold_offset 47
 set port_hold_ports {s_axis_tready req_ready m_axis_tdata* m_axis_tuser* m_axis_tlast m_axis_tvalid evt_data* evt_valid}
 
 # ROUTING
