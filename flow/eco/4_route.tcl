@@ -59,9 +59,23 @@ set touched_set {}
 foreach name $touched {
   dict set touched_set $name 1
 }
+# A new flop joins the scan_en net of its chain neighbour. On the min_contributors top of release 2.3 its
+# three flops took a BUFx2 of that tree from 33 to 36 loads and 331 ps of slew at SS in sign-off, over
+# the 320 ps limit, while the repair held the buffer and its own estimate stayed under the limit. The
+# buffers that drive a touched net stay free to be moved, and those whose net gained loads of the patch
+# are sized up from x2 to x4 after the repair.
+set free_drivers {}
+foreach name $touched {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} continue
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL" && [regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+    dict set free_drivers [[$driver getInst] getName] 1
+  }
+}
 set held_cells {}
 foreach inst [$block getInsts] {
-  if {[dict exists $added [$inst getName]] || [$inst isDoNotTouch]} continue
+  if {[dict exists $added [$inst getName]] || [dict exists $free_drivers [$inst getName]] || [$inst isDoNotTouch]} continue
   $inst setDoNotTouch 1
   lappend held_cells $inst
 }
@@ -100,13 +114,31 @@ set locked {}
 set places {}
 foreach inst [$block getInsts] {
   dict set places [$inst getName] [list {*}[$inst getLocation] [$inst getOrient]]
-  if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $added [$inst getName]]} {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $added [$inst getName]] \
+    && ![dict exists $free_drivers [$inst getName]]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
 }
 global_route -start_incremental
 repair_design
+set upsized 0
+dict for {name unused} $free_drivers {
+  set inst [$block findInst $name]
+  set master [[$inst getMaster] getName]
+  if {![regexp {^BUFx2_} $master]} continue
+  set new_loads 0
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {[dict exists $added [[$iterm getInst] getName]]} {
+      incr new_loads
+    }
+  }
+  if {$new_loads > 0} {
+    replace_cell $name [string map {BUFx2_ BUFx4_} $master]
+    incr upsized
+  }
+}
+puts "route: $upsized buffers of touched nets sized up for the patch's loads"
 repair_timing -setup -setup_margin $setup_margin
 repair_hold $hold_margin
 # Where the level keeps setup slack from hold repair, a path with less than
