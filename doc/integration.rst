@@ -220,7 +220,7 @@ Test
 
 Every flop except those of the reset synchronizers is a scan flop, on 40
 chains. Chains never mix clocks. The table gives the flops on each chain of
-the routed layout of release 2.2, counted from ``scan_in`` to ``scan_out`` by
+the routed layout of release 2.3, counted from ``scan_in`` to ``scan_out`` by
 the scan chain walk of ``make check-scan`` and of each revision's ECO, spare
 flops included. Chain 8i + k of the top runs through chain k of slice i, and
 chains 32 to 35 through the slot controller's.

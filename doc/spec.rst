@@ -318,7 +318,13 @@ hold the backlog where it stood when pacing began, and in a long peer-major
 stream the closed slots behind it would take up all 16 slots. The limit of 240 is close to the
 256 beats of a slot of eight peers. Under a random interleave of cells, drains
 that wait for the init beats of a later slot mostly catch up without pacing,
-and pacing them only costs port cycles.
+but not all of them. Without pacing, a random interleave of 96 slots builds
+a backlog until, from slot 86 on, its cells meet slots that open only as they
+arrive. The pacer therefore also paces that traffic, at a cost of about 1.3%
+of its port cycles (0.986 to 0.988 beats per cycle on 24 to 96 slots). A limit high
+enough to leave the bench's 24 slots of it unpaced (about 2,000) waits too
+long for slots of fewer cells: peer-major order with four cells a slot then
+ran at 0.86.
 
 The pacer changes nothing but ``in_credit``. Bank arbitration is the same
 with and without pacing, so the base still drains only in idle bank cycles.
@@ -1039,7 +1045,10 @@ engine. Four fifths of them lie in the partitions, whose trees end about
 at FF on the layouts of commit 1de3500). Inputs gain hold and lose setup by as
 much, and their setup has hundreds of picoseconds to spare. Outputs lose hold,
 so the top's hold repair holds its ``clk`` output ports against a reference
-20 ps after its own, and both views pass.
+47 ps after its own, and both views pass. Since each slice's SRAMs hang four
+buffers up its tree (Clocking and modes), its registers end later against the
+top's, and with 30 ps the event port missed hold by 12.1 ps in flat timing
+at FF.
 
 Partition ports are registered inside the partition, and the top drives or
 takes each from a register of its own. A path between partitions is therefore

@@ -953,6 +953,96 @@ fill, in um2. Commits are those whose files built the run.
      - 0
      - 2,181
      - Release 2.2 runs
+   * - slice
+     - release 2.3 development, SRAM clock two buffers above the leaves (routed)
+     - 136ff07 (2 levels)
+     - +125.9
+     - 0
+     - +13.3
+     - 0
+     -
+     -
+     - Release 2.3 runs
+   * - slice
+     - release 2.3 development, SRAM clock four buffers above the leaves, whole sign-off run (FAIL: record only)
+     - 136ff07
+     - +131.6
+     - 0
+     - +10.4
+     - 0
+     - 0
+     - 4,798
+     - Release 2.3 runs
+   * - top
+     - release 2.3 development, reach blockages (routed; spare reach 158.2 um)
+     - 136ff07
+     - +103.7
+     - 0
+     - +8.6
+     - 0
+     -
+     -
+     - Release 2.3 runs
+   * - top
+     - release 2.3, first ``make signoff`` of a fresh clone (FAIL: goals, the pending power row at 154.35 mW)
+     - b9c8d99
+     - +92.5
+     - 0
+     - +10.4
+     - 0
+     - 0
+     - 2,155
+     - Release 2.3 runs
+   * - top
+     - release 2.3, second ``make signoff`` (SIGNOFF PASS; flat hold FAIL, -12.1 ps at ``evt_data[7]``)
+     - 737fe50
+     - +92.5
+     - 0
+     - +10.4
+     - 0
+     - 0
+     - 2,155
+     - Release 2.3 runs
+   * - top
+     - release 2.3 development, output hold offset 40 ps (routed; flat hold at the event port +14.8 ps)
+     - 737fe50 (40 ps)
+     - +96.8
+     - 0
+     - +9.6
+     - 0
+     -
+     -
+     - Release 2.3 runs
+   * - top
+     - release 2.3 development, output hold offset 55 ps (routed)
+     - 737fe50 (55 ps)
+     - +77.3
+     - 0
+     - +9.3
+     - 0
+     -
+     -
+     - Release 2.3 runs
+   * - top
+     - release 2.3, third ``make signoff`` (SIGNOFF PASS; flat hold +9.7 ps by hand)
+     - 6e4674f
+     - +89.6
+     - 0
+     - +9.8
+     - 0
+     - 0
+     - 2,168
+     - Release 2.3 runs
+   * - top, ``min_contributors``
+     - release 2.3, third ``make signoff`` (FAIL: electrical, SE slew 331 ps at SS)
+     - 6e4674f
+     - +88.2
+     - 0
+     - +9.7
+     - 0
+     - 0
+     - 2,209
+     - Release 2.3 runs
 
 Records
 -------
@@ -1006,5 +1096,12 @@ Records
   pacer, their tests and the pacer's rule, the top's route at the slices'
   clock pins, the metal-only patch's inverted source, and ``make signoff``
   from a fresh clone with the power and spare reach that stay open.
+- ``release-2.3.rst``: release 2.3, the slices' SRAMs clocked ahead of the
+  write registers to drop the hold buffers on the write data, the top's
+  placement kept within the spares' reach, ``make signoff`` from a fresh
+  clone with every configuration signed off, and the random interleave's
+  figure against the lag limit.
+- ``earlier-releases.rst``: the changes, targets and figures of releases
+  1.1 to 2.2 as the README gave them.
 - ``signoff.csv``: figures recorded by the sign-off command for its record
   check.

@@ -61,8 +61,8 @@ Every check passed but coverage and record. The bench reached 92.7% of the
 slice's lines but only 79.7% of its branches: the rounding carry out of the
 significand in the FP32 adder (three arms) and 22 pairs of the n/k table were
 never taken. The testbench now drains a cell for every n/k pair and adds
-sums whose rounding carries out (see the coverage runs in the README's
-table). ``record`` needed a first recorded run.
+sums whose rounding carries out (see the coverage runs in Earlier
+releases, Targets and results of release 1.1). ``record`` needed a first recorded run.
 
 ::
 
