@@ -1043,6 +1043,76 @@ fill, in um2. Commits are those whose files built the run.
      - 0
      - 2,209
      - Release 2.3 runs
+   * - slice
+     - release 2.3, fourth ``make signoff`` (SIGNOFF PASS)
+     - cf1dd28
+     - +131.6
+     - 0
+     - +10.4
+     - 0
+     - 0
+     - 4,798
+     - Release 2.3 runs
+   * - slot controller
+     - release 2.3, fourth ``make signoff`` (SIGNOFF PASS)
+     - cf1dd28
+     - +209.6
+     - 0
+     - +11.7
+     - 0
+     - 0
+     - 2,336
+     - Release 2.3 runs
+   * - slice, ``drain_priority``
+     - release 2.3, fourth ``make signoff`` (SIGNOFF PASS)
+     - cf1dd28
+     - +131.5
+     - 0
+     - +11.9
+     - 0
+     - 0
+     - 4,808
+     - Release 2.3 runs
+   * - top
+     - release 2.3, fourth ``make signoff`` (SIGNOFF PASS)
+     - cf1dd28
+     - +89.6
+     - 0
+     - +9.8
+     - 0
+     - 0
+     - 2,168
+     - Release 2.3 runs
+   * - top, ``drain_priority``
+     - release 2.3, fourth ``make signoff`` (SIGNOFF PASS)
+     - cf1dd28
+     - +89.6
+     - 0
+     - +9.8
+     - 0
+     - 0
+     - 2,168
+     - Release 2.3 runs
+   * - top, ``min_contributors``
+     - release 2.3, fourth ``make signoff`` (SIGNOFF PASS)
+     - cf1dd28
+     - +88.1
+     - 0
+     - +9.7
+     - 0
+     - 0
+     - 2,209
+     - Release 2.3 runs
+   * - top, ``timeout_status``
+     - release 2.3, fourth ``make signoff`` (FAIL: electrical, one spare inverter input at 326 ps)
+     - cf1dd28
+     - +88.2
+     - 0
+     - +8.1
+     - 0
+     - 0
+     - 2,209
+     - Release 2.3 runs
 
 Records
 -------

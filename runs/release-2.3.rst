@@ -178,26 +178,63 @@ then sized up two buffers, the 36 SE pins met the limit with the router's
 extraction, and 1 cell was moved and 2 resized, 0.02% of the top's cells.
 
 The third run was stopped while ``timeout_status``, which is built on the
-``min_contributors`` top, was being signed off, so our own checks did not
-run. Flat timing was run by hand on the base's sign-off netlists and
-extractions of that run and passed::
+``min_contributors`` top, was being signed off. The ECO routing fix was
+pulled into the clone and ``make signoff`` was run a fourth time. It redid
+the revisions' ECOs from their routing stage (the ``drain_priority`` slice
+and the ``min_contributors`` and ``timeout_status`` tops), every sign-off run
+and every own check, and ended with exit 2 after 93 min::
 
-    PASS hold/func/FF: 9.7 ps, u_egress.row_data[289]$_DFF_P_/QN to u_egress.m_axis_tdata[52]$_DFF_P_/SI
-    PASS hold/func/SS: 29.5 ps, u_egress.egress_user_q[23]$_DFF_P_/QN to u_event_queue.record[5][38]$_DFFE_PP_/SI
+    SIGNOFF PASS inr_slot_ctrl: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS inr_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS inr_slice-drain_priority: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS bodrum_inr: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF PASS bodrum_inr-drain_priority: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF PASS bodrum_inr-min_contributors: 30 passed; not applicable: antenna, rebuilt, faults, record
+    SIGNOFF FAIL bodrum_inr-timeout_status (not signed off): 29 passed; failed: electrical; not applicable: antenna, rebuilt, faults, record
 
-Every own check of the second run passed except flat timing: the scan shift
-through all 40 chains of the top (34,682 flops; 34,698 and 34,751 on the
-revisions), the four-state reset run, the targets of every level (slice
-28,402 placed cells, utilization 43.4% and 57.9%, SLVT 5.8%, 0.1% and 3.1%,
-spare reach 48.8, 24.5 and 158.2 um) and the margin runs of the four tops,
-with no layer or edge over. The partitions and the top's placement are the
-same in the third run, so only the top's checks from the clock tree stage on
-would differ.
+The ``min_contributors`` patch sized up two buffers and passes. The
+``timeout_status`` top failed at one pin::
+
+    FAIL  electrical   11 of 13 items passed, 338 s
+            fail slew/func/SS: 1 pins over; worst spare_08_invx1_1/A 0.3258 ns (at most 0.32)
+
+That input hangs on the output of the spare flop ``spare_07_flop_clk``, an
+SDFHx1 with five loads and 19 fF, which the metal-only patch takes across the
+west strip to a spare inverter. It passed in the second run, on the earlier
+``min_contributors`` top. The patch may not add or resize cells, so a repair
+must choose other spares or repeat the net through a cluster's BUFx4f. It
+stands in ``signoff/pending`` and was not repaired in this release.
+
+Own checks
+----------
+
+Every own check passed on the base and on each revision: the scan shift
+through every chain (40 at the top, 34,682 flops; 34,698 on
+``drain_priority``, 34,751 on ``min_contributors`` and ``timeout_status``),
+the four-state reset runs, flat timing (setup at SS and hold at FF: base
++89.5 and +9.7 ps, ``drain_priority`` +81.8 and +9.7 ps, ``min_contributors``
++76.5 and +8.7 ps, ``timeout_status`` +76.6 and +8.0 ps), the targets of
+every level (slice 28,402 placed cells, ``drain_priority`` 28,500,
+utilization 43.4% and 57.9%, SLVT 5.8%, 0.1% and 3.3%, spare reach 48.8,
+24.5 and 158.2 um), ``check-unchanged-drain_priority``, and the margin runs of
+the four tops with no layer or edge over.
+
+Hand-off
+--------
+
+``make handoff-base``, ``handoff-drain_priority`` and
+``handoff-min_contributors`` on the clone, after their configurations had
+passed, wrote 182 files each and read every handed-off SDC back clean::
+
+    READBACK PASS bodrum_inr func: 2 clocks, 4285 lines
+    READBACK PASS bodrum_inr shift: 2 clocks, 4282 lines
+
+``timeout_status`` was not handed off.
 
 Figures
 -------
 
-From the third run's sign-off reports. Power, drop and every SRAM path rest
+From the fourth run's sign-off reports. Power, drop and every SRAM path rest
 on the SRAM's typical-only view and are estimates.
 
 .. list-table::
@@ -223,11 +260,11 @@ on the SRAM's typical-only view and are estimates.
      - 0.17%
      - 15,084
    * - ``inr_slice-drain_priority``
-     - +131.6 ps
-     - +12.6 ps
+     - +131.5 ps
+     - +11.9 ps
      - 36.66 mW
      - 0.31%
-     - 28,509
+     - 28,500
    * - ``bodrum_inr``
      - +89.6 ps
      - +9.8 ps
@@ -241,8 +278,14 @@ on the SRAM's typical-only view and are estimates.
      - 0.28%
      - 17,347
    * - ``bodrum_inr-min_contributors``
-     - +88.2 ps
+     - +88.1 ps
      - +9.7 ps
+     - 154.23 mW
+     - 0.28%
+     - 17,661
+   * - ``bodrum_inr-timeout_status``
+     - +88.2 ps
+     - +8.1 ps
      - 154.23 mW
      - 0.28%
      - 17,661
@@ -297,10 +340,9 @@ repository. Only the design's row is checked by the bench.
 Not checked
 -----------
 
+- ``timeout_status`` is not signed off (one pin's slew) and was not handed
+  off.
+- The hold buffers on ``scan_en`` paths (``make enable-hold-<level>``) were
+  not counted on the release 2.3 databases.
 - The power of the three revision tops was first judged against the target in
   this release; their configurations had carried no power goal.
-- No release run has yet signed off the ``min_contributors`` and
-  ``timeout_status`` tops with the ECO routing of cf1dd28; both stand in
-  ``signoff/pending``.
-- The hand-off views of release 2.3 were not written, and the hold buffers
-  on ``scan_en`` paths were not counted on its databases.

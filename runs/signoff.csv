@@ -18,19 +18,19 @@ bodrum_inr,bench_one_row_room_cycles,448
 bodrum_inr,bench_peer_major_beats_per_cycle,0.9606
 bodrum_inr,bench_three_beat_start_cycles,895
 bodrum_inr,bench_workload_random_end_ns,7619
-bodrum_inr,cell_area_um2,2141.12
+bodrum_inr,cell_area_um2,2168.12
 bodrum_inr,core_area_um2,129017
 bodrum_inr,die_area_um2,130748
 bodrum_inr,excepted_endpoints,340
 bodrum_inr,exceptions,24
-bodrum_inr,hold_slack_ns,0.008993
+bodrum_inr,hold_slack_ns,0.009751
 bodrum_inr,max_delays_ns,11.111
 bodrum_inr,period_ns,1.111
-bodrum_inr,power_mw,155.648
-bodrum_inr,setup_slack_ns,0.095415
+bodrum_inr,power_mw,154.36
+bodrum_inr,setup_slack_ns,0.089553
 bodrum_inr,synth_cells,6996
 bodrum_inr,timed_endpoints,12891
-bodrum_inr,wire_length_um,214597
+bodrum_inr,wire_length_um,214947
 bodrum_inr-drain_priority,bench_drain_odd_gap_beats_per_cycle,0.9595
 bodrum_inr-drain_priority,bench_drain_wait_bank1_longest_cycles,4
 bodrum_inr-drain_priority,bench_drain_wait_longest_cycles,4
@@ -58,19 +58,19 @@ bodrum_inr-drain_priority,bench_one_row_room_cycles,448
 bodrum_inr-drain_priority,bench_peer_major_beats_per_cycle,0.9624
 bodrum_inr-drain_priority,bench_three_beat_start_cycles,895
 bodrum_inr-drain_priority,bench_workload_random_end_ns,7689
-bodrum_inr-drain_priority,cell_area_um2,2141.12
+bodrum_inr-drain_priority,cell_area_um2,2168.12
 bodrum_inr-drain_priority,core_area_um2,129017
 bodrum_inr-drain_priority,die_area_um2,130748
 bodrum_inr-drain_priority,excepted_endpoints,340
 bodrum_inr-drain_priority,exceptions,24
-bodrum_inr-drain_priority,hold_slack_ns,0.008993
+bodrum_inr-drain_priority,hold_slack_ns,0.009751
 bodrum_inr-drain_priority,max_delays_ns,11.111
 bodrum_inr-drain_priority,period_ns,1.111
-bodrum_inr-drain_priority,power_mw,155.423
-bodrum_inr-drain_priority,setup_slack_ns,0.095415
+bodrum_inr-drain_priority,power_mw,154.144
+bodrum_inr-drain_priority,setup_slack_ns,0.089553
 bodrum_inr-drain_priority,synth_cells,6996
 bodrum_inr-drain_priority,timed_endpoints,12891
-bodrum_inr-drain_priority,wire_length_um,214597
+bodrum_inr-drain_priority,wire_length_um,214947
 bodrum_inr-min_contributors,bench_drain_odd_gap_beats_per_cycle,0.9595
 bodrum_inr-min_contributors,bench_drain_wait_bank1_longest_cycles,4
 bodrum_inr-min_contributors,bench_drain_wait_longest_cycles,3
@@ -98,20 +98,20 @@ bodrum_inr-min_contributors,bench_one_row_room_cycles,448
 bodrum_inr-min_contributors,bench_peer_major_beats_per_cycle,0.9624
 bodrum_inr-min_contributors,bench_three_beat_start_cycles,895
 bodrum_inr-min_contributors,bench_workload_random_end_ns,7689
-bodrum_inr-min_contributors,cell_area_um2,2180.57
+bodrum_inr-min_contributors,cell_area_um2,2208.68
 bodrum_inr-min_contributors,core_area_um2,129017
 bodrum_inr-min_contributors,die_area_um2,130748
-bodrum_inr-min_contributors,eco_changed_cells_pct,0
+bodrum_inr-min_contributors,eco_changed_cells_pct,0.0226488
 bodrum_inr-min_contributors,excepted_endpoints,340
 bodrum_inr-min_contributors,exceptions,24
-bodrum_inr-min_contributors,hold_slack_ns,0.00769
+bodrum_inr-min_contributors,hold_slack_ns,0.009714
 bodrum_inr-min_contributors,max_delays_ns,11.111
 bodrum_inr-min_contributors,period_ns,1.111
-bodrum_inr-min_contributors,power_mw,155.512
-bodrum_inr-min_contributors,setup_slack_ns,0.096361
+bodrum_inr-min_contributors,power_mw,154.232
+bodrum_inr-min_contributors,setup_slack_ns,0.088059
 bodrum_inr-min_contributors,synth_cells,7174
 bodrum_inr-min_contributors,timed_endpoints,13105
-bodrum_inr-min_contributors,wire_length_um,219238
+bodrum_inr-min_contributors,wire_length_um,220103
 bodrum_inr-timeout_status,bench_dropped_beat_start_cycles,898
 bodrum_inr-timeout_status,bench_dropped_cell_start_cycles,901
 bodrum_inr-timeout_status,bench_eight_peer_beats_per_cycle,0.9481
@@ -134,20 +134,20 @@ bodrum_inr-timeout_status,bench_peer_major_beats_per_cycle,0.9624
 bodrum_inr-timeout_status,bench_three_beat_start_cycles,895
 bodrum_inr-timeout_status,bench_timeout_clear_step,25
 bodrum_inr-timeout_status,bench_workload_random_end_ns,7689
-bodrum_inr-timeout_status,cell_area_um2,2180.57
+bodrum_inr-timeout_status,cell_area_um2,2208.68
 bodrum_inr-timeout_status,core_area_um2,129017
 bodrum_inr-timeout_status,die_area_um2,130748
 bodrum_inr-timeout_status,eco_changed_cells_pct,0
 bodrum_inr-timeout_status,excepted_endpoints,340
 bodrum_inr-timeout_status,exceptions,24
-bodrum_inr-timeout_status,hold_slack_ns,0.007824
+bodrum_inr-timeout_status,hold_slack_ns,0.008057
 bodrum_inr-timeout_status,max_delays_ns,11.111
 bodrum_inr-timeout_status,period_ns,1.111
-bodrum_inr-timeout_status,power_mw,155.513
-bodrum_inr-timeout_status,setup_slack_ns,0.095313
+bodrum_inr-timeout_status,power_mw,154.233
+bodrum_inr-timeout_status,setup_slack_ns,0.088238
 bodrum_inr-timeout_status,synth_cells,7191
 bodrum_inr-timeout_status,timed_endpoints,13107
-bodrum_inr-timeout_status,wire_length_um,220183
+bodrum_inr-timeout_status,wire_length_um,221038
 inr_slice,bench_dropped_beat_start_cycles,898
 inr_slice,bench_dropped_cell_start_cycles,901
 inr_slice,bench_eight_peer_beats_per_cycle,0.9606
@@ -167,18 +167,18 @@ inr_slice,bench_one_row_room_cycles,448
 inr_slice,bench_peer_major_beats_per_cycle,0.9606
 inr_slice,bench_three_beat_start_cycles,895
 inr_slice,bench_workload_random_end_ns,7619
-inr_slice,cell_area_um2,4874.72
+inr_slice,cell_area_um2,4798.21
 inr_slice,core_area_um2,24177.3
 inr_slice,die_area_um2,24667.3
 inr_slice,excepted_endpoints,0
 inr_slice,exceptions,2
-inr_slice,hold_slack_ns,0.012263
+inr_slice,hold_slack_ns,0.010436
 inr_slice,period_ns,1.111
-inr_slice,power_mw,37.0512
-inr_slice,setup_slack_ns,0.119052
+inr_slice,power_mw,36.7092
+inr_slice,setup_slack_ns,0.131617
 inr_slice,synth_cells,21358
 inr_slice,timed_endpoints,30486
-inr_slice,wire_length_um,207063
+inr_slice,wire_length_um,196683
 inr_slice-drain_priority,bench_drain_odd_gap_beats_per_cycle,0.9595
 inr_slice-drain_priority,bench_drain_wait_bank1_longest_cycles,4
 inr_slice-drain_priority,bench_drain_wait_longest_cycles,4
@@ -206,19 +206,19 @@ inr_slice-drain_priority,bench_one_row_room_cycles,448
 inr_slice-drain_priority,bench_peer_major_beats_per_cycle,0.9624
 inr_slice-drain_priority,bench_three_beat_start_cycles,895
 inr_slice-drain_priority,bench_workload_random_end_ns,7689
-inr_slice-drain_priority,cell_area_um2,4883.76
+inr_slice-drain_priority,cell_area_um2,4807.86
 inr_slice-drain_priority,core_area_um2,24177.3
 inr_slice-drain_priority,die_area_um2,24667.3
-inr_slice-drain_priority,eco_changed_cells_pct,0
+inr_slice-drain_priority,eco_changed_cells_pct,0.00701754
 inr_slice-drain_priority,excepted_endpoints,0
 inr_slice-drain_priority,exceptions,2
-inr_slice-drain_priority,hold_slack_ns,0.012272
+inr_slice-drain_priority,hold_slack_ns,0.01192
 inr_slice-drain_priority,period_ns,1.111
-inr_slice-drain_priority,power_mw,37.0039
-inr_slice-drain_priority,setup_slack_ns,0.119527
+inr_slice-drain_priority,power_mw,36.6648
+inr_slice-drain_priority,setup_slack_ns,0.131499
 inr_slice-drain_priority,synth_cells,21413
 inr_slice-drain_priority,timed_endpoints,30502
-inr_slice-drain_priority,wire_length_um,210759
+inr_slice-drain_priority,wire_length_um,200371
 inr_slot_ctrl,bench_dropped_beat_start_cycles,898
 inr_slot_ctrl,bench_dropped_cell_start_cycles,901
 inr_slot_ctrl,bench_eight_peer_beats_per_cycle,0.9606
