@@ -137,6 +137,7 @@ module bodrum_inr (
   logic [3:0]  ctrl_drain_n;
   logic [3:0]  ctrl_drain_cell_k;
   logic [3:0]  ctrl_drain_slot_k;
+  logic        ctrl_drain_backlog;
   logic        rec_valid;
   logic [63:0] rec_data;
   logic        stat_drop;
@@ -173,6 +174,7 @@ module bodrum_inr (
     .cmd_drain_n      (ctrl_drain_n),
     .cmd_drain_cell_k (ctrl_drain_cell_k),
     .cmd_drain_slot_k (ctrl_drain_slot_k),
+    .cmd_drain_backlog(ctrl_drain_backlog),
     .drain_credit     (drain_credit_q),
     .rec_valid        (rec_valid),
     .rec_data         (rec_data),
@@ -191,6 +193,7 @@ module bodrum_inr (
   logic [3:0] cmd_drain_n;
   logic [3:0] cmd_drain_k;
   logic [3:0] cmd_drain_slot_k;
+  logic       cmd_drain_backlog;
 
   inr_cmd_pipe u_cmd_pipe (
     .clk               (clk),
@@ -204,6 +207,7 @@ module bodrum_inr (
     .ctrl_drain_n      (ctrl_drain_n),
     .ctrl_drain_cell_k (ctrl_drain_cell_k),
     .ctrl_drain_slot_k (ctrl_drain_slot_k),
+    .ctrl_drain_backlog(ctrl_drain_backlog),
     .cmd_beat_valid    (cmd_beat_valid),
     .cmd_beat_row      (cmd_beat_row),
     .cmd_beat_enable   (cmd_beat_enable),
@@ -212,7 +216,8 @@ module bodrum_inr (
     .cmd_drain_row     (cmd_drain_row),
     .cmd_drain_n       (cmd_drain_n),
     .cmd_drain_k       (cmd_drain_k),
-    .cmd_drain_slot_k  (cmd_drain_slot_k)
+    .cmd_drain_slot_k  (cmd_drain_slot_k),
+    .cmd_drain_backlog (cmd_drain_backlog)
   );
 
   // SLICES
@@ -235,6 +240,7 @@ module bodrum_inr (
     .cmd_drain_row   (cmd_drain_row),
     .cmd_drain_n     (cmd_drain_n),
     .cmd_drain_k     (cmd_drain_k),
+    .cmd_drain_backlog(cmd_drain_backlog),
     .in_credit       (slice_in_credit[0]),
     .drain_credit    (slice_drain_credit[0]),
     .res_valid       (slice_res_valid[0]),
@@ -258,6 +264,7 @@ module bodrum_inr (
     .cmd_drain_row   (cmd_drain_row),
     .cmd_drain_n     (cmd_drain_n),
     .cmd_drain_k     (cmd_drain_k),
+    .cmd_drain_backlog(cmd_drain_backlog),
     .in_credit       (slice_in_credit[1]),
     .drain_credit    (slice_drain_credit[1]),
     .res_valid       (slice_res_valid[1]),
@@ -281,6 +288,7 @@ module bodrum_inr (
     .cmd_drain_row   (cmd_drain_row),
     .cmd_drain_n     (cmd_drain_n),
     .cmd_drain_k     (cmd_drain_k),
+    .cmd_drain_backlog(cmd_drain_backlog),
     .in_credit       (slice_in_credit[2]),
     .drain_credit    (slice_drain_credit[2]),
     .res_valid       (slice_res_valid[2]),
@@ -304,6 +312,7 @@ module bodrum_inr (
     .cmd_drain_row   (cmd_drain_row),
     .cmd_drain_n     (cmd_drain_n),
     .cmd_drain_k     (cmd_drain_k),
+    .cmd_drain_backlog(cmd_drain_backlog),
     .in_credit       (slice_in_credit[3]),
     .drain_credit    (slice_drain_credit[3]),
     .res_valid       (slice_res_valid[3]),
