@@ -4,7 +4,7 @@ module credit_pacer_check (
   input logic rst_n,
   input logic departure,
   input logic beat_issue,
-  input logic drain_pending,
+  input logic drain_backlog,
   input logic drain_ready,
   input logic drain_issue
 );
@@ -21,7 +21,7 @@ module credit_pacer_check (
     .rst_n         (rst_n),
     .departure     (departure),
     .beat_issue    (beat_issue),
-    .drain_pending (drain_pending),
+    .drain_backlog (drain_backlog),
     .drain_ready   (drain_ready),
     .drain_issue   (drain_issue),
     .in_credit     (in_credit)
@@ -40,7 +40,7 @@ module credit_pacer_check (
   logic       counted;
   int         lag_next;
 
-  assign paces = drain_ready && model_lag >= 8'd240;
+  assign paces = drain_ready && model_lag >= 8'd64;
   assign held = departure && paces && model_debt < 4'd8;
   assign returned = !departure && !paces && model_debt > 4'd0;
   assign counted = beat_issue && drain_ready && !drain_issue;
@@ -61,7 +61,7 @@ module credit_pacer_check (
       model_debt <= 4'd0;
       model_credit <= 1'b0;
     end else begin
-      model_lag <= drain_pending ? 8'(lag_next) : 8'd0;
+      model_lag <= drain_backlog ? 8'(lag_next) : 8'd0;
       if (held) begin
         model_debt <= model_debt + 4'd1;
       end else if (returned) begin
@@ -72,10 +72,10 @@ module credit_pacer_check (
   end
 
   // SLICE RESET
-  // In the slice, drain_pending is the drain queue's head_valid, and the
-  // queue's reset register and the pacer's copy the same port, so the queue
-  // is empty in every cycle after a reset cycle. Every reset of the top lasts
-  // at least 40 cycles, and the reset pipeline keeps that length.
+  // In the slice, drain_backlog is an input register that the pacer's own
+  // reset clears, so it is low in every cycle after a reset cycle. Every
+  // reset of the top lasts at least 40 cycles, and the reset pipeline keeps
+  // that length.
 `ifdef SLICE_RESET
   logic       reset_q = 1'b1;
   logic [5:0] reset_cycles = 6'd0;
@@ -91,7 +91,7 @@ module credit_pacer_check (
 
   always_comb begin
     if (!reset_q) begin
-      queue_empty: assume (!drain_pending);
+      backlog_low: assume (!drain_backlog);
     end
     if (rst_n && reset_cycles != 6'd0) begin
       reset_length: assume (reset_cycles == 6'd40);

@@ -35,7 +35,7 @@ FORMAL_FAILS := $(foreach task,$(FORMAL_REFUTED),$(FORMAL_DIR)/$(task).fail)
 # the model's in every cycle after a reset. The survivor that leaves a lag of 8 where a drain pays
 # off a lag of 6 or less (pacer_m109) and the one that never returns a held credit (pacer_m9)
 # must each fail there. The survivor whose lag is not cleared by reset (pacer_m22) is proved equal
-# when, as in the slice, the drain queue is empty in every cycle after a reset cycle and every
+# when, as in the slice, the drain backlog is low in every cycle after a reset cycle and every
 # reset lasts at least 40 cycles. pacer_m22_free, the same survivor without those rules, must fail.
 prove-mutants: $(FORMAL_PASSES) $(FORMAL_FAILS)
 
