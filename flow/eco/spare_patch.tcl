@@ -233,9 +233,15 @@ proc mean_place {insts} {
 set apb_place [mean_place [list $decoded $ack $write $select_id $select_status $wdata_1 $rdata_0 $rdata_1]]
 set queue_place [mean_place [list $rec_valid $rec_timeout]]
 
+# The flop's QN net gains the patch's loads and is routed again, so a cluster whose flop output already
+# runs above M4 (a scan connection routed high) cannot take the logic.
 set logic_cluster ""
 set best inf
 dict for {cluster place} $clusters {
+  if {[runs_high [pin_net [find_inst ${cluster}_flop_clk] QN]]} {
+    puts "spare patch: $cluster left out, its flop's QN net runs above M4"
+    continue
+  }
   if {[distance $place $apb_place] < $best} {
     set best [distance $place $apb_place]
     set logic_cluster $cluster
