@@ -48,8 +48,8 @@ pacing, one per cycle.
      - 32
      - 2
    * - input credits held by the pacer
-     - up to 8, while the slot controller reports a drain backlog, the
-       drain lag is 64 or more and the head drain is ready
+     - up to 8, while the drain lag is 240 or more and the head drain is
+       ready
      - up to 2, in any cycle in which the head drain is ready
    * - result FIFO
      - 8 entries
@@ -370,8 +370,8 @@ What the models leave out
 - Slice pipeline: more than three rows, queues at their real depths, data
   values (the count stands for the FP32 sum, so rounding and order of
   addition are not checked), and the lockstep of the four slices.
-- Ingress pacer: the model has no drain backlog, no drain lag count and no
-  limit of 64, and may pace in any cycle in which the head drain is ready. It holds at most
+- Ingress pacer: the model has no drain lag count and no limit of 240, and
+  may pace in any cycle in which the head drain is ready. It holds at most
   two credits (eight in the design), and a returned credit reaches the
   environment in the same cycle. The revision's model still lets the pacer
   hold credits, although the design never paces under the revision.

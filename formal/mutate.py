@@ -21,10 +21,8 @@ The drain queue's mutants (rtl/inr_drain_queue.sv) hold one bit of entry 1's
 so the mutant keeps the register and clears the bit where it is read.
 
 The credit pacer's mutants (rtl/inr_credit_pacer.sv) come from three draws of
-the sign-off mutation check on release 2.3's RTL, the slice's, the
-drain_priority slice's and the revision tops', and keep their numbers in those
-draws. The pacer's lag has since been cleared by the drain backlog instead of
-an empty drain queue, and the three mutations are kept on the same lines. They change the else
+the sign-off mutation check, the slice's, the drain_priority slice's and the
+revision tops', and keep their numbers in those draws. They change the else
 value of the lag's payoff, the ~pace term of repay and the !rst_n term of the
 lag's clear. pacer_m22_free is the last one again, proved without the slice's
 reset rules.
@@ -39,7 +37,7 @@ LOOP_SET = "        leading_zeros = 5'(27 - i);\n"
 ENTRY_READ = "    assign entries[i] = entry;\n"
 LAG_PAYOFF = "      drain_lag <= drain_lag > 8'd6 ? drain_lag - 8'd6 : 8'd0;\n"
 REPAY = "  assign repay = ~departure & ~pace & credit_debt != 4'd0;\n"
-LAG_CLEAR = "    if (!rst_n || !drain_backlog) begin\n"
+LAG_CLEAR = "    if (!rst_n || !drain_pending) begin\n"
 
 MUTANTS = {
     # Survivor 90: bit 0 of the constant B = 2'b01 of the i = 0 mux inverted.
@@ -84,11 +82,11 @@ MUTANTS = {
     "pacer_m9": ("inr_credit_pacer", REPAY,
                  "  assign repay = ~departure & ~1'b1 & credit_debt != 4'd0;  // MUTANT 9\n"),
     # Revision tops' draw, survivor 22: !rst_n stuck at 0 in the lag's clear,
-    # so only a low drain backlog clears the lag.
+    # so only an empty drain queue clears the lag.
     "pacer_m22": ("inr_credit_pacer", LAG_CLEAR,
-                  "    if (1'b0 || !drain_backlog) begin  // MUTANT 22\n"),
+                  "    if (1'b0 || !drain_pending) begin  // MUTANT 22\n"),
     "pacer_m22_free": ("inr_credit_pacer", LAG_CLEAR,
-                       "    if (1'b0 || !drain_backlog) begin  // MUTANT 22\n"),
+                       "    if (1'b0 || !drain_pending) begin  // MUTANT 22\n"),
 }
 
 

@@ -31,11 +31,11 @@ FORMAL_FAILS := $(foreach task,$(FORMAL_REFUTED),$(FORMAL_DIR)/$(task).fail)
 # register; stream_dropped, which loses one row of each slot, must fail.
 #
 # The credit pacer's survivors in rtl/inr_credit_pacer.sv are checked by PDR against a model of
-# the ingress pacing rules, with every input free. pacer proves that the pacer's in_credit equals
+# the ingress pacing rules, with every input free, including the lag's every-eighth-beat decrement. pacer proves that the pacer's in_credit equals
 # the model's in every cycle after a reset. The survivor that leaves a lag of 8 where a drain pays
 # off a lag of 6 or less (pacer_m109) and the one that never returns a held credit (pacer_m9)
 # must each fail there. The survivor whose lag is not cleared by reset (pacer_m22) is proved equal
-# when, as in the slice, the drain backlog is low in every cycle after a reset cycle and every
+# when, as in the slice, the drain queue is empty in every cycle after a reset cycle and every
 # reset lasts at least 40 cycles. pacer_m22_free, the same survivor without those rules, must fail.
 prove-mutants: $(FORMAL_PASSES) $(FORMAL_FAILS)
 

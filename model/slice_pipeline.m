@@ -420,8 +420,8 @@ end;
 
 -- CLOCK
 
--- The pacer holds credits back behind a backlog of closed slots and from a
--- drain lag of 64 beats, neither of which the model counts. The environment
+-- The pacer holds credits back from a drain lag of 240 beats, which the model
+-- does not count. The environment
 -- chooses the cycles that pace, among those in which the head drain is ready.
 
 ruleset beat_in : beat_choice_t; drain_in : drain_choice_t; pop : boolean; pace : boolean do

@@ -137,7 +137,6 @@ module bodrum_inr (
   logic [3:0]  ctrl_drain_n;
   logic [3:0]  ctrl_drain_cell_k;
   logic [3:0]  ctrl_drain_slot_k;
-  logic        ctrl_drain_backlog;
   logic        rec_valid;
   logic [63:0] rec_data;
   logic        stat_drop;
@@ -174,7 +173,6 @@ module bodrum_inr (
     .cmd_drain_n      (ctrl_drain_n),
     .cmd_drain_cell_k (ctrl_drain_cell_k),
     .cmd_drain_slot_k (ctrl_drain_slot_k),
-    .cmd_drain_backlog(ctrl_drain_backlog),
     .drain_credit     (drain_credit_q),
     .rec_valid        (rec_valid),
     .rec_data         (rec_data),
@@ -193,7 +191,6 @@ module bodrum_inr (
   logic [3:0] cmd_drain_n;
   logic [3:0] cmd_drain_k;
   logic [3:0] cmd_drain_slot_k;
-  logic       cmd_drain_backlog;
 
   inr_cmd_pipe u_cmd_pipe (
     .clk               (clk),
@@ -207,7 +204,6 @@ module bodrum_inr (
     .ctrl_drain_n      (ctrl_drain_n),
     .ctrl_drain_cell_k (ctrl_drain_cell_k),
     .ctrl_drain_slot_k (ctrl_drain_slot_k),
-    .ctrl_drain_backlog(ctrl_drain_backlog),
     .cmd_beat_valid    (cmd_beat_valid),
     .cmd_beat_row      (cmd_beat_row),
     .cmd_beat_enable   (cmd_beat_enable),
@@ -216,8 +212,7 @@ module bodrum_inr (
     .cmd_drain_row     (cmd_drain_row),
     .cmd_drain_n       (cmd_drain_n),
     .cmd_drain_k       (cmd_drain_k),
-    .cmd_drain_slot_k  (cmd_drain_slot_k),
-    .cmd_drain_backlog (cmd_drain_backlog)
+    .cmd_drain_slot_k  (cmd_drain_slot_k)
   );
 
   // SLICES
@@ -240,7 +235,6 @@ module bodrum_inr (
     .cmd_drain_row   (cmd_drain_row),
     .cmd_drain_n     (cmd_drain_n),
     .cmd_drain_k     (cmd_drain_k),
-    .cmd_drain_backlog(cmd_drain_backlog),
     .in_credit       (slice_in_credit[0]),
     .drain_credit    (slice_drain_credit[0]),
     .res_valid       (slice_res_valid[0]),
@@ -264,7 +258,6 @@ module bodrum_inr (
     .cmd_drain_row   (cmd_drain_row),
     .cmd_drain_n     (cmd_drain_n),
     .cmd_drain_k     (cmd_drain_k),
-    .cmd_drain_backlog(cmd_drain_backlog),
     .in_credit       (slice_in_credit[1]),
     .drain_credit    (slice_drain_credit[1]),
     .res_valid       (slice_res_valid[1]),
@@ -288,7 +281,6 @@ module bodrum_inr (
     .cmd_drain_row   (cmd_drain_row),
     .cmd_drain_n     (cmd_drain_n),
     .cmd_drain_k     (cmd_drain_k),
-    .cmd_drain_backlog(cmd_drain_backlog),
     .in_credit       (slice_in_credit[2]),
     .drain_credit    (slice_drain_credit[2]),
     .res_valid       (slice_res_valid[2]),
@@ -312,7 +304,6 @@ module bodrum_inr (
     .cmd_drain_row   (cmd_drain_row),
     .cmd_drain_n     (cmd_drain_n),
     .cmd_drain_k     (cmd_drain_k),
-    .cmd_drain_backlog(cmd_drain_backlog),
     .in_credit       (slice_in_credit[3]),
     .drain_credit    (slice_drain_credit[3]),
     .res_valid       (slice_res_valid[3]),

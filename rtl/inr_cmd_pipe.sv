@@ -13,7 +13,6 @@ module inr_cmd_pipe (
   input  logic [3:0] ctrl_drain_n,
   input  logic [3:0] ctrl_drain_cell_k,
   input  logic [3:0] ctrl_drain_slot_k,
-  input  logic       ctrl_drain_backlog,
 
   // To the slices
   output logic       cmd_beat_valid,
@@ -24,8 +23,7 @@ module inr_cmd_pipe (
   output logic [8:0] cmd_drain_row,
   output logic [3:0] cmd_drain_n,
   output logic [3:0] cmd_drain_k,
-  output logic [3:0] cmd_drain_slot_k,   // for the minimum-contributors compare
-  output logic       cmd_drain_backlog
+  output logic [3:0] cmd_drain_slot_k    // for the minimum-contributors compare
 );
 
   // VALID BITS
@@ -36,15 +34,6 @@ module inr_cmd_pipe (
     end else begin
       cmd_beat_valid <= ctrl_beat_valid;
       cmd_drain_valid <= ctrl_drain_valid;
-    end
-  end
-
-  // DRAIN BACKLOG
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      cmd_drain_backlog <= 1'b0;
-    end else begin
-      cmd_drain_backlog <= ctrl_drain_backlog;
     end
   end
 

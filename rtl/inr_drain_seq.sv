@@ -21,7 +21,6 @@ module inr_drain_seq (
   output logic [3:0]  cmd_drain_n,
   output logic [3:0]  cmd_drain_cell_k,
   output logic [3:0]  cmd_drain_slot_k,
-  output logic        cmd_drain_backlog,
   output logic        rec_valid,
   output logic [63:0] rec_data
 );
@@ -57,20 +56,6 @@ module inr_drain_seq (
       end else if (order_pop & ~close_valid) begin
         order_count <= order_count - 5'd1;
       end
-    end
-  end
-
-  // DRAIN BACKLOG
-  // Raised while eleven or more closed slots wait behind the one being drained, which leaves four
-  // slots or fewer for traffic. Only then do the slices pace the ingress: a stream with four slots in
-  // flight whose drains keep up can hold every other slot closed without a cell waiting for a slot.
-  localparam logic [4:0] BACKLOG_SLOTS = 5'd11;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      cmd_drain_backlog <= 1'b0;
-    end else begin
-      cmd_drain_backlog <= order_count >= BACKLOG_SLOTS;
     end
   end
 

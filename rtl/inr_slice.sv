@@ -19,7 +19,6 @@ module inr_slice (
   input  logic [8:0]   cmd_drain_row,
   input  logic [3:0]   cmd_drain_n,
   input  logic [3:0]   cmd_drain_k,
-  input  logic         cmd_drain_backlog,
 
   output logic         in_credit,
   output logic         drain_credit,
@@ -56,7 +55,6 @@ module inr_slice (
   logic [8:0]   drain_row;
   logic [3:0]   drain_n;
   logic [3:0]   drain_k;
-  logic         drain_backlog;
   logic         pop_request;
 
   always_ff @(posedge clk) begin
@@ -64,13 +62,11 @@ module inr_slice (
       data_valid <= 1'b0;
       beat_valid <= 1'b0;
       drain_valid <= 1'b0;
-      drain_backlog <= 1'b0;
       pop_request <= 1'b0;
     end else begin
       data_valid <= in_valid;
       beat_valid <= cmd_beat_valid;
       drain_valid <= cmd_drain_valid;
-      drain_backlog <= cmd_drain_backlog;
       pop_request <= res_pop;
     end
   end
@@ -409,7 +405,7 @@ module inr_slice (
     .rst_n         (reset_n),
     .departure     (queue_pop),
     .beat_issue    (beat_issue),
-    .drain_backlog (drain_backlog),
+    .drain_pending (drain_head_valid),
     .drain_ready   (drain_ready),
     .drain_issue   (drain_issue),
     .in_credit     (in_credit)

@@ -33,7 +33,6 @@ module inr_slot_ctrl (
   output logic [3:0]  cmd_drain_n,
   output logic [3:0]  cmd_drain_cell_k,
   output logic [3:0]  cmd_drain_slot_k,
-  output logic        cmd_drain_backlog,
 
   input  logic        drain_credit,
   output logic        rec_valid,
@@ -270,7 +269,6 @@ module inr_slot_ctrl (
     .cmd_drain_n     (cmd_drain_n),
     .cmd_drain_cell_k(cmd_drain_cell_k),
     .cmd_drain_slot_k(cmd_drain_slot_k),
-    .cmd_drain_backlog(cmd_drain_backlog),
     .rec_valid       (rec_valid),
     .rec_data        (rec_data)
   );

@@ -1,6 +1,6 @@
 --- a/rtl/bodrum_inr.sv
 +++ b/rtl/bodrum_inr.sv
-@@ -144,6 +144,7 @@
+@@ -143,6 +143,7 @@
    logic        stat_frame;
    logic [4:0]  stat_slots;
    logic [15:0] cfg_tick_div;
@@ -8,26 +8,26 @@
  
    inr_slot_ctrl u_slot_ctrl (
      .clk              (clk),
-@@ -194,6 +195,8 @@
+@@ -191,6 +192,8 @@
+   logic [3:0] cmd_drain_n;
    logic [3:0] cmd_drain_k;
    logic [3:0] cmd_drain_slot_k;
-   logic       cmd_drain_backlog;
 +  logic       drain_first;
 +  logic       drain_below_min;
  
    inr_cmd_pipe u_cmd_pipe (
      .clk               (clk),
-@@ -208,6 +211,9 @@
+@@ -204,6 +207,9 @@
+     .ctrl_drain_n      (ctrl_drain_n),
      .ctrl_drain_cell_k (ctrl_drain_cell_k),
      .ctrl_drain_slot_k (ctrl_drain_slot_k),
-     .ctrl_drain_backlog(ctrl_drain_backlog),
 +    .cfg_min_k         (cfg_min_k),
 +    .drain_first       (drain_first),
 +    .drain_below_min   (drain_below_min),
      .cmd_beat_valid    (cmd_beat_valid),
      .cmd_beat_row      (cmd_beat_row),
      .cmd_beat_enable   (cmd_beat_enable),
-@@ -379,6 +385,8 @@
+@@ -370,6 +376,8 @@
      .scan_en         (scan_en),
      .rec_valid       (rec_valid),
      .rec_data        (rec_data),
@@ -36,7 +36,7 @@
      .egress_tag      (egress_tag),
      .egress_slot     (egress_slot),
      .egress_cells    (egress_cells),
-@@ -435,7 +443,8 @@
+@@ -426,7 +434,8 @@
      .stat_drop      (stat_drop),
      .stat_frame     (stat_frame),
      .stat_slots     (stat_slots),
@@ -97,9 +97,9 @@
      if (!rst_n) begin
 --- a/rtl/inr_cmd_pipe.sv
 +++ b/rtl/inr_cmd_pipe.sv
-@@ -15,6 +15,11 @@
+@@ -14,6 +14,11 @@
+   input  logic [3:0] ctrl_drain_cell_k,
    input  logic [3:0] ctrl_drain_slot_k,
-   input  logic       ctrl_drain_backlog,
  
 +  // Minimum contributors
 +  input  logic [2:0] cfg_min_k,
@@ -109,8 +109,8 @@
    // To the slices
    output logic       cmd_beat_valid,
    output logic [8:0] cmd_beat_row,
-@@ -28,14 +33,66 @@
-   output logic       cmd_drain_backlog
+@@ -26,14 +31,66 @@
+   output logic [3:0] cmd_drain_slot_k    // for the minimum-contributors compare
  );
  
 +  // DRAIN STAGE
@@ -177,7 +177,7 @@
      end
    end
  
-@@ -53,10 +110,10 @@
+@@ -42,10 +99,10 @@
      cmd_beat_row <= ctrl_beat_row;
      cmd_beat_enable <= ctrl_beat_enable;
      cmd_beat_init <= ctrl_beat_init;
