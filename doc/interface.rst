@@ -235,10 +235,13 @@ event has been transferred. Slots drain in the order in which they close.
 ``s_axis_tready`` is 1 whenever the input queues have room for the beats that
 are not yet counted back. It stays 1 with a continuous stream of whole cells
 whose rows do not recur within six cycles, so the engine takes one beat per
-cycle, with two exceptions. While the drains lag the ingress by 240 beats or
-more, each slice holds back up to eight credits, and the port then refuses
-beats so that the drains find idle bank cycles, in two cycles at a time and
-never more than eight in a row (specification, Slice, Ingress pacing). A cell
+cycle, with two exceptions. While a slice's drain lag is 240 or more, each
+slice holds back up to eight credits, and the port then refuses beats so that
+the drains find idle bank cycles, in two cycles at a time and never more than
+eight in a row (specification, Slice, Ingress pacing). The lag grows only
+while drains miss the init beats, so a stream whose drains ride its init
+beats, such as cell-major order with any number of slots in flight, is not
+refused. A cell
 cut short by TLAST, and a dropped cell of an odd number of beats, costs one
 issue cycle, and the input queues hide six such cycles between pauses of the
 source. In the ``drain_priority`` revision and the revisions

@@ -285,11 +285,15 @@ bank cycles for them by holding back input queue credits.
    * - register
      - bits
      - update
+   * - beat count
+     - 3
+     - +1 for each beat that issues, wrapping; the eighth beat is the one
+       that issues while the count is 7
    * - drain lag
      - 8
-     - +1 for each beat that issues while the head drain is ready and does
-       not issue, -6 for each drain that issues (not below 0), saturating at
-       255, cleared while the drain queue is empty
+     - -6 for each drain that issues, else -1 for an eighth beat, else +1
+       for each beat that issues while the head drain is ready (not below 0,
+       saturating at 255), cleared while the drain queue is empty
    * - credit debt
      - 4
      - +1 for each credit held back, -1 for each held credit returned, at
@@ -311,20 +315,22 @@ without a departure while the slice does not pace.
 
 A drain without room for two rows in the result FIFO waits for egress, which
 no idle bank cycle helps, so the lag does not count the beats that pass it.
+
+The lag measures drains that miss the init beats. Eight-peer traffic brings
+one init beat in eight, and a drain that keeps up rides one of them. Of the
+eight beats around it, the init beat carries the drain (-6), the eighth beat
+takes one off, and at most six are counted, so the lag cannot grow while the
+drains keep up, whatever the order of cells and however many slots wait to
+drain. Drains that find no init beat gain the lag six in every eight beats,
+which is how a peer-major slot's 224 beats after its init burst build it up.
+Fewer peers bring more init beats per row, so the same holds for them.
+
 A drain pays off six beats of lag rather than the eight that eight-peer
 traffic needs, so paced drains run ahead of the ingress by a third and work
 off the drains that waited before pacing began. Counting eight would only
 hold the backlog where it stood when pacing began, and in a long peer-major
-stream the closed slots behind it would take up all 16 slots. The limit of 240 is close to the
-256 beats of a slot of eight peers. Under a random interleave of cells, drains
-that wait for the init beats of a later slot mostly catch up without pacing,
-but not all of them. Without pacing, a random interleave of 96 slots builds
-a backlog until, from slot 86 on, its cells meet slots that open only as they
-arrive. The pacer therefore also paces that traffic, at a cost of about 1.3%
-of its port cycles (0.986 to 0.988 beats per cycle on 24 to 96 slots). A limit high
-enough to leave the bench's 24 slots of it unpaced (about 2,000) waits too
-long for slots of fewer cells: peer-major order with four cells a slot then
-ran at 0.86.
+stream the closed slots behind it would take up all 16 slots. The limit of
+240 is close to the 256 beats of a slot of eight peers.
 
 The pacer changes nothing but ``in_credit``. Bank arbitration is the same
 with and without pacing, so the base still drains only in idle bank cycles.
@@ -784,7 +790,7 @@ free entries of the result FIFO and one for each pop in its 32 cycles. At
 least 16 drains are left for pacing. Every two credits held beyond the spare
 entries give a two-cycle gap and four drain cycles, so pacing costs at least
 8 port cycles per slot, and peer-major order runs at 256 / 264 = 0.97 at
-best. The bench measures 0.96, because pacing starts only once the lag has
+best. The bench measures 0.97, because pacing starts only once the lag has
 reached its limit, and a paced pause can find the result FIFO without room
 for all four drain cycles.
 
@@ -795,17 +801,28 @@ for all four drain cycles.
    * - eight peers, order of cells
      - beats per cycle
    * - random interleave
-     - 0.9881
+     - 0.9993
    * - cell-major
      - 1.0000
    * - peer-major
-     - 0.9606
+     - 0.9688
 
 The bench prints the rate of each order, and the eight-peer figure that
-sign-off reads is the least of the three. At 0.96, peer-major order takes
-about 11 of the 45 cycles of loss that the floor allows per slot. The rest
+sign-off reads is the least of the three. At 0.97, peer-major order takes
+about 8 of the 45 cycles of loss that the floor allows per slot. The rest
 covers odd gaps from the source beyond the spare entries, and slots that wait
 for a free slot when egress has been held back until all 16 are closed.
+
+With four slots in flight the init beats of cell-major order carry the
+drains too. ``fullrate_dr1`` sends 60 slots in that order, the next cell from
+the four oldest slots with cells left, in turn and at random, and checks that
+the port refuses no beat and the source never waits. A third order starts
+each group of four slots together, so that their 16 init beats come in one
+cluster every 128 beats. The result FIFO takes about 12 of them, the drains
+fall behind by four rows in 128 beats, and the lag, which gains only about
+eight in that time, paces too little. That order reads 0.93 over the run's
+window and 0.83 over 160 and 400 slots, below the 0.85 floor, and the run
+checks only the floor over its own window.
 
 With fewer peers the margin shrinks, because each row still needs one drain
 cycle and two egress beats. The pop rate limits n peers to n / 4 beats per

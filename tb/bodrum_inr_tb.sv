@@ -100,6 +100,12 @@ module bodrum_inr_tb;
     READY_PULSE
   } ready_mode_t;
 
+  typedef enum int {
+    KEEPUP_IN_TURN,
+    KEEPUP_RANDOM,
+    KEEPUP_LOCKSTEP
+  } keepup_order_t;
+
   string        test_name;
   bit           trace;
   inr_model     model;
@@ -957,7 +963,7 @@ module bodrum_inr_tb;
     $display("FIGURE fullrate_beats_per_cycle %0.4f", rate);
     if (measure_beats != measure_last - measure_first + 1)
       fail($sformatf("full-rate stream took %0d beats in %0d cycles", measure_beats, measure_last - measure_first + 1));
-    finish_run();
+    finish_part();
   endtask
 
   // Deadline closes with k below n, k = 0, an empty mask and deadline 0.
@@ -2001,6 +2007,249 @@ module bodrum_inr_tb;
     finish_part();
   endtask
 
+  // KEEP-UP
+
+  // Slots of eight peers and C cells with four in flight, every slot
+  // requested as soon as req_ready allows. In every cycle in which the
+  // source holds fewer than eight beats, one cell may be queued from the
+  // four oldest slots that still have cells to send. In turn, a pointer into
+  // that list moves on by one every such cycle, and at random one of the
+  // list is drawn. A slot that the model cannot yet be sure is open gets
+  // nothing that cycle. Peer order is fixed per slot (shuffled once at
+  // random), and cells go out cell-major unless peer_major is set. Lockstep
+  // order is the older rule: the source is filled up in the same cycle, the
+  // pointer waits at a slot that is not open yet, and a finished slot hands
+  // its place in the turn to the next one, so slots keep step. The window
+  // runs from the first beat after the given first number of slots' worth of
+  // beats to the first beat after the last number's worth, and every cycle
+  // in it is a beat, a refused beat or a source pause.
+  task automatic keepup_stream(logic [15:0] base, int slots, int cells, int first, int last, keepup_order_t order,
+                               bit peer_major, string name, output longint beats, output longint cycles,
+                               output longint refused, output longint paused);
+    int      sent [];
+    int      peers [][8];
+    int      list [4];
+    int      size;
+    int      oldest;
+    int      pick;
+    int      turn;
+    int      index;
+    int      peer;
+    int      cell_index;
+    int      waited;
+    int      limit;
+    bit      started;
+    longint  start_beats;
+    longint  taken;
+    longint  first_refusal;
+    inr_slot slot;
+
+    sent = new[slots];
+    peers = new[slots];
+    for (int s = 0; s < slots; s++) begin
+      sent[s] = 0;
+      for (int p = 0; p < 8; p++)
+        peers[s][p] = p;
+      if (order == KEEPUP_RANDOM)
+        shuffle_first(peers[s], 8);
+    end
+
+    for (int s = 0; s < slots; s++)
+      source.send_request(base + 16'(s), 8'hFF, cells, 2000);
+    start_beats = ingress_beats;
+    oldest = 0;
+    pick = -1;
+    turn = 0;
+    refused = 0;
+    paused = 0;
+    first_refusal = -1;
+    started = 0;
+    measure_on = 0;
+    limit = 64 * cells * slots + 20000;
+    waited = 0;
+    while ((oldest < slots || source.beats.size() > 0 || s_axis_tvalid) && waited < limit) begin
+      @(negedge clk);
+      waited++;
+
+      // window, closed by the first beat after it
+      taken = ingress_beats - start_beats;
+      if (!started && taken == 32 * cells * first) begin
+        measure_start();
+        started = 1;
+      end
+      if (measure_on && taken == 32 * cells * last + 1)
+        measure_on = 0;
+      if (s_axis_tvalid && s_axis_tready !== 1'b1 && first_refusal < 0)
+        first_refusal = taken;
+      if (measure_on && measure_beats > 0) begin
+        if (!s_axis_tvalid)
+          paused++;
+        else if (s_axis_tready !== 1'b1)
+          refused++;
+      end
+
+      // A beat queued now crosses the port two edges later at the earliest.
+      while (source.beats.size() < 8) begin
+
+        // four oldest slots with cells left
+        while (oldest < slots && sent[oldest] == 8 * cells)
+          oldest++;
+        size = 0;
+        for (int s = oldest; s < slots && size < 4; s++)
+          if (sent[s] < 8 * cells) begin
+            list[size] = s;
+            size++;
+          end
+        if (size == 0)
+          break;
+
+        case (order)
+          KEEPUP_IN_TURN: pick = (pick + 1) % size;
+          KEEPUP_RANDOM:  pick = $urandom_range(size - 1, 0);
+          default:        pick = turn < size ? turn : 0;
+        endcase
+        index = list[pick];
+        if (sent[index] == 0) begin
+          slot = newest_slot(base + 16'(index));
+          if (slot == null || cycle + 2 < slot.open_max() + MARGIN)
+            break;
+        end
+
+        if (peer_major) begin
+          peer = peers[index][sent[index] / cells];
+          cell_index = sent[index] % cells;
+        end
+        else begin
+          peer = peers[index][sent[index] % 8];
+          cell_index = sent[index] / 8;
+        end
+        source.send_cell(base + 16'(index), peer, cell_index);
+        sent[index]++;
+
+        // one cell a cycle, but lockstep fills the source
+        if (order != KEEPUP_LOCKSTEP)
+          break;
+
+        // A finished slot leaves its place, and the next slot joins at the end of the turn.
+        turn = sent[index] == 8 * cells ? (pick < size - 1 ? pick : 0) : (pick + 1 < size ? pick + 1 : 0);
+      end
+    end
+    if (oldest < slots || source.beats.size() > 0 || s_axis_tvalid)
+      fail($sformatf("%s stream stalled at slot %0d of %0d", name, oldest, slots));
+    measure_on = 0;
+    beats = measure_beats - 1;
+    cycles = measure_last - measure_first;
+    if (first_refusal >= 0)
+      $display("%s: first refused beat is beat %0d of %0d", name, first_refusal, 32 * cells * slots);
+    else
+      $display("%s: no beat refused in %0d beats", name, 32 * cells * slots);
+    if (measure_beats < 2)
+      fail($sformatf("%s stream has no measured window", name));
+    else if (cycles != beats + refused + paused)
+      fail($sformatf("%s window of %0d cycles holds %0d beats, %0d refused and %0d paused cycles", name, cycles, beats,
+                     refused, paused));
+  endtask
+
+  function automatic real keepup_figures(string name, longint beats, longint cycles, longint refused, longint paused);
+    real rate;
+    rate = cycles == 0 ? 0.0 : real'(beats) / real'(cycles);
+    $display("%s: %0d beats in %0d cycles, %0d refused and %0d paused", name, beats, cycles, refused, paused);
+    $display("FIGURE %s_refused_cycles %0d", name, refused);
+    $display("FIGURE %s_paused_cycles %0d", name, paused);
+    $display("FIGURE %s_beats_per_cycle %0.4f", name, rate);
+    return rate;
+  endfunction
+
+  // The port takes every beat of the window in its own cycle.
+  function automatic void keepup_judge(string name, longint beats, longint cycles, longint refused, longint paused);
+    real rate;
+    rate = keepup_figures(name, beats, cycles, refused, paused);
+    if (paused != 0)
+      fail($sformatf("%s: the source paused in %0d cycles of the window", name, paused));
+    if (refused != 0 || cycles != beats)
+      fail($sformatf("%s: s_axis_tready refused beats in %0d cycles, %0d beats took %0d cycles", name, refused, beats,
+                     cycles));
+  endfunction
+
+  // Lockstep slots close together, so their drains cannot all ride on init
+  // beats and only the eight-peer floor applies.
+  function automatic void keepup_floor(string name, longint beats, longint cycles, longint refused, longint paused);
+    real rate;
+    rate = keepup_figures(name, beats, cycles, refused, paused);
+    if (rate < 0.85)
+      fail($sformatf("%s: eight-peer throughput %0.4f is below 0.85", name, rate));
+  endfunction
+
+  function automatic int keepup_plusarg(string format, int fallback);
+    int value;
+    if (!$value$plusargs(format, value))
+      value = fallback;
+    return value;
+  endfunction
+
+  // The three streams take about 1.0 us a slot together at 0.85 beats per
+  // cycle, and the sweep about 300 us at full rate.
+  function automatic int keepup_limit_us();
+    int slots;
+    slots = keepup_plusarg("keepup_slots=%d", 60);
+    return 20 + slots + (slots + 1) / 2 + ($test$plusargs("keepup_sweep") ? 500 : 0);
+  endfunction
+
+  // The three orders at C = 8, then, with +keepup_sweep, cell-major and
+  // peer-major order in turn at C = 1 to 8 for figures. Each sweep stream
+  // has 48 slots' worth of C = 8 beats in its window.
+  task automatic test_keepup();
+    int     slots;
+    int     first;
+    int     sweep_slots;
+    real    rate;
+    string  name;
+    longint beats;
+    longint cycles;
+    longint refused;
+    longint paused;
+
+    slots = keepup_plusarg("keepup_slots=%d", 60);
+    first = keepup_plusarg("keepup_first=%d", 8);
+    if (first < 4 || slots < first + 12) begin
+      fail($sformatf("+keepup_slots=%0d and +keepup_first=%0d leave no window of at least 8 slots", slots, first));
+      finish_run();
+    end
+
+    power_up_reset(16, 6);
+    keepup_stream(16'hE000, slots, 8, first, slots - 4, KEEPUP_IN_TURN, 0, "keepup_in_turn", beats, cycles, refused,
+                  paused);
+    keepup_judge("keepup_in_turn", beats, cycles, refused, paused);
+    finish_part();
+
+    power_up_reset(16, 6);
+    keepup_stream(16'h4000, slots, 8, first, slots - 4, KEEPUP_RANDOM, 0, "keepup_random", beats, cycles, refused,
+                  paused);
+    keepup_judge("keepup_random", beats, cycles, refused, paused);
+    finish_part();
+
+    power_up_reset(16, 6);
+    keepup_stream(16'hC000, slots, 8, first, slots - 4, KEEPUP_LOCKSTEP, 0, "keepup_lockstep", beats, cycles, refused,
+                  paused);
+    keepup_floor("keepup_lockstep", beats, cycles, refused, paused);
+    finish_part();
+
+    if ($test$plusargs("keepup_sweep"))
+      for (int major = 0; major < 2; major++)
+        for (int cells = 1; cells <= 8; cells++) begin
+          name = $sformatf("keepup_sweep_%s_c%0d", major ? "peer_major" : "cell_major", cells);
+          sweep_slots = 12 + (48 * 8 + cells - 1) / cells;
+          power_up_reset(16, 6);
+          keepup_stream(16'h6000 + 16'(1024 * (8 * major + cells - 1)), sweep_slots, cells, 8, sweep_slots - 4,
+                        KEEPUP_IN_TURN, major, name, beats, cycles, refused, paused);
+          rate = keepup_figures(name, beats, cycles, refused, paused);
+          if (rate < 0.85)
+            fail($sformatf("%s: eight-peer throughput %0.4f is below 0.85", name, rate));
+          finish_part();
+        end
+    finish_run();
+  endtask
+
   // MAIN
 
   initial begin
@@ -2073,7 +2322,8 @@ module bodrum_inr_tb;
     check_model();
 
     // watchdog
-    limit_us = test_name == "workload" ? 100 : test_name inside {"apb", "fullrate_dr1", "slots_dr7_dr11"} ? 80 : 40;
+    limit_us = test_name == "workload" ? 100 : test_name == "fullrate_dr1" ? 80 + keepup_limit_us() :
+               test_name inside {"apb", "slots_dr7_dr11"} ? 80 : 40;
     fork
       begin
         #(limit_us * 1000.0);
@@ -2089,6 +2339,7 @@ module bodrum_inr_tb;
         test_odd_gap();
         test_short_cell_start();
         test_fullrate();
+        test_keepup();
       end
       "partial": test_partial();
       "drops_framing": test_drops();

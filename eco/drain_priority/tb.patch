@@ -1,7 +1,7 @@
 diff --git a/tb/bodrum_inr_tb.sv b/tb/bodrum_inr_tb.sv
 --- a/tb/bodrum_inr_tb.sv
 +++ b/tb/bodrum_inr_tb.sv
-@@ -923,10 +923,488 @@
+@@ -932,10 +932,488 @@
      finish_run();
    endtask
  
@@ -492,7 +492,7 @@ diff --git a/tb/bodrum_inr_tb.sv b/tb/bodrum_inr_tb.sv
      power_up_reset(16, 6);
      for (int s = 0; s < 6; s++)
        source.send_request(16'h2000 + 16'(s), 8'hFF, 2, NEVER_DEADLINE);
-@@ -948,12 +1426,46 @@
+@@ -957,12 +1435,46 @@
      end
  
      measure_start();
@@ -539,10 +539,35 @@ diff --git a/tb/bodrum_inr_tb.sv b/tb/bodrum_inr_tb.sv
 +    if (closing_cycles == 0 || closing_rate < 256.0 / 288.0)
 +      fail($sformatf("full-rate stream took %0d beats in %0d cycles while slots closed, below 256/288",
 +                     closing_beats, closing_cycles));
-     finish_run();
+     finish_part();
    endtask
  
-@@ -2081,6 +2593,10 @@
+@@ -2160,15 +2672,20 @@
+     return rate;
+   endfunction
+ 
+-  // The port takes every beat of the window in its own cycle.
++  // A drain that holds its bank refuses beats, at a cost of at most one beat
++  // cycle for each forced drain. A row takes one drain for its eight beats,
++  // so the window may hold one refused cycle for every eight beats (32 for
++  // a slot of eight peers and eight cells, 256 / 288 beats per cycle).
+   function automatic void keepup_judge(string name, longint beats, longint cycles, longint refused, longint paused);
+     real rate;
+     rate = keepup_figures(name, beats, cycles, refused, paused);
+     if (paused != 0)
+       fail($sformatf("%s: the source paused in %0d cycles of the window", name, paused));
+-    if (refused != 0 || cycles != beats)
+-      fail($sformatf("%s: s_axis_tready refused beats in %0d cycles, %0d beats took %0d cycles", name, refused, beats,
+-                     cycles));
++    if (rate < 0.85)
++      fail($sformatf("%s: eight-peer throughput %0.4f is below 0.85", name, rate));
++    if (8 * refused > beats)
++      fail($sformatf("%s: s_axis_tready refused beats in %0d cycles, more than one for every eight of %0d beats", name,
++                     refused, beats));
+   endfunction
+ 
+   // Lockstep slots close together, so their drains cannot all ride on init
+@@ -2334,6 +2851,10 @@
  
      case (test_name)
        "workload": test_workload();
