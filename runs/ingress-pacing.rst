@@ -1,0 +1,113 @@
+Ingress pacing after release 2.3
+================================
+
+The credit pacer of release 2.2 and 2.3 refused beats in eight-peer streams
+whose drains keep up. Its drain lag (+1 for each beat issued while the head
+drain waits ready, -6 for each drain, pacing from 240) was cleared only while
+the slice's drain queue was empty. With four slots in flight a closed slot
+always waits, so the queue never empties, and each drain, waiting for an init
+beat of a later cell, let about 6.2 beats pass against its payoff of six. The
+lag crept past 240 after about 2,000 beats and crossed it again and again.
+
+All figures below are RTL simulations of the bench (zero start). The
+"keepup" streams are those of ``fullrate_dr1``: 60 slots of eight peers and
+eight cells in cell-major order, four in flight, measured over slots 8 to 56
+unless a longer window is named (``+keepup_slots``, ``+keepup_first``).
+
+First attempt: a backlog report (63d937f, withdrawn)
+----------------------------------------------------
+
+The slot controller's drain sequencer raised a new port bit while eleven or
+more closed slots waited behind the one draining, and the slices counted the
+lag only then, from a limit of 64. The keep-up streams in turn and at random
+ran with no refused beat over 60 and 160 slots and the bench's peer-major
+figure rose to 0.9624, but:
+
+- An independent reading worked peer-major groups of three to eight slots in
+  flight through it: such streams run out of open slots before eleven wait,
+  so the pacer never acted and they fell to 0.74 to 0.81 beats per cycle
+  (0.958 to 0.962 on release 2.3), below the 0.85 floor.
+- The lockstep order (four slots starting together) fell to 0.878 over 60
+  slots and 0.8225 over 160, and the random order over 400 slots refused 62
+  cycles.
+
+The RTL went back to release 2.3's in 77e3dbc, except for the pacer.
+
+The eighth-beat decrement (77e3dbc)
+-----------------------------------
+
+A drain that keeps up rides one init beat in eight, so of eight beats one
+pays off six, and at most seven are counted. Now every eighth issued beat
+takes one off the lag instead of counting, so such drains cannot raise it,
+while drains that find no init beat still gain six in eight. The lag limit
+stays at 240 and the slot controller and top are unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - stream (beats per cycle, refused cycles)
+     - release 2.3
+     - backlog report
+     - 77e3dbc
+   * - keepup in turn, slots 8 to 56
+     - 0.9826, 218
+     - 1.0000, 0
+     - 1.0000, 0
+   * - keepup at random, slots 8 to 56
+     - 0.9899, 126
+     - 1.0000, 0
+     - 1.0000, 0
+   * - keepup in turn, slots 40 to 156
+     - 0.9825, 528
+     - 0.9998, 6
+     - 1.0000, 0
+   * - keepup at random, slots 100 to 396
+     - 0.9920, 608
+     - 0.9990, 62
+     - 0.9993, 0 (56 cycles of source waiting for a slot)
+   * - keepup lockstep, slots 8 to 56
+     - 0.9623, 482
+     - 0.8780, 0
+     - 0.9287, 250
+   * - keepup lockstep, slots 40 to 156
+     - 0.9645, 1094
+     - 0.8225, 0
+     - 0.8286, 122
+   * - workload: random interleave, cell-major, peer-major
+     - 0.9881, 1.0000, 0.9606
+     - 1.0000, 1.0000, 0.9624
+     - 0.9993, 1.0000, 0.9688
+   * - one peer; odd gap at beat 1 (896 beats); one-row room
+     - 0.25; 897; 448
+     - 0.25; 897; 448
+     - 0.25; 897; 448
+
+Peer-major order with four slots in turn (``+keepup_sweep``), C = 1 to 8:
+release 2.3 0.9976, 0.9723, 0.9645, 0.9641, 0.9622, 0.9600, 0.9616, 0.9588;
+77e3dbc 1.0000, 0.9997, 0.9881, 0.9638, 0.9881, 0.9808, 0.9704, 0.9660.
+Cell-major order in the same sweep reads 1.0000 with no refused beat at every
+C (0.9826 to 0.9976 before). In copies of the bench, peer-major with one slot
+in flight read at or above release 2.3 at every C (0.9757, 0.9734, 0.9756,
+0.9648, 0.9739, 0.9695 for C = 3 to 8), and the peer-major groups of four and
+eight slots of the independent reading 0.9522 and 0.9554 (0.9590 and 0.9605
+on release 2.3). ``make sim`` passes every run from zero and from a random
+start, and ``make prove-mutants`` gives every expected verdict with the new
+rule in the pacer's model.
+
+What is still open
+------------------
+
+- The lockstep order falls below the floor over long windows: its 16 init
+  beats come in one cluster every 128 beats, the result FIFO takes about 12,
+  and the lag gains only about eight per 128 beats, so it paces about a third
+  of the four missing drains. Release 2.3's pacer held it at 0.96 by pacing
+  every stream. ``fullrate_dr1`` checks the floor over its own 48-slot window
+  only, which passes at 0.93.
+- Peer-major with four slots in turn at C = 4 reads 0.9638 against 0.9641,
+  and the groups of four and eight slots read up to 0.007 below release 2.3.
+- The layouts have not been built from this RTL and ``make signoff`` has not
+  run on it. Release 2.3 (cf1dd28) remains the last release run.
+- The metal-only patch's cluster choice (3096d71) was written after the
+  ``timeout_status`` ECO stopped on a spare flop's M5 scan wire in a layout of
+  the withdrawn RTL, and has not yet run to the end.
