@@ -104,6 +104,15 @@ What is still open
   of the four missing drains. Release 2.3's pacer held it at 0.96 by pacing
   every stream. ``fullrate_dr1`` checks the floor over its own 48-slot window
   only, which passes at 0.93.
+- The workload's random interleave lengthened to 400 slots (a copy of the
+  bench with its slot count raised) keeps 1.0000 at the port, but from slot
+  86 (tag 0x1056) on its cells meet slots that open only as they arrive, as
+  they did without a pacer: the drains fall behind there and the lag stays
+  low. On release 2.3's RTL the same copy ran without that to slot 256, where
+  its tags meet the next stream's.
+- A third trial, in which a drain that rides an init beat pays off seven,
+  refused 78 cycles in the keep-up stream in turn and read 0.9552 in
+  peer-major order, and was not taken.
 - Peer-major with four slots in turn at C = 4 reads 0.9638 against 0.9641,
   and the groups of four and eight slots read up to 0.007 below release 2.3.
 - The layouts have not been built from this RTL and ``make signoff`` has not
