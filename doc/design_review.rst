@@ -10,7 +10,9 @@ reading of release 1.0, the DA group from an independent reading of the
 derivative's plan against release 1.1, and the DS group from an independent
 reading of the release 2.1 plan (spare cells and a metal-only revision)
 against release 2.0, and the DT group from an independent reading of the
-bank step rule and the ingress pacing of release 2.2. Section names refer to
+bank step rule and the ingress pacing of release 2.2, and DP-1 from an
+independent reading of a planned change to the ingress pacing after release
+2.3. Section names refer to
 the specification. Tests are named by their testbench run (``+test=`` name),
 model file or make target.
 
@@ -439,3 +441,15 @@ model file or make target.
        queues hide.
      - bench run ``fullrate_dr1`` (``FIGURE three_beat_start_cycles``,
        ``FIGURE dropped_beat_start_cycles``)
+   * - DP-1
+     - A planned change gated the ingress pacing on a report from the slot
+       controller that eleven or more closed slots wait to drain. Peer-major
+       traffic with three to eight slots in flight runs out of open slots
+       before eleven wait, so it was never paced and fell to 0.74 to 0.81
+       beats per cycle.
+     - high
+     - The change was dropped. The drain lag instead loses one on every
+       eighth issued beat (Ingress pacing). Peer-major groups of four and
+       eight slots read 0.9522 and 0.9554.
+     - bench run ``fullrate_dr1`` (keep-up streams); the lockstep order
+       over long windows stays open (``runs/ingress-pacing.rst``)
