@@ -824,6 +824,12 @@ eight in that time, paces too little. That order reads 0.93 over the run's
 window and 0.83 over 160 and 400 slots, below the 0.85 floor, and the run
 checks only the floor over its own window.
 
+The random interleave of the workload run loses a few drains to init beats
+on the wrong bank or without result room. On its 24 slots they catch up, but
+over 400 slots the backlog grows until, from slot 86 on, cells reach slots
+that open only as they arrive. The lag, which rises only about as fast as it
+decays there, does not pace that stream.
+
 With fewer peers the margin shrinks, because each row still needs one drain
 cycle and two egress beats. The pop rate limits n peers to n / 4 beats per
 cycle (0.25 with one peer, which the bench measures, 0.5 with two and 0.75
