@@ -2046,12 +2046,16 @@ module bodrum_inr_tb;
 
     sent = new[slots];
     peers = new[slots];
+    // The shuffle works on a fixed array, since a reference into a dynamic
+    // array's element stops the sign-off simulator's C++ build.
     for (int s = 0; s < slots; s++) begin
+      int peer_order [8];
       sent[s] = 0;
       for (int p = 0; p < 8; p++)
-        peers[s][p] = p;
+        peer_order[p] = p;
       if (order == KEEPUP_RANDOM)
-        shuffle_first(peers[s], 8);
+        shuffle_first(peer_order, 8);
+      peers[s] = peer_order;
     end
 
     for (int s = 0; s < slots; s++)
