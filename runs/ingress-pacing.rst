@@ -95,6 +95,39 @@ on release 2.3). ``make sim`` passes every run from zero and from a random
 start, and ``make prove-mutants`` gives every expected verdict with the new
 rule in the pacer's model.
 
+The slice on the new RTL
+------------------------
+
+In a clean checkout of 534a188 the slice was laid out again and the sign-off
+command run on it with ``--record``, which renewed the slice's rows of
+``runs/signoff.csv`` (the first run failed only its record check, on the
+nine new keep-up figures)::
+
+    PASS  slack        36 of 36 items passed
+    PASS  bench        13 of 13 items passed
+    PASS  gatesim      20 of 20 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  ir           2 of 2 items passed
+    SIGNOFF PASS inr_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - slice
+     - release 2.3 (cf1dd28)
+     - 534a188
+   * - placed cells
+     - 28,402
+     - 28,074
+   * - setup at SS, hold at FF
+     - +131.6 ps, +10.4 ps
+     - +141.7 ps, +12.0 ps
+   * - power (estimate), IR drop
+     - 36.71 mW, 0.31%
+     - 36.30 mW, 0.31%
+
 What is still open
 ------------------
 
@@ -115,8 +148,9 @@ What is still open
   peer-major order, and was not taken.
 - Peer-major with four slots in turn at C = 4 reads 0.9638 against 0.9641,
   and the groups of four and eight slots read up to 0.007 below release 2.3.
-- The layouts have not been built from this RTL and ``make signoff`` has not
-  run on it. Release 2.3 (cf1dd28) remains the last release run.
+- The controller, the top and the revisions have not been laid out on this
+  RTL and ``make signoff`` has not run on it. Release 2.3 (cf1dd28) remains
+  the last release run.
 - The metal-only patch's cluster choice (3096d71) was written after the
   ``timeout_status`` ECO stopped on a spare flop's M5 scan wire in a layout of
   the withdrawn RTL, and has not yet run to the end.

@@ -150,12 +150,21 @@ bodrum_inr-timeout_status,timed_endpoints,13107
 bodrum_inr-timeout_status,wire_length_um,221038
 inr_slice,bench_dropped_beat_start_cycles,898
 inr_slice,bench_dropped_cell_start_cycles,901
-inr_slice,bench_eight_peer_beats_per_cycle,0.9606
+inr_slice,bench_eight_peer_beats_per_cycle,0.9688
 inr_slice,bench_eight_peer_cell_major_beats_per_cycle,1
-inr_slice,bench_eight_peer_peer_major_beats_per_cycle,0.9606
-inr_slice,bench_eight_peer_random_beats_per_cycle,0.9859
+inr_slice,bench_eight_peer_peer_major_beats_per_cycle,0.9688
+inr_slice,bench_eight_peer_random_beats_per_cycle,0.9993
 inr_slice,bench_few_peer_beats_per_cycle,1
 inr_slice,bench_fullrate_beats_per_cycle,1
+inr_slice,bench_keepup_in_turn_beats_per_cycle,1
+inr_slice,bench_keepup_in_turn_paused_cycles,0
+inr_slice,bench_keepup_in_turn_refused_cycles,0
+inr_slice,bench_keepup_lockstep_beats_per_cycle,0.9287
+inr_slice,bench_keepup_lockstep_paused_cycles,694
+inr_slice,bench_keepup_lockstep_refused_cycles,250
+inr_slice,bench_keepup_random_beats_per_cycle,1
+inr_slice,bench_keepup_random_paused_cycles,0
+inr_slice,bench_keepup_random_refused_cycles,0
 inr_slice,bench_odd_gap_beat_1_cycles,897
 inr_slice,bench_odd_gap_beat_200_cycles,897
 inr_slice,bench_odd_gap_beat_2_cycles,897
@@ -164,21 +173,21 @@ inr_slice,bench_odd_gap_beat_5_cycles,897
 inr_slice,bench_odd_gap_beat_9_cycles,897
 inr_slice,bench_odd_gap_none_cycles,896
 inr_slice,bench_one_row_room_cycles,448
-inr_slice,bench_peer_major_beats_per_cycle,0.9606
+inr_slice,bench_peer_major_beats_per_cycle,0.9688
 inr_slice,bench_three_beat_start_cycles,895
-inr_slice,bench_workload_random_end_ns,7619
-inr_slice,cell_area_um2,4798.21
+inr_slice,bench_workload_random_end_ns,8049
+inr_slice,cell_area_um2,4775.43
 inr_slice,core_area_um2,24177.3
 inr_slice,die_area_um2,24667.3
 inr_slice,excepted_endpoints,0
 inr_slice,exceptions,2
-inr_slice,hold_slack_ns,0.010436
+inr_slice,hold_slack_ns,0.011961
 inr_slice,period_ns,1.111
-inr_slice,power_mw,36.7092
-inr_slice,setup_slack_ns,0.131617
-inr_slice,synth_cells,21358
-inr_slice,timed_endpoints,30486
-inr_slice,wire_length_um,196683
+inr_slice,power_mw,36.3048
+inr_slice,setup_slack_ns,0.141698
+inr_slice,synth_cells,21524
+inr_slice,timed_endpoints,30498
+inr_slice,wire_length_um,198041
 inr_slice-drain_priority,bench_drain_odd_gap_beats_per_cycle,0.9595
 inr_slice-drain_priority,bench_drain_wait_bank1_longest_cycles,4
 inr_slice-drain_priority,bench_drain_wait_longest_cycles,4
