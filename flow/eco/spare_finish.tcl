@@ -84,7 +84,10 @@ foreach name [read_names $eco_dir/spare_patch.new.txt] {
       [get_full_name [get_property $path endpoint]]]
   }
 }
-foreach name {eco_timeout_written eco_timeout_next eco_read_data_0 eco_read_data_1} {
+# Bit 0 is formed as eco_read_data_0 or, behind a base inverter, as its complement eco_read_data_0_n.
+set new_nets [read_names $eco_dir/spare_patch.new.txt]
+foreach name {eco_timeout_written eco_timeout_next eco_read_data_0 eco_read_data_0_n eco_read_data_1} {
+  if {$name ni $new_nets} continue
   report_checks -through [get_nets $name] -corner ss -path_delay max -format full_clock_expanded
   report_checks -through [get_nets $name] -corner ff -path_delay min -format full_clock_expanded
 }

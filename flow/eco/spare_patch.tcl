@@ -283,8 +283,47 @@ puts "spare patch: logic in $logic_cluster, timeout_written from $written_cluste
 
 set flop [spare ${logic_cluster}_flop_clk]
 set seen_n [pin_net $flop QN]
-set old_rdata_0 [pin_net $rdata_0 D]
-set old_rdata_1 [pin_net $rdata_1 D]
+
+# REPEATERS
+# A source whose driver lies far from the cluster is repeated through the free BUFx4f of every cluster that
+# brings it nearer on the way, nearest the driver first, as timeout_written is. The core reset's nearest low
+# copy is driven from the south strip, and an x1 input 300 um away read 331 ps of slew at SS.
+set repeat_reach 150000
+set repeat_detour 40000
+proc driver_place {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [center [$iterm getInst]]
+    }
+  }
+  error "spare patch: [$net getName] has no driver"
+}
+
+proc repeated {net target name} {
+  set from [driver_place $net]
+  set span [distance $from $target]
+  if {$span <= $::repeat_reach} {
+    return $net
+  }
+  set steps {}
+  dict for {cluster place} $::clusters {
+    set buffer ${cluster}_bufx4f_1
+    if {$cluster eq $::logic_cluster || [dict exists $::used $buffer] || $buffer in $::written_repeaters} continue
+    if {[distance $place $target] >= $span} continue
+    if {[distance $from $place] + [distance $place $target] > $span + $::repeat_detour} continue
+    lappend steps [list $buffer [distance $from $place]]
+  }
+  if {[llength $steps] == 0} {
+    error "spare patch: no free buffer between [$net getName] and the cluster"
+  }
+  set count 0
+  foreach step [lsort -integer -index 1 $steps] {
+    set next [new_net ${name}_[incr count]]
+    gate [spare [lindex $step 0]] $next [list A $net]
+    set net $next
+  }
+  return $net
+}
 
 # CORE RESET
 # core_rst_n is stage_rst_n[2] OR test_mode, buffered across the die. Any net of its buffer tree carries it,
@@ -350,7 +389,7 @@ if {[llength $roots] != 1} {
   error "spare patch: [llength $roots] ORs of stage_rst_n\[2\] and test_mode, expected one"
 }
 set root [lindex $roots 0]
-set reset [source $root $logic_place]
+set reset [repeated [source $root $logic_place] $logic_place eco_core_reset]
 
 # TRUE LEVELS
 # Scan flops have QN only. The true level is an inverter that the base already hangs on QN, else a spare one.
@@ -428,9 +467,48 @@ gate [spare_inverter] $seen [list A $seen_n]
 # access_rdata loads under execute inside its D logic, so the new bits are formed behind it:
 #   bit 0 = D & (~execute | ~select[0])
 #   bit 1 = (D | execute & (select[0] | select[3])) & (~execute | ~select[3] | seen)
-set read_0 [new_net eco_read_data_0]
-gate [spare ${logic_cluster}_oa332x1_1] $read_0 [list A1 $execute_n A2 $select_id_n B1 $old_rdata_0 C1 $old_rdata_0]
-connect $rdata_0 D $read_0
+# A D net that runs above M4 cannot change at all. Where an inverter drives it, the inverter stays, and the
+# patch forms the complement of the new bit at the inverter's input, which holds the old bit's complement.
+proc high_driver {register} {
+  set net [pin_net $register D]
+  if {![runs_high $net]} {
+    return ""
+  }
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "" || ![master_is $driver INVx*]} {
+    error "spare patch: [$net getName] runs above M4 and no inverter drives it"
+  }
+  if {[runs_high [pin_net $driver A]]} {
+    error "spare patch: [$net getName] and the input of its inverter both run above M4"
+  }
+  return $driver
+}
+set driver_0 [high_driver $rdata_0]
+set driver_1 [high_driver $rdata_1]
+if {$driver_1 ne ""} {
+  error "spare patch: the D net of access_rdata\[1\] runs above M4, and bit 1 has no complement form here"
+}
+
+# ~bit 0 = ~D | execute & select[0]
+if {$driver_0 eq ""} {
+  set old_rdata_0 [pin_net $rdata_0 D]
+  set read_0 [new_net eco_read_data_0]
+  gate [spare ${logic_cluster}_oa332x1_1] $read_0 [list A1 $execute_n A2 $select_id_n B1 $old_rdata_0 C1 $old_rdata_0]
+  connect $rdata_0 D $read_0
+} else {
+  set old_rdata_0_n [pin_net $driver_0 A]
+  set select_id_true [level $select_id]
+  set read_0_n [new_net eco_read_data_0_n]
+  gate [spare ${logic_cluster}_ao32x1_1] $read_0_n [list A1 $execute A2 $execute A3 $select_id_true B1 $old_rdata_0_n \
+    B2 $old_rdata_0_n]
+  connect $driver_0 A $read_0_n
+}
+set old_rdata_1 [pin_net $rdata_1 D]
 
 set select_any [new_net eco_read_select]
 gate [spare ${logic_cluster}_aoi21x1_1] $select_any [list A1 $select_id_n A2 $select_status_n B $execute_n]
