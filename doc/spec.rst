@@ -1801,8 +1801,20 @@ behind ``stage_rst_n[2] | test_mode``. Every net that the patch taps is routed
 again on M1 to M4, and the router drops any wire of it above M4, so a source
 is the buffered copy nearest its gate that has no wire on M5 or above. Where
 every copy runs higher, the source is the output of an inverter that the base
-already hangs on it, turned back by a spare inverter. On the shipped layout
-that holds for QN of ``select[0]``, which the base routes on M5.
+already hangs on it, turned back by a spare inverter. A source whose driver
+lies more than 150 um from the cluster is repeated through the BUFx4f of
+every cluster that brings it nearer, as ``timeout_written`` is. On the
+current layout that holds for the core reset, whose nearest low copy is
+driven from the south strip, 310 um away, where an x1 input read 331 ps of
+slew at SS.
+
+A register's D net that runs above M4 cannot be routed again at all, so its
+pins must stay. Where a base inverter drives it, the patch forms the
+complement of the new bit at that inverter's input, which carries the
+complement of the old one. On the current layout ``access_rdata[0]`` is such
+a case (the ``min_contributors`` inverter's output crosses 1.1 um of M5), and
+its bit is formed as ``~D0' = ~D0 | execute & select[0]``, with ``~D0`` the
+inverter's input net.
 
 .. list-table::
    :header-rows: 1
@@ -1819,7 +1831,8 @@ that holds for QN of ``select[0]``, which the base routes on M5.
    * - BUFx4f of each cluster on the way
      - repeater
      - the stage before
-     - written_1 onward
+     - written_1 onward, and the core reset's stages where its source is
+       far
    * - NOR2x1
      - ``execute``
      - QN of ``decoded``, true ``access_ack``
@@ -1856,10 +1869,11 @@ that holds for QN of ``select[0]``, which the base routes on M5.
      - QN of ``select[0]``, turned back
      - the output of the base's inverter on it
      - level_1
-   * - OA332x1
-     - bit 0
-     - execute_n, QN of ``select[0]``; D0
-     - D of ``access_rdata[0]``
+   * - OA332x1, or AO32x1 behind a base inverter
+     - bit 0, or its complement
+     - execute_n, QN of ``select[0]``; D0 (AO32: execute, true
+       ``select[0]``; ~D0)
+     - D of ``access_rdata[0]``, or the inverter's input
    * - AOI21x1
      - ``execute & (select[0] | select[3])``
      - QN of ``select[0]`` and ``select[3]``, execute_n

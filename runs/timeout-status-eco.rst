@@ -322,6 +322,50 @@ fifth cluster in the north strip's middle eighth, would be needed before timeout
 be signed off on the rebuilt top. This is a limit of the spare grid, not of the patch,
 which found the new clusters, tap and route by query unchanged.
 
+On the top of release 2.4
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The slice's credit pacer changed after release 2.3, so the base and
+min_contributors' top were laid out again, and the patch met two nets that it
+could not use as before.
+
+- The min_contributors inverter that drives ``access_rdata[0]``'s D pin now
+  reaches it over 1.1 um of M5. The patch moved that pin onto its new gate, so
+  the net lost a pin and had to be routed again, and the routing stage
+  stopped::
+
+      Error: spare_route.tcl, 69 route: eco_min_contributors_net142 has wire on M5, which the patch may not change
+
+  A first mend took the old level back through a spare inverter and drove the
+  base inverter's input through another. The logic cluster's two inverters
+  were taken, so both came from cluster 08, 100 um away, and the read path
+  missed setup by 235.6 ps at SS. The patch now leaves that net alone and forms
+  the complement of the new bit in cluster 07's AO32 (``~D0 | execute &
+  select[0]``), on the base inverter's input net (16.3 um) and a new net to
+  that input (14.1 um). The true ``select[0]`` comes from an inverter that the
+  base already hangs on its QN.
+- The nearest reset copy with no wire above M4 is ``net1290``, driven from
+  the south strip 310 um from the cluster, and the AO22's reset pins read
+  331 ps of slew against 320 ps. A source driven more than 150 um away now
+  passes through the BUFx4f of each cluster that brings it nearer, here
+  cluster 00's in the south strip (``net1290`` 191.1 um to it, then
+  ``eco_core_reset_1`` 151.3 um to cluster 07).
+
+The patch then used 17 spares and changed 36 nets, and the comparison found 0
+nets changed on M5 to M7 and their vias::
+
+    spare: spare_00_bufx4f_1    BUFx4f_ASAP7_75t_R     eco_core_reset_1
+    spare: spare_07_ao32x1_1    AO32x1_ASAP7_75t_R     eco_read_data_0_n
+    spare patch: 17 spares used, 36 nets changed
+    route: 0 violations after routing
+    finish: ss setup WNS 96.5 TNS 0.0, hold WNS 10.3 TNS 0.0 ps
+    new path: eco_core_reset_1         ss max slack 314.6 ps from u_reset_pipe.stage_rst_n[2]$_DFF_P_/QN to spare_07_flop_clk/D
+    new path: eco_read_data_0_n        ss max slack 353.9 ps from u_apb_regs.select[5]$_DFFE_PP_/QN to u_apb_regs.access_rdata[0]$_DFFE_PP_/D
+
+The finish stage reported no transition over its limit, and the sign-off
+command's electrical check passed on it in the release 2.4 run, which closes
+the slew miss of release 2.3 (``runs/release-2.4.rst``).
+
 Bench and proof
 ---------------
 
