@@ -5,6 +5,166 @@ Each earlier release's changes, targets and figures, as the README gave them
 when that release was current. The run records beside this file hold the
 reports behind them.
 
+Release 2.3
+-----------
+
+Release 2.3 has the RTL of release 2.2, which mended two throughput faults of
+the slice (specification, Bank parity and Ingress pacing), and closes the two
+targets that release 2.2 missed. The RTL and the testbench are unchanged.
+
+- Each slice's SRAMs are clocked four buffers above the leaves of the
+  registers beside them, so their edge comes 10 to 30 ps ahead of the write
+  register's at FF. The write data's 50 ps of hold then takes 95 hold
+  buffers in place of 865, which toggled with the sums, and a slice reads
+  36.71 mW against 37.05 mW (specification, Clocking and modes).
+- Placement blockages keep the top's cells out of every stretch of its own
+  area beyond the spares' reach, halfway up the channel between slices 0 and
+  1 and in the east margin (specification, Spare cells).
+- The top repairs the hold of its output ports against a reference 47 ps
+  after its own (30 ps before), because the slices' registers now end later
+  against the top's and flat timing missed hold at ``evt_data[7]`` by
+  12.1 ps (specification, Port budgets).
+- The revisions' ECO routing sizes up from x2 to x4 a buffer whose net gains
+  the patch's loads: the ``min_contributors`` flops had taken a ``scan_en``
+  net to 331 ps of slew at SS.
+- The revision tops' configurations carry the power target, as the base's
+  does.
+- Proofs settle the credit pacer's three mutation survivors against a model
+  of the ingress pacing rules (``make prove-mutants``).
+
+Every ECO and metal-change script in the tree ran in the release build.
+The figures come from the release run (``runs/release-2.3.rst``), from the
+sign-off command's report of each configuration or from our own checks.
+Power, IR drop and every SRAM path rest on the SRAM's typical-only view and
+are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 22 22 32
+
+   * - figure
+     - release 2.2 (0c24af9)
+     - release 2.3 target
+     - release 2.3 (cf1dd28)
+   * - sign-off
+     - SIGNOFF PASS at six; base top OPEN on power
+     - SIGNOFF PASS at seven configurations, own checks passing
+     - SIGNOFF PASS at six; ``timeout_status`` FAIL on one pin's slew;
+       own checks pass
+   * - eight peers, least of three orders
+     - base 0.9606; ``drain_priority`` 0.9549, ``min_contributors`` and
+       ``timeout_status`` 0.9481
+     - at least 0.85
+     - the same (RTL unchanged)
+   * - eight peers, random interleave
+     - base 0.9859 (0.9881 from a zero start); revisions 0.9549
+     - base at least 0.98, revisions 0.934; none below release 2.1's (base
+       1.00)
+     - the same; the base stays below release 2.1's 1.00
+   * - eight peers, peer-major order
+     - base 0.9606, revisions 0.9624
+     - at least 0.85
+     - the same
+   * - odd gap with beats queued (896 beats); one peer; pending drain's
+       longest wait; holed stream
+     - 897 cycles; 0.25; 4 cycles (3 under ``min_contributors``); 896
+       cycles
+     - beats and bubbles; 0.25; at most 8; 896
+     - the same
+   * - placed cells per slice
+     - 29,417 (``drain_priority`` 29,529)
+     - at most 30,500 with spares
+     - 28,402 (``drain_priority`` 28,500)
+   * - setup at SS
+     - slice +119.1, controller +209.6, top +95.4 ps
+     - no more than 10 ps below release 2.0's (+89.3, +105.1, +91.4)
+     - slice +131.6, controller +209.6, top +89.6 ps;
+       ``drain_priority`` slice +131.5, ``min_contributors`` +88.1,
+       ``timeout_status`` +88.2 ps
+   * - hold at FF
+     - slice +12.3, controller +11.7, top +9.0 ps
+     - positive at every level and revision
+     - slice +10.4, controller +11.7, top +9.8 ps; ``drain_priority``
+       slice +11.9, ``min_contributors`` +9.7, ``timeout_status``
+       +8.1 ps
+   * - flat timing, setup at SS and hold at FF
+     - base +87.8 and +9.1 ps
+     - positive
+     - base +89.5 and +9.7 ps, ``drain_priority`` +81.8 and +9.7 ps,
+       ``min_contributors`` +76.5 and +8.7 ps, ``timeout_status`` +76.6
+       and +8.0 ps
+   * - die, utilization
+     - 130,748 um2; slice 43.7%, controller 57.9%
+     - 130,748 um2; within one point of 44% and 58%
+     - 130,748 um2; slice 43.4%, controller 57.9%
+   * - total power (estimate)
+     - base 155.6 mW, revisions 155.4 to 155.5 mW
+     - not above 154.9 mW, at the base and every revision
+     - base 154.36 mW, ``drain_priority`` 154.14 mW, ``min_contributors``
+       154.23 mW, ``timeout_status`` 154.23 mW; slice 36.71 mW
+       (37.05 mW)
+   * - hold buffers on the SRAM write data, per slice
+     - 865
+     - (none set)
+     - 95
+   * - IR drop
+     - top 0.28%, slice 0.32%, controller 0.17%
+     - top 1.0%, partitions 2.0%
+     - top 0.28%, slice 0.31%, controller 0.17%
+   * - SLVT share
+     - slice 4.4%, controller 0.1%, top 3.2%
+     - at most 35%
+     - slice 5.8%, controller 0.1%, top 3.3%
+   * - spare reach (farthest function cell)
+     - top 166.8 um
+     - slice 52, controller 27, top 165 um
+     - slice 48.8, controller 24.5, top 158.2 um
+   * - hold buffers on paths from ``scan_en``
+     - 0
+     - 0
+     - not counted in this release
+   * - margin run, exact rule
+     - none over on any top
+     - none over on the base top and every revision's top
+     - none over on the base and the three revisions' tops
+   * - ``timeout_status``
+     - 17 spares, 34 nets, metal only
+     - metal only, equal to the patched RTL, SIGNOFF PASS
+     - 17 spares, 34 nets; frozen and equiv pass; SIGNOFF FAIL on one
+       spare inverter's input slew (326 ps, at most 320 ps)
+
+Open items of release 2.3:
+
+- ``timeout_status`` is not signed off. Its patch takes the spare flop's
+  output (``spare_07_flop_clk``, an SDFHx1) to five loads, one of them a
+  spare inverter in the west strip, and that input reads 326 ps at SS against
+  320 ps. In metal alone the patch can only choose other spares or repeat the
+  net through a cluster's BUFx4f. Its ECO scripts run in the release build.
+- The random interleave's figure stays at 0.9859 (0.9881 from a zero
+  start), below release 2.1's 1.00, because the pacer also paces that
+  traffic. Without pacing the same interleave builds a backlog of drains
+  that, on 96 slots, delays the opening of slots from slot 86 on, and a lag
+  limit high enough to leave the bench's 24 slots unpaced let peer-major
+  traffic of four cells a slot fall to 0.86 (``runs/release-2.3.rst``, The
+  random interleave). It stays above the 0.98 target. Release 2.1's 1.00 is
+  the figure of the bench's 24 slots; no longer interleave was measured on
+  release 2.1.
+- ``timeout_status`` may change only M1 to M4. Where a net that it taps runs
+  above M4 in the ``min_contributors`` top it takes the net's inverted copy,
+  but a net with no low copy at all would still stop it.
+- The output hold is padded for the partitions' later registers instead of
+  the top's tree being balanced to them (``runs/flat-port-hold.rst``).
+- The sign-off command's mutation check still counts the slice's drain queue
+  mutant (23 in this draw) as a survivor, and the credit pacer's mutants
+  109 (slice), 9 (``drain_priority`` slice) and 22 (revision tops).
+  ``make prove-mutants`` proves the first harmless on the drain stream that
+  the slices receive, catches 109 and 9 against a model of the ingress
+  pacing rules and proves 22 equal to that model under the slice's reset,
+  but the testbench cannot assert rules inside the design.
+- The one-peer figure sits exactly at its target of 0.25 beats per cycle.
+- The kit has no layout of the SRAM, so the merged GDS holds an empty cell
+  for it.
+
 Release 2.2
 -----------
 

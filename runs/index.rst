@@ -1114,6 +1114,177 @@ fill, in um2. Commits are those whose files built the run.
      - 2,209
      - Release 2.3 runs
 
+   * - slice
+     - credit pacer with the eighth-beat decrement, ``make signoff-run-inr_slice`` of a fresh clone (SIGNOFF PASS)
+     - 534a188
+     - +141.7
+     - 0
+     - +12.0
+     - 0
+     - 0
+     - 4,775
+     - Ingress pacing after release 2.3
+   * - top, ``timeout_status``
+     - release 2.4 development, metal-only patch (FAIL: a D net above M4 in the routing stage)
+     - 26d7a1a
+     -
+     -
+     -
+     -
+     -
+     -
+     - Release 2.4 runs
+   * - top, ``timeout_status``
+     - release 2.4 development, bit 0 through two spare inverters of cluster 08 (finish, setup miss)
+     - 26d7a1a with a trial patch script, not committed
+     - -235.6
+     - -235.6
+     - +10.0
+     -
+     - 0
+     -
+     - Release 2.4 runs
+   * - slice
+     - release 2.4, first ``make signoff`` (SIGNOFF PASS)
+     - ee0f2bd
+     - +141.7
+     - 0
+     - +12.0
+     - 0
+     - 0
+     - 4,775
+     - Release 2.4 runs
+   * - slot controller
+     - release 2.4, first ``make signoff`` (SIGNOFF PASS)
+     - ee0f2bd
+     - +209.6
+     - 0
+     - +11.7
+     - 0
+     - 0
+     - 2,336
+     - Release 2.4 runs
+   * - slice, ``drain_priority``
+     - release 2.4, first ``make signoff`` (SIGNOFF PASS)
+     - ee0f2bd
+     - +141.6
+     - 0
+     - +11.9
+     - 0
+     - 0
+     - 4,774
+     - Release 2.4 runs
+   * - top
+     - release 2.4, first ``make signoff`` (SIGNOFF PASS)
+     - ee0f2bd
+     - +97.6
+     - 0
+     - +13.3
+     - 0
+     - 0
+     - 2,102
+     - Release 2.4 runs
+   * - top, ``drain_priority``
+     - release 2.4, first ``make signoff`` (SIGNOFF PASS)
+     - ee0f2bd
+     - +97.6
+     - 0
+     - +13.3
+     - 0
+     - 0
+     - 2,102
+     - Release 2.4 runs
+   * - top, ``min_contributors``
+     - release 2.4, first ``make signoff`` (SIGNOFF PASS)
+     - ee0f2bd
+     - +97.1
+     - 0
+     - +13.3
+     - 0
+     - 0
+     - 2,143
+     - Release 2.4 runs
+   * - top, ``timeout_status``
+     - release 2.4, first ``make signoff`` (FAIL: its pending slew row, nothing over)
+     - ee0f2bd
+     - +97.7
+     - 0
+     - +12.6
+     - 0
+     - 0
+     - 2,143
+     - Release 2.4 runs
+   * - slice
+     - release 2.4, second ``make signoff`` (SIGNOFF PASS)
+     - 7210541
+     - +141.7
+     - 0
+     - +12.0
+     - 0
+     - 0
+     - 4,775
+     - Release 2.4 runs
+   * - slot controller
+     - release 2.4, second ``make signoff`` (SIGNOFF PASS)
+     - 7210541
+     - +209.6
+     - 0
+     - +11.7
+     - 0
+     - 0
+     - 2,336
+     - Release 2.4 runs
+   * - slice, ``drain_priority``
+     - release 2.4, second ``make signoff`` (SIGNOFF PASS)
+     - 7210541
+     - +141.6
+     - 0
+     - +11.9
+     - 0
+     - 0
+     - 4,774
+     - Release 2.4 runs
+   * - top
+     - release 2.4, second ``make signoff`` (SIGNOFF PASS)
+     - 7210541
+     - +97.6
+     - 0
+     - +13.3
+     - 0
+     - 0
+     - 2,102
+     - Release 2.4 runs
+   * - top, ``drain_priority``
+     - release 2.4, second ``make signoff`` (SIGNOFF PASS; margin run over on one edge)
+     - 7210541
+     - +97.6
+     - 0
+     - +13.3
+     - 0
+     - 0
+     - 2,102
+     - Release 2.4 runs
+   * - top, ``min_contributors``
+     - release 2.4, second ``make signoff`` (SIGNOFF PASS)
+     - 7210541
+     - +97.1
+     - 0
+     - +13.3
+     - 0
+     - 0
+     - 2,143
+     - Release 2.4 runs
+   * - top, ``timeout_status``
+     - release 2.4, second ``make signoff`` (SIGNOFF PASS; margin run over on one edge)
+     - 7210541
+     - +97.7
+     - 0
+     - +12.6
+     - 0
+     - 0
+     - 2,143
+     - Release 2.4 runs
+
 Records
 -------
 
@@ -1171,7 +1342,13 @@ Records
   placement kept within the spares' reach, ``make signoff`` from a fresh
   clone with every configuration signed off, and the random interleave's
   figure against the lag limit.
+- ``ingress-pacing.rst``: the credit pacer after release 2.3, the three
+  measures of drains falling behind that were tried, the eighth-beat
+  decrement kept, and the slice laid out on it.
+- ``release-2.4.rst``: release 2.4, ``make signoff`` from a fresh clone
+  with every configuration signed off, the metal-only patch on the relaid
+  top, and the margin runs over on two revision tops.
 - ``earlier-releases.rst``: the changes, targets and figures of releases
-  1.1 to 2.2 as the README gave them.
+  1.1 to 2.3 as the README gave them.
 - ``signoff.csv``: figures recorded by the sign-off command for its record
   check.

@@ -128,6 +128,40 @@ nine new keep-up figures)::
      - 36.71 mW, 0.31%
      - 36.30 mW, 0.31%
 
+A third measure: missed init beats
+----------------------------------
+
+To pace only drains that really fall behind, we counted in a copy of the
+slice the init beats that issued while a drain waited and took no drain
+(with the result FIFO full, the drain's row still in flight, or the drain on
+the other bank), less each drain that issued in any other cycle, cleared
+while the drain queue is empty. Every slot of eight peers brings exactly one
+init beat per row to drain, so each such miss is a drain cycle that only an
+idle cycle can replace. A monitor in a copy of the bench read the count, the
+misses and the drain sequencer's waiting slots every 4,096 or 8,192 cycles.
+
+- With the count only observed (the pacer as in 77e3dbc), the keep-up stream
+  in turn missed 312 init beats on its way to 10 or 11 waiting slots, and
+  then none: once every slot is in use, slots start one at a time as others
+  free, their init beats no longer come in clusters, and the drains keep up
+  with no refused beat. The random order did the same at 332 misses. The
+  lockstep order goes on missing about one init beat in 21 cycles, and the
+  workload's interleave over 400 slots one in 43 to 64 cycles, until from
+  slot 86 its slots open late, at 7 or 8 waiting slots and a count of about
+  330.
+- Pacing also from a count of 256 (with the lag as before) held the lockstep
+  order at 0.9703 over slots 8 to 156 and 0.9697 over slots 100 to 396, and
+  ran the workload's interleave over 400 slots to slot 256 like release 2.3,
+  but the keep-up streams reached the count before they settled: in turn
+  0.9958 (160 refused cycles) over slots 8 to 156 and 0.9922 (592) over
+  slots 100 to 396, at random 0.9983 (128) over slots 100 to 396.
+
+The keep-up streams settle at a count above the one at which the workload's
+interleave stops, so no limit on this count, and no limit on the number of
+waiting slots, serves both. A leak that forgives misses below some rate
+separates them by less than a factor of two in rate, and then makes up only
+part of the lockstep order's misses. The pacer stays as in 77e3dbc.
+
 What is still open
 ------------------
 
@@ -135,22 +169,21 @@ What is still open
   beats come in one cluster every 128 beats, the result FIFO takes about 12,
   and the lag gains only about eight per 128 beats, so it paces about a third
   of the four missing drains. Release 2.3's pacer held it at 0.96 by pacing
-  every stream. ``fullrate_dr1`` checks the floor over its own 48-slot window
-  only, which passes at 0.93.
+  every stream, and the missed-init count at 0.97 by pacing the keep-up
+  streams as well. ``fullrate_dr1`` checks the floor over its own 48-slot
+  window only, which passes at 0.93.
 - The workload's random interleave lengthened to 400 slots (a copy of the
   bench with its slot count raised) keeps 1.0000 at the port, but from slot
   86 (tag 0x1056) on its cells meet slots that open only as they arrive, as
-  they did without a pacer: the drains fall behind there and the lag stays
-  low. On release 2.3's RTL the same copy ran without that to slot 256, where
-  its tags meet the next stream's.
-- A third trial, in which a drain that rides an init beat pays off seven,
-  refused 78 cycles in the keep-up stream in turn and read 0.9552 in
-  peer-major order, and was not taken.
+  they did without a pacer. On release 2.3's RTL, and with the missed-init
+  count, the same copy ran to slot 256, where its tags meet the next
+  stream's.
+- A trial in which a drain that rides an init beat pays off seven refused 78
+  cycles in the keep-up stream in turn and read 0.9552 in peer-major order,
+  and was not taken.
 - Peer-major with four slots in turn at C = 4 reads 0.9638 against 0.9641,
   and the groups of four and eight slots read up to 0.007 below release 2.3.
-- The controller, the top and the revisions have not been laid out on this
-  RTL and ``make signoff`` has not run on it. Release 2.3 (cf1dd28) remains
-  the last release run.
-- The metal-only patch's cluster choice (3096d71) was written after the
-  ``timeout_status`` ECO stopped on a spare flop's M5 scan wire in a layout of
-  the withdrawn RTL, and has not yet run to the end.
+
+Every level and revision was laid out on this RTL in the release 2.4 run
+(``runs/release-2.4.rst``), which gave SIGNOFF PASS at all seven
+configurations.

@@ -580,3 +580,20 @@ Still open
 - The margin route keeps the router to its tracks (its own option, set in
   the make include), which the flow's first global route does not, so the
   run is stricter than the flow there too.
+
+Release 2.4
+-----------
+
+In the release 2.4 run (``runs/release-2.4.rst``) the exact run was clean
+on the base top and the ``min_contributors`` top, and found one edge over on
+the ``drain_priority`` and ``timeout_status`` tops, at the same gcell as
+before::
+
+    margin: overflow vertical edge (280.4400, 212.6100) - (281.0100, 213.1800) um capacity 7 usage 8, channel between u_slice1 and u_slot_ctrl, nearest pin u_slot_ctrl/rec_valid on the north pin edge, 8.4 um
+    margin: 1 layer overflows, 1 edge overflows with 2 tracks cut, 18.9 s in all
+
+The ``drain_priority`` top has the base top's cells and differs from it only
+in the slices' views, and ``timeout_status`` differs from
+``min_contributors`` only in the 36 nets of its metal-only patch. The route
+at that gcell, with 7 free M3 tracks before the cut, tips on such changes.
+It stands in ``signoff/pending`` as ``margin_revision_tops``.
