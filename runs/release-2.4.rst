@@ -56,6 +56,12 @@ stands in ``signoff/pending`` as ``margin_revision_tops``.
 
 ``--record`` renewed every configuration's rows of ``runs/signoff.csv``.
 
+``make handoff`` then wrote the views of the base and of all three
+revisions, ``timeout_status`` included, and read every handed-off SDC back
+in a fresh timer (``READBACK PASS`` for both modes of each level). Its first
+run stopped at ``min_contributors`` on a full disk, and the second, after
+old build folders were removed, completed every revision.
+
 Figures
 -------
 
