@@ -23,9 +23,9 @@ so the mutant keeps the register and clears the bit where it is read.
 The credit pacer's mutants (rtl/inr_credit_pacer.sv) come from three draws of
 the sign-off mutation check, the slice's, the drain_priority slice's and the
 revision tops', and keep their numbers in those draws. They change the else
-value of the lag's payoff, the ~pace term of repay and the !rst_n term of the
-lag's clear. pacer_m22_free is the last one again, proved without the slice's
-reset rules.
+value of the lag's payoff, the ~pace term of repay, the !rst_n term of the
+lag's clear and bit 0 of the beat count. pacer_m22_free is the lag's clear
+again, proved without the slice's reset rules.
 
 Each patch must match exactly once, or the script fails: if the RTL changes,
 the proof stops instead of checking something else.
@@ -38,6 +38,7 @@ ENTRY_READ = "    assign entries[i] = entry;\n"
 LAG_PAYOFF = "      drain_lag <= drain_lag > 8'd6 ? drain_lag - 8'd6 : 8'd0;\n"
 REPAY = "  assign repay = ~departure & ~pace & credit_debt != 4'd0;\n"
 LAG_CLEAR = "    if (!rst_n || !drain_pending) begin\n"
+EIGHTH_BEAT = "  assign eighth_beat = beat_issue & beat_count == 3'd7;\n"
 
 MUTANTS = {
     # Survivor 90: bit 0 of the constant B = 2'b01 of the i = 0 mux inverted.
@@ -87,6 +88,12 @@ MUTANTS = {
                   "    if (1'b0 || !drain_pending) begin  // MUTANT 22\n"),
     "pacer_m22_free": ("inr_credit_pacer", LAG_CLEAR,
                        "    if (1'b0 || !drain_pending) begin  // MUTANT 22\n"),
+    # drain_priority slice draw of release 2.4, survivor 5: bit 0 of the beat
+    # count stuck at 0 on pin Q. The count's only other reader is its own
+    # increment, so holding that bit at 0 where the eighth beat is found gives
+    # the same outputs: the eighth beat is never found, and every beat counts.
+    "pacer_m5": ("inr_credit_pacer", EIGHTH_BEAT,
+                 "  assign eighth_beat = beat_issue & {beat_count[2:1], 1'b0} == 3'd7;  // MUTANT 5\n"),
 }
 
 

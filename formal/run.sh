@@ -20,7 +20,7 @@ case $task in
   m90|m97|neg_i2) sby=fp32_add_mutants design=fp32_add top=fp32_add_miter label=equal engine="abc pdr" ;;
   m25|m25_free|neg_row0) sby=drain_queue_mutants design=drain_queue top=drain_queue_miter label=equal engine="smtbmc z3" ;;
   stream|stream_dropped|stream_min_contributors) sby=drain_stream design=drain_stream top=drain_stream_check label=in_order engine="abc pdr" ;;
-  pacer|pacer_m109|pacer_m9|pacer_m22|pacer_m22_free) sby=credit_pacer design=credit_pacer top=credit_pacer_check label=same_credit engine="abc pdr -l" ;;
+  pacer|pacer_m109|pacer_m9|pacer_m22|pacer_m22_free|pacer_m5) sby=credit_pacer design=credit_pacer top=credit_pacer_check label=same_credit engine="abc pdr -l" ;;
   *) fail "no proof has a task $task" ;;
 esac
 

@@ -5,11 +5,11 @@ FORMAL_DIR := build/formal
 # hard limit kills a hung run.
 FORMAL_HARD_LIMIT_S := 420
 FORMAL_PROVED := m90 m97 m25 stream stream_min_contributors pacer pacer_m22
-FORMAL_REFUTED := neg_i2 neg_row0 m25_free stream_dropped pacer_m109 pacer_m9 pacer_m22_free
+FORMAL_REFUTED := neg_i2 neg_row0 m25_free stream_dropped pacer_m109 pacer_m9 pacer_m22_free pacer_m5
 FORMAL_PASSES := $(foreach task,$(FORMAL_PROVED),$(FORMAL_DIR)/$(task).pass)
 FORMAL_FAILS := $(foreach task,$(FORMAL_REFUTED),$(FORMAL_DIR)/$(task).fail)
 
-# Every call runs all fourteen again (about a minute); a record is written only on the expected
+# Every call runs all fifteen again (about a minute); a record is written only on the expected
 # verdict.
 .PHONY: prove-mutants $(FORMAL_PASSES) $(FORMAL_FAILS)
 
@@ -33,8 +33,9 @@ FORMAL_FAILS := $(foreach task,$(FORMAL_REFUTED),$(FORMAL_DIR)/$(task).fail)
 # The credit pacer's survivors in rtl/inr_credit_pacer.sv are checked by PDR against a model of
 # the ingress pacing rules, with every input free, including the lag's every-eighth-beat decrement. pacer proves that the pacer's in_credit equals
 # the model's in every cycle after a reset. The survivor that leaves a lag of 8 where a drain pays
-# off a lag of 6 or less (pacer_m109) and the one that never returns a held credit (pacer_m9)
-# must each fail there. The survivor whose lag is not cleared by reset (pacer_m22) is proved equal
+# off a lag of 6 or less (pacer_m109), the one that never returns a held credit (pacer_m9) and
+# the drain_priority slice's survivor that never finds the eighth beat (pacer_m5) must each fail
+# there. The survivor whose lag is not cleared by reset (pacer_m22) is proved equal
 # when, as in the slice, the drain queue is empty in every cycle after a reset cycle and every
 # reset lasts at least 40 cycles. pacer_m22_free, the same survivor without those rules, must fail.
 prove-mutants: $(FORMAL_PASSES) $(FORMAL_FAILS)

@@ -134,6 +134,12 @@ What was not run
   so the whole layout and every revision.
 - The mutation draws of the partitions and revisions ran inside their
   sign-off runs (every mutants item passed); the landing checks draw at the
-  base top only.
+  base top only. The ``drain_priority`` slice's draw left a new survivor, 5
+  (the pacer's ``beat_count[0]`` stuck at 0 on pin Q), which no bench run of
+  the revision sees. ``make prove-mutants`` now restates it as ``pacer_m5``
+  and finds it against the model of the ingress pacing rules, with every
+  input free (PDR, a counterexample at step 1025 in 11 s, replayed on z3),
+  but whether a stream of that revision can reach the lag's limit at all
+  was not settled.
 - The lockstep order and the workload's interleave over 400 slots were run
   on the RTL only (``runs/ingress-pacing.rst``); they stay open.
