@@ -597,3 +597,13 @@ in the slices' views, and ``timeout_status`` differs from
 ``min_contributors`` only in the 36 nets of its metal-only patch. The route
 at that gcell, with 7 free M3 tracks before the cut, tips on such changes.
 It stands in ``signoff/pending`` as ``margin_revision_tops``.
+
+The router's congestion report names the eight nets through that edge on
+the ``drain_priority`` top. Two are controller outputs (``_02661_``,
+``_02662_``) whose hold buffers were placed in the strip's bottom row at x
+272.8 and 276.0 um, west of the corner; one is the leaf clock net of the
+event queue's registers there; the rest are the event queue's own nets and
+slew buffers, which reach from x 236 to 292 um along the strip's bottom rows.
+Keeping the hold buffers and the event queue's buffers off the strip's
+bottom rows beside the corner is the next thing to try. It changes the
+top's placement, so every revision and the release run follow it.
