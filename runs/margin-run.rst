@@ -607,3 +607,38 @@ slew buffers, which reach from x 236 to 292 um along the strip's bottom rows.
 Keeping the hold buffers and the event queue's buffers off the strip's
 bottom rows beside the corner is the next thing to try. It changes the
 top's placement, so every revision and the release run follow it.
+
+A trial after the release run (a clone of bc4bdc0 with the top's settings
+changed, not committed) added three placement blockages: the channel's
+mouth between slice 1 and the controller from the partitions' top edge up
+to the strip (y 212.916 to 214.11 um, between the end caps), and the
+strip's lowest eight rows from x 266.0 to 293.0 um (y 214.11 to 216.27 um),
+split at the tap column at x 275.5 um, since a hard blockage over a tap or
+an end cap fails the legalizer's check (a first box across them stopped
+placement on ``DPL-0033``). The top, the ECOs and the four margin runs were
+then built again:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - top
+     - margin run, trial
+     - setup at SS in the flow, trial (release run)
+   * - base
+     - 0 layers, 0 edges over
+     - +92.1 ps after routing (+95.3)
+   * - ``drain_priority``
+     - 0 layers, 0 edges over
+     - +92.1 ps (+95.3)
+   * - ``min_contributors``
+     - 0 layers, 0 edges over
+     - +85.1 ps (+96.5)
+   * - ``timeout_status``
+     - 0 layers, 0 edges over
+     - +84.5 ps (+96.5)
+
+The blockages' corners are typed in, not found by query, and the sign-off
+command and our own checks have not run on that layout. The change goes into
+the top's settings once its boxes are derived from the rows, taps and end
+caps, and then the release run follows.

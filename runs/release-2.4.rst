@@ -129,9 +129,10 @@ setup +96.5 ps at SS and hold +10.3 ps at FF.
 What was not run
 ----------------
 
-- The mend of the margin miss was not attempted in this release. It would
-  move the top's cells or the controller's north pins near that corner, and
-  so the whole layout and every revision.
+- The margin miss is not mended in this release. A later trial with three
+  placement blockages at that corner cleared the margin run on all four
+  tops (``runs/margin-run.rst``), but the sign-off command and our own
+  checks have not run on that layout.
 - The mutation draws of the partitions and revisions ran inside their
   sign-off runs (every mutants item passed); the landing checks draw at the
   base top only. The ``drain_priority`` slice's draw left a new survivor, 5
